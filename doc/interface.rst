@@ -1,0 +1,292 @@
+Darter-CMB interface
+====================
+
+This is what is seen at the ports and registers of ``cmb_top``. Behaviour behind it is in the specification (doc/plan.rst). Cycles are ``clk`` cycles unless ``reg_clk`` is named. A signal is sampled at the rising edge that ends the cycle in which it is shown.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - north
+     - core reset, active low, asynchronous, at least 40 ns
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - none
+     - north
+     - register port reset, active low, asynchronous, at least 40 ns
+   * - ``row_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - a row beat is offered in this cycle
+   * - ``row_data``
+     - in
+     - 512
+     - ``clk``
+     - south
+     - 32 BF16 elements, column ``j`` at bits ``16j+15:16j``
+   * - ``row_token``
+     - in
+     - 12
+     - ``clk``
+     - south
+     - token index of the row
+   * - ``row_expert``
+     - in
+     - 3
+     - ``clk``
+     - south
+     - expert that produced the row
+   * - ``row_gate``
+     - in
+     - 16
+     - ``clk``
+     - south
+     - BF16 gate weight of the row
+   * - ``row_end``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - last row of this expert in its pass
+   * - ``credit_return``
+     - out
+     - 8
+     - ``clk``
+     - south
+     - bit ``e`` high for one cycle returns one credit of expert ``e``
+   * - ``sum_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - a sum beat is offered and must be taken in this cycle
+   * - ``sum_data``
+     - out
+     - 512
+     - ``clk``
+     - south
+     - 32 BF16 sums, column order as ``row_data``
+   * - ``sum_token``
+     - out
+     - 12
+     - ``clk``
+     - south
+     - token of the sum
+   * - ``sum_end``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - last sum of the pass
+   * - ``sum_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - downstream can take more rows; throttles the merge
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - register request, held until ``reg_ack``
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - north
+     - byte address of a 32-bit register
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - north
+     - high for one ``reg_clk`` cycle when the request completes
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - north
+     - read data, valid while ``reg_ack`` is high, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     - north
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 28
+     - ``clk``, ``reg_clk``
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 28
+     - ``clk``, ``reg_clk``
+     - north
+     - scan chain outputs
+
+Scan chain ``3k + i`` (``i`` from 0 to 2) runs through partition ``k``. Chains 24 to 26 run through the top's ``clk`` registers and chain 27 through its ``reg_clk`` registers.
+
+Row input
+---------
+
+A beat is offered by holding ``row_valid`` high for one cycle with its data and sideband. Every beat with ``row_valid`` high is taken, and there is no ready signal. The sender must hold a credit of ``row_expert`` for each beat. The outcome of each beat is given in the specification's table of errors.
+
+Rules that the sender must keep:
+
+* Rows of one expert within a pass have strictly ascending tokens, and the last carries ``row_end``.
+* Every active expert sends at least one row in each pass, and an inactive expert sends none.
+* An expert's rows run at most one pass ahead of the merge. Rows of pass ``p + 2`` may be sent once the ``sum_end`` beat of pass ``p`` has been seen.
+* The mask of a pass must be written before any row of that pass pops. A row is taken under the mask that is active when it is offered to the merge, not when it arrives.
+
+Credits
+-------
+
+``credit_return[e]`` is high for exactly one cycle per returned credit. It is high in cycle ``c + 1`` when a row of expert ``e`` popped in cycle ``c``. It is also high for owed credits (of beats dropped by the ``AHEAD`` and ``ORDER`` rules), each in a cycle that follows a cycle with no pop of ``e``. After a core reset all eight lines are high together for ``KEY_DEPTH`` cycles, starting at the third clock edge after the first edge that samples ``rst_n`` high. While the core is in reset every line is low.
+
+When a pop credit and an owed credit of one expert fall in the same cycle, the pop credit is returned and the owed credit waits for the next cycle without a pop. Pops of different experts return credits on their own lines in the same cycle.
+
+Sum output
+----------
+
+A sum beat is shown for exactly one cycle with ``sum_valid`` high. There is no backpressure on it. ``sum_data``, ``sum_token`` and ``sum_end`` hold the values of the last beat while ``sum_valid`` is low, and are 0 after a core reset. The beat for a token whose last row popped in cycle ``c`` is shown in cycle ``c + 13``. Beats leave in pop order, at most one a cycle.
+
+``sum_ready`` is registered once before it acts. If it is low in cycle ``c`` and stays low, at most 13 beats follow, in cycles ``c + 1`` to ``c + 13``. End markers retire whatever ``sum_ready`` is, so a pass can end while the output is throttled.
+
+Register port
+-------------
+
+A transfer starts at a rising edge of ``reg_clk`` at which ``reg_req`` is high and the port is idle. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one cycle. At the edge that samples it, the requester drops ``reg_req`` or presents its next request, and the port is idle again from that edge. A register of the port itself answers in the cycle after the request. A core register answers within 6 ``reg_clk`` cycles.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - ``0x00``
+     - ``ID``
+     - read
+     - 31:0
+     - ``0x434D0001``
+     - block identification and revision
+   * - ``0x04``
+     - ``CONFIG``
+     - read
+     - 4:0 ``KEY_DEPTH``, 11:8 experts, 23:16 columns
+     - ``KEY_DEPTH``, 8, 32
+     - build parameters
+   * - ``0x08``
+     - ``MASK_NEXT``
+     - read, write
+     - 7:0 mask, 8 pending (read only), 31:16 pass
+     - 0
+     - pending mask and the pass it is for. A write sets pending. Pending clears when the mask is loaded or discarded.
+   * - ``0x0C``
+     - ``MASK_ACTIVE``
+     - read
+     - 7:0 mask, 16 between passes
+     - 0, 1
+     - mask of the current pass and whether the core is between passes
+   * - ``0x10``
+     - ``PASS``
+     - read
+     - 15:0
+     - 0
+     - current pass number, which counts passes ended since reset, modulo 65,536
+   * - ``0x14``
+     - ``PASS_ROWS``
+     - read
+     - 15:0 rows of the last ended pass, 31:16 rows popped so far in the current pass
+     - 0
+     - pass counters
+   * - ``0x18``
+     - ``ERROR``
+     - read, write 1 to clear
+     - 0 ``FULL``, 1 ``ORDER``, 2 ``AHEAD``, 3 ``MASK_LATE``, 15:8 expert of each row error
+     - 0
+     - sticky error flags
+
+Addresses that are not listed read 0 and ignore writes. ``ID`` and ``CONFIG`` live in the ``reg_clk`` domain. The rest live in the core and are reached through a handshake across the clocks.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write and a later read of one register
+     - transfers complete in order, so the read returns the written value, or for ``ERROR`` the flags left after the clear and any flag set since
+   * - an error and a write-1-to-clear of the same flag in one core cycle
+     - the flag stays set
+   * - a ``MASK_NEXT`` write in the cycle in which a pending mask is loaded
+     - the earlier pending mask is loaded, and the written one becomes pending
+   * - a ``MASK_NEXT`` write for the current pass while the core is between passes
+     - loaded at the end of the cycle in which it reaches the core
+   * - a ``MASK_NEXT`` write for the current pass after its first pop, or for an earlier pass
+     - discarded, ``MASK_LATE`` set, the active mask unchanged
+   * - a ``MASK_NEXT`` write for a later pass while another is pending
+     - the new write replaces the pending one
+   * - a pop credit and an owed credit of one expert in one cycle
+     - the pop credit is returned, the owed credit waits for a cycle that follows no pop of that expert
+   * - a slot freed by a pop and reused by a beat sent on its credit
+     - the new beat's products are written after the old read, so each read returns its own row
+   * - a beat of an expert in the cycle in which its previous row pops
+     - the beat is checked against the free entries and ``row_end`` rows before that pop
+   * - a core register access while the core is in reset
+     - acknowledged, a read returns 0, a write is discarded
+   * - a transfer in flight when ``reg_rst_n`` falls
+     - abandoned without ``reg_ack``, a write that has reached the core stays applied
+   * - a request in the first ``reg_clk`` cycle after a reset ends
+     - served normally for ``ID`` and ``CONFIG``; a core register returns 0 until the core's release reaches the ``reg_clk`` domain, at most 3 ``reg_clk`` cycles after ``rst_n`` rises, and is served normally after that
+   * - ``MASK_NEXT`` written for pass 0 after a core reset
+     - loaded while the core is between passes, so the first pass can start

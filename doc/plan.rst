@@ -1,0 +1,326 @@
+Darter-CMB specification
+========================
+
+Darter-CMB is the expert-output combine unit of the MoE inference accelerator. It takes the output rows of eight local experts, merges them in ascending token order, scales every element by the gate weight of its row and sums the rows that share a token. One sum beat leaves for each token. The accelerator holds 32 copies, one for each group of eight experts.
+
+The block is built in ASAP7 for 850 MHz as a top level (``cmb_top``) with eight identical hardened partitions (``cmb_part``, instances ``u_part0`` to ``u_part7``). Each partition owns four of the 32 BF16 columns of a row and holds two 128x64 register-file macros. The ports and registers are defined in the interface description (doc/interface.rst). This document fixes the behaviour that the reference model (``model/``) and the testbench follow, and the floorplan and clocking that the layout follows.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Estimated cells
+     - Macros
+   * - top
+     - ``cmb_top``
+     - 1
+     - 14,000
+     - none
+   * - partition
+     - ``cmb_part``
+     - 8
+     - 22,000
+     - ``u_sram0``, ``u_sram1`` (fakeregfile_128x64)
+
+The key store depth ``KEY_DEPTH`` (entries per expert) is a parameter of ``cmb_pkg``. It is planned at 16 and may be set from 12 to 16 from the cell count of the first synthesis. It changes only the top. Partition ``k`` serves columns ``4k`` to ``4k+3``. Column ``j`` of a 512-bit row occupies bits ``16j+15:16j``.
+
+Normal operation
+----------------
+
+A pass is a batch of tokens for which every active expert sends its output rows. Each row beat carries one row of expert ``row_expert`` for token ``row_token``: 32 BF16 elements and the BF16 gate weight ``row_gate``. An expert sends its rows of a pass in strictly ascending token order and marks its last row of the pass with ``row_end``. Each active expert sends at least one row in every pass. An expert with no token in a pass is cleared from the active-expert mask of that pass.
+
+Every element is multiplied by its gate on arrival and the exact product is stored in the partition that owns its column. The merge then pops one stored row per cycle in ascending token order over all active experts. Rows of the same token pop back to back in ascending expert order. The partitions sum them in FP32 and round the sum once to BF16. The sum beat carries the token and, for the last token of the pass, ``sum_end``.
+
+Flow control uses credits. After reset the unit returns ``KEY_DEPTH`` credits to every expert. A credit returns one cycle after each pop of one of that expert's rows. The network interface sends a beat of expert ``e`` only while it holds a credit for ``e``, and may send on a returned credit from the cycle after ``credit_return[e]`` is high.
+
+Key store and slots
+~~~~~~~~~~~~~~~~~~~
+
+Each expert has ``KEY_DEPTH`` entries, used as a first-in first-out queue. A stored row takes the next entry of its expert, and its slot is ``expert * 16 + entry``. The slot is the SRAM address of the row's products in every partition. Entries 12 to 15 of each expert stay unused when ``KEY_DEPTH`` is 12. The key store holds ``{token, end}`` for each entry in flip-flops.
+
+Passes, markers and the merge order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core keeps a current pass number. Within the current pass each active expert's stream is in one of three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Key that the stream offers to the merge
+   * - rows
+     - the stream has not yet popped its ``row_end`` row of this pass
+     - ``{0, 0, token}`` of its oldest stored row, or nothing while its queue is empty
+   * - marker
+     - its ``row_end`` row has popped, the end marker has not yet won
+     - ``{0, 1, 0}``
+   * - done
+     - its marker has won
+     - ``{1, 0, token}`` of its oldest stored row (a row of the next pass), or ``{1, 1, 0}`` while its queue is empty
+
+Keys compare as unsigned numbers ``{next pass, marker, token}``, and equal keys are ordered by the expert number, lower first. The two upper bits place every row of the pass before every end marker, and every marker before every row of the next pass. The rows stored after a stream's ``row_end`` row belong to the next pass. No pass number is stored with an entry: a row belongs to the next pass exactly when it follows its stream's ``row_end`` row of the current pass. An inactive expert's rows wait in its queue, unseen by the merge, and belong to the first pass in which the expert is active.
+
+A stream is present when it is in the marker or done state, or in the rows state with a stored row. In every cycle in which every active stream is present, the merge selects the active stream with the least key. Then:
+
+* If the winner offers a row and the registered ``sum_ready`` is high, the row pops. Its entry is freed at the end of the cycle. If the row carries ``row_end``, the stream enters the marker state.
+* If the winner offers a row and the registered ``sum_ready`` is low, nothing pops.
+* If the winner is an end marker, the marker retires whatever ``sum_ready`` is, and the stream enters the done state. A retiring marker pops no row and returns no credit.
+
+The pass ends in the cycle in which the last active stream leaves the marker state. At the end of that cycle the current pass number increments, every stream returns to the rows state, and the rows that followed each ``row_end`` become rows of the current pass. The order of all keys other than the empty done keys is unchanged by this, so an implementation can keep its stored comparisons across the boundary.
+
+A row stored in cycle ``t`` (see the pipeline below) is present from cycle ``t + 1``. A stream that is present only because it is done never delays the merge, so a pass never waits for rows of the next pass.
+
+Segments and pass end
+~~~~~~~~~~~~~~~~~~~~~
+
+A popped row closes its token's segment when no other active stream in the rows state offers the same token. Streams in the marker or done state never hold a segment open. The close is decided at the pop from the offered keys alone, so a later stall never delays a sum. A segment holds at most eight rows.
+
+A popped row is the last row of its pass when it carries ``row_end`` and every other active stream is in the marker or done state. Its sum beat carries ``sum_end``. Such a row always closes its segment.
+
+Pass timing
+~~~~~~~~~~~
+
+A pass of ``R`` rows over ``A`` active experts takes ``R + A`` merge cycles when nothing stalls, because each end marker must win once. With eight active experts the interval between the first pops of consecutive passes is ``R + 8`` cycles. The throughput is one row per cycle, 32 elements at 850 MHz, or 27.2 G elements/s, less the markers.
+
+Masks
+~~~~~
+
+The active-expert mask belongs to a pass. A write of ``MASK_NEXT`` sets a pending mask and the number of the pass that it is for. The core is between passes after reset and after every pass end, until the first row of the new pass pops. The pending mask is loaded into the active mask:
+
+* at the end of the cycle in which the previous pass ends, when it names the pass that then starts, or
+* at the end of any cycle in which the core is between passes and the pending mask names the current pass.
+
+A mask is loaded with no lost merge cycle: the first pop of the new pass can come in the cycle after the pass end, under the new mask. While the core is between passes a new write for the current pass replaces the active mask again, so a pass that was set to ``0x00`` can be given its real mask later. With an all-zero active mask nothing pops, the pass does not advance and the core stays idle.
+
+A pending mask that names a pass that has already begun (the current pass once a row of it has popped, or an earlier pass in 16-bit modular order) is discarded and sets the ``MASK_LATE`` error flag. A pending mask for a later pass waits. A second write before the first has loaded replaces it. The mask after reset is ``0x00``, with the current pass 0.
+
+Rows run at most one pass ahead of the merge. Rows of pass ``p + 2`` may be sent once the ``sum_end`` beat of pass ``p`` has been seen, because pass ``p`` has then ended: its markers retire within eight cycles of its last pop, whatever ``sum_ready`` does, and its ``sum_end`` beat leaves 13 cycles after that pop.
+
+Errors
+~~~~~~
+
+The input stage checks every beat with ``row_valid`` high in this order. The first rule that applies decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Flag
+     - Beat
+     - Credit
+   * - the expert has no free entry
+     - ``FULL``
+     - dropped
+     - none (the beat was sent without a credit)
+   * - the expert already has two pass ends ahead of the merge: two stored ``row_end`` rows not yet popped, or one while its stream is in the marker or done state
+     - ``AHEAD``
+     - dropped
+     - returned later
+   * - the token is not above the expert's previous stored token since its last ``row_end`` beat
+     - ``ORDER``
+     - dropped
+     - returned later
+   * - otherwise
+     - none
+     - stored
+     - returned one cycle after the row pops
+
+The order check restarts after every stored ``row_end`` beat, so tokens may wrap from 4095 to 0 between passes. A dropped beat that was sent on a credit adds one to a per-expert count of owed credits. An owed credit is returned on ``credit_return[e]`` in a cycle in which no row of that expert popped in the cycle before, so a pop credit and an owed credit never share a pulse. Every error also sets the expert's bit in ``ERROR``. A dropped ``row_end`` beat leaves its expert's pass without an end, and the merge then waits at that pass until the core is reset.
+
+Throttle
+~~~~~~~~
+
+``sum_ready`` is registered once. Rows pop only in cycles in which the registered value is high. Rows that have popped still produce their beats, one per cycle at most, and the network interface takes every beat with ``sum_valid`` high. If ``sum_ready`` is low in cycle ``c`` and stays low, the last row can pop in cycle ``c`` itself, so at most 13 beats follow cycle ``c``, in cycles ``c + 1`` to ``c + 13``.
+
+Pipeline
+--------
+
+Write path
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Top
+     - Partition
+   * - ``w``
+     - beat at the ports
+     - ``row_valid`` and ``row_data`` at its pins, registered
+   * - ``w + 1``
+     - sideband registered at the west end, checks, slot chosen, key stored at the end of the cycle
+     - row data delayed
+   * - ``w + 2``
+     - key present, slot and gate registered, gate broadcast
+     - ``wr_gate`` at its pins, registered
+   * - ``w + 3``
+     - spine register drives slot and write enable
+     - products computed and registered, ``wr_valid`` and ``wr_slot`` registered
+   * - ``w + 4``
+     -
+     - both SRAMs written at the end of the cycle
+
+Read path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the pop
+     - Event
+   * - 0
+     - row leaves the merge
+   * - 1
+     - pop command registered, ``credit_return`` high
+   * - 2
+     - spine register, command at the partitions' pins
+   * - 3
+     - partition command register, SRAM read at the end of the cycle
+   * - 4
+     - read data, converted to FP32
+   * - 5 to 10
+     - three accumulation levels, two cycles each
+   * - 11
+     - FP32 to BF16 rounding
+   * - 12
+     - output register loaded at the end of the cycle
+   * - 13
+     - sum beat at the ports
+
+The latency from a token's last pop to its sum beat is exactly 13 cycles, against the limit of 16. A row stored in cycle ``w + 1`` can pop in cycle ``w + 2`` at the earliest, so its SRAM read (end of cycle ``w + 5``) follows its write (end of cycle ``w + 4``). A freed slot is written again no earlier than the end of cycle ``c + 6`` for a pop in cycle ``c``, after its read at the end of cycle ``c + 3``. The SRAMs never see a read and a write of one address at the same edge.
+
+Arithmetic
+----------
+
+The rules below are bit exact. Inputs are BF16 (sign, 8 exponent bits, 7 fraction bits).
+
+#. An input with exponent 0 is zero with its sign. Subnormal inputs are flushed to zero. Exponent 255 with fraction 0 is infinity, and with a nonzero fraction it is NaN.
+#. The product of an element and its gate is exact. It is NaN if either input is NaN or one is infinity and the other zero, infinity if either is infinity, zero if either is zero, and otherwise the exact product of the two 8-bit significands with the sum of the exponents. The sign is the exclusive OR of the input signs. The product is stored unrounded.
+#. A stored product is converted to FP32 when it is read. A finite product of magnitude ``2^128`` or more becomes infinity, and one below ``2^-126`` becomes zero, each with its sign. Every other product is exact in FP32.
+#. Each FP32 addition rounds to nearest, ties to even. A result below ``2^-126`` in magnitude (which arises only by cancellation and is then exact) becomes zero with the sign of the exact result. An exact zero sum of operands of opposite sign is ``+0``, and ``(-0) + (-0)`` is ``-0``. Overflow gives infinity, ``inf + (-inf)`` gives NaN, and a NaN operand gives NaN.
+#. The rows of a segment, numbered ``r1`` to ``rn`` in pop order, are summed as a pairwise tree by position. Level 1 forms ``r1 + r2``, ``r3 + r4`` and so on, level 2 adds pairs of level-1 results in order, and level 3 likewise. An element without a partner at a level passes to the next level unchanged. Three rows give ``(r1 + r2) + r3``, and five give ``((r1 + r2) + (r3 + r4)) + r5``.
+#. The FP32 sum is rounded once to BF16, to nearest with ties to even. A carry beyond the largest finite value gives infinity, and zeros keep their sign.
+#. Every NaN result is the canonical quiet NaN, ``0x7FC00000`` in FP32 and ``0x7FC0`` in BF16.
+
+Each column has three pipelined FP32 adders, one per level, and no adder output feeds its own input. The first element of a pair waits at its level until its partner or the segment close arrives. The segment's last element enters each level in the cycle in which it arrives, so the latency after the close is fixed.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - core, both levels
+   * - ``reg_clk``
+     - 10 ns
+     - register port, top only
+
+The two clocks are asynchronous. Every crossing goes through the synchronizer wrapper ``cmb_sync``, either as a toggle handshake or as a bus that is held stable while a synchronized toggle qualifies it. Each crossing path is bounded by ``set_max_delay`` of one core period. In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every register is a scan flip-flop, and every clock gate is the wrapper ``cmb_clock_gate``, whose test enable is ``scan_en``.
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asynchronous at the pin. Each is synchronized in its own domain by two flip-flops and then acts synchronously, because the kit's scan flip-flops have no asynchronous reset. Each is also synchronized into the other domain, so that each side of the register handshake knows when the other is in reset. The core reset reaches the partitions through ``part_rst_n``, driven by a top register one cycle after the top's own synchronized reset.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. Once ``part_rst_n`` has risen, the top returns ``KEY_DEPTH`` credits on all eight lines, one a cycle: ``credit_return`` is high from the third clock edge after the first edge that samples ``rst_n`` high, for ``KEY_DEPTH`` cycles. ``row_valid`` is ignored while the core is in reset. The register port keeps running. A core register access while the core is in reset, or while the core's reset is still seen in the ``reg_clk`` domain, is acknowledged at once: a read returns 0 and a write is discarded.
+
+Register port reset
+~~~~~~~~~~~~~~~~~~~
+
+A reset of the register port alone leaves the core running, its mask, pass and error state included. ``reg_ack`` stays low while ``reg_rst_n`` is low and until its synchronizer releases. A transfer that had not been acknowledged is abandoned. A write that had already reached the core stays applied. The requester must repeat any transfer that was not acknowledged.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 40 ns, four ``reg_clk`` periods (34 core cycles). That lets the other domain's synchronizer see it and clear its side of the handshake, and clears every core pipeline (at most 14 cycles deep). Both resets may be applied together, in either order.
+
+Floorplan
+---------
+
+The die is about 404 um by 162 um, long edge south. It is fixed at RTL freeze from areas measured after scan insertion and hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - west region
+     - x 0 to 32 um, full height
+     - input staging, key store, merge, pop sequencer, output assembly, credit registers
+   * - partitions
+     - eight columns of about 43 x 148 um from x 32 um eastwards, channels of 4 um
+     - ``cmb_part``, all in orientation R0
+   * - north band
+     - about 10 um along the north edge
+     - spine registers, register port, reset and scan logic
+   * - south strip
+     - about 4 um along the south edge
+     - port buffers
+
+Every partition sits above its own 128 pins of the south edge. Its ``row_data`` and ``sum_data`` pins are on its south edge in the order of the top's pins, and its command, reset and scan pins are on its north edge. The SRAMs have all their signal pins on their west edge on M4, so they face the datapath, which lies between them and the south pins. Partitions route on M1 to M6 with supply pins on M6. The top routes signals up to M7, carries power on M8 and M9 and joins the partitions' M6 from M7.
+
+Partition area
+~~~~~~~~~~~~~~
+
+Two macros take 562 um2. About 2,080 scan flip-flops at 0.3645 um2 take 757 um2, and about 19,800 other cells at 0.08 to 0.10 um2 take 1,600 to 2,000 um2. With clock gates, taps and hold buffers the cell area is 3,200 to 3,350 um2, which is 53 % of 6,000 to 6,350 um2 (43 x 148 um). The outline is set from the measured area after scan insertion and hold repair.
+
+Pins
+~~~~
+
+The south edge carries 1,072 signal pins: 512 ``row_data``, 512 ``sum_data`` and 48 of sideband, throttle and credits at the west end. Each partition's 128 data pins share its 43 um, a pitch of about 0.34 um, which fits the M4 and M5 track pitch of ASAP7 (0.048 to 0.064 um) with room for every pin on one layer.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's limits. The partition's are derived from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Source or sink
+     - Budget
+   * - ``row_data``
+     - top input delay 530 ps and about 70 ps of wire and buffer
+     - input 0.60 ns
+   * - ``row_valid``
+     - top input delay 530 ps and a buffer tree across the die
+     - input 0.70 ns
+   * - ``wr_gate``, ``wr_valid``, ``wr_slot``, ``rd_valid``, ``rd_slot``, ``rd_close``
+     - a spine register above the partition in the north band
+     - input 0.25 ns
+   * - ``part_rst_n``
+     - a top register
+     - input 0.30 ns
+   * - ``sum_data``
+     - top output delay 470 ps and about 80 ps of wire
+     - output 0.55 ns
+
+The broadcast from the west region to the farthest partition runs about 380 um in one cycle, from the pop command register to the spine registers. With repeaters on M5 and M6 this takes about 350 ps at SS, which leaves more than half the period.
+
+Clock budget
+~~~~~~~~~~~~
+
+The partition tree has at most 150 ps of insertion at SS. The top's port registers and spine registers are clocked at the partitions' leaf arrival within 15 ps, by buffers added on the top's leaf nets after its tree is built, because the port registers of one interface sit at both levels.
+
+Power
+~~~~~
+
+Static IR drop is shared out between the levels: 0.5 % inside a partition and 2.5 % at the top, with 1.2 mW for each SRAM macro. The top's drop is taken from feed points on its M9 straps placed like a bump array.
+
+Verification
+------------
+
+The reference model (``model/``) follows this document bit for bit. The self-checking testbench instantiates ``cmb_top`` and is written from this document. The sustained workload prints ``FIGURE pass_overhead_cycles N`` (the largest interval between the first pops of consecutive passes, less the rows of the earlier pass) and ``FIGURE latency_cycles N`` (the largest count of cycles from a token's last pop to its sum beat). The port trace of the original merge on the sustained workload is kept as a test case, and every later merge must reproduce it exactly.
