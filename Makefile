@@ -1,0 +1,53 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+  SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+MACRO_LIB_TT := $(LIB_DIR)/fakeregfile_128x64.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SIGNOFF_DIR := /opt/signoff
+
+# cells kept out of synthesis: the platform's congested cells, flops without a scan twin, latches
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
+
+export PLATFORM_DIR LEF_FILES MACRO_LIB_TT LIBS_SS SIGNOFF_DIR DONT_USE THREADS
+
+# partition
+PART_RTL ?= rtl/cmb_pkg.sv rtl/part/cmb_part_pkg.sv rtl/cmb_clock_gate.sv rtl/cmb_sync.sv rtl/cmb_sram_128x64.sv \
+  $(filter-out rtl/part/cmb_part_pkg.sv,$(sort $(wildcard rtl/part/*.sv)))
+PART_OUT ?= build/cmb_part
+PART_SDC := constraints/cmb_part.func.sdc
+PART_FLOW := flow/part_settings.tcl flow/part_common.tcl
+PART_NETLIST := $(PART_OUT)/synth/cmb_part.v
+LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
+
+export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-check part-picture part-eqcheck part-early part-ci
+
+part-synth: $(PART_NETLIST)
+$(PART_NETLIST): $(PART_RTL) tools/cmb_part_synth.tcl $(PART_SDC)
+	mkdir -p $(@D)
+	$(call synthesize,tools/cmb_part_synth.tcl,$(@D))
+
+part-floorplan: $(PART_OUT)/floorplan.odb
+$(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_FLOW) flow/part_floorplan.tcl flow/part_pdn.tcl flow/part_pins.tcl flow/part_scan_swap.tcl
+	$(call layout_step,flow/part_floorplan.tcl,$(PART_OUT)/floorplan.log)
+
+part-global-place: $(PART_OUT)/global_place.odb
+$(PART_OUT)/global_place.odb: $(PART_OUT)/floorplan.odb flow/part_global_place.tcl
+	$(call layout_step,flow/part_global_place.tcl,$(PART_OUT)/global_place.log)
+
+part-place: $(PART_OUT)/detail_place.odb
+$(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_place.tcl
+	$(call layout_step,flow/part_detail_place.tcl,$(PART_OUT)/detail_place.log)
+

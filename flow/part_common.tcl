@@ -1,0 +1,73 @@
+source flow/part_settings.tcl
+set out $env(PART_OUT)
+
+proc read_libraries {} {
+  foreach lef $::env(LEF_FILES) { read_lef $lef }
+  foreach lib $::env(LIB_FILES) { read_liberty $lib }
+  set_dont_use $::dont_use
+}
+
+# A query in the constraints that finds nothing stops the run, so a renamed port or cell can't drop its constraint.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [format {
+      set found [::loose_%1$s {*}$args]
+      if {![llength $found]} { error "constraint query '%1$s $args' matches nothing" }
+      return $found
+    } $query]
+  }
+  set failed [catch { read_sdc $file } message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} { error $message }
+}
+
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # clock nets will route on M5, whose resistance is well under the platform's clock estimate
+  set_wire_rc -clock -layer M5
+}
+
+proc write_stage {name} {
+  write_db $::out/$name.odb
+  write_def $::out/$name.def
+}
+
+proc report_stage {name} {
+  set file $::out/$name.timing.txt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_wns -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_design_area >> $file
+  report_cell_usage > $::out/$name.cells.txt
+  puts "$name: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
+}
+
+# cells, taps and macros over the core, as the sign-off placement figure counts them
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used 0.0
+  set cells 0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW ENDCAP BLOCK} || [$master isCore]} { incr cells }
+    if {[string match SDFH* [$master getName]]} { incr flops }
+  }
+  set line [format "utilization %.1f%% (%.1f of %.1f um2), %d cells, %d scan flops" \
+    [expr {100 * $used / $core_area}] $used $core_area $cells $flops]
+  puts $line
+  set channel [open $::out/utilization.txt w]
+  puts $channel $line
+  close $channel
+}

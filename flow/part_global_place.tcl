@@ -1,0 +1,23 @@
+source flow/part_common.tcl
+
+read_libraries
+read_db $out/floorplan.odb
+read_constraints $env(PART_SDC)
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The input and output ports keep the buffers that the top's budget assumes, placed beside their pins.
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_stage global_place
+
+# size and buffer for slew, load and long wires
+repair_design
+estimate_parasitics -placement
+report_stage repaired
+
+# congestion estimate
+global_route -verbose -congestion_report_file $out/global_place.congestion.rpt -allow_congestion
+write_stage global_place
