@@ -1,0 +1,478 @@
+import pathlib
+import random
+import struct
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import cmb_arith  # noqa: E402
+import cmb_model  # noqa: E402
+import gen_vectors  # noqa: E402
+from cmb_arith import column_sum, fp32_add, fp32_to_bf16, pairwise_sum, product, product_to_fp32  # noqa: E402
+from cmb_model import CmbModel, MaskWrite, beat, run  # noqa: E402
+
+ONE = 0x3F80
+FP32_ONE = 0x3F800000
+FP32_2_M24 = 0x33800000
+FP32_NAN = 0x7FC00000
+
+
+def fp32_of(value):
+    return struct.unpack(">I", struct.pack(">f", value))[0]
+
+
+def float_of(bits):
+    return struct.unpack(">f", struct.pack(">I", bits))[0]
+
+
+def values(trace, column=0):
+    return [(sum_beat.token, sum_beat.end, sum_beat.data[column]) for sum_beat in trace.sums]
+
+
+# worked examples
+
+def test_subnormal_input_is_zero_with_its_sign():
+    assert column_sum([0x8001], [ONE]) == 0x8000
+    assert column_sum([0x0040], [0xBF80]) == 0x8000
+    assert column_sum([0x807F, 0x8040], [ONE, ONE]) == 0x8000
+
+
+def test_signed_zero_sums():
+    assert fp32_add(0x80000000, 0x80000000) == 0x80000000
+    assert fp32_add(0x80000000, 0x00000000) == 0x00000000
+    assert fp32_add(0x00000000, 0x80000000) == 0x00000000
+    assert column_sum([0x8000], [ONE]) == 0x8000
+
+
+def test_exact_cancellation_gives_positive_zero():
+    assert fp32_add(0xBF800000, 0x3F800000) == 0
+    assert fp32_add(0x40490000, 0xC0490000) == 0
+    assert column_sum([0xC049, 0x4049], [ONE, ONE]) == 0x0000
+
+
+def test_cancellation_below_min_normal_keeps_exact_sign():
+    # (1 + 2^-7) 2^-126 - 2^-126 = 2^-133
+    assert fp32_add(0x00810000, 0x80800000) == 0x00000000
+    assert fp32_add(0x80810000, 0x00800000) == 0x80000000
+    # 2^-125 (1 + 2^-23) - 2^-126 = 2^-126 (1 + 2^-22) stays
+    assert fp32_add(0x01000001, 0x80800000) == 0x00800002
+
+
+def test_exact_product_survives_cancellation():
+    # (1 + 2^-7)^2 = 1 + 2^-6 + 2^-14, then minus (1 + 2^-6)
+    assert product_to_fp32(product(0x3F81, 0x3F81)) == 0x3F820200
+    assert column_sum([0x3F81, 0xBF82], [0x3F81, ONE]) == 0x3880
+
+
+def test_product_overflow_to_infinity():
+    gate = 0x7180  # 2^100
+    assert product_to_fp32(product(0x4E80, gate)) == 0x7F800000  # 2^130
+    assert product_to_fp32(product(0xCD80, gate)) == 0xFF800000  # -2^128 exactly
+    assert product_to_fp32(product(0x4D7F, gate)) == 0x7F7F0000  # largest finite BF16
+
+
+def test_product_underflow_to_zero():
+    gate = 0x0D80  # 2^-100
+    assert product_to_fp32(product(0x3200, gate)) == 0x00000000  # 2^-127
+    assert product_to_fp32(product(0xB280, gate)) == 0x80800000  # -2^-126 stays
+    assert product_to_fp32(product(0xB200, gate)) == 0x80000000
+    # 1.5 2^-64 x 1.5 2^-63 = 1.125 2^-126
+    assert product_to_fp32(product(0x1FC0, 0x2040)) == 0x00900000
+
+
+def test_infinity_times_zero_is_nan():
+    assert product_to_fp32(product(0x7F80, 0x0000)) == FP32_NAN
+    assert product_to_fp32(product(0x8000, 0xFF80)) == FP32_NAN
+    assert column_sum([0x0023], [0x7F80]) == 0x7FC0
+
+
+def test_nan_inputs_give_canonical_nan():
+    assert column_sum([0xFF81], [ONE]) == 0x7FC0
+    assert column_sum([ONE, 0x7F81], [ONE, ONE]) == 0x7FC0
+    assert column_sum([ONE], [0xFFFF]) == 0x7FC0
+
+
+def test_infinity_minus_infinity_is_nan():
+    assert fp32_add(0x7F800000, 0xFF800000) == FP32_NAN
+    assert column_sum([0x7F80, 0xFF80], [ONE, ONE]) == 0x7FC0
+    assert column_sum([0x7F80, 0x7F80], [ONE, 0xBF80]) == 0x7FC0
+    assert column_sum([0x7F80, ONE, 0x7F80, ONE], [ONE] * 4) == 0x7F80
+
+
+def test_fp32_overflow_rounds_to_infinity():
+    # largest FP32 plus half its unit in the last place, a tie with an odd significand
+    assert fp32_add(0x7F7FFFFF, 0x73000000) == 0x7F800000
+    assert fp32_add(0x7F7FFFFE, 0x73000000) == 0x7F7FFFFE
+    assert fp32_add(0xFF7FFFFF, 0xFF7FFFFF) == 0xFF800000
+
+
+def test_bf16_tie_to_even_stays():
+    # 1 + 2^-8 lies halfway between 1 and 1 + 2^-7
+    assert column_sum([ONE, 0x3B80], [ONE, ONE]) == 0x3F80
+    assert column_sum([0xBF80, 0xBB80], [ONE, ONE]) == 0xBF80
+
+
+def test_bf16_tie_from_odd_rounds_up():
+    assert column_sum([0x3F81, 0x3B80], [ONE, ONE]) == 0x3F82
+    # (1 + 2^-7) x 1.5 = 1.5 + 2^-7 + 2^-8, a tie from an odd significand
+    assert column_sum([0x3F81], [0x3FC0]) == 0x3FC2
+
+
+def test_bf16_carry_out_of_largest_finite():
+    assert fp32_to_bf16(0x7F7F8000) == 0x7F80
+    assert fp32_to_bf16(0xFF7F8000) == 0xFF80
+    assert fp32_to_bf16(0x7F7E8000) == 0x7F7E
+    assert column_sum([0x7F7F, 0x7B00], [ONE, ONE]) == 0x7F80
+    assert column_sum([0x7F7F, 0x7AFF], [ONE, ONE]) == 0x7F7F
+
+
+def test_pairwise_tree_by_position():
+    quarter_ulp_pair = [FP32_ONE, 0, FP32_2_M24, 0, FP32_2_M24]
+    # ((1 + 0) + (2^-24 + 0)) + 2^-24 rounds to 1 twice
+    assert pairwise_sum(quarter_ulp_pair) == FP32_ONE
+    # seven rows: the unpaired seventh meets the sixth only at level 2
+    assert pairwise_sum([FP32_ONE, 0, 0, 0, 0, FP32_2_M24, FP32_2_M24]) == 0x3F800001
+    assert pairwise_sum([FP32_2_M24, FP32_ONE, FP32_2_M24]) == FP32_ONE
+    assert pairwise_sum([0xBF800000]) == 0xBF800000
+
+
+def test_fp32_addition_against_double_arithmetic():
+    rng = random.Random(7)
+    for _ in range(20000):
+        exponent_a = rng.randint(-100, 100)
+        exponent_b = exponent_a + rng.choice([0, 0, 1, -1, 2, rng.randint(-30, 30)])
+        exponent_b = max(-100, min(100, exponent_b))
+        a = (rng.getrandbits(1) << 31) | ((exponent_a + 127) << 23) | rng.getrandbits(23)
+        b = (rng.getrandbits(1) << 31) | ((exponent_b + 127) << 23) | rng.getrandbits(23)
+        expected = fp32_of(float_of(a) + float_of(b))
+        assert fp32_add(a, b) == expected, (hex(a), hex(b))
+
+
+def test_bf16_rounding_against_bit_formula():
+    rng = random.Random(11)
+    for _ in range(20000):
+        bits = rng.getrandbits(32)
+        if rng.random() < 0.25:
+            bits = (bits & ~0xFFFF) | 0x8000
+        if (bits >> 23) & 0xFF in (0, 0xFF):
+            continue
+        assert fp32_to_bf16(bits) == (bits + 0x7FFF + ((bits >> 16) & 1)) >> 16
+
+
+# merge and timing
+
+def test_two_pass_cycles_and_credits():
+    trace = run(**cmb_model.example_two_pass())
+    assert [(beat.cycle, beat.token, beat.end) for beat in trace.sums] == [
+        (17, 1, False), (18, 2, False), (19, 3, True), (22, 4, False), (23, 5, True),
+    ]
+    # token 1 holds expert 0 (1 + j) and expert 1 (2 + j)
+    assert trace.sums[0].data[:2] == (0x4040, 0x40A0)
+    credits_0 = [cycle for cycle, credit in enumerate(trace.credits) if credit & 1]
+    credits_1 = [cycle for cycle, credit in enumerate(trace.credits) if credit & 2]
+    assert credits_0 == [4, 7, 11]
+    assert credits_1 == [5, 6, 10]
+    # markers retire in expert order, the last one ends the pass
+    assert trace.retires == [(7, 0), (8, 1), (11, 0), (12, 1)]
+    assert trace.pass_ends == [(8, 0), (12, 1)]
+    # R + A cycles from the first pop of pass 0 to that of pass 1
+    assert [pop.cycle for pop in trace.pops] == [3, 4, 5, 6, 9, 10]
+    assert trace.errors == 0
+
+
+def test_two_pass_eco_takes_rows_only():
+    trace = run(**cmb_model.example_two_pass(), revision="eco")
+    assert [(beat.cycle, beat.token, beat.end) for beat in trace.sums] == [
+        (17, 1, False), (18, 2, False), (19, 3, True), (20, 4, False), (21, 5, True),
+    ]
+    assert trace.retires == []
+    assert trace.pass_ends == [(6, 0), (8, 1)]
+
+
+def test_r1_next_pass_heads_keep_token_order():
+    trace = run(**cmb_model.example_r1())
+    assert values(trace) == [(3, False, 0x40C0), (4, True, 0x4100), (1, False, 0x40C0), (9, True, 0x4100)]
+    assert [sum_beat.cycle for sum_beat in trace.sums] == [16, 17, 35, 36]
+
+
+@pytest.mark.parametrize("revision, last_cycle", [("base", 22), ("eco", 20)])
+def test_r2_next_pass_head_never_holds_a_segment(revision, last_cycle):
+    trace = run(**cmb_model.example_r2(), revision=revision)
+    # token 20 of pass 0 is expert 1 alone, token 20 of pass 1 is both experts
+    assert values(trace) == [
+        (10, False, 0x3F80), (20, False, 0x4000), (30, True, 0x4000), (20, True, 0x4040),
+    ]
+    assert trace.sums[-1].cycle == last_cycle
+    assert trace.errors == 0
+
+
+def test_r9_done_stream_without_next_row_is_present():
+    trace = run(**cmb_model.example_r9())
+    assert values(trace) == [(2, True, 0x4040), (6, True, 0x4000)]
+    assert trace.retires == [(5, 0), (6, 1), (8, 1)]
+
+
+def test_r10_rows_of_a_skipped_expert_wait_for_their_pass():
+    trace = run(**cmb_model.example_r10())
+    assert values(trace) == [
+        (3, True, 0x3F80), (5, False, 0x3F80), (9, True, 0x4040), (5, True, 0x4040),
+    ]
+    assert [sum_beat.cycle for sum_beat in trace.sums] == [15, 17, 19, 25]
+    assert trace.errors == 0
+
+
+def test_r11_markers_retire_under_throttle():
+    trace = run(**cmb_model.example_r11())
+    assert trace.pass_ends[0] == (6, 0)
+    assert trace.sums[1].cycle == 17 and trace.sums[1].end
+    assert trace.sum_order() == [(1, False), (2, True), (3, False), (4, True), (5, False), (6, True)]
+    assert trace.errors == 0
+
+
+def test_eight_rows_of_one_token_make_one_sum():
+    beats = {expert: beat(expert, 7, end=True) for expert in range(8)}
+    trace = run(beats, [MaskWrite(0, 0, 0xFF)])
+    assert len(trace.sums) == 1
+    assert trace.sums[0].cycle == 9 + 7 + 13
+    assert trace.sums[0].data[0] == cmb_model.bf16(36.0)
+    assert [pop.close for pop in trace.pops] == [False] * 7 + [True]
+
+
+def test_token_wraps_between_passes():
+    beats = {0: beat(0, 4095, end=True), 1: beat(0, 0, end=True)}
+    trace = run(beats, [MaskWrite(0, 0, 1), MaskWrite(1, 1, 1)])
+    assert trace.sum_order() == [(4095, True), (0, True)]
+    assert trace.errors == 0
+
+
+# errors and credits
+
+def test_full_drops_without_credit():
+    beats = {cycle: beat(2, cycle) for cycle in range(17)}
+    trace = run(beats)
+    assert trace.errors == cmb_model.ERROR_FULL | (1 << 10)
+    assert trace.drops == [(17, 2, 16, cmb_model.ERROR_FULL)]
+    assert not any(trace.credits)
+
+
+def test_full_at_key_depth_twelve():
+    beats = {cycle: beat(3, cycle) for cycle in range(14)}
+    trace = run(beats, key_depth=12)
+    assert [drop[2] for drop in trace.drops] == [12, 13]
+
+
+def test_slots_wrap_at_key_depth():
+    beats = {cycle: beat(1, cycle) for cycle in range(14)}
+    beats[14] = beat(1, 14, end=True)
+    trace = run(beats, [MaskWrite(0, 0, 0b10)], key_depth=12)
+    assert [pop.slot for pop in trace.pops] == [16 + entry for entry in range(12)] + [16, 17, 18]
+
+
+def test_order_drop_returns_owed_credit():
+    beats = {0: beat(0, 5), 1: beat(0, 5), 2: beat(0, 6, end=True)}
+    trace = run(beats, [MaskWrite(0, 0, 1)])
+    assert trace.drops == [(2, 0, 5, cmb_model.ERROR_ORDER)]
+    assert trace.errors == cmb_model.ERROR_ORDER | (1 << 8)
+    assert [cycle for cycle, credit in enumerate(trace.credits) if credit] == [3, 4, 5]
+    assert trace.sum_order() == [(5, False), (6, True)]
+
+
+def test_owed_credit_waits_for_a_cycle_without_pop():
+    beats = {cycle: beat(0, cycle + 1) for cycle in range(5)}
+    beats[5] = beat(0, 3)
+    beats[6] = beat(0, 6, end=True)
+    trace = run(beats, [MaskWrite(6, 0, 1)])
+    assert [pop.cycle for pop in trace.pops] == [7, 8, 9, 10, 11, 12]
+    assert [cycle for cycle, credit in enumerate(trace.credits) if credit] == [8, 9, 10, 11, 12, 13, 14]
+
+
+def test_ahead_drops_a_third_pass():
+    beats = {0: beat(4, 1, end=True), 1: beat(4, 2, end=True), 2: beat(4, 3)}
+    trace = run(beats)
+    assert trace.errors == cmb_model.ERROR_AHEAD | (1 << 12)
+    trace = run(beats, [MaskWrite(0, 0, 1 << 4)])
+    # the first row has popped, so one stored end behind a marker is already two passes
+    assert trace.drops == [(3, 4, 3, cmb_model.ERROR_AHEAD)]
+    assert sum(bin(credit).count("1") for credit in trace.credits) == 3
+
+
+def test_full_is_checked_before_order():
+    beats = {cycle: beat(2, cycle) for cycle in range(16)}
+    beats[16] = beat(2, 0)
+    trace = run(beats)
+    assert trace.drops == [(17, 2, 0, cmb_model.ERROR_FULL)]
+
+
+def test_beat_checked_before_the_pop_of_the_same_cycle():
+    beats = {cycle: beat(0, cycle) for cycle in range(16)}
+    beats[30] = beat(0, 40)
+    # the first pop comes in cycle 31, the cycle that checks the beat of cycle 30
+    trace = run(beats, [MaskWrite(30, 0, 1)])
+    assert trace.pops[0].cycle == 31
+    assert trace.drops == [(31, 0, 40, cmb_model.ERROR_FULL)]
+
+
+# masks
+
+def test_zero_mask_idles_until_a_real_mask():
+    beats = {0: beat(0, 1, end=True)}
+    trace = run(beats, [MaskWrite(0, 0, 0), MaskWrite(30, 0, 1)])
+    assert trace.pops[0].cycle == 31
+    assert trace.errors == 0
+
+
+def test_mask_for_a_begun_pass_is_late():
+    beats = {0: beat(0, 1), 1: beat(0, 2, end=True)}
+    trace = run(beats, [MaskWrite(0, 0, 1), MaskWrite(3, 0, 3), MaskWrite(4, 0xFFFF, 3)])
+    assert trace.errors == cmb_model.ERROR_MASK_LATE
+    assert [event[1] for event in trace.mask_events] == ["load", "late", "late"]
+    assert trace.sum_order() == [(1, False), (2, True)]
+
+
+def test_write_during_pending_load_becomes_pending():
+    beats = {0: beat(0, 1, end=True), 1: beat(1, 1, end=True), 30: beat(0, 2, end=True)}
+    # pass 0 ends in cycle 6, while the write for pass 1 arrives
+    masks = [MaskWrite(0, 0, 3), MaskWrite(1, 1, 3), MaskWrite(6, 1, 1)]
+    trace = run(beats, masks)
+    assert trace.pass_ends[0] == (6, 0)
+    assert [event[:2] for event in trace.mask_events] == [(0, "load"), (1, "pending"), (6, "load"), (6, "pending"), (7, "load")]
+    assert trace.mask_events[-1][3] == 1
+    assert trace.sum_order() == [(1, True), (2, True)]
+
+
+def test_reset_credits():
+    trace = run({}, cycles=25, reset_credits=True)
+    assert [cycle for cycle, credit in enumerate(trace.credits) if credit == 0xFF] == list(range(3, 19))
+    assert not any(trace.credits[:3] + trace.credits[19:])
+
+
+def test_at_most_thirteen_beats_after_sum_ready_falls():
+    beats = {cycle: beat(cycle % 2, cycle // 2 + 1) for cycle in range(30)}
+    low = 20
+    ready = [True] * low + [False] * 40
+    trace = run(beats, [MaskWrite(0, 0, 3)], sum_ready=ready)
+    after = [sum_beat.cycle for sum_beat in trace.sums if low < sum_beat.cycle <= low + 40]
+    assert after and max(after) <= low + 13
+    assert all(pop.cycle <= low for pop in trace.pops if pop.cycle < low + 40)
+
+
+# random traffic against the pass structure
+
+def random_traffic(seed, passes=6, revision="base"):
+    rng = random.Random(seed)
+    plan = []
+    for _ in range(passes):
+        experts = [expert for expert in range(8) if rng.random() < 0.6] or [rng.randrange(8)]
+        rows = {}
+        for expert in experts:
+            tokens = sorted(rng.sample(range(12), rng.randint(1, 6)))
+            rows[expert] = tokens
+        plan.append(rows)
+
+    model = CmbModel(revision=revision)
+    credits = [16] * 8
+    queues = [[] for _ in range(8)]
+    for pass_number, rows in enumerate(plan):
+        for expert, tokens in rows.items():
+            for index, token in enumerate(tokens):
+                queues[expert].append((pass_number, token, index == len(tokens) - 1))
+    expected = {}
+    for pass_number, rows in enumerate(plan):
+        for expert, tokens in sorted(rows.items()):
+            for token in tokens:
+                expected.setdefault((pass_number, token), []).append(expert)
+
+    mask_written = 0
+    seen_ends = 0
+    sums = []
+    sent = {}
+    for cycle in range(3000):
+        mask_write = None
+        if mask_written < passes and model.pending is None and mask_written <= model.pass_number + 1:
+            mask = sum(1 << expert for expert in plan[mask_written])
+            mask_write = MaskWrite(cycle, mask_written, mask)
+            mask_written += 1
+        candidates = [
+            expert for expert in range(8)
+            if credits[expert] and queues[expert] and queues[expert][0][0] <= seen_ends + 1
+        ]
+        offered = None
+        if candidates and rng.random() < 0.8:
+            expert = rng.choice(candidates)
+            pass_number, token, end = queues[expert].pop(0)
+            credits[expert] -= 1
+            # large values of either sign make the order of the additions show in the sum
+            data = tuple(
+                gen_vectors.bf16_bits(rng.getrandbits(1), 24) if rng.random() < 0.3
+                else gen_vectors.random_normal(rng, -10, 10)
+                for _ in range(32)
+            )
+            offered = cmb_model.Beat(expert, token, rng.choice([ONE, 0x3F00, 0xC000]), data, end)
+            sent[(pass_number, token, expert)] = offered
+        credit, sum_beat = model.step(offered, rng.random() < 0.85, mask_write)
+        for expert in range(8):
+            credits[expert] += credit >> expert & 1
+        if sum_beat is not None:
+            sums.append(sum_beat)
+            seen_ends += sum_beat.end
+    return expected, sent, sums, model
+
+
+@pytest.mark.parametrize("revision", ["base", "eco"])
+@pytest.mark.parametrize("seed", range(6))
+def test_random_traffic_gives_one_sum_per_token(seed, revision):
+    expected, sent, sums, model = random_traffic(seed, revision=revision)
+    order = []
+    pass_number = 0
+    for sum_beat in sums:
+        order.append((pass_number, sum_beat.token))
+        rows = [sent[(pass_number, sum_beat.token, expert)] for expert in expected[order[-1]]]
+        assert list(sum_beat.data) == cmb_arith.row_sum([row.data for row in rows], [row.gate for row in rows])
+        pass_number += sum_beat.end
+    assert order == sorted(expected)
+    assert len(sums) > 50
+    assert model.errors == 0
+    assert all(not queue for queue in model.queues)
+    assert len(model.pops) == sum(len(experts) for experts in expected.values())
+
+
+# generated vectors
+
+CASES = ROOT / "tests" / "cases" / "fp_segments.hex"
+
+
+def test_vector_file_is_up_to_date(tmp_path):
+    fresh = tmp_path / "fp_segments.hex"
+    gen_vectors.write(fresh)
+    assert fresh.read_text() == CASES.read_text(), "rerun model/gen_vectors.py"
+
+
+def test_vector_file_layout():
+    lines = CASES.read_text().splitlines()
+    assert lines[0].startswith("//") and "model/gen_vectors.py" in lines[0]
+    assert 200 <= len(lines) - 1 <= 400
+    assert all(len(line) == 1186 for line in lines[1:])
+
+
+def test_vector_records_match_the_model():
+    for gates, rows, expected in gen_vectors.read(CASES):
+        assert cmb_arith.row_sum(rows, gates) == expected
+
+
+def test_vector_file_covers_the_cases():
+    counts = gen_vectors.coverage(gen_vectors.read(CASES))
+    for count in range(1, 9):
+        assert counts.get(f"n{count}", 0) >= 20
+    required = [
+        "positive_zero_input", "negative_zero_input", "subnormal_input",
+        "positive_infinity_input", "negative_infinity_input", "nan_input",
+        "inf_times_zero", "inf_minus_inf", "product_overflow", "product_underflow",
+        "cancel_exact", "cancel_below_min_normal", "tie_even", "tie_odd",
+        "carry_to_infinity", "sum_overflow", "random_normal_product",
+        "positive_zero_sum", "negative_zero_sum",
+    ]
+    missing = [name for name in required if not counts.get(name)]
+    assert not missing
