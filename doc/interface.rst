@@ -183,7 +183,7 @@ Rules that the sender must keep:
 Credits
 -------
 
-``credit_return[e]`` is high for exactly one cycle per returned credit. It is high in cycle ``c + 1`` when a row of expert ``e`` popped in cycle ``c``. It is also high for owed credits (of beats dropped by the ``AHEAD`` and ``ORDER`` rules), each in a cycle that follows a cycle with no pop of ``e``. After a core reset all eight lines are high together for ``KEY_DEPTH`` cycles, starting at the third clock edge after the first edge that samples ``rst_n`` high. While the core is in reset every line is low.
+``credit_return[e]`` is high for exactly one cycle per returned credit. It is high in cycle ``c + 1`` when a row of expert ``e`` popped in cycle ``c``. It is also high for owed credits (of beats dropped by the ``AHEAD`` and ``ORDER`` rules), each in a cycle that follows a cycle with no pop of ``e``. After a core reset all eight lines are high together for ``KEY_DEPTH`` cycles, cycles 3 to ``KEY_DEPTH + 2`` when the cycle that begins at the first edge sampling ``rst_n`` high is cycle 0. These are owed credits, so a pop credit inside the window pushes one of them to a later cycle. While the core is in reset every line is low. The owed credit of a beat dropped at the ports in cycle ``w`` comes in cycle ``w + 3`` at the earliest.
 
 When a pop credit and an owed credit of one expert fall in the same cycle, the pop credit is returned and the owed credit waits for the next cycle without a pop. Pops of different experts return credits on their own lines in the same cycle.
 

@@ -98,7 +98,7 @@ The active-expert mask belongs to a pass. A write of ``MASK_NEXT`` sets a pendin
 
 A mask is loaded with no lost merge cycle: the first pop of the new pass can come in the cycle after the pass end, under the new mask. While the core is between passes a new write for the current pass replaces the active mask again, so a pass that was set to ``0x00`` can be given its real mask later. With an all-zero active mask nothing pops, the pass does not advance and the core stays idle.
 
-A pending mask that names a pass that has already begun (the current pass once a row of it has popped, or an earlier pass in 16-bit modular order) is discarded and sets the ``MASK_LATE`` error flag. A pending mask for a later pass waits. A second write before the first has loaded replaces it. The mask after reset is ``0x00``, with the current pass 0.
+A pending mask that names a pass that has already begun (the current pass once a row of it has popped, or an earlier pass in 16-bit modular order) is discarded and sets the ``MASK_LATE`` error flag. A pass counts as begun from the end of the cycle in which its first row pops, so a write for it that reaches the core in that cycle is discarded. A pass number ``p`` is earlier than the current pass ``n`` when ``(p - n) mod 65536`` is 32,768 or more. A pending mask for a later pass waits. A second write before the first has loaded replaces it. A pass for which no mask is written keeps the active mask of the pass before. The mask after reset is ``0x00``, with the current pass 0.
 
 Rows run at most one pass ahead of the merge. Rows of pass ``p + 2`` may be sent once the ``sum_end`` beat of pass ``p`` has been seen, because pass ``p`` has then ended: its markers retire within eight cycles of its last pop, whatever ``sum_ready`` does, and its ``sum_end`` beat leaves 13 cycles after that pop.
 
@@ -131,12 +131,12 @@ The input stage checks every beat with ``row_valid`` high in this order. The fir
      - stored
      - returned one cycle after the row pops
 
-The order check restarts after every stored ``row_end`` beat, so tokens may wrap from 4095 to 0 between passes. A dropped beat that was sent on a credit adds one to a per-expert count of owed credits. An owed credit is returned on ``credit_return[e]`` in a cycle in which no row of that expert popped in the cycle before, so a pop credit and an owed credit never share a pulse. Every error also sets the expert's bit in ``ERROR``. A dropped ``row_end`` beat leaves its expert's pass without an end, and the merge then waits at that pass until the core is reset.
+The order check restarts after every stored ``row_end`` beat, so tokens may wrap from 4095 to 0 between passes. A dropped beat that was sent on a credit adds one to a per-expert count of owed credits at the end of its check cycle. An owed credit is returned on ``credit_return[e]`` in a cycle in which no row of that expert popped in the cycle before, so a pop credit and an owed credit never share a pulse. The owed credit of a beat dropped at the ports in cycle ``w`` is returned in cycle ``w + 3`` at the earliest. For an inactive expert the AHEAD rule takes its stream as being in the rows state. Every error also sets the expert's bit in ``ERROR``. A dropped ``row_end`` beat leaves its expert's pass without an end, and the merge then waits at that pass until the core is reset.
 
 Throttle
 ~~~~~~~~
 
-``sum_ready`` is registered once. Rows pop only in cycles in which the registered value is high. Rows that have popped still produce their beats, one per cycle at most, and the network interface takes every beat with ``sum_valid`` high. If ``sum_ready`` is low in cycle ``c`` and stays low, the last row can pop in cycle ``c`` itself, so at most 13 beats follow cycle ``c``, in cycles ``c + 1`` to ``c + 13``.
+``sum_ready`` is registered once, and the register is 0 after a core reset. Rows pop only in cycles in which the registered value is high. Rows that have popped still produce their beats, one per cycle at most, and the network interface takes every beat with ``sum_valid`` high. If ``sum_ready`` is low in cycle ``c`` and stays low, the last row can pop in cycle ``c`` itself, so at most 13 beats follow cycle ``c``, in cycles ``c + 1`` to ``c + 13``.
 
 Pipeline
 --------
@@ -233,7 +233,7 @@ The two clocks are asynchronous. Every crossing goes through the synchronizer wr
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. Once ``part_rst_n`` has risen, the top returns ``KEY_DEPTH`` credits on all eight lines, one a cycle: ``credit_return`` is high from the third clock edge after the first edge that samples ``rst_n`` high, for ``KEY_DEPTH`` cycles. ``row_valid`` is ignored while the core is in reset. The register port keeps running. A core register access while the core is in reset, or while the core's reset is still seen in the ``reg_clk`` domain, is acknowledged at once: a read returns 0 and a write is discarded.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset. The register port keeps running. A core register access while the core is in reset, or while the core's reset is still seen in the ``reg_clk`` domain, is acknowledged at once: a read returns 0 and a write is discarded.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
