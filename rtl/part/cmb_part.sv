@@ -30,8 +30,8 @@ module cmb_part
   logic [PART_ROW_W-1:0] row_delay;
   logic [PART_ROW_W-1:0] row_late;
   logic [15:0] gate_q;
-  logic [31:0] product [PART_COLUMNS];
-  logic [31:0] product_q [PART_COLUMNS];
+  logic [27:0] product [PART_COLUMNS];
+  logic [27:0] product_q [PART_COLUMNS];
   logic write_valid_q;
   logic [SLOT_W-1:0] write_slot_q;
   logic read_valid_q;
@@ -41,11 +41,11 @@ module cmb_part
   logic data_close_q;
   logic [63:0] read_data [2];
   logic [31:0] element [PART_COLUMNS];
-  logic [31:0] element_q [PART_COLUMNS];
+  logic [31:8] element_q [PART_COLUMNS];
   logic element_valid_q;
   logic element_close_q;
   logic [2:0] hold_load;
-  logic [2:0] pair;
+  logic [PART_COLUMNS-1:0][2:0] pair;
   logic [2:0] align_load;
   logic [2:0] result_load;
   logic total_valid;
@@ -160,7 +160,7 @@ module cmb_part
     .clk     (clk),
     .wr_en   (write_valid_q),
     .wr_addr (write_slot_q),
-    .wr_data ({product_q[1], product_q[0]}),
+    .wr_data ({4'd0, product_q[1], 4'd0, product_q[0]}),
     .rd_en   (read_valid_q),
     .rd_addr (read_slot_q),
     .rd_data (read_data[0])
@@ -170,7 +170,7 @@ module cmb_part
     .clk     (clk),
     .wr_en   (write_valid_q),
     .wr_addr (write_slot_q),
-    .wr_data ({product_q[3], product_q[2]}),
+    .wr_data ({4'd0, product_q[3], 4'd0, product_q[2]}),
     .rd_en   (read_valid_q),
     .rd_addr (read_slot_q),
     .rd_data (read_data[1])
@@ -191,8 +191,11 @@ module cmb_part
     .gated_clk   (element_clk)
   );
 
+  // the low byte of a widened product is always zero
   always_ff @(posedge element_clk) begin
-    element_q <= element;
+    for (int column = 0; column < PART_COLUMNS; column++) begin
+      element_q[column] <= element[column][31:8];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -206,7 +209,9 @@ module cmb_part
   end
 
   // segment sums
-  cmb_part_segment u_segment (
+  cmb_part_segment #(
+    .COPIES (PART_COLUMNS)
+  ) u_segment (
     .clk           (clk),
     .rst_n         (part_rst_n),
     .element_valid (element_valid_q),
@@ -223,10 +228,10 @@ module cmb_part
       .clk         (clk),
       .scan_en     (scan_en),
       .hold_load   (hold_load),
-      .pair        (pair),
+      .pair        (pair[column]),
       .align_load  (align_load),
       .result_load (result_load),
-      .element     (element_q[column]),
+      .element     ({element_q[column], 8'd0}),
       .total       (total[column])
     );
   end

@@ -1,6 +1,4 @@
-module cmb_part_accumulator
-  import cmb_part_pkg::*;
-(
+module cmb_part_accumulator (
   input  logic        clk,
   input  logic        scan_en,
   input  logic [2:0]  hold_load,
@@ -11,45 +9,43 @@ module cmb_part_accumulator
   output logic [31:0] total
 );
 
-  logic [31:0] level_input [3];
-  logic [31:0] level_result [3];
+  logic [31:0] pair_sum;
+  logic [31:0] quad_sum;
 
-  assign level_input[0] = element;
-  assign level_input[1] = level_result[0];
-  assign level_input[2] = level_result[1];
-  assign total = level_result[2];
+  // products carry 16 significant bits, so the first level holds fewer
+  cmb_part_level #(
+    .EXACT_BITS (16)
+  ) u_level1 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .hold_load   (hold_load[0]),
+    .pair        (pair[0]),
+    .align_load  (align_load[0]),
+    .result_load (result_load[0]),
+    .element     (element),
+    .sum         (pair_sum)
+  );
 
-  // one adder per level of the pairwise tree
-  for (genvar level = 0; level < 3; level++) begin : g_level
-    logic hold_clk;
-    logic [31:0] hold;
-    logic [31:0] operand_a;
-    logic [31:0] operand_b;
+  cmb_part_level u_level2 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .hold_load   (hold_load[1]),
+    .pair        (pair[1]),
+    .align_load  (align_load[1]),
+    .result_load (result_load[1]),
+    .element     (pair_sum),
+    .sum         (quad_sum)
+  );
 
-    cmb_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (hold_load[level]),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-      hold <= level_input[level];
-    end
-
-    // an element without a partner is added to -0, which returns it unchanged
-    assign operand_a = pair[level] ? hold : level_input[level];
-    assign operand_b = pair[level] ? level_input[level] : FP32_NEGATIVE_ZERO;
-
-    cmb_part_adder u_adder (
-      .clk         (clk),
-      .scan_en     (scan_en),
-      .align_load  (align_load[level]),
-      .result_load (result_load[level]),
-      .a           (operand_a),
-      .b           (operand_b),
-      .sum         (level_result[level])
-    );
-  end
+  cmb_part_level u_level3 (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .hold_load   (hold_load[2]),
+    .pair        (pair[2]),
+    .align_load  (align_load[2]),
+    .result_load (result_load[2]),
+    .element     (quad_sum),
+    .sum         (total)
+  );
 
 endmodule

@@ -1,16 +1,23 @@
-module cmb_part_add_align (
-  input  logic [31:0] a,
-  input  logic [31:0] b,
-  output logic [23:0] big_significand,
-  output logic [26:0] small_aligned,
-  output logic [7:0]  big_exponent,
-  output logic        sign,
-  output logic        subtract,
-  output logic        nan,
-  output logic        infinity,
-  output logic        zero_sign
+module cmb_part_add_align
+  import cmb_part_pkg::*;
+#(
+  parameter int EXACT_BITS = 24
+) (
+  input  logic                       pair,
+  input  logic [31:0]                partner,
+  input  logic [31:0]                element,
+  output logic [23:24-EXACT_BITS]    big_significand,
+  output logic [26:0]                small_aligned,
+  output logic [7:0]                 big_exponent,
+  output logic                       sign,
+  output logic                       subtract,
+  output logic                       nan,
+  output logic                       infinity,
+  output logic                       zero_sign
 );
 
+  logic [31:0] a;
+  logic [31:0] b;
   logic a_special;
   logic b_special;
   logic a_infinity;
@@ -27,6 +34,10 @@ module cmb_part_add_align (
   logic [25:0] small_shifted;
   logic sticky;
 
+  // an element without a partner is added to -0, which returns it unchanged
+  assign a = pair ? partner : FP32_NEGATIVE_ZERO;
+  assign b = element;
+
   // special operands
   assign a_special = a[30:23] == 8'hff;
   assign b_special = b[30:23] == 8'hff;
@@ -40,11 +51,12 @@ module cmb_part_add_align (
   assign infinity = a_infinity || b_infinity;
   assign zero_sign = a[31] && b[31];
 
-  // order by magnitude, so that a difference is never negative
-  assign swap = b[30:0] > a[30:0];
+  // order by magnitude, so that a difference is never negative; the pair
+  // flag only picks between two compares, to keep it off the long path
+  assign swap = pair ? b[30:0] > partner[30:0] : b[30:0] != 31'd0;
   assign sign = swap ? b[31] : a[31];
   assign big_exponent = swap ? b[30:23] : a[30:23];
-  assign big_significand = swap ? {b[30:23] != 8'h00, b[22:0]} : {a[30:23] != 8'h00, a[22:0]};
+  assign big_significand = swap ? {b[30:23] != 8'h00, b[22:24-EXACT_BITS]} : {a[30:23] != 8'h00, a[22:24-EXACT_BITS]};
   assign small_significand = swap ? {a[30:23] != 8'h00, a[22:0]} : {b[30:23] != 8'h00, b[22:0]};
 
   // alignment with guard, round and sticky

@@ -3,7 +3,7 @@ module cmb_part_multiplier
 (
   input  logic [15:0] element,
   input  logic [15:0] gate,
-  output logic [31:0] product
+  output logic [27:0] product
 );
 
   logic [7:0] element_exponent;
@@ -55,6 +55,6 @@ module cmb_part_multiplier
   assign normalized_exponent = significand[15] ? exponent_carried : exponent;
   assign normalized_fraction = significand[15] ? significand[14:0] : {significand[13:0], 1'b0};
 
-  assign product = {4'd0, product_class, product_sign, normalized_exponent, normalized_fraction};
+  assign product = {product_class, product_sign, normalized_exponent, normalized_fraction};
 
 endmodule

@@ -1,10 +1,12 @@
-module cmb_part_segment (
+module cmb_part_segment #(
+  parameter int COPIES = 4
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       element_valid,
   input  logic       element_close,
   output logic [2:0] hold_load,
-  output logic [2:0] pair,
+  output logic [COPIES-1:0][2:0] pair,
   output logic [2:0] align_load,
   output logic [2:0] result_load,
   output logic       total_valid
@@ -25,8 +27,16 @@ module cmb_part_segment (
   // a first element waits for its partner, a closing one enters at once
   assign align_load = input_valid & (pending | input_close);
   assign hold_load = input_valid & ~pending & ~input_close;
-  assign pair = pending;
   assign result_load = align_valid;
+
+  // each column selects its operands from its own copy of the pending flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair <= '0;
+    end else begin
+      pair <= {COPIES{(pending & ~input_valid) | hold_load}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
