@@ -1,15 +1,15 @@
 module cmb_part_segment #(
   parameter int COPIES = 4
 ) (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       element_valid,
-  input  logic       element_close,
-  output logic [2:0] hold_load,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   element_valid,
+  input  logic                   element_close,
+  output logic [2:0]             hold_load,
   output logic [COPIES-1:0][2:0] pair,
-  output logic [2:0] align_load,
-  output logic [2:0] result_load,
-  output logic       total_valid
+  output logic [2:0]             align_load,
+  output logic [2:0]             result_load,
+  output logic                   total_valid
 );
 
   logic [2:0] input_valid;
