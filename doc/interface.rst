@@ -178,7 +178,7 @@ Rules that the sender must keep:
 * Rows of one expert within a pass have strictly ascending tokens, and the last carries ``row_end``.
 * Every active expert sends at least one row in each pass, and an inactive expert sends none.
 * An expert's rows run at most one pass ahead of the merge. Rows of pass ``p + 2`` may be sent once the ``sum_end`` beat of pass ``p`` has been seen.
-* The mask of a pass must be written before any row of that pass pops. A row is taken under the mask that is active when it is offered to the merge, not when it arrives.
+* The mask of a pass must be written, and acknowledged, before the first row of that pass is sent. A row is taken under the mask that is active when it is offered to the merge, not when it arrives.
 
 Credits
 -------
@@ -273,7 +273,7 @@ Outcomes where requests meet
    * - a ``MASK_NEXT`` write for the current pass while the core is between passes
      - loaded at the end of the cycle in which it reaches the core
    * - a ``MASK_NEXT`` write for the current pass after its first pop, or for an earlier pass
-     - discarded, ``MASK_LATE`` set, the active mask unchanged
+     - discarded on arrival, ``MASK_LATE`` set, the active mask and any pending mask unchanged
    * - a ``MASK_NEXT`` write for a later pass while another is pending
      - the new write replaces the pending one
    * - a pop credit and an owed credit of one expert in one cycle

@@ -98,7 +98,7 @@ The active-expert mask belongs to a pass. A write of ``MASK_NEXT`` sets a pendin
 
 A mask is loaded with no lost merge cycle: the first pop of the new pass can come in the cycle after the pass end, under the new mask. While the core is between passes a new write for the current pass replaces the active mask again, so a pass that was set to ``0x00`` can be given its real mask later. With an all-zero active mask nothing pops, the pass does not advance and the core stays idle.
 
-A pending mask that names a pass that has already begun (the current pass once a row of it has popped, or an earlier pass in 16-bit modular order) is discarded and sets the ``MASK_LATE`` error flag. A pass counts as begun from the end of the cycle in which its first row pops, so a write for it that reaches the core in that cycle is discarded. A pass number ``p`` is earlier than the current pass ``n`` when ``(p - n) mod 65536`` is 32,768 or more. A pending mask for a later pass waits. A second write before the first has loaded replaces it. A pass for which no mask is written keeps the active mask of the pass before. The mask after reset is ``0x00``, with the current pass 0.
+A ``MASK_NEXT`` write that names a pass that has already begun (the current pass once a row of it has popped, or an earlier pass in 16-bit modular order) is discarded when it reaches the core and sets the ``MASK_LATE`` error flag. A mask that is already pending stays pending. A pass counts as begun from the end of the cycle in which its first row pops, so a write for it that reaches the core in that cycle is discarded. A pass number ``p`` is earlier than the current pass ``n`` when ``(p - n) mod 65536`` is 32,768 or more. A pending mask for a later pass waits. A second write before the first has loaded replaces it. A pass for which no mask is written keeps the active mask of the pass before. The mask after reset is ``0x00``, with the current pass 0.
 
 Rows run at most one pass ahead of the merge. Rows of pass ``p + 2`` may be sent once the ``sum_end`` beat of pass ``p`` has been seen, because pass ``p`` has then ended: its markers retire within eight cycles of its last pop, whatever ``sum_ready`` does, and its ``sum_end`` beat leaves 13 cycles after that pop.
 
