@@ -1,0 +1,79 @@
+# clocks
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan is off in functional mode, so the flops' scan inputs and the clock gates' test enables are held inactive.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports credit_return*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+# clock crossings
+# The clocks are asynchronous and every crossing passes a two-flop synchronizer. Each path between them is
+# bounded to one core period so that the synchronized value is never older than the handshake allows.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Hold between asynchronous clocks has no meaning, since the synchronizer absorbs any arrival.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# resets
+# Both resets are asynchronous at the pin and enter only through their synchronizers. The bound keeps the wire
+# to the first stage within one core period, and hold is meaningless for an input with no clock.
+set resets [get_ports {rst_n reg_rst_n}]
+set_max_delay 1176 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+# reg_rst_n also forces reg_ack and reg_rdata low through a gate while it is held, which is at least four reg_clk
+# periods. The pin has no clock, so no output budget applies to that gate, and only these port-to-port paths are cut.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_rdata*}]
+
+# row beats and throttle from the network interface
+set row_inputs [get_ports {row_valid row_data* row_token* row_expert* row_gate* row_end sum_ready}]
+set_input_delay {*}$core -max 530 $row_inputs
+set_input_delay {*}$core -min 0 $row_inputs
+
+# sum beats to the network interface
+set sum_outputs [get_ports {sum_valid sum_data* sum_token* sum_end}]
+set_output_delay {*}$core -max 470 $sum_outputs
+set_output_delay {*}$core -min 0 $sum_outputs
+
+# credits to the expert engines
+set_output_delay {*}$core -max 640 [get_ports credit_return*]
+set_output_delay {*}$core -min 0 [get_ports credit_return*]
+
+# register port
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register -max 5000 $register_inputs
+set_input_delay {*}$register -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -max 5000 $register_outputs
+set_output_delay {*}$register -min 0 $register_outputs
+
+# scan ports at 40 % of their clock, the last chain on reg_clk
+set register_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 471 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 471 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register -max 4000 [get_ports "scan_in\[$register_chain\]"]
+set_input_delay {*}$register -min 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$register -max 4000 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$register -min 0 [get_ports "scan_out\[$register_chain\]"]

@@ -1,0 +1,32 @@
+set design cmb_top
+set site asap7sc7p5t
+
+# outline, from the west edge eastwards and from the south edge up
+set west_width 32.4
+set channel_width 3.888
+set east_margin 0.864
+set south_strip 4.32
+set north_band 10.8
+set core_margin_x 0.432
+set core_margin_y 0.27
+
+# Partition origins are kept on a 0.432 um grid, the common multiple of the site width and the M5 pitch,
+# so every partition pin lies on a top-level M5 track.
+set macro_grid 0.432
+set macro_orient R0
+set partition_count 8
+
+# Rows in the channels would be too short for taps, so the keep-out beside each partition takes the whole
+# channel and leaves it to routing. Above and below, the keep-out stays one row to keep the strips usable.
+set macro_halo_x [expr {$channel_width / 2}]
+set macro_halo_y 0.27
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set edge_pin_layer M5
+
+# placement
+set merge_rows {21.6 64.8}
+set place_density 0.60
+set tap_distance 25
