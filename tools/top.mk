@@ -1,0 +1,60 @@
+# top level
+TOP_RTL ?= rtl/cmb_pkg.sv rtl/cmb_clock_gate.sv rtl/cmb_sync.sv $(sort $(wildcard rtl/top/*.sv))
+TOP_OUT ?= build/cmb_top
+TOP_SDC := constraints/cmb_top.func.sdc
+TOP_NETLIST := $(TOP_OUT)/synth/cmb_top.v
+TOP_FLOW := flow/top/settings.tcl flow/top/common.tcl
+
+# partition views
+VIEW_OUT := $(PART_OUT)/views
+PART_VIEW_SS := $(VIEW_OUT)/cmb_part_SS.lib
+PART_LEF := $(VIEW_OUT)/cmb_part.lef
+PART_PLACED = $(firstword $(wildcard $(addprefix $(PART_OUT)/,final.odb route.odb cts.odb detail_place.odb)))
+corner_libs = $(subst _SS_,_$(1)_,$(LIBS_SS)) $(MACRO_LIB_TT)
+
+# Until the partition has a timing view, synthesis reads its source for the ports of the black box.
+TOP_SYNTH_RTL = $(TOP_RTL) $(if $(wildcard $(PART_VIEW_SS)),,$(PART_RTL))
+
+export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
+
+.PHONY: part-views top-synth top-floorplan top-global-place top-place top-picture top-early
+
+part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
+
+$(VIEW_OUT)/cmb_part_%.lib: $(PART_PLACED) flow/views.tcl $(PART_SDC)
+	@test -n "$(PART_PLACED)" || { echo "no placed partition database in $(PART_OUT)"; exit 1; }
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" PART_PLACED=$(PART_PLACED) \
+	  $(call layout_step,flow/views.tcl,$(@D)/views_$*.log)
+
+$(PART_LEF): $(VIEW_OUT)/cmb_part_SS.lib
+
+top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(wildcard $(PART_VIEW_SS))
+	mkdir -p $(@D)
+	TOP_RTL="$(TOP_SYNTH_RTL)" PART_VIEW_SS="$(wildcard $(PART_VIEW_SS))" \
+	  $(call synthesize,tools/synth_top.tcl,$(@D))
+	grep -E 'FLOW-04[0-9]' $(@D)/synth.log
+
+top-floorplan: $(TOP_OUT)/floorplan.odb
+$(TOP_OUT)/floorplan.odb: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS) $(TOP_FLOW) flow/top/floorplan.tcl \
+  flow/top/pins.tcl flow/top/pdn.tcl flow/top/regions.tcl flow/part_scan_swap.tcl
+	$(call layout_step,flow/top/floorplan.tcl,$(TOP_OUT)/floorplan.log)
+
+top-global-place: $(TOP_OUT)/global_place.odb
+$(TOP_OUT)/global_place.odb: $(TOP_OUT)/floorplan.odb flow/top/global_place.tcl
+	$(call layout_step,flow/top/global_place.tcl,$(TOP_OUT)/global_place.log)
+
+top-place: $(TOP_OUT)/detail_place.odb
+$(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb flow/top/detail_place.tcl
+	$(call layout_step,flow/top/detail_place.tcl,$(TOP_OUT)/detail_place.log)
+
+top-picture: $(TOP_OUT)/detail_place.png
+$(TOP_OUT)/detail_place.png: $(TOP_OUT)/detail_place.odb flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_OUT)/detail_place.def QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
+	  > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+
+top-early: $(TOP_OUT)/detail_place.odb
+	signoff run signoff/cmb_top.toml --early $(TOP_OUT)/detail_place.def
+	signoff validate signoff/cmb_top.toml
