@@ -1,4 +1,5 @@
 source flow/top/settings.tcl
+if {[info exists env(TOP_SETTINGS)]} { source $env(TOP_SETTINGS) }
 set out $env(TOP_OUT)
 
 proc read_libraries {} {
