@@ -17,7 +17,7 @@ TOP_SYNTH_RTL = $(TOP_RTL) $(if $(wildcard $(PART_VIEW_SS)),,$(PART_RTL))
 
 export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
-.PHONY: part-views top-synth top-floorplan top-global-place top-place top-picture top-early
+.PHONY: part-views top-synth top-floorplan top-global-place top-place top-picture top-early top-cases
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
@@ -58,3 +58,10 @@ $(TOP_OUT)/detail_place.png: $(TOP_OUT)/detail_place.odb flow/top/picture.tcl
 top-early: $(TOP_OUT)/detail_place.odb
 	signoff run signoff/cmb_top.toml --early $(TOP_OUT)/detail_place.def
 	signoff validate signoff/cmb_top.toml
+
+# A bad input in tests/cases must stop the floorplan.
+top-cases: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS)
+	mkdir -p $(TOP_OUT)/cases
+	! TOP_OUT=$(TOP_OUT)/cases TOP_SDC=tests/cases/top_credit_unconstrained.sdc \
+	  $(LAYOUT) -log $(TOP_OUT)/cases/credit.log flow/top/floorplan.tcl > /dev/null 2>&1
+	grep -B3 'check_setup found gaps' $(TOP_OUT)/cases/credit.log
