@@ -13,9 +13,22 @@ synthesize = $(SYNTHESIS) $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/syn
 layout_step = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 
 # $(call equivalence_reference,TOP,FILES,FOLDER,REMOVED_PORTS)
-equivalence_reference = $(SYNTHESIS) ref --top $(1) --lib $(MACRO_LIB_TT) --threads $(THREADS) \
+equivalence_reference = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(LIBS_SS) $(MACRO_LIB_TT),--lib $(lib)) --threads $(THREADS) \
   $(foreach port,$(4),--remove-port $(port)) --findings $(3)/findings.txt -o $(3)/ref.v $(2)
 
 # $(call equivalence_check,FOLDER) runs in FOLDER, whose job file names its inputs one folder below
 equivalence_check = cd $(1) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
   tail -5 check.log; exit $$status
+
+# $(call part_equivalence,FOLDER,NETLIST,STAGES,FILES): the placed netlist against the RTL, with scan held off
+# and the scan outputs taken off both sides. FOLDER must be a real path, not one through a link.
+define part_equivalence
+	rm -rf $(1) && mkdir -p $(1)/inputs
+	$(call equivalence_reference,cmb_part,$(4),$(1)/inputs,scan_out)
+	sed -E -e '/^ *scan_out,$$/d' -e 's/^( *)output (\[[0-9]+:[0-9]+\] )?scan_out;/\1wire \2scan_out;/' $(2) > $(1)/inputs/net.v
+	cp -r $(3) $(1)/inputs/stages
+	cp tools/cmb_part.eqcheck.yaml $(1)/job.yaml
+	echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIBS_SS) $(MACRO_LIB_TT)))]" >> $(1)/job.yaml
+	$(call equivalence_check,$(1))
+endef
+comma := ,
