@@ -22,7 +22,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
 export PLATFORM_DIR LEF_FILES MACRO_LIB_TT LIBS_SS SIGNOFF_DIR DONT_USE THREADS
 
 # partition
-PART_RTL ?= rtl/cmb_pkg.sv rtl/part/cmb_part_pkg.sv rtl/cmb_clock_gate.sv rtl/cmb_sync.sv rtl/cmb_sram_128x64.sv \
+PART_RTL ?= rtl/cmb_pkg.sv rtl/part/cmb_part_pkg.sv rtl/cmb_clock_gate.sv rtl/cmb_sram_128x64.sv \
   $(filter-out rtl/part/cmb_part_pkg.sv,$(sort $(wildcard rtl/part/*.sv)))
 PART_OUT ?= build/cmb_part
 PART_SDC := constraints/cmb_part.func.sdc
@@ -51,3 +51,16 @@ part-place: $(PART_OUT)/detail_place.odb
 $(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_place.tcl
 	$(call layout_step,flow/part_detail_place.tcl,$(PART_OUT)/detail_place.log)
 
+
+part-eqcheck: $(PART_OUT)/detail_place.odb
+	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL))
+
+part-check: $(PART_OUT)/detail_place.odb
+	scripts/check_floorplan $(PART_OUT)/detail_place.def --settings flow/part_settings.tcl --lef $(LEF_FILES)
+
+part-early: $(PART_OUT)/detail_place.odb
+	signoff run signoff/cmb_part.toml --early $(PART_OUT)/detail_place.def
+
+part-picture: $(PART_OUT)/detail_place.png
+$(PART_OUT)/detail_place.png: $(PART_OUT)/detail_place.odb flow/part_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/part_picture.tcl > $(PART_OUT)/picture.log 2>&1

@@ -11,7 +11,7 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# functional mode
+# scan is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -41,7 +41,7 @@ set_output_delay {*}$outside -max 550 [get_ports sum_data*]
 set_output_delay {*}$outside -min 0 [get_ports sum_data*]
 
 # scan ports at the shift budget share of this period
-set_input_delay {*}$outside -max 470 [get_ports scan_in*]
+set_input_delay {*}$outside -max 470.4 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
+set_output_delay {*}$outside -max 470.4 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

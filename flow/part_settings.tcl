@@ -25,3 +25,4 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set target_utilization 0.53
 set place_density 0.62
 set tap_distance 25
+set placed_utilization {0.44 0.53}
