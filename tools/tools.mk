@@ -32,3 +32,6 @@ define part_equivalence
 	$(call equivalence_check,$(1))
 endef
 comma := ,
+
+# $(call layout_step_fails,SCRIPT,LOG,MESSAGE,SETTINGS): the step, run with these variables, must stop and say why
+layout_step_fails = ! env $(4) $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 && grep -m1 -F '$(3)' $(2)
