@@ -64,3 +64,21 @@ part-early: $(PART_OUT)/detail_place.odb
 part-picture: $(PART_OUT)/detail_place.png
 $(PART_OUT)/detail_place.png: $(PART_OUT)/detail_place.odb flow/part_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/part_picture.tcl > $(PART_OUT)/picture.log 2>&1
+
+# Each bad input in tests/cases must stop the flow or fail the floorplan check, for the reason it was written for.
+part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
+	mkdir -p $(PART_OUT)/cases
+	$(call layout_step_fails,flow/part_floorplan.tcl,$(PART_OUT)/cases/unconstrained.log,check_setup found gaps,\
+	  PART_SDC=tests/cases/cmb_part_unconstrained_sums.sdc PART_OUT=$(PART_OUT)/cases)
+	$(call layout_step_fails,flow/part_floorplan.tcl,$(PART_OUT)/cases/renamed.log,matches nothing,\
+	  PART_SDC=tests/cases/cmb_part_renamed_port.sdc PART_OUT=$(PART_OUT)/cases)
+	$(call layout_step_fails,flow/part_floorplan.tcl,$(PART_OUT)/cases/outline.log,outside of the core,\
+	  PART_SETTINGS=tests/cases/cmb_part_short_outline.tcl PART_OUT=$(PART_OUT)/cases)
+	$(call layout_step_fails,flow/part_floorplan.tcl,$(PART_OUT)/cases/supply.log,is not on a POWER net,\
+	  PART_PDN=tests/cases/cmb_part_open_macro_supply.tcl PART_OUT=$(PART_OUT)/cases)
+	! scripts/check_floorplan $(PART_OUT)/detail_place.def --settings tests/cases/cmb_part_wide_halo.tcl \
+	  --lef $(LEF_FILES) > $(PART_OUT)/cases/halo.txt
+	grep FAIL $(PART_OUT)/cases/halo.txt
+
+# top level
+include tools/top.mk

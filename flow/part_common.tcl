@@ -1,4 +1,7 @@
-source flow/part_settings.tcl
+foreach {name default} {PART_SETTINGS flow/part_settings.tcl PART_PDN flow/part_pdn.tcl} {
+  if {![info exists env($name)]} { set env($name) $default }
+}
+source $env(PART_SETTINGS)
 set out $env(PART_OUT)
 
 proc read_libraries {} {

@@ -71,7 +71,7 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # power grid
-source flow/part_pdn.tcl
+source $env(PART_PDN)
 
 # pins
 source flow/part_pins.tcl

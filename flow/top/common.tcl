@@ -8,6 +8,8 @@ proc read_libraries {} {
   foreach lib $::env(LIBS_SS) { read_liberty $lib }
   read_liberty $::env(MACRO_LIB_TT)
   read_liberty $::env(VIEW_OUT)/cmb_part_SS.lib
+  # synthesis's list, less the scan flops that the floorplan puts in
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 }
 
 proc set_wire_values {} {

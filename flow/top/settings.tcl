@@ -27,6 +27,9 @@ set clock_layers M4-M7
 set edge_pin_layer M5
 
 # placement
-set merge_rows {21.6 64.8}
+set merge_modules {u_merge. u_pass.}
+set merge_center 100.0
+set merge_density 0.4
+set spine_rows 4
 set place_density 0.60
 set tap_distance 25

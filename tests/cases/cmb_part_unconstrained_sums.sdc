@@ -1,0 +1,11 @@
+# The sum outputs have lost their output delays: check_setup in the floorplan must stop the flow.
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_case_analysis 0 [get_ports scan_en]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_input_delay -clock clk -max 250 [get_ports {part_rst_n wr_* rd_* row_* scan_in*}]
+set_input_delay -clock clk -min 0 [get_ports {part_rst_n wr_* rd_* row_* scan_in*}]
+set_output_delay -clock clk -max 470 [get_ports scan_out*]
+set_output_delay -clock clk -min 0 [get_ports scan_out*]
