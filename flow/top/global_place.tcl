@@ -16,8 +16,13 @@ report_stage global_place
 # size and buffer for slew, load and long wires
 repair_design
 estimate_parasitics -placement
+
+# The slew buffers of repair_design can land on the merge's pop nets to the read pointers, so setup is repaired
+# once more on the ideal clock.
+repair_timing -setup
+estimate_parasitics -placement
 report_stage repaired
 
 # congestion estimate
-global_route -congestion_report_file $out/global_place.congestion.rpt -allow_congestion
+global_route -congestion_report_file $out/global_place.congestion.rpt -allow_congestion -verbose
 write_stage global_place

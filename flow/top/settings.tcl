@@ -29,7 +29,7 @@ set edge_pin_layer M5
 # placement
 set merge_modules {u_merge. u_pass.}
 set merge_center 100.0
-set merge_density 0.4
+set merge_density 0.5
 set spine_rows 4
-set place_density 0.60
+set place_density 0.70
 set tap_distance 25
