@@ -41,8 +41,6 @@ module cmb_merge
   localparam logic [1:0] ROWS = 2'd0;
   localparam logic [1:0] MARKER = 2'd1;
   localparam logic [1:0] DONE = 2'd2;
-  localparam logic [BODY_W-1:0] MARKER_BODY = {2'b01, {TOKEN_W{1'b0}}};
-  localparam logic [BODY_W-1:0] EMPTY_DONE_BODY = {2'b11, {TOKEN_W{1'b0}}};
   localparam logic [KEY_W-1:0] NO_KEY = {1'b1, {BODY_W{1'b0}}};
 
   // stream registers
@@ -60,6 +58,7 @@ module cmb_merge
   logic [KEY_W-1:0] loser3;
   logic [2:0] loser3_index;
   logic [2:0] winner;
+  logic [EXPERTS-1:0] winner_hot;
   logic rebuild;
 
   // stream summaries
@@ -154,8 +153,7 @@ module cmb_merge
   end
 
   // replay of the last winner's path
-  // The stored loser at a node always comes from the other side of the path,
-  // so the side bit of the winner decides ties in place of the expert number.
+  logic [EXPERTS-1:0] beats1;
   logic [KEY_W-1:0] challenger;
   logic [KEY_W-1:0] stored1;
   logic [KEY_W-1:0] stored2;
@@ -175,10 +173,27 @@ module cmb_merge
   logic [KEY_W-1:0] drop3;
   logic [2:0] drop3_index;
 
+  // Every leaf is compared with its own first stored loser, so that the
+  // challenger select runs beside the first comparison and not ahead of it.
+  // A stored loser always comes from the other side of the path, so the side
+  // bit decides ties in place of the expert number.
   always_comb begin
-    challenger = leaf[winner];
+    for (int e = 0; e < EXPERTS; e++) begin
+      if (e % 2 == 1) begin
+        beats1[e] = leaf[e] < loser1[e/2];
+      end else begin
+        beats1[e] = leaf[e] <= loser1[e/2];
+      end
+    end
+  end
+
+  always_comb begin
+    challenger = '0;
+    for (int e = 0; e < EXPERTS; e++) begin
+      challenger = challenger | (leaf[e] & {KEY_W{winner_hot[e]}});
+    end
     stored1 = loser1[winner[2:1]];
-    wins1 = winner[0] ? challenger < stored1 : challenger <= stored1;
+    wins1 = |(beats1 & winner_hot);
     rise1 = wins1 ? challenger : stored1;
     rise1_index = wins1 ? winner[0] : loser1_index[winner[2:1]];
     drop1 = wins1 ? stored1 : challenger;
@@ -220,68 +235,110 @@ module cmb_merge
     pop_last = |(top & last_row);
   end
 
-  // next offer of every stream
+  // next offer of every stream, with token 0 where nothing is stored
+  logic [EXPERTS-1:0] rows_present;
   logic [EXPERTS-1:0][TOKEN_W-1:0] rows_token;
-  logic [EXPERTS-1:0][BODY_W-1:0] rows_body;
-  logic [EXPERTS-1:0][BODY_W-1:0] done_body;
-  logic [EXPERTS-1:0][BODY_W-1:0] popped_body;
-  logic [EXPERTS-1:0][BODY_W-1:0] steady_body;
   logic [EXPERTS-1:0] popped_present;
+  logic [EXPERTS-1:0][TOKEN_W-1:0] popped_token;
   logic [EXPERTS-1:0] steady_present;
-  logic [EXPERTS-1:0][BODY_W-1:0] body_next;
-  logic [EXPERTS-1:0] present_next;
+
+  always_comb begin
+    for (int e = 0; e < EXPERTS; e++) begin
+      rows_present[e] = has1[e] || write[e];
+      if (has1[e]) begin
+        rows_token[e] = head[e][TOKEN_W:1];
+      end else if (write[e]) begin
+        rows_token[e] = store_token;
+      end else begin
+        rows_token[e] = '0;
+      end
+      popped_present[e] = head_end[e] || has2[e] || write[e];
+      if (head_end[e]) begin
+        popped_token[e] = '0;
+      end else if (has2[e]) begin
+        popped_token[e] = next[e][TOKEN_W:1];
+      end else if (write[e]) begin
+        popped_token[e] = store_token;
+      end else begin
+        popped_token[e] = '0;
+      end
+      steady_present[e] = state[e] != ROWS || rows_present[e];
+    end
+  end
+
+  // Each field of a key is built apart. A stream in the marker state is always
+  // the retiring winner at a pass end, so the token never waits for pass_end.
+  logic [EXPERTS-1:0] active_stay;
+  logic [EXPERTS-1:0] active_after;
   logic [EXPERTS-1:0] active_next;
+  logic [EXPERTS-1:0] retired;
+  logic [EXPERTS-1:0] present_next;
   logic [EXPERTS-1:0][KEY_W-1:0] leaf_next;
 
   always_comb begin
-    for (int e = 0; e < EXPERTS; e++) begin
-      rows_token[e] = (!has1[e] && write[e]) ? store_token : head[e][TOKEN_W:1];
-      rows_body[e] = {2'b00, rows_token[e]};
-      done_body[e] = (has1[e] || write[e]) ? {2'b10, rows_token[e]} : EMPTY_DONE_BODY;
-      if (head_end[e]) begin
-        popped_body[e] = MARKER_BODY;
-      end else if (!has2[e] && write[e]) begin
-        popped_body[e] = {2'b00, store_token};
-      end else begin
-        popped_body[e] = {2'b00, next[e][TOKEN_W:1]};
-      end
-      popped_present[e] = head_end[e] || has2[e] || write[e];
-      case (state[e])
-        ROWS: steady_body[e] = rows_body[e];
-        MARKER: steady_body[e] = MARKER_BODY;
-        default: steady_body[e] = done_body[e];
-      endcase
-      steady_present[e] = state[e] != ROWS || has1[e] || write[e];
-    end
-  end
-
-  always_comb begin
-    if (pass_end && end_mask_valid) begin
-      active_next = end_mask;
-    end else if (now_mask_valid) begin
-      active_next = now_mask;
-    end else begin
-      active_next = active;
-    end
+    active_stay = now_mask_valid ? now_mask : active;
+    active_after = end_mask_valid ? end_mask : active;
+    active_next = pass_end ? active_after : active_stay;
+    retired = top & {EXPERTS{retire}};
     for (int e = 0; e < EXPERTS; e++) begin
       if (pop[e]) begin
-        body_next[e] = popped_body[e];
+        leaf_next[e][TOKEN_W-1:0] = popped_token[e];
+      end else if (state[e] == MARKER && !retired[e]) begin
+        leaf_next[e][TOKEN_W-1:0] = '0;
+      end else begin
+        leaf_next[e][TOKEN_W-1:0] = rows_token[e];
+      end
+
+      if (pop[e]) begin
+        leaf_next[e][NEXT_PASS] = 1'b0;
+        leaf_next[e][MARK] = head_end[e];
         present_next[e] = popped_present[e];
       end else if (pass_end) begin
-        body_next[e] = rows_body[e];
-        present_next[e] = has1[e] || write[e];
-      end else if (retire && top[e]) begin
-        body_next[e] = done_body[e];
+        leaf_next[e][NEXT_PASS] = 1'b0;
+        leaf_next[e][MARK] = 1'b0;
+        present_next[e] = rows_present[e];
+      end else if (retired[e]) begin
+        leaf_next[e][NEXT_PASS] = 1'b1;
+        leaf_next[e][MARK] = !rows_present[e];
         present_next[e] = 1'b1;
       end else begin
-        body_next[e] = steady_body[e];
+        leaf_next[e][NEXT_PASS] = state[e] == DONE;
+        leaf_next[e][MARK] = state[e] == MARKER || (state[e] == DONE && !rows_present[e]);
         present_next[e] = steady_present[e];
       end
-      leaf_next[e] = {!(active_next[e] && present_next[e]), body_next[e]};
+
+      leaf_next[e][KEY_W-1] = !(active_next[e] && present_next[e]);
     end
   end
 
-  // rebuild the tree after any change away from the winner's leaf
+  // head and next shadow the two oldest entries of the key store
+  logic [EXPERTS-1:0][TOKEN_W:0] head_popped;
+  logic [EXPERTS-1:0][TOKEN_W:0] head_kept;
+  logic [EXPERTS-1:0][TOKEN_W:0] next_popped;
+  logic [EXPERTS-1:0][TOKEN_W:0] next_kept;
+
+  always_comb begin
+    for (int e = 0; e < EXPERTS; e++) begin
+      if (has2[e]) begin
+        head_popped[e] = next[e];
+      end else if (write[e]) begin
+        head_popped[e] = {store_token, store_end};
+      end else begin
+        head_popped[e] = head[e];
+      end
+      if (has3[e]) begin
+        next_popped[e] = third_entry[e];
+      end else if (has2[e] && write[e]) begin
+        next_popped[e] = {store_token, store_end};
+      end else begin
+        next_popped[e] = next[e];
+      end
+      head_kept[e] = (!has1[e] && write[e]) ? {store_token, store_end} : head[e];
+      next_kept[e] = (has1[e] && !has2[e] && write[e]) ? {store_token, store_end} : next[e];
+    end
+  end
+
+  // rebuild the tree after any change away from the winner's leaf, and after every mask load
   logic empty_write;
   logic empty_done;
   logic mask_change;
@@ -295,7 +352,7 @@ module cmb_merge
         empty_done = 1'b1;
       end
     end
-    mask_change = (pass_end && end_mask_valid && end_mask != active) || (now_mask_valid && now_mask != active);
+    mask_change = (pass_end && end_mask_valid) || now_mask_valid;
     rebuild_next = mask_change || empty_write || (pass_end && empty_done);
   end
 
@@ -344,8 +401,6 @@ module cmb_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       leaf <= {EXPERTS{NO_KEY}};
-      head <= '0;
-      next <= '0;
       state <= {EXPERTS{ROWS}};
       active <= '0;
       ready <= 1'b0;
@@ -356,6 +411,7 @@ module cmb_merge
       loser3 <= NO_KEY;
       loser3_index <= '0;
       winner <= '0;
+      winner_hot <= EXPERTS'(1);
       rebuild <= 1'b1;
     end else begin
       leaf <= leaf_next;
@@ -368,37 +424,26 @@ module cmb_merge
       loser3 <= loser3_next;
       loser3_index <= loser3_index_next;
       winner <= top_index;
+      winner_hot <= top;
       rebuild <= rebuild_next;
 
       for (int e = 0; e < EXPERTS; e++) begin
-        // head and next shadow the two oldest entries of the key store
-        if (pop[e]) begin
-          if (has2[e]) begin
-            head[e] <= next[e];
-          end else if (write[e]) begin
-            head[e] <= {store_token, store_end};
-          end
-          if (has3[e]) begin
-            next[e] <= third_entry[e];
-          end else if (has2[e] && write[e]) begin
-            next[e] <= {store_token, store_end};
-          end
-        end else if (write[e]) begin
-          if (!has1[e]) begin
-            head[e] <= {store_token, store_end};
-          end else if (!has2[e]) begin
-            next[e] <= {store_token, store_end};
-          end
-        end
-
         if (pass_end) begin
           state[e] <= ROWS;
         end else if (pop[e] && head_end[e]) begin
           state[e] <= MARKER;
-        end else if (retire && top[e]) begin
+        end else if (retired[e]) begin
           state[e] <= DONE;
         end
       end
+    end
+  end
+
+  // head and next hold no reset, because nothing reads them while the stream is empty
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < EXPERTS; e++) begin
+      head[e] <= pop[e] ? head_popped[e] : head_kept[e];
+      next[e] <= pop[e] ? next_popped[e] : next_kept[e];
     end
   end
 

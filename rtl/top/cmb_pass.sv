@@ -29,6 +29,7 @@ module cmb_pass
 );
 
   // where the pending and the written mask stand against the current pass
+  // pass_after is a register of its own to keep the increment out of the mask compares
   logic [15:0] pass_after;
   logic pending_for_next;
   logic pending_for_this;
@@ -38,7 +39,6 @@ module cmb_pass
   logic write_behind;
 
   always_comb begin
-    pass_after = pass + 1'b1;
     pending_for_next = pending && pending_pass == pass_after;
     pending_for_this = pending && pending_pass == pass;
     pending_behind = pending && 16'(pending_pass - pass) >= 16'h8000;
@@ -70,6 +70,7 @@ module cmb_pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass <= '0;
+      pass_after <= 16'd1;
       between <= 1'b1;
       pending <= 1'b0;
       pending_mask <= '0;
@@ -87,6 +88,7 @@ module cmb_pass
 
       if (pass_end) begin
         pass <= pass_after;
+        pass_after <= pass_after + 1'b1;
         between <= 1'b1;
         rows_last <= rows_current;
         rows_current <= '0;
