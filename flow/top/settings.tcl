@@ -28,7 +28,7 @@ set edge_pin_layer M5
 
 # placement
 set merge_modules {u_merge. u_pass.}
-set merge_center 100.0
+set merge_center 65.0
 set merge_density 0.5
 set spine_rows 4
 set place_density 0.70
