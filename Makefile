@@ -2,6 +2,10 @@ include tools/tools.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := part-place
+
+ci:
+	bash scripts/ci_checks.sh
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -32,7 +36,8 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
-.PHONY: part-synth part-floorplan part-global-place part-place part-check part-picture part-eqcheck part-early part-ci
+.PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-check part-check-floorplan part-cases \
+  part-picture part-eqcheck part-early
 
 part-synth: $(PART_NETLIST)
 $(PART_NETLIST): $(PART_RTL) tools/cmb_part_synth.tcl $(PART_SDC)
@@ -47,6 +52,8 @@ part-global-place: $(PART_OUT)/global_place.odb
 $(PART_OUT)/global_place.odb: $(PART_OUT)/floorplan.odb flow/part_global_place.tcl
 	$(call layout_step,flow/part_global_place.tcl,$(PART_OUT)/global_place.log)
 
+part-gpl: part-global-place
+
 part-place: $(PART_OUT)/detail_place.odb
 $(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_place.tcl
 	$(call layout_step,flow/part_detail_place.tcl,$(PART_OUT)/detail_place.log)
@@ -57,6 +64,8 @@ part-eqcheck: $(PART_OUT)/detail_place.odb
 
 part-check: $(PART_OUT)/detail_place.odb
 	scripts/check_floorplan $(PART_OUT)/detail_place.def --settings flow/part_settings.tcl --lef $(LEF_FILES)
+
+part-check-floorplan: part-check part-cases
 
 part-early: $(PART_OUT)/detail_place.odb
 	signoff run signoff/cmb_part.toml --early $(PART_OUT)/detail_place.def

@@ -61,14 +61,16 @@ proc report_utilization {} {
   set used 0.0
   set cells 0
   set flops 0
+  set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match *_SL [$master getName]]} { incr slvt }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getType] in {CORE CORE_WELLTAP CORE_TIEHIGH CORE_TIELOW ENDCAP BLOCK} || [$master isCore]} { incr cells }
+    incr cells
     if {[string match SDFH* [$master getName]]} { incr flops }
   }
-  set line [format "utilization %.1f%% (%.1f of %.1f um2), %d cells, %d scan flops" \
-    [expr {100 * $used / $core_area}] $used $core_area $cells $flops]
+  set line [format "utilization %.1f%% (%.1f of %.1f um2), %d cells, %d scan flops, %.1f%% SLVT" \
+    [expr {100 * $used / $core_area}] $used $core_area $cells $flops [expr {100.0 * $slvt / $cells}]]
   puts $line
   set channel [open $::out/utilization.txt w]
   puts $channel $line
