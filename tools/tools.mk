@@ -16,12 +16,13 @@ layout_step = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit
 equivalence_reference = $(SYNTHESIS) ref --top $(1) $(foreach lib,$(LIBS_SS) $(MACRO_LIB_TT),--lib $(lib)) --threads $(THREADS) \
   $(foreach port,$(4),--remove-port $(port)) --findings $(3)/findings.txt -o $(3)/ref.v $(2)
 
-# $(call equivalence_check,FOLDER) runs in FOLDER, whose job file names its inputs one folder below
+# $(call equivalence_check,FOLDER,STATUS) runs in FOLDER, whose job file names its inputs one folder below, and
+# passes only on that exit status: 0 for a proof, 1 for a difference, never 2, which is no answer
 equivalence_check = cd $(1) && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$?; \
-  tail -5 check.log; exit $$status
+  tail -3 check.log; test $$status -eq $(2)
 
-# $(call part_equivalence,FOLDER,NETLIST,STAGES,FILES): the placed netlist against the RTL, with scan held off
-# and the scan outputs taken off both sides. FOLDER must be a real path, not one through a link.
+# $(call part_equivalence,FOLDER,NETLIST,STAGES,FILES,STATUS): the placed netlist against the RTL, with scan held
+# off and the scan outputs taken off both sides. FOLDER must be a real path, not one through a link.
 define part_equivalence
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(call equivalence_reference,cmb_part,$(4),$(1)/inputs,scan_out)
@@ -29,7 +30,7 @@ define part_equivalence
 	cp -r $(3) $(1)/inputs/stages
 	cp tools/cmb_part.eqcheck.yaml $(1)/job.yaml
 	echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(LIBS_SS) $(MACRO_LIB_TT)))]" >> $(1)/job.yaml
-	$(call equivalence_check,$(1))
+	$(call equivalence_check,$(1),$(5))
 endef
 comma := ,
 
