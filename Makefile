@@ -60,7 +60,7 @@ $(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_plac
 
 
 part-eqcheck: $(PART_OUT)/detail_place.odb
-	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL))
+	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
 
 part-check: $(PART_OUT)/detail_place.odb
 	scripts/check_floorplan $(PART_OUT)/detail_place.def --settings flow/part_settings.tcl --lef $(LEF_FILES)
@@ -88,6 +88,9 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 	! scripts/check_floorplan $(PART_OUT)/detail_place.def --settings tests/cases/cmb_part_wide_halo.tcl \
 	  --lef $(LEF_FILES) > $(PART_OUT)/cases/halo.txt
 	grep FAIL $(PART_OUT)/cases/halo.txt
+	sed -f tests/cases/cmb_part_inverted_gate.sed $(PART_OUT)/detail_place.v > $(PART_OUT)/cases/inverted_gate.v
+	! cmp -s $(PART_OUT)/detail_place.v $(PART_OUT)/cases/inverted_gate.v
+	$(call part_equivalence,$(realpath $(PART_OUT))/cases/eqcheck,$(PART_OUT)/cases/inverted_gate.v,$(PART_OUT)/synth/stages,$(PART_RTL),1)
 
 # top level
 include tools/top.mk
