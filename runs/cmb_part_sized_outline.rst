@@ -83,7 +83,7 @@ The worst path after detailed placement runs through the second accumulation lev
                                1117.1   data required time
                                  73.4   slack (MET)
 
-Every path within 10 ps of the worst lies inside the first or second level adders. No path from a port or into a register file comes near: the command inputs, row inputs and sum outputs all have over 300 ps.
+Every path within 10 ps of the worst lies inside a first or second level adder, and the first hundred paths all end in the accumulators. The ports have room: row_valid has the least, 281 ps into its first register and 297 ps at the enable of the row clock gate, the sum outputs have 394 ps, and the register-file pins over 860 ps.
 
 Not checked
 -----------
