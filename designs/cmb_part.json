@@ -10,7 +10,7 @@
     "rtl/part/cmb_part_segment.sv",
     "rtl/part/cmb_part_add_align.sv",
     "rtl/part/cmb_part_add_round.sv",
-    "rtl/part/cmb_part_adder.sv",
+    "rtl/part/cmb_part_level.sv",
     "rtl/part/cmb_part_accumulator.sv",
     "rtl/part/cmb_part_round.sv",
     "rtl/part/cmb_part.sv"
