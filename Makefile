@@ -58,7 +58,6 @@ part-place: $(PART_OUT)/detail_place.odb
 $(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_place.tcl
 	$(call layout_step,flow/part_detail_place.tcl,$(PART_OUT)/detail_place.log)
 
-
 part-eqcheck: $(PART_OUT)/detail_place.odb
 	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
 

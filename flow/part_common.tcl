@@ -31,7 +31,7 @@ proc read_constraints {file} {
 
 proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # clock nets will route on M5, whose resistance is well under the platform's clock estimate
+  # Clock nets are estimated on M5, whose resistance is well under the platform's figure for clock wires.
   set_wire_rc -clock -layer M5
 }
 

@@ -18,6 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set top_edge $core_top
+set macros {}
 foreach name $macro_names {
   set found {}
   foreach inst [$block getInsts] {
@@ -32,13 +33,13 @@ foreach name $macro_names {
   set y [expr {$top_edge - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orient -exact
   $inst setPlacementStatus FIRM
+  lappend macros $inst
   set top_edge $y
 }
 
 # keep-outs beside the register files
 lassign $macro_halo halo_x halo_y
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+foreach inst $macros {
   set box [$inst getBBox]
   odb::dbBlockage_create $block \
     [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
@@ -47,14 +48,13 @@ foreach inst [$block getInsts] {
 }
 
 # macro legality
-set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
 set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "[$inst getName] lies outside the core"
   }
-  set grid [[ord::get_db_tech] getManufacturingGrid]
   if {[$box xMin] % $grid || [$box yMin] % $grid} { error "[$inst getName] is off the manufacturing grid" }
   if {[$inst getOrient] ne $macro_orient} { error "[$inst getName] is in [$inst getOrient], not $macro_orient" }
   foreach other $macros {

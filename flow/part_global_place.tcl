@@ -6,7 +6,7 @@ read_constraints $env(PART_SDC)
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The input and output ports keep the buffers that the top's budget assumes, placed beside their pins.
+# Every port gets a buffer beside its pin, so the top sees one small load and one known drive whatever lies behind it.
 buffer_ports
 
 global_placement -timing_driven -routability_driven -density $place_density
