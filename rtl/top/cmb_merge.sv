@@ -276,7 +276,7 @@ module cmb_merge
   logic [EXPERTS-1:0][KEY_W-1:0] leaf_next;
 
   always_comb begin
-    active_stay = now_mask_valid ? now_mask : active;
+    active_stay = (now_mask_valid && !pop_row) ? now_mask : active;
     active_after = end_mask_valid ? end_mask : active;
     active_next = pass_end ? active_after : active_stay;
     retired = top & {EXPERTS{retire}};
@@ -352,7 +352,7 @@ module cmb_merge
         empty_done = 1'b1;
       end
     end
-    mask_change = (pass_end && end_mask_valid) || now_mask_valid;
+    mask_change = (pass_end && end_mask_valid) || (now_mask_valid && !pop_row);
     rebuild_next = mask_change || empty_write || (pass_end && empty_done);
   end
 

@@ -33,24 +33,26 @@ module cmb_pass
   logic [15:0] pass_after;
   logic pending_for_next;
   logic pending_for_this;
-  logic pending_behind;
   logic write_for_next;
   logic write_for_this;
   logic write_behind;
+  logic write_behind_after;
 
   always_comb begin
     pending_for_next = pending && pending_pass == pass_after;
     pending_for_this = pending && pending_pass == pass;
-    pending_behind = pending && 16'(pending_pass - pass) >= 16'h8000;
     write_for_next = mask_write && write_pass == pass_after;
     write_for_this = mask_write && write_pass == pass;
-    write_behind = mask_write && 16'(write_pass - pass) >= 16'h8000;
+    write_behind = 16'(write_pass - pass) >= 16'h8000;
+    write_behind_after = 16'(write_pass - pass_after) >= 16'h8000;
   end
 
-  // A pending mask that loads in this cycle wins over a write in the same cycle,
-  // and the write then becomes the pending mask.
+  // Masks are judged against the pass and the between state that hold after
+  // this cycle, so a write that meets the first pop of its pass is late.
+  // A pending mask that loads in this cycle wins over a write in the same
+  // cycle, and the write then becomes the pending mask whatever it names.
+  logic still_between;
   logic pending_loads;
-  logic pending_late;
   logic write_loads;
   logic write_late;
 
@@ -60,11 +62,15 @@ module cmb_pass
     now_mask_valid = between && (pending_for_this || write_for_this);
     now_mask = pending_for_this ? pending_mask : write_mask;
 
-    pending_loads = pass_end ? pending_for_next : between && pending_for_this;
-    pending_late = !pending_loads && ((pending_for_this && !between) || pending_behind);
-    write_loads = !pending_loads && (pass_end ? write_for_next : between && write_for_this);
-    write_late = !pending_loads && !write_loads && ((write_for_this && !between) || write_behind);
-    mask_late = pending_late || write_late;
+    still_between = between && !pop_row;
+    pending_loads = pass_end ? pending_for_next : still_between && pending_for_this;
+    write_loads = !pending_loads && (pass_end ? write_for_next : still_between && write_for_this);
+    if (pass_end) begin
+      write_late = !pending_loads && mask_write && write_behind_after;
+    end else begin
+      write_late = !pending_loads && !write_loads && ((write_for_this && !still_between) || (mask_write && write_behind));
+    end
+    mask_late = write_late;
   end
 
   always_ff @(posedge clk) begin
@@ -78,11 +84,11 @@ module cmb_pass
       rows_last <= '0;
       rows_current <= '0;
     end else begin
-      if (mask_write) begin
-        pending <= pending_loads || !(write_loads || write_late);
+      if (mask_write && !write_late) begin
+        pending <= !write_loads;
         pending_mask <= write_mask;
         pending_pass <= write_pass;
-      end else if (pending_loads || pending_late) begin
+      end else if (pending_loads) begin
         pending <= 1'b0;
       end
 
