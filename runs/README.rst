@@ -30,5 +30,39 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (11.8 % of tracks used)
      - not routed
      - 43.2 x 131.22 um, 5,669 um2
+   * - `top-1 <top_first_place.rst>`_
+     - detailed placement
+     - +44.5 / +35.2 ps
+     - 0
+     - +19.9 ps
+     - not reported
+     - not routed
+     - 406.08 x 162.0 um, 65,785 um2
+   * - `top-2 <top_merge_region.rst>`_
+     - detailed placement
+     - +47.5 / +27.8 ps
+     - 0
+     - +19.3 ps
+     - not reported
+     - not routed
+     - 406.08 x 162.0 um, 65,785 um2
+   * - `top-3 <top_merge_region.rst>`_
+     - detailed placement
+     - +43.1 / +100.1 ps
+     - 0
+     - +20.4 ps
+     - not reported
+     - not routed
+     - 406.08 x 162.0 um, 65,785 um2
+   * - `top-4 <top_sized_partition.rst>`_
+     - detailed placement
+     - +33.1 / +122.9 ps
+     - 0
+     - +24.2 ps
+     - 0 (1.6 % of tracks used)
+     - not routed
+     - 406.08 x 146.34 um, 59,426 um2
 
 The picture of part-2 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
+
+The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-4 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
