@@ -21,14 +21,19 @@ close $source
 close $target
 
 # Once the tree is built the port budgets count from the partition's mean leaf arrival.
-if {[file rootname [file tail $database]] in {cts route final}} {
+set stage [file rootname [file tail $database]]
+if {$stage in {cts route final}} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc
 if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 
 source $env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name cmb_part_$corner -cell_name cmb_part $out/cmb_part_$corner.lib
 if {$corner eq "SS"} {
