@@ -62,7 +62,15 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (1.6 % of tracks used)
      - not routed
      - 406.08 x 146.34 um, 59,426 um2
+   * - `top-5 <top_settled_rtl.rst>`_
+     - detailed placement
+     - +37.9 / +88.5 ps
+     - 0
+     - +22.5 ps
+     - 0 (1.6 % of tracks used)
+     - not routed
+     - 406.08 x 146.34 um, 59,426 um2
 
 The picture of part-2 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
 
-The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-4 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
+The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-5 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
