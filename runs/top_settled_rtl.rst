@@ -40,7 +40,7 @@ This run repeated top-4 on the top RTL of commit 15ee6c2, which changes the init
      - 1.6 %
      - 1.6 %
 
-The merge still sets the clock. The worst path runs from ``u_merge.leaf[106]`` to ``u_pass.pending`` through 33 logic cells and arrives at 1,012.7 ps. The replay from ``u_merge.leaf[106]`` to ``u_merge.leaf[81]`` takes 30 cells and 1,014.3 ps (+89.6 ps), the pop command ``u_pop.command_close`` 30 cells (+96.5 ps) and the read pointer ``u_key_store.expert[5].read_pointer[1]`` 31 cells (+93.9 ps). The pass control's new term adds about 35 ps to the worst path of top-4, so the loop's margin is now 88.5 ps at placement, before the clock tree and routing.
+The merge still sets the clock. The worst path runs from ``u_merge.leaf[106]`` to ``u_pass.pending`` through 33 logic cells and arrives at 1,012.7 ps. The replay from ``u_merge.leaf[106]`` to ``u_merge.leaf[81]`` takes 30 cells and 1,014.3 ps (+89.6 ps), the pop command ``u_pop.command_close`` 30 cells (+96.5 ps) and the read pointer ``u_key_store.expert[5].read_pointer[1]`` 31 cells (+93.9 ps). The worst arrival is 25 ps later than in top-4, which leaves the loop 88.5 ps at placement, before the clock tree and routing.
 
 Not checked
 -----------
