@@ -2,7 +2,7 @@ set design cmb_part
 
 # outline and rows
 set die_width 43.2
-set die_height 131.22
+set die_height 127.98
 set core_margin 0.54
 set site asap7sc7p5t
 
@@ -25,4 +25,4 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set target_utilization 0.53
 set place_density 0.62
 set tap_distance 25
-set placed_utilization {0.46 0.51}
+set placed_utilization {0.47 0.52}
