@@ -29,6 +29,18 @@ proc read_constraints {file} {
   if {$failed} { error $message }
 }
 
+proc check_constraints {stage} {
+  set file $::out/$stage.check_setup.txt
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $file
+  set channel [open $file]
+  set findings [string trim [read $channel]]
+  close $channel
+  if {$findings ne ""} {
+    puts $findings
+    error "check_setup found gaps in the constraints"
+  }
+}
+
 proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Clock nets are estimated on M5, whose resistance is well under the platform's figure for clock wires.

@@ -95,9 +95,7 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # constraints cover every endpoint
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $out/floorplan.check_setup.txt
-set findings [string trim [read [set channel [open $out/floorplan.check_setup.txt]]]][close $channel]
-if {$findings ne ""} { puts $findings; error "check_setup found gaps in the constraints" }
+check_constraints floorplan
 
 report_stage floorplan
 write_stage floorplan

@@ -18,6 +18,8 @@ repair_design
 estimate_parasitics -placement
 report_stage repaired
 
+check_constraints global_place
+
 # congestion estimate
 global_route -verbose -congestion_report_file $out/global_place.congestion.rpt -allow_congestion
 write_stage global_place

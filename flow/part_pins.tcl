@@ -32,9 +32,10 @@ proc bus_bits {pattern} {
 # south: valid, then the column group's inputs and outputs, each bus ascending west to east
 place_edge_pins [list row_valid {*}[bus_bits row_data] {*}[bus_bits sum_data]] south
 
-# north: scan, reset, clock and the spine commands
-set north_pins [concat [bus_bits scan_in] scan_en part_rst_n wr_valid [bus_bits wr_slot] [bus_bits wr_gate] \
-  clk rd_valid [bus_bits rd_slot] rd_close [bus_bits scan_out]]
+# north: scan and reset at the west end, the gate toward the multipliers, the clock at the middle for a balanced
+# tree, and the slots at the east end beside the register files' address pins
+set north_pins [concat [bus_bits scan_in] scan_en part_rst_n [bus_bits wr_gate] clk wr_valid [bus_bits wr_slot] \
+  rd_valid [bus_bits rd_slot] rd_close [bus_bits scan_out]]
 place_edge_pins $north_pins north
 
 set placed 0
