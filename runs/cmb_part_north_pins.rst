@@ -39,4 +39,4 @@ The worst paths still end at the first-level alignment registers, now those of c
    Endpoint: g_accumulator[0].u_accumulator.u_level1.small_aligned_q[11]$_DFF_P_
                                  73.1   slack (MET)
 
-Sixteen of the forty worst paths end there, and all forty end in the accumulators or the product registers. The gain of 31 ps is larger than the pin order alone explains: the pair flags' loads land closer together in this draw of the placement, which shows how much of part-4's loss was that path's placement. The alignment stage remains the path to watch after the tree.
+Sixteen of the forty worst paths end there, and all forty end in the accumulators or the product registers. The gain of 31 ps is most likely more than the pin order alone gives: the pair flags' loads land closer together in this draw of the placement, so much of part-4's loss was that one path's placement. The alignment stage remains the path to watch after the tree.
