@@ -1,20 +1,19 @@
-# Pins are spread evenly along each edge in the order of the network interface, on the edge layer's tracks.
+# Pins are spread evenly along an edge in the order given, each on the nearest track of the edge layer.
 proc place_edge_pins {names edge} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set pitch 0.048
-  set offset 0.012
-  set margin 1.0
-  set left [expr {[$die xMin] / double($dbu) + $margin}]
-  set span [expr {[$die dx] / double($dbu) - 2 * $margin}]
-  set step [expr {$span / max(1, [llength $names] - 1)}]
+  set layer [[ord::get_db_tech] findLayer $::edge_pin_layer]
+  set tracks [lsort -integer [[$block findTrackGrid $layer] getGridX]]
+  set margin [expr {round(1.0 * $dbu)}]
+  set left [expr {[$die xMin] + $margin}]
+  set step [expr {double([$die dx] - 2 * $margin) / max(1, [llength $names] - 1)}]
   set y [expr {$edge eq "south" ? 0.048 : [$die yMax] / double($dbu) - 0.048}]
   set index 0
   foreach name $names {
-    set x [expr {$left + $index * $step}]
-    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
-    place_pin -pin_name $name -layer $::edge_pin_layer -location [list $x $y] -pin_size {0.024 0.096}
+    set wanted [expr {$left + $index * $step}]
+    set x [lindex $tracks [lsearch -integer -bisect $tracks [expr {round($wanted)}]]]
+    place_pin -pin_name $name -layer $::edge_pin_layer -location [list [expr {double($x) / $dbu}] $y] -pin_size {0.024 0.096}
     incr index
   }
 }

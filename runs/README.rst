@@ -54,6 +54,14 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (11.9 % of tracks used)
      - not routed
      - 43.2 x 127.98 um, 5,529 um2
+   * - `part-6 <cmb_part_placement_spread.rst>`_
+     - detailed placement
+     - +93.0 / +92.3 ps
+     - 0
+     - +21.5 ps
+     - 0 (11.9 % of tracks used)
+     - not routed
+     - 43.2 x 127.98 um, 5,529 um2
    * - `top-1 <top_first_place.rst>`_
      - detailed placement
      - +44.5 / +35.2 ps
@@ -95,6 +103,6 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - not routed
      - 406.08 x 146.34 um, 59,426 um2
 
-The picture of part-5 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
+The picture of part-6 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
 
 The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-5 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
