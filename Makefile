@@ -67,6 +67,7 @@ part-check: $(PART_OUT)/detail_place.odb
 part-check-floorplan: part-check part-cases
 
 part-early: $(PART_OUT)/detail_place.odb
+	signoff validate signoff/cmb_part.toml
 	signoff run signoff/cmb_part.toml --early $(PART_OUT)/detail_place.def
 
 part-picture: $(PART_OUT)/detail_place.png
