@@ -22,7 +22,8 @@ set edge_pin_layer M5
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # placement
-set target_utilization 0.53
 set place_density 0.62
 set tap_distance 25
+
+# The tree and hold repair add about 1.7 points, so 52 % placed still ends near the 53 % target.
 set placed_utilization {0.47 0.52}
