@@ -49,7 +49,7 @@ $(PART_OUT)/floorplan.odb: $(PART_NETLIST) $(PART_FLOW) flow/part_floorplan.tcl 
 	$(call layout_step,flow/part_floorplan.tcl,$(PART_OUT)/floorplan.log)
 
 part-global-place: $(PART_OUT)/global_place.odb
-$(PART_OUT)/global_place.odb: $(PART_OUT)/floorplan.odb flow/part_global_place.tcl
+$(PART_OUT)/global_place.odb: $(PART_OUT)/floorplan.odb flow/part_global_place.tcl flow/part_scan_stitch.tcl
 	$(call layout_step,flow/part_global_place.tcl,$(PART_OUT)/global_place.log)
 
 part-gpl: part-global-place
@@ -88,6 +88,10 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 	! scripts/check_floorplan $(PART_OUT)/detail_place.def --settings tests/cases/cmb_part_wide_halo.tcl \
 	  --lef $(LEF_FILES) > $(PART_OUT)/cases/halo.txt
 	grep FAIL $(PART_OUT)/cases/halo.txt
+	sed -f tests/cases/cmb_part_broken_chain.sed $(PART_OUT)/detail_place.def > $(PART_OUT)/cases/broken_chain.def
+	! scripts/check_floorplan $(PART_OUT)/cases/broken_chain.def --settings flow/part_settings.tcl \
+	  --lef $(LEF_FILES) > $(PART_OUT)/cases/chain.txt
+	grep 'FAIL  chain' $(PART_OUT)/cases/chain.txt
 	sed -f tests/cases/cmb_part_inverted_gate.sed $(PART_OUT)/detail_place.v > $(PART_OUT)/cases/inverted_gate.v
 	! cmp -s $(PART_OUT)/detail_place.v $(PART_OUT)/cases/inverted_gate.v
 	$(call part_equivalence,$(realpath $(PART_OUT))/cases/eqcheck,$(PART_OUT)/cases/inverted_gate.v,$(PART_OUT)/synth/stages,$(PART_RTL),1)

@@ -13,6 +13,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_stage global_place
 
+# scan chains by location
+source flow/part_scan_stitch.tcl
+
 # size and buffer for slew, load and long wires
 repair_design
 estimate_parasitics -placement
