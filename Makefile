@@ -14,6 +14,7 @@ VTS := LVT RVT SLVT
 LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
   SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+LIBS_FF := $(subst _SS_,_FF_,$(LIBS_SS))
 MACRO_LIB_TT := $(LIB_DIR)/fakeregfile_128x64.lib
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -23,7 +24,7 @@ SIGNOFF_DIR := /opt/signoff
 # cells kept out of synthesis: the platform's congested cells, flops without a scan twin, latches
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
 
-export PLATFORM_DIR LEF_FILES MACRO_LIB_TT LIBS_SS SIGNOFF_DIR DONT_USE THREADS
+export PLATFORM_DIR LEF_FILES MACRO_LIB_TT LIBS_SS LIBS_FF SIGNOFF_DIR DONT_USE THREADS
 
 # partition
 PART_RTL ?= rtl/cmb_pkg.sv rtl/part/cmb_part_pkg.sv rtl/cmb_clock_gate.sv rtl/cmb_sram_128x64.sv \
@@ -36,7 +37,7 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
-.PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-check part-check-floorplan part-cases \
+.PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-cts part-check part-check-floorplan part-cases \
   part-picture part-eqcheck part-early
 
 part-synth: $(PART_NETLIST)
@@ -57,6 +58,10 @@ part-gpl: part-global-place
 part-place: $(PART_OUT)/detail_place.odb
 $(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_place.tcl
 	$(call layout_step,flow/part_detail_place.tcl,$(PART_OUT)/detail_place.log)
+
+part-cts: $(PART_OUT)/cts.odb
+$(PART_OUT)/cts.odb: $(PART_OUT)/detail_place.odb flow/part_cts.tcl
+	$(call layout_step,flow/part_cts.tcl,$(PART_OUT)/cts.log)
 
 part-eqcheck: $(PART_OUT)/detail_place.odb
 	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)

@@ -10,6 +10,16 @@ proc read_libraries {} {
   set_dont_use $::dont_use
 }
 
+# slow corner for setup, fast corner for hold; the register file has its typical view in both
+proc read_corner_libraries {} {
+  foreach lef $::env(LEF_FILES) { read_lef $lef }
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIB_TT)] { read_liberty -corner $corner $lib }
+  }
+  set_dont_use $::dont_use
+}
+
 # A query in the constraints that finds nothing stops the run, so a renamed port or cell can't drop its constraint.
 proc read_constraints {file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}

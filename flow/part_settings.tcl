@@ -27,3 +27,13 @@ set tap_distance 25
 
 # The tree and hold repair add about 1.7 points, so 52 % placed still ends near the 53 % target.
 set placed_utilization {0.47 0.52}
+
+# clock tree: SLVT buffers on M5 from the north-edge pin
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 30
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+
+# repair after the tree, in ps
+set setup_margin 25
+set hold_margin 15
