@@ -20,6 +20,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SIGNOFF_DIR := /opt/signoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # cells kept out of synthesis: the platform's congested cells, flops without a scan twin, latches
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
@@ -37,7 +38,7 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
-.PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-cts part-check part-check-floorplan part-cases \
+.PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-cts part-route part-final part-check part-check-floorplan part-cases \
   part-picture part-eqcheck part-early
 
 part-synth: $(PART_NETLIST)
@@ -62,6 +63,16 @@ $(PART_OUT)/detail_place.odb: $(PART_OUT)/global_place.odb flow/part_detail_plac
 part-cts: $(PART_OUT)/cts.odb
 $(PART_OUT)/cts.odb: $(PART_OUT)/detail_place.odb flow/part_cts.tcl
 	$(call layout_step,flow/part_cts.tcl,$(PART_OUT)/cts.log)
+
+part-route: $(PART_OUT)/route.odb
+$(PART_OUT)/route.odb: $(PART_OUT)/cts.odb flow/part_route.tcl
+	$(call layout_step,flow/part_route.tcl,$(PART_OUT)/route.log)
+
+part-final: $(PART_OUT)/final/cmb_part.gds
+$(PART_OUT)/final/cmb_part.odb: $(PART_OUT)/route.odb flow/part_final.tcl
+	PART_ROUTED=route $(call layout_step,flow/part_final.tcl,$(PART_OUT)/final.log)
+$(PART_OUT)/final/cmb_part.gds: $(PART_OUT)/final/cmb_part.odb flow/part_gds.py
+	$(KLAYOUT_PYTHON) flow/part_gds.py $(PART_OUT)/final/cmb_part.def $@ > $(PART_OUT)/gds.log 2>&1 || { tail -20 $(PART_OUT)/gds.log; exit 1; }
 
 part-eqcheck: $(PART_OUT)/detail_place.odb
 	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)

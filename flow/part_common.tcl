@@ -74,7 +74,7 @@ proc report_stage {name} {
   puts "$name: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
 }
 
-# cells, taps and macros over the core, as the sign-off placement figure counts them
+# cells, taps and macros over the core, fill left out, as the sign-off placement figure counts them
 proc report_utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -86,6 +86,7 @@ proc report_utilization {} {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
     if {[string match *_SL [$master getName]]} { incr slvt }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells

@@ -17,6 +17,8 @@ set clock_layers M4-M6
 set top_layer M6
 set supply_pin_layer M6
 set edge_pin_layer M5
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # cells that repair may not pick: the platform's congested ones, flops without a scan twin, latches
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
