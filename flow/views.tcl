@@ -22,6 +22,7 @@ close $target
 
 # Once the tree is built the port budgets count from the partition's mean leaf arrival.
 set stage [file rootname [file tail $database]]
+if {[file tail [file dirname $database]] eq "final"} { set stage final }
 if {$stage in {cts route final}} {
   set ::clock_tree_built 1
 }

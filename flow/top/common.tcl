@@ -34,3 +34,16 @@ proc report_stage {name} {
   report_cell_usage > $::out/$name.cells.txt
   puts "$name: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
 }
+
+# Both corners for the tree and its repairs: setup at the slow one, hold at both.
+proc read_corner_libraries {} {
+  foreach lef $::env(LEF_FILES) { read_lef $lef }
+  read_lef $::env(PART_LEF)
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib $::env(LIBS_SS) { read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib] }
+    read_liberty -corner $corner $::env(MACRO_LIB_TT)
+    read_liberty -corner $corner $::env(VIEW_OUT)/cmb_part_$corner.lib
+  }
+  set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+}

@@ -13,6 +13,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_stage global_place
 
+# scan chains by location
+source flow/top/scan_chains.tcl
+
+# Scan paths are repaired along with the functional ones, and scan_en gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+
 # size and buffer for slew, load and long wires
 repair_design
 estimate_parasitics -placement

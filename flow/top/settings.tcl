@@ -32,4 +32,23 @@ set merge_center 65.0
 set merge_density 0.5
 set spine_rows 4
 set place_density 0.70
+
+# scan
+set scan_column_width 6.0
 set tap_distance 25
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_max_slew 45
+
+# Interface registers are trimmed up to their partitions' leaf arrival by a buffer chain, whose last cell
+# drives the group and whose earlier cells are small steps of about 15 ps at SS.
+set clock_trim_last BUFx4_ASAP7_75t_R
+set clock_trim_buffer BUFx2_ASAP7_75t_R
+set clock_trim_tolerance 7.0
+
+# repair
+set setup_margin 15
+set hold_margin 12
