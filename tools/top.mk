@@ -9,7 +9,7 @@ TOP_FLOW := flow/top/settings.tcl flow/top/common.tcl
 VIEW_OUT := $(PART_OUT)/views
 PART_VIEW_SS := $(VIEW_OUT)/cmb_part_SS.lib
 PART_LEF := $(VIEW_OUT)/cmb_part.lef
-PART_PLACED = $(firstword $(wildcard $(addprefix $(PART_OUT)/,final.odb route.odb cts.odb detail_place.odb)))
+PART_PLACED = $(firstword $(wildcard $(addprefix $(PART_OUT)/,final/cmb_part.odb route.odb cts.odb detail_place.odb)))
 corner_libs = $(subst _SS_,_$(1)_,$(LIBS_SS)) $(MACRO_LIB_TT)
 
 # Until the partition has a timing view, synthesis reads its source for the ports of the black box.
@@ -17,7 +17,7 @@ TOP_SYNTH_RTL = $(TOP_RTL) $(if $(wildcard $(PART_VIEW_SS)),,$(PART_RTL))
 
 export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
-.PHONY: part-views top-synth top-floorplan top-global-place top-place top-picture top-early top-cases
+.PHONY: part-views top-synth top-floorplan top-global-place top-place top-cts top-picture top-early top-cases
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
@@ -65,3 +65,7 @@ top-cases: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS)
 	! TOP_OUT=$(TOP_OUT)/cases TOP_SDC=tests/cases/top_credit_unconstrained.sdc \
 	  $(LAYOUT) -log $(TOP_OUT)/cases/credit.log flow/top/floorplan.tcl > /dev/null 2>&1
 	grep -B3 'check_setup found gaps' $(TOP_OUT)/cases/credit.log
+
+top-cts: $(TOP_OUT)/cts.odb
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/detail_place.odb $(VIEW_OUT)/cmb_part_FF.lib flow/top/cts.tcl
+	$(call layout_step,flow/top/cts.tcl,$(TOP_OUT)/cts.log)
