@@ -56,9 +56,12 @@ read_constraints $env(PART_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Scan is off by case analysis in the functional constraints. Freeing it here times the shift paths too, so that
-# the flop-to-flop scan links get hold repair, which sign-off checks in the shift mode.
+# Scan is off by case analysis in the functional constraints. Freeing it here, with the enable at the scan
+# ports' share of the period, times the shift paths too, so that the scan links and the enable get hold repair,
+# which sign-off checks in the shift mode.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 470.4 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

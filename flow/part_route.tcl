@@ -14,8 +14,10 @@ global_route -congestion_report_file $out/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
-# repair on the router's wires, shift links included
+# repair on the router's wires, shift paths included as at the tree
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 470.4 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

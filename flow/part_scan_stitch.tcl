@@ -46,6 +46,31 @@ proc output_net {inst pin} {
   return $net
 }
 
+# A port buffer at the pin, kept through repair, so that the port meets one known load. The buffering step of
+# placement leaves out unread inputs and inputs under case analysis, which the scan ports are.
+proc port_buffer {port name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set net [port_net $port]
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMax] - [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  return $buffered
+}
+
+port_buffer scan_en scan_en
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops [list [lindex [center $inst] 0] $inst] }
@@ -54,7 +79,6 @@ set flops [lmap item [lsort -integer -index 0 $flops] { lindex $item 1 }]
 set chains [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
 if {!$chains || [llength $flops] < 2 * $chains} { error "[llength $flops] scan flops for $chains chains" }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $out/scan_chains.txt w]
 puts $report "chain flops inverted first last"
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -64,16 +88,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set order [concat [serpentine [lrange $band 0 $half-1] south] [serpentine [lrange $band $half end] north]]
 
-  # scan input through its own port buffer, placed at the pin
-  set in_net [port_net scan_in\[$chain\]]
-  set buffer [odb::dbInst_create $block $buffer_master scan_in${chain}_buffer]
-  set buffered [odb::dbNet_create $block scan_in${chain}_buffered]
-  [$buffer findITerm A] connect $in_net
-  [$buffer findITerm Y] connect $buffered
-  set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  $buffer setLocation [$pin_box xMin] [expr {[$core yMax] - [$buffer_master getHeight]}]
-  $buffer setPlacementStatus PLACED
+  set buffered [port_buffer scan_in\[$chain\] scan_in${chain}]
 
   # flop to flop, each SI from the QN before it
   set previous $buffered
