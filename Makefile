@@ -114,3 +114,4 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 
 # top level
 include tools/top.mk
+-include tools/checks.mk
