@@ -1,0 +1,138 @@
+set out $env(FLAT_OUT)
+set period 1176.0
+set partitions {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
+set clock_budget 15.0
+set port_window [expr {0.05 * $period}]
+
+proc corner_libraries {corner} {
+  set libs [lmap lib $::env(LIBS_SS) { string map [list _SS_ _${corner}_] $lib }]
+  concat $libs $::env(MACRO_LIB_TT)
+}
+
+# one level: its netlist, and wires estimated from placement where no extracted parasitics exist
+if {[info exists env(FLAT_LEVEL)]} {
+  set level $env(FLAT_LEVEL)
+  foreach lib [corner_libraries SS] { read_liberty $lib }
+  if {$level eq "cmb_top"} { read_liberty $env(VIEW_OUT)/cmb_part_SS.lib }
+  read_db $env(FLAT_LEVEL_DB)
+  write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL* DECAP*}] $out/$level.v
+  source $env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement -spef_file $out/$level.estimated.spef
+  puts "$level: netlist and estimated parasitics from $env(FLAT_LEVEL_DB)"
+  exit
+}
+
+# both levels linked, each partition instance annotated from its own level's parasitics
+set mode $env(FLAT_MODE)
+set corner $env(FLAT_CORNER)
+foreach lib [corner_libraries $corner] { read_liberty $lib }
+read_verilog $env(FLAT_PART_NETLIST)
+read_verilog $env(FLAT_TOP_NETLIST)
+link_design -hier cmb_top
+read_spef $env(FLAT_TOP_SPEF)
+foreach instance $partitions { read_spef -path $instance $env(FLAT_PART_SPEF) }
+set ::clock_tree_built 1
+read_sdc constraints/cmb_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set failures 0
+proc judge {passed message} {
+  puts "[expr {$passed ? {ok  } : {FAIL}}]  $::mode $::corner  $message"
+  if {!$passed} { incr ::failures }
+}
+puts "parasitics: partition $env(FLAT_PART_SOURCE), top $env(FLAT_TOP_SOURCE)"
+
+# worst setup and hold paths across the partition boundary
+set boundary {}
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin is_clock]} continue
+    lappend boundary $pin
+  }
+}
+set report $out/$mode.$corner.paths.txt
+foreach {side name} {max setup min hold} {
+  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    judge 0 "$name: no constrained path crosses the partition boundary"
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [get_property $worst slack]
+  judge [expr {$slack >= 0}] [format "%s slack %+.1f ps across the boundary, %s to %s" $name $slack \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  report_checks -through $boundary -path_delay $side -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+}
+
+# clock arrival at a register, midway between its early and late rising edges
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    set instance [get_property $pin instance]
+    set cell [get_property $instance ref_name]
+    if {![string match SDFH* $cell]} continue
+    foreach clock_pin [get_pins -of_objects $instance] {
+      if {[get_property $clock_pin is_register_clock]} { lappend found $clock_pin }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc registers_after {objects} {
+  clock_pins [get_fanout -from $objects -endpoints_only]
+}
+
+proc registers_before {objects} {
+  clock_pins [get_fanin -to $objects -startpoints_only]
+}
+
+# Each interface has port registers at both levels. Those of the top must sit within the clock budget of the
+# partitions' mean arrival, and all of them within the port-register window of the interface's mean.
+proc interface {name pins} {
+  set top {}
+  set part {}
+  foreach pin $pins {
+    set time [arrival $pin]
+    if {[string match u_part* [get_full_name $pin]]} { lappend part $time } else { lappend top $time }
+  }
+  if {![llength $top] || ![llength $part]} {
+    judge 0 "$name: [llength $top] top and [llength $part] partition port registers found"
+    return
+  }
+  set all [concat $top $part]
+  set part_mean [expr {[tcl::mathop::+ {*}$part] / [llength $part]}]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set top_offset [tcl::mathfunc::max {*}[lmap time $top { expr {abs($time - $part_mean)} }]]
+  set window [tcl::mathfunc::max {*}[lmap time $all { expr {abs($time - $mean)} }]]
+  set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  judge [expr {$top_offset <= $::clock_budget && $window <= $::port_window}] [format \
+    "%s: %d top and %d partition registers, spread %.1f ps, top at most %.1f ps from the partitions' mean (budget %.0f), all within %.1f ps of the mean (window %.1f)" \
+    $name [llength $top] [llength $part] $spread $top_offset $::clock_budget $window $::port_window]
+}
+
+# The walk from a port stops at a partition's pins, so each level's registers are found from its own side.
+proc partition_pins {patterns} {
+  set found {}
+  foreach instance $::partitions {
+    foreach pattern $patterns { lappend found {*}[get_pins $instance/$pattern] }
+  }
+  return $found
+}
+set row_pins [partition_pins {row_valid row_data*}]
+set sum_pins [partition_pins {sum_data*}]
+set command_pins [partition_pins {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close part_rst_n}]
+interface "row input" [concat [registers_after [get_ports {row_valid row_token* row_expert* row_gate* row_end}]] \
+  [registers_after $row_pins]]
+interface "sum output" [concat [registers_before [get_ports {sum_valid sum_token* sum_end}]] [registers_before $sum_pins]]
+interface "spine to command" [concat [registers_before $command_pins] [registers_after $command_pins]]
+
+if {$failures} {
+  puts "FLAT TIMING FAIL $mode $corner $failures"
+  exit 1
+}
+puts "FLAT TIMING PASS $mode $corner"
