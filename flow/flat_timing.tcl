@@ -9,13 +9,13 @@ proc corner_libraries {corner} {
   concat $libs $::env(MACRO_LIB_TT)
 }
 
-# one level: its netlist, and wires estimated from placement where no extracted parasitics exist
+# one level: its netlist, and its wires estimated from where its cells stand
 if {[info exists env(FLAT_LEVEL)]} {
   set level $env(FLAT_LEVEL)
   foreach lib [corner_libraries SS] { read_liberty $lib }
   if {$level eq "cmb_top"} { read_liberty $env(VIEW_OUT)/cmb_part_SS.lib }
   read_db $env(FLAT_LEVEL_DB)
-  write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL* DECAP*}] $out/$level.v
+  write_verilog $out/$level.v
   source $env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement -spef_file $out/$level.estimated.spef
@@ -52,6 +52,7 @@ foreach instance $partitions {
   }
 }
 set report $out/$mode.$corner.paths.txt
+file delete $report
 foreach {side name} {max setup min hold} {
   set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
