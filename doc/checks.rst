@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The sign-off command judges timing, the layout, the power grid and the testbench. Four short checks of the project cover what it leaves out: a scan flush through every chain, a four-state reset simulation, the floorplan targets of both levels, and timing across the hierarchy. ``make signoff-scripts`` runs all four on the last database of each level (final, routed, clock tree or placed, in that order) and fails if any of them fails. ``make signoff-script-cases`` feeds each check the bad inputs in ``tests/cases`` and fails unless every one of them is caught. The tool behind each step is listed in ``tools/README.rst``.
+The sign-off command judges timing, the layout, the power grid and the testbench. Four short checks of the project cover what it leaves out: a scan flush through every chain, a four-state reset simulation, the floorplan targets of both levels, and timing across the hierarchy. ``make signoff-scripts`` runs all four on the last database of each level (final, routed, clock tree or placed, in that order) and fails if any of them fails. ``make signoff-script-cases`` feeds each check the bad inputs in ``tests/cases`` and fails unless every one of them is caught. The tool that runs each step is named in the README of the tools folder.
 
 A check that cannot run fails. A missing database, report or pin, an unread line, a simulation that ends without its closing line, and a time-out of 15 minutes are all failures.
 
