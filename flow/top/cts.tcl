@@ -105,10 +105,13 @@ proc delay_pins {pins aim measure} {
 
 # registers of the interfaces that the partitions share: the spine and reset registers that drive them and
 # the top's side of the row and sum ports
+# Clock gates are sequential too, but a delay in front of one would move every register behind it.
 proc registers_of {cells} {
   set found {}
   foreach cell $cells {
-    if {[get_full_name $cell] ne "" && [get_property $cell is_sequential]} { lappend found [get_full_name $cell] }
+    if {[get_full_name $cell] eq "" || ![get_property $cell is_sequential]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    lappend found [get_full_name $cell]
   }
   return $found
 }
@@ -158,6 +161,28 @@ foreach part $partitions { dict set leaf $part [leaf_arrival $part/clk] }
 set mean_leaf [mean [dict values $leaf]]
 puts [format "partition leaf arrival at SS: %s" [join [lmap {name time} $leaf { format "%s %.1f" $name $time }] ", "]]
 
+# spread of the interface registers against their partitions' leaves at both corners
+proc report_spread {stage} {
+  set spread [open $::out/$stage.spread.txt w]
+  set registers [open $::out/$stage.spread.tsv w]
+  foreach corner {SS FF} {
+    set leaves {}
+    foreach part $::partitions { dict set leaves $part [leaf_arrival $part/clk $corner] }
+    set offsets {}
+    foreach name $::interface {
+      set target [mean [lmap part [dict get $::aim_parts $name] { dict get $leaves $part }]]
+      set at [arrival [get_pins $name/CLK] $corner]
+      lappend offsets [expr {$at - $target}]
+      puts $registers [format "%s\t%s\t%.1f\t%.1f" $corner $name $at [lindex $offsets end]]
+    }
+    puts $spread [format "%s: %d interface registers from %+.1f to %+.1f ps of their partitions' leaf arrival, partition leaves %.1f to %.1f ps" \
+      $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+      [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
+  }
+  close $spread
+  close $registers
+}
+
 # Each interface register then aims at the leaf arrival of the partition that it drives, or at the mean of all.
 set aim {}
 set aim_parts {}
@@ -184,6 +209,7 @@ dict for {key pins} $groups {
 }
 close $trim_log
 puts "clock trim: $added buffers"
+report_spread cts_tree
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree
@@ -196,23 +222,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# spread of the interface registers against their partitions' leaves at both corners
-set spread [open $out/clock_spread.txt w]
-foreach corner {SS FF} {
-  set leaves {}
-  foreach part $partitions { dict set leaves $part [leaf_arrival $part/clk $corner] }
-  set offsets {}
-  foreach name $interface {
-    set parts [dict get $aim_parts $name]
-    set target [mean [lmap part $parts { dict get $leaves $part }]]
-    lappend offsets [expr {[arrival [get_pins $name/CLK] $corner] - $target}]
-  }
-  puts $spread [format "%s: %d interface registers from %+.1f to %+.1f ps of their partitions' leaf arrival, partition leaves %.1f to %.1f ps" \
-    $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-    [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
-}
-close $spread
-
+report_spread cts
 report_clock_latency -digits 1 > $out/cts.latency.txt
 report_stage cts
 write_stage cts

@@ -4,6 +4,35 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The M5 and M6 mesh belongs to the top's own rows. Blockages over the partitions keep its stripes off them
+# while the grid is built, and are removed afterwards so that signals can still reach the partitions' pins.
+set grid_blockages {}
+set grid_block [ord::get_db_block]
+set grid_m5 [[ord::get_db_tech] findLayer M5]
+set pin_clearance [expr {round($south_pin_clearance * [$grid_block getDbUnitsPerMicron])}]
+foreach inst [$grid_block getInsts] {
+  if {[[$inst getMaster] getName] ne "cmb_part"} continue
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend grid_blockages [odb::dbObstruction_create $grid_block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # The south strip's M5 stripes end a few rows below every data pin above them. Where a stripe ran up to a pin
+  # on its track, the router dropped onto the pin from M6 and broke the pin's end-of-line spacing.
+  foreach iterm [$inst getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[$pin_box getTechLayer] ne $grid_m5 || [$pin_box yMin] > 0} continue
+        set left [expr {[$box xMin] + [$pin_box xMin] - 48}]
+        set right [expr {[$box xMin] + [$pin_box xMax] + 48}]
+        lappend grid_blockages [odb::dbObstruction_create $grid_block $grid_m5 $left \
+          [expr {[$box yMin] - $pin_clearance}] $right [$box yMin]]
+      }
+    }
+  }
+}
+
 # cell rails and the M5 and M6 mesh of the top's own rows
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,3 +58,4 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cmb_part -h
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+foreach blockage $grid_blockages { odb::dbObstruction_destroy $blockage }

@@ -6,6 +6,7 @@ set west_width 32.4
 set channel_width 3.888
 set east_margin 0.864
 set south_strip 4.32
+set south_pin_clearance 1.08
 set north_band 10.8
 set core_margin_x 0.432
 set core_margin_y 0.27
@@ -25,6 +26,7 @@ set macro_halo_y 0.27
 set signal_layers M2-M7
 set clock_layers M4-M7
 set edge_pin_layer M5
+set edge_pin_nets_layers M2-M5
 
 # placement
 set merge_modules {u_merge. u_pass.}
@@ -52,3 +54,10 @@ set clock_trim_tolerance 7.0
 # repair
 set setup_margin 15
 set hold_margin 12
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# repair on the extracted wires, in ps
+set eco_hold_margin 8
+set eco_setup_margin 10
