@@ -17,7 +17,7 @@ TOP_SYNTH_RTL = $(TOP_RTL) $(if $(wildcard $(PART_VIEW_SS)),,$(PART_RTL))
 
 export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
-.PHONY: part-views top-synth top-floorplan top-global-place top-place top-cts top-picture top-early top-cases
+.PHONY: part-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final top-picture top-early top-cases
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
@@ -69,3 +69,19 @@ top-cases: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS)
 top-cts: $(TOP_OUT)/cts.odb
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/detail_place.odb $(VIEW_OUT)/cmb_part_FF.lib flow/top/cts.tcl
 	$(call layout_step,flow/top/cts.tcl,$(TOP_OUT)/cts.log)
+
+PART_GDS := $(PART_OUT)/final/cmb_part.gds
+
+top-route: $(TOP_OUT)/route.odb
+$(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb flow/top/route.tcl
+	$(call layout_step,flow/top/route.tcl,$(TOP_OUT)/route.log)
+
+top-eco: $(TOP_OUT)/eco.odb
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/route.odb flow/top/eco.tcl
+	$(call layout_step,flow/top/eco.tcl,$(TOP_OUT)/eco.log)
+
+top-final: $(TOP_OUT)/final/cmb_top.gds
+$(TOP_OUT)/final/cmb_top.odb: $(TOP_OUT)/eco.odb flow/top/final.tcl
+	$(call layout_step,flow/top/final.tcl,$(TOP_OUT)/final.log)
+$(TOP_OUT)/final/cmb_top.gds: $(TOP_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
+	$(KLAYOUT_PYTHON) flow/top/gds.py $(TOP_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(TOP_OUT)/gds.log 2>&1 || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
