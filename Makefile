@@ -39,7 +39,7 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
 .PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-cts part-route part-final part-check part-check-floorplan part-cases \
-  part-picture part-eqcheck part-early
+  part-picture part-final-picture part-eqcheck part-early
 
 part-synth: $(PART_NETLIST)
 $(PART_NETLIST): $(PART_RTL) tools/cmb_part_synth.tcl $(PART_SDC)
@@ -89,6 +89,10 @@ part-early: $(PART_OUT)/detail_place.odb
 part-picture: $(PART_OUT)/detail_place.png
 $(PART_OUT)/detail_place.png: $(PART_OUT)/detail_place.odb flow/part_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/part_picture.tcl > $(PART_OUT)/picture.log 2>&1
+
+part-final-picture: $(PART_OUT)/final.png
+$(PART_OUT)/final.png: $(PART_OUT)/final/cmb_part.odb flow/part_final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) flow/part_final_picture.tcl > $(PART_OUT)/final_picture.log 2>&1
 
 # Each bad input in tests/cases must stop the flow or fail the floorplan check, for the reason it was written for.
 part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
