@@ -38,5 +38,7 @@ if {$stage in {route final}} {
 
 write_timing_model -library_name cmb_part_$corner -cell_name cmb_part $out/cmb_part_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef $out/cmb_part.lef
+  # The default bloat merges the partition's wires beside its edge pins into blocks that the top's checker
+  # counts against every wire into those pins, so the abstract keeps the shapes at their own size.
+  write_abstract_lef -bloat_factor 1 $out/cmb_part.lef
 }

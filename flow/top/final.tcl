@@ -18,6 +18,8 @@ extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.r
 report_stage final
 report_clock_latency -corner SS -digits 1 > $out/final.clock.txt
 report_clock_latency -corner FF -digits 1 >> $out/final.clock.txt
+source flow/top/interface.tcl
+report_spread final
 foreach corner {SS FF} {
   report_checks -path_delay max -corner $corner -format end -digits 1 > $out/final.$corner.txt
   report_checks -path_delay min -corner $corner -format end -digits 1 >> $out/final.$corner.txt

@@ -10,4 +10,5 @@ set options [lmap control $hidden { list $control false }]
 lappend options {Layers/M9 true}
 set arguments {}
 foreach option $options { lappend arguments -display_option $option }
-save_image -width 2000 {*}$arguments [file rootname $def].png
+set width [expr {[info exists env(PICTURE_WIDTH)] ? $env(PICTURE_WIDTH) : 2000}]
+save_image -width $width {*}$arguments [file rootname $def].png

@@ -1,0 +1,157 @@
+proc arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+
+# A partition's leaf arrival is the arrival at its clock pin and the latest tree delay that its view states for
+# that pin's slew. The earliest one is set by the register files, which are no interface registers.
+proc table_numbers {text start} {
+  set at [string first {values("} $text $start]
+  set end [string first {")} $text $at]
+  split [string range $text [expr {$at + 8}] [expr {$end - 1}]] ,
+}
+
+proc part_insertion {slew corner} {
+  set channel [open $::env(VIEW_OUT)/cmb_part_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set index [split [lindex [regexp -inline {template_2\)\s*.\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"} $text] 1] ,]
+  if {![llength $index]} { error "the partition view has no slew index for its tree delay" }
+  set at [string first "timing_type : max_clock_tree_path;" $text]
+  if {$at < 0} { error "the partition view states no tree delay" }
+  set values [table_numbers $text $at]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index $i-1]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values $i-1]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+proc register_arrival {pins {corner SS}} { mean [lmap pin $pins { arrival [get_pins $pin] $corner }] }
+
+proc leaf_arrival {pins {corner SS}} {
+  set pin [get_pins [lindex $pins 0]]
+  expr {[arrival $pin $corner] + [part_insertion [get_property $pin slew_max] $corner]}
+}
+
+# A new buffer stands at the middle of the pins that it drives, a partition's clock pin included.
+proc centroid {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [lmap pin $pins { lrange [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] 1 2 }]
+  list [expr {[mean [lmap point $points { lindex $point 0 }]] / $dbu}] [expr {[mean [lmap point $points { lindex $point 1 }]] / $dbu}]
+}
+
+proc take_out {buffer} {
+  set inst [sta::sta_to_db_inst [get_cells $buffer]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# On a placement the wires are estimated again after each step. On extracted wires the new short nets go
+# without parasitics, which the step's measure can bear.
+proc refresh_wires {} {
+  if {![info exists ::extracted]} { estimate_parasitics -placement }
+}
+
+# Buffers go in front of the pins, each new one ahead of the last, until the mean arrival that the measure
+# gives is within the tolerance of the aim. A last step that overshoots by more than it gained is taken back.
+proc delay_pins {pins aim measure} {
+  set loads $pins
+  set cell $::clock_trim_last
+  set added 0
+  set now [$measure $pins]
+  while {$now < $aim - $::clock_trim_tolerance} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [centroid $loads] -buffer_name clock_trim]
+    refresh_wires
+    set before $now
+    set now [$measure $pins]
+    if {$now - $aim > $aim - $before} {
+      take_out $buffer
+      refresh_wires
+      break
+    }
+    set loads [list [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]]
+    set cell $::clock_trim_buffer
+    incr added
+  }
+  return $added
+}
+
+# registers of the interfaces that the partitions share: the spine and reset registers that drive them and
+# the top's side of the row and sum ports
+# Clock gates are sequential too, but a delay in front of one would move every register behind it.
+proc registers_of {cells} {
+  set found {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq "" || ![get_property $cell is_sequential]} continue
+    if {[string match ICG* [get_property $cell ref_name]]} continue
+    lappend found [get_full_name $cell]
+  }
+  return $found
+}
+set partitions [lmap cell [get_cells -filter "ref_name == cmb_part"] { get_full_name $cell }]
+set part_inputs {}
+foreach part $partitions {
+  foreach pin [get_pins -of_objects [get_cells $part] -filter "direction == input"] {
+    set name [get_property $pin lib_pin_name]
+    if {$name ni {clk scan_en} && ![string match scan_in* $name]} { lappend part_inputs $pin }
+  }
+}
+set drivers [registers_of [get_fanin -to $part_inputs -startpoints_only -only_cells]]
+set interface [lsort -unique [concat $drivers \
+  [registers_of [get_fanout -from [get_ports {row_valid row_token* row_expert* row_gate* row_end}] -endpoints_only -only_cells]] \
+  [registers_of [get_fanin -to [get_ports {sum_valid sum_token* sum_end}] -startpoints_only -only_cells]]]]
+
+# the partition that each driving register serves, where it serves one alone
+set owner {}
+foreach name $drivers {
+  set parts {}
+  foreach pin [get_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction == output"] -endpoints_only] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell in $partitions} { lappend parts $cell }
+  }
+  set parts [lsort -unique $parts]
+  if {[llength $parts] == 1} { dict lappend owner [lindex $parts 0] $name }
+}
+
+
+# the partitions whose leaves each interface register is held to
+set aim_parts {}
+foreach name $interface { dict set aim_parts $name $partitions }
+dict for {part names} $owner {
+  foreach name $names { dict set aim_parts $name [list $part] }
+}
+
+# spread of the interface registers against their partitions' leaves at both corners
+proc report_spread {stage} {
+  set spread [open $::out/$stage.spread.txt w]
+  set registers [open $::out/$stage.spread.tsv w]
+  foreach corner {SS FF} {
+    set leaves {}
+    foreach part $::partitions { dict set leaves $part [leaf_arrival $part/clk $corner] }
+    set offsets {}
+    foreach name $::interface {
+      set target [mean [lmap part [dict get $::aim_parts $name] { dict get $leaves $part }]]
+      set at [arrival [get_pins $name/CLK] $corner]
+      lappend offsets [expr {$at - $target}]
+      puts $registers [format "%s\t%s\t%.1f\t%.1f" $corner $name $at [lindex $offsets end]]
+    }
+    puts $spread [format "%s: %d interface registers from %+.1f to %+.1f ps of their partitions' leaf arrival, partition leaves %.1f to %.1f ps" \
+      $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+      [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
+  }
+  close $spread
+  close $registers
+}
+
