@@ -17,7 +17,7 @@ TOP_SYNTH_RTL = $(TOP_RTL) $(if $(wildcard $(PART_VIEW_SS)),,$(PART_RTL))
 
 export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
-.PHONY: part-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final top-picture top-early top-cases
+.PHONY: part-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final top-final-picture top-picture top-early top-cases
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
@@ -67,7 +67,7 @@ top-cases: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS)
 	grep -B3 'check_setup found gaps' $(TOP_OUT)/cases/credit.log
 
 top-cts: $(TOP_OUT)/cts.odb
-$(TOP_OUT)/cts.odb: $(TOP_OUT)/detail_place.odb $(VIEW_OUT)/cmb_part_FF.lib flow/top/cts.tcl
+$(TOP_OUT)/cts.odb: $(TOP_OUT)/detail_place.odb $(VIEW_OUT)/cmb_part_FF.lib flow/top/cts.tcl flow/top/interface.tcl
 	$(call layout_step,flow/top/cts.tcl,$(TOP_OUT)/cts.log)
 
 PART_GDS := $(PART_OUT)/final/cmb_part.gds
@@ -85,3 +85,9 @@ $(TOP_OUT)/final/cmb_top.odb: $(TOP_OUT)/eco.odb flow/top/final.tcl
 	$(call layout_step,flow/top/final.tcl,$(TOP_OUT)/final.log)
 $(TOP_OUT)/final/cmb_top.gds: $(TOP_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
 	$(KLAYOUT_PYTHON) flow/top/gds.py $(TOP_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(TOP_OUT)/gds.log 2>&1 || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
+
+top-final-picture: $(TOP_OUT)/final/cmb_top.png
+$(TOP_OUT)/final/cmb_top.png: $(TOP_OUT)/final/cmb_top.odb flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_OUT)/final/cmb_top.def PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
+	  > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
