@@ -43,7 +43,9 @@ puts [format "partition leaf arrival at SS: %s" [join [lmap {name time} $leaf { 
 
 # Each interface register then aims at the leaf arrival of the partition that it drives, or at the mean of all.
 set aim {}
-dict for {name parts} $aim_parts { dict set aim $name [mean [lmap part $parts { dict get $leaf $part }]] }
+dict for {name parts} $aim_parts {
+  dict set aim $name [expr {[mean [lmap part $parts { dict get $leaf $part }]] + $clock_route_allowance}]
+}
 set groups {}
 dict for {name time} $aim {
   set net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]

@@ -51,6 +51,10 @@ set clock_trim_last BUFx4_ASAP7_75t_R
 set clock_trim_buffer BUFx2_ASAP7_75t_R
 set clock_trim_tolerance 7.0
 
+# The routed clock reaches the partitions' pins about 18 ps later than the placement estimate puts it, while
+# the interface registers' leaf nets are short and barely move, so they aim that much past the leaf arrival.
+set clock_route_allowance 18.0
+
 # repair
 set setup_margin 15
 set hold_margin 12
