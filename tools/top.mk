@@ -59,12 +59,19 @@ top-early: $(TOP_OUT)/detail_place.odb
 	signoff run signoff/cmb_top.toml --early $(TOP_OUT)/detail_place.def
 	signoff validate signoff/cmb_top.toml
 
-# A bad input in tests/cases must stop the floorplan.
-top-cases: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS)
+# Each bad input in tests/cases must stop its stage: unconstrained credits the floorplan, and a partition view
+# without its tree delay the clock tree.
+top-cases: $(TOP_NETLIST) $(PART_LEF) $(PART_VIEW_SS) $(TOP_OUT)/detail_place.odb
 	mkdir -p $(TOP_OUT)/cases
 	! TOP_OUT=$(TOP_OUT)/cases TOP_SDC=tests/cases/top_credit_unconstrained.sdc \
 	  $(LAYOUT) -log $(TOP_OUT)/cases/credit.log flow/top/floorplan.tcl > /dev/null 2>&1
 	grep -B3 'check_setup found gaps' $(TOP_OUT)/cases/credit.log
+	mkdir -p $(TOP_OUT)/cases/views
+	cp $(VIEW_OUT)/cmb_part.lef $(VIEW_OUT)/cmb_part_FF.lib $(TOP_OUT)/cases/views/
+	sed -f tests/cases/top_view_without_tree.sed $(VIEW_OUT)/cmb_part_SS.lib > $(TOP_OUT)/cases/views/cmb_part_SS.lib
+	cp $(TOP_OUT)/detail_place.odb $(TOP_OUT)/cases/detail_place.odb
+	$(call layout_step_fails,flow/top/cts.tcl,$(TOP_OUT)/cases/tree.log,states no tree delay,\
+	  TOP_OUT=$(TOP_OUT)/cases VIEW_OUT=$(TOP_OUT)/cases/views PART_LEF=$(TOP_OUT)/cases/views/cmb_part.lef)
 
 top-cts: $(TOP_OUT)/cts.odb
 $(TOP_OUT)/cts.odb: $(TOP_OUT)/detail_place.odb $(VIEW_OUT)/cmb_part_FF.lib flow/top/cts.tcl flow/top/interface.tcl
