@@ -276,6 +276,8 @@ Outcomes where requests meet
      - discarded on arrival, ``MASK_LATE`` set, the active mask and any pending mask unchanged
    * - a ``MASK_NEXT`` write for a later pass while another is pending
      - the new write replaces the pending one
+   * - a ``MASK_NEXT`` write that reaches the core in the cycle in which another pending mask loads
+     - it becomes the pending mask whatever pass it names. If it names the current pass and that pass begins before the next cycle in which the core is between passes, it stays pending without effect until a later write replaces it, and sets no flag
    * - a pop credit and an owed credit of one expert in one cycle
      - the pop credit is returned, the owed credit waits for a cycle that follows no pop of that expert
    * - a slot freed by a pop and reused by a beat sent on its credit
