@@ -1295,11 +1295,13 @@ module cmb_tb;
     end
   endtask
 
-  // reg_ack stays low while reg_rst_n is low and until its synchronizer releases
+  // reg_ack stays low while reg_rst_n is low and until its synchronizer releases.
+  // It is judged as the requester sees it, at the rising edge, since the reset
+  // pin may fall between the falling-edge sample and that edge.
   always @(posedge reg_clk) begin
-    if (reg_judged && reg_ack_shown && !reg_rst_n) begin
+    if (reg_judged && reg_ack && !reg_rst_n) begin
       miss($sformatf("reg_ack high at reg_clk edge %0d, the edge %0d after reg_rst_n fell", reg_cycle + 1, int'(reg_cycle) + 1 - reg_fall_edge));
-    end else if (reg_judged && reg_ack_shown && int'(reg_cycle) + 1 <= reg_release_edge + 1) begin
+    end else if (reg_judged && reg_ack && int'(reg_cycle) + 1 <= reg_release_edge + 1) begin
       miss($sformatf("reg_ack high at reg_clk edge %0d, %0d edges after reg_rst_n rose, before its synchronizer releases",
                      reg_cycle + 1, int'(reg_cycle) + 1 - reg_release_edge));
     end
