@@ -55,7 +55,7 @@ $(TOP_OUT)/detail_place.png: $(TOP_OUT)/detail_place.odb flow/top/picture.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
 	  > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
 
-top-early: $(TOP_OUT)/detail_place.odb
+top-early: $(TOP_OUT)/detail_place.odb part-views
 	signoff run signoff/cmb_top.toml --early $(TOP_OUT)/detail_place.def
 	signoff validate signoff/cmb_top.toml
 
