@@ -102,7 +102,17 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (1.6 % of tracks used)
      - not routed
      - 406.08 x 146.34 um, 59,426 um2
+   * - `top-6 <top_routed.rst>`_
+     - GDS
+     - +70.7 ps (extracted, SS; sign-off's timing +83.0 ps)
+     - 0
+     - +11.3 ps (extracted, FF; sign-off's timing +11.4 ps)
+     - 0 (2.1 % of tracks used)
+     - 0 router markers
+     - 406.08 x 143.1 um, 58,111 um2
 
 The picture of part-6 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
 
 The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-5 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
+
+Run top-6 is timed on extracted wires with both clock trees built. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.
