@@ -117,4 +117,6 @@ The worst setup path is still the merge loop, from ``u_merge`` to ``u_pass.pendi
 Not checked
 -----------
 
+No whole sign-off run of the top was made, because the partition's whole run, which the levels check needs, had not ended. A partial run on this layout read setup +83.0 ps at SS and hold +11.4 ps at FF in functional mode, with no slew, capacitance or fanout report over its limit. Its routing check had not finished one tile after 35 minutes, likely because the abstract now carries every shape of the partition, and it was stopped. The run before, on the abstract with the default bloat, passed placement and grid and failed routing with the 272 markers above. Shift mode, the clock checks, power, drop, DRC and LVS were not reached.
+
 The flat timing across both levels was not run, so the spread above rests on the partitions' views. Shift-mode hold is repaired in the flow with ``scan_en`` free but is only reported by sign-off. The scan shift simulation of the chains above is not written yet.
