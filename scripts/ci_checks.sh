@@ -32,6 +32,7 @@ check model_tests python3 -m pytest -q tests/model
 # specification checks of the sources and the testbench
 check bench signoff run signoff/cmb_top.toml --only lock,design,bench --out build/signoff_ci/bench
 check mutants signoff run signoff/cmb_top.toml --only mutants --out build/signoff_ci/mutants
+check coverage signoff run signoff/cmb_top.toml --only coverage --out build/signoff_ci/coverage
 
 # partition through global placement, its equivalence and floorplan targets
 check part_place make part-gpl
