@@ -39,7 +39,7 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
 .PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-cts part-route part-final part-check part-check-floorplan part-cases \
-  part-picture part-final-picture part-eqcheck part-early
+  part-picture part-final-picture part-eqcheck part-eqcheck-final part-early
 
 part-synth: $(PART_NETLIST)
 $(PART_NETLIST): $(PART_RTL) tools/cmb_part_synth.tcl $(PART_SDC)
@@ -76,6 +76,10 @@ $(PART_OUT)/final/cmb_part.gds: $(PART_OUT)/final/cmb_part.odb flow/part_gds.py
 
 part-eqcheck: $(PART_OUT)/detail_place.odb
 	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
+
+# the routed netlist against the RTL, which sign-off's own register pairing can't follow on offset bus ranges
+part-eqcheck-final: $(PART_OUT)/final/cmb_part.odb
+	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck_final,$(PART_OUT)/final/cmb_part.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
 
 part-check: $(PART_OUT)/detail_place.odb
 	scripts/check_floorplan $(PART_OUT)/detail_place.def --settings flow/part_settings.tcl --lef $(LEF_FILES)

@@ -62,6 +62,14 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (11.9 % of tracks used)
      - not routed
      - 43.2 x 127.98 um, 5,529 um2
+   * - `part-7 <cmb_part_routed.rst>`_
+     - GDS and sign-off
+     - +50.4 ps (sign-off, SS)
+     - 0
+     - +8.6 ps (sign-off, FF)
+     - 0 (17.6 % of tracks used)
+     - 0
+     - 43.2 x 127.98 um, 5,529 um2
    * - `top-1 <top_first_place.rst>`_
      - detailed placement
      - +44.5 / +35.2 ps
@@ -110,6 +118,8 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (2.1 % of tracks used)
      - 0 router markers
      - 406.08 x 143.1 um, 58,111 um2
+
+Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
 The picture of part-6 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
 
