@@ -25,8 +25,8 @@ if {[llength $macro_clock_pins] != 4} { error "expected four register file clock
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -no_inverters
 
 # The register files hang on the root buffer's net through a buffer of their own beside their pins. They are
-# clocked about 60 ps ahead of the registers at the slow corner, which covers most of their 50 ps hold at every
-# corner without padding, while their inputs keep over 700 ps of setup slack.
+# clocked 25 to 35 ps ahead of the registers, which covers half of their 50 ps hold without padding, while their
+# inputs keep over 800 ps of setup slack.
 set root_loads [$clock_net getITerms]
 if {[llength $root_loads] != 1} { error "the clock port drives [llength $root_loads] pins, not one root buffer" }
 set root_net [[[[lindex $root_loads 0] getInst] findITerm Y] getNet]
