@@ -3,6 +3,7 @@ module cmb_merge
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           reset_pin_n,
   input  logic                           sum_ready,
 
   // beat stored by the input stage
@@ -448,7 +449,9 @@ module cmb_merge
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) go |-> !top_key[KEY_W-1]);
-  assert property (@(posedge clk) disable iff (!rst_n) go |-> state[top_index] != DONE);
+  // The reset pin also holds them off, because the synchronized reset is
+  // unknown for two cycles after power-up while the pin is already low.
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n) go |-> !top_key[KEY_W-1]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_pin_n) go |-> state[top_index] != DONE);
 
 endmodule

@@ -179,6 +179,7 @@ module cmb_top
   cmb_merge u_merge (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .reset_pin_n    (rst_n),
     .sum_ready      (sum_ready),
     .store          (store),
     .store_expert   (store_expert),
