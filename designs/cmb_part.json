@@ -16,8 +16,18 @@
     "rtl/part/cmb_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "part_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "part_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cmb_tb",
     "files": [
@@ -35,17 +45,42 @@
       "tests/bench/cmb_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/fp_segments.hex",
+      "tests/cases/workload_trace.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=trace", "+test=random", "+test=segments", "+test=errors", "+test=masks",
-                 "+test=passes", "+test=throttle", "+test=core_reset", "+test=reg_reset", "+test=resets"]
+    "plusargs": [
+      "+test=workload",
+      "+test=trace",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=segments",
+      "+test=errors",
+      "+test=masks",
+      "+test=passes",
+      "+test=throttle",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=resets +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cmb_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/cmb_part.func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cmb_part.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
