@@ -7,6 +7,10 @@ SHELL := /bin/bash
 ci:
 	bash scripts/ci_checks.sh
 
+# protocol models, outside the landing checks
+model:
+	bash model/run_models.sh
+
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -38,7 +42,7 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
-.PHONY: ci part-synth part-floorplan part-global-place part-gpl part-place part-cts part-route part-final part-check part-check-floorplan part-cases \
+.PHONY: ci model part-synth part-floorplan part-global-place part-gpl part-place part-cts part-route part-final part-check part-check-floorplan part-cases \
   part-picture part-final-picture part-eqcheck part-eqcheck-final part-early
 
 part-synth: $(PART_NETLIST)
