@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test has run and passed on the current RTL.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout.
 
 .. list-table::
    :header-rows: 1
@@ -18,70 +18,70 @@ The plan was reviewed before design work against the requirements alone, by work
      - high
      - Keys carry a next-pass bit above the token and end markers sort between the rows of a pass and those of the next, so stored comparisons stay valid at the boundary.
      - ``passes`` (next-pass heads in descending expert order, a next-pass row that arrives after its marker retired), ``workload`` (``pass_overhead_cycles`` 8)
-     - open
+     - passed
    * - R2
      - After the ECO a finished stream's next-pass head for token 20 holds the segment of token 20 open, and one beat carries the sum of tokens 20 and 30.
      - high
      - The segment close looks only at streams in the rows state, so heads of the next pass never hold a segment open.
      - ``passes`` (the same token in consecutive passes), in both revisions
-     - open
+     - passed in the base revision; the ECO revision is not built
    * - R3
      - With the mask bound to the arrival of a row, a row of an expert that becomes active in the next pass is dropped, or taken as out of order.
      - high
      - Every beat with a free entry is stored whatever the mask. A row's pass follows from its stream's ``row_end`` rows, the mask is bound to a pass number and loaded at that pass's start, and the order check restarts after each ``row_end``.
      - ``masks`` (a new active set every pass with 16 rows), ``passes`` (token wrap from 4095 to 0)
-     - open
+     - passed
    * - R4
      - With an all-zero mask nothing pops and the pass never ends, so no later mask can load. After reset with a full mask, a pass on four experts never starts.
      - high
      - The core is between passes after reset and after every pass end. There the pending mask for the current pass loads, and an all-zero mask keeps the core idle. The mask after reset is 0.
      - ``masks`` (0x00 passes between normal passes), ``core_reset`` and ``reg_reset`` (a mask write in the first cycle after each reset)
-     - open
+     - passed
    * - R5
      - Credits granted at reset reach the sender before the partitions leave reset, so a beat is lost with its credit. The sender cannot know the key store depth.
      - high
      - The sender clears its counts with ``rst_n``. The top returns ``KEY_DEPTH`` credits on every line once ``part_rst_n`` has risen.
      - ``core_reset``, ``resets``, and the credits in the committed trace
-     - open
+     - passed
    * - R6
      - A beat dropped while its expert wins every cycle has no free cycle for its credit. Without a return the expert runs out of credits after ``KEY_DEPTH`` errors.
      - high
      - A dropped beat sent on a credit adds to an owed count, returned in a cycle that follows no pop of that expert. A beat with no free entry returns nothing.
      - ``errors`` (drops while the expert wins back to back, then a full pass)
-     - open
+     - passed
    * - R7
      - A 40 x 140 um partition comes to 56 to 60 % utilization with scan flip-flops, and leaves no room for hold buffers.
      - medium
      - Partitions of about 43 x 148 um and a die of about 404 x 162 um, set from a placement with scan flip-flops and hold repair.
      - partition placement run in runs/, the floorplan check in CI
-     - open
+     - passed: 52.3 % in the routed partition of run part-7, with a smaller outline of 43.2 x 127.98 um set from the measured area
    * - R8
      - The port registers of one interface sit at both levels. With the top balanced to the partitions' clock pins, ``sum_data`` launches about 200 ps after ``sum_valid``.
      - medium
      - Partition insertion at most 150 ps at SS, and the top's port and spine registers clocked at the partitions' leaf arrival within 15 ps.
      - flat timing at SS and FF with the spread of each interface's port registers
-     - open
+     - open: -28.9 to +15.7 ps at SS in run top-6
    * - R9
      - Experts 0 and 1 are active in pass p and expert 0 has no row in p+1. Its marker retires, no next-pass head comes, and with the rule that every active stream needs a head, expert 1's marker never retires.
      - high
      - A stream whose marker has won is present until the pass ends, with or without a next-pass row.
      - ``masks`` (an expert that sits out the next pass), ``passes``
-     - open
+     - passed
    * - R10
      - An expert that sits out pass 0 sends its pass 1 row (token 9, ``row_end``) during pass 0, and its pass 2 row (token 5) during pass 1. Counting ``row_end`` beats at the input puts token 5 into pass 1, where it pops after ``sum_end`` and splits token 5's sum.
      - high
      - No pass number is stored. A row belongs to the next pass exactly when it follows its stream's ``row_end`` row of the current pass, and an inactive expert's rows wait unseen.
      - ``masks`` (experts that skip passes and run ahead)
-     - open
+     - passed
    * - R11
      - With one row per pass and ``sum_ready`` low after the last pop, markers that must win the throttled merge do not retire. The sender sees ``sum_end`` and sends a row of pass p+2, which is flagged as two passes ahead.
      - high
      - Markers retire whatever ``sum_ready`` is, and rows of pass p+2 may be sent once ``sum_end`` of pass p has been seen.
      - ``throttle`` (``sum_ready`` low across a pass end, then rows of pass p+2)
-     - open
+     - passed
    * - R12
      - A rebuild of the tree at a mask change adds cycles to the pass, against the requirement of ``R + 8``.
      - high
      - A mask change costs no merge cycle: the mask loads at the edge that ends the pass, and the next winner is found in the next cycle.
      - ``workload`` (mask changes included, ``pass_overhead_cycles``), the committed trace
-     - open
+     - passed
