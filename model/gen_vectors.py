@@ -153,6 +153,176 @@ def directed_records(rng):
     return records
 
 
+def stored(element, gate):
+    return product_to_fp32(product(element, gate))
+
+
+def top_of(bits):
+    _, _, significand, exponent = fp32_decode(bits)
+    return magnitude_exponent(significand, exponent)
+
+
+def exponent_of(bits):
+    return (bits >> 7 & 0xFF) - 127
+
+
+def exact(a, b):
+    """True when the FP32 sum of a and b is their exact sum."""
+    total = exact_sum(a, b)
+    _, _, significand, exponent = fp32_decode(fp32_add(a, b))
+    if total == 0:
+        return significand == 0
+    least = min(exponent, total[1])
+    return abs(total[0]) << total[1] - least == significand << exponent - least
+
+
+def last_bit(bits):
+    """Exponent of the lowest set bit of a finite FP32 value."""
+    _, _, significand, exponent = fp32_decode(bits)
+    return exponent + (significand & -significand).bit_length() - 1
+
+
+def rounds_up(a, b):
+    """True when the FP32 sum of a and b is rounded away from zero."""
+    total = exact_sum(a, b)
+    _, _, rounded, exponent = fp32_decode(fp32_add(a, b))
+    if total == 0:
+        return False
+    least = min(exponent, total[1])
+    return rounded << exponent - least > abs(total[0]) << total[1] - least
+
+
+def low_bits_pair(rng, big_gate, small_gate, opposite):
+    """x and s with x + s exact at the exponent of x and its last bit at bit 2 of the significand."""
+    while True:
+        big = random_normal(rng, -4, 4)
+        x = stored(big, big_gate)
+        small = bf16_bits((x >> 31) ^ opposite, top_of(x) - 14 - exponent_of(small_gate), rng.getrandbits(7) | 1)
+        total = fp32_add(x, stored(small, small_gate))
+        if exact(x, stored(small, small_gate)) and top_of(total) == top_of(x) and last_bit(total) == top_of(x) - 21:
+            return big, small
+
+
+def rounding_pair(rng, big_gate, small_gate):
+    """x and s whose FP32 sum rounds up at the exponent of x, less than 2^7 units in its last place apart."""
+    while True:
+        big = random_normal(rng, -4, 4)
+        x = stored(big, big_gate)
+        small = bf16_bits(rng.getrandbits(1), top_of(x) - 23 + rng.randint(0, 5) - top_of(stored(ONE, small_gate)), rng.getrandbits(7))
+        s = stored(small, small_gate)
+        if rounds_up(x, s) and top_of(fp32_add(x, s)) == top_of(x):
+            return big, small
+
+
+def filler(rng, count):
+    """Level-1 pairs that cancel exactly, or zeros."""
+    elements = []
+    while len(elements) < count:
+        if count - len(elements) >= 2 and rng.random() < 0.6:
+            value = random_normal(rng, -6, 6)
+            elements += [value, negate(value)]
+        else:
+            elements.append(rng.choice([POSITIVE_ZERO, NEGATIVE_ZERO]))
+    return elements
+
+
+def exposed_record(rng, count, pair_of):
+    """Rows of (x + s) + (-x), where a cancellation leaves the last FP32 bits of x + s to decide the sum."""
+    big_gate = random_normal(rng, -2, 2)
+    small_gate = pair_of.gate(rng)
+    filler_gate = random_normal(rng, -2, 2)
+    small_first = rng.random() < 0.5
+    zero_first = rng.random() < 0.5
+    groups = 2 if count == 8 else 1
+    width = 3 if count == 3 else 4
+    gates = []
+    for _ in range(groups):
+        gates += [small_gate, big_gate] if small_first else [big_gate, small_gate]
+        gates += [big_gate] if width == 3 else ([filler_gate, big_gate] if zero_first else [big_gate, filler_gate])
+    gates += [filler_gate] * (count - len(gates))
+    columns = []
+    for _ in range(COLUMNS):
+        elements = []
+        for _ in range(groups):
+            big, small = pair_of.draw(rng, big_gate, small_gate)
+            elements += [small, big] if small_first else [big, small]
+            cancel = negate(big)
+            if width == 4:
+                zero = rng.choice([POSITIVE_ZERO, NEGATIVE_ZERO])
+                elements += [zero, cancel] if zero_first else [cancel, zero]
+            else:
+                elements.append(cancel)
+        elements += filler(rng, count - len(elements))
+        columns.append(elements)
+    return gates, transpose(columns)
+
+
+def level3_record(rng, count):
+    """((y - w) + 0) + (-y): bit 2 of the smaller level-3 operand is the last bit of the result."""
+    big_gate = random_normal(rng, -2, 2)
+    small_gate = bf16_bits(0, rng.randint(-3, 3))
+    filler_gate = random_normal(rng, -2, 2)
+    small_first = rng.random() < 0.5
+    swap = count == 8 and rng.random() < 0.5
+    first = [small_gate, big_gate] if small_first else [big_gate, small_gate]
+    first += [filler_gate, filler_gate]
+    second = [big_gate] + [filler_gate] * (count - 5)
+    gates = second + first if swap else first + second
+    columns = []
+    for _ in range(COLUMNS):
+        big, small = low_bits_pair(rng, big_gate, small_gate, 1)
+        first = ([small, big] if small_first else [big, small]) + filler(rng, 2)
+        second = [negate(big)] + filler(rng, count - 5)
+        columns.append(second + first if swap else first + second)
+    return gates, transpose(columns)
+
+
+def transpose(columns):
+    return [[column[index] for column in columns] for index in range(len(columns[0]))]
+
+
+class LowBits:
+    @staticmethod
+    def gate(rng):
+        return bf16_bits(0, rng.randint(-3, 3))
+
+    @staticmethod
+    def draw(rng, big_gate, small_gate):
+        return low_bits_pair(rng, big_gate, small_gate, 0)
+
+
+class Rounding:
+    @staticmethod
+    def gate(rng):
+        return bf16_bits(0, rng.randint(-2, 2), rng.getrandbits(7) | 1)
+
+    @staticmethod
+    def draw(rng, big_gate, small_gate):
+        return rounding_pair(rng, big_gate, small_gate)
+
+
+def zero_records(rng):
+    """Zeros and flushed subnormals times gates far above 1, which must stay zero."""
+    records = []
+    for gates in ([bf16_bits(0, 100)], [bf16_bits(1, 127, 0x7F)], [bf16_bits(0, 1)], [bf16_bits(0, 60, 0x35), bf16_bits(1, 90)],
+                  [bf16_bits(0, 126), bf16_bits(0, 40), bf16_bits(1, 8)], [POSITIVE_INFINITY], [NEGATIVE_INFINITY]):
+        rows = [[rng.choice([POSITIVE_ZERO, NEGATIVE_ZERO, rng.randint(0x0001, 0x007F), rng.randint(0x8001, 0x807F)])
+                 for _ in range(COLUMNS)] for _ in gates]
+        records.append((gates, rows))
+    return records
+
+
+def exposing_records(rng):
+    records = []
+    for count in (3, 4, 4, 5, 6, 7, 8, 8):
+        records.append(exposed_record(rng, count, LowBits))
+    for count in (3, 4, 4, 5, 6, 7, 8, 8):
+        records.append(exposed_record(rng, count, Rounding))
+    for count in (5, 6, 7, 8, 8, 8):
+        records.append(level3_record(rng, count))
+    return records + zero_records(rng)
+
+
 def random_record(rng, count):
     gates = []
     for _ in range(count):
@@ -188,7 +358,7 @@ def build_records(seed=SEED):
     for _ in range(RANDOM_RECORDS_PER_N):
         for count in range(1, MAX_ROWS + 1):
             records.append(random_record(rng, count))
-    return records
+    return records + exposing_records(random.Random(seed + 1))
 
 
 def encode(gates, rows):

@@ -1696,8 +1696,10 @@ module cmb_tb;
     beat_t beat;
     int pass;
     int returned_before;
+    int beats_before;
 
-    // full: expert 0 fills its entries while expert 1 has no head
+    // full: expert 0 fills its entries while expert 1 has no head, then one more beat in token order
+    beats_before = beats_seen;
     pass = new_pass(8'h03);
     mask_write(0, 8'h03);
     mask_ready[pass_slot(0)] = 1'b1;
@@ -1705,7 +1707,7 @@ module cmb_tb;
       plan[0].push_back(make_beat(0, token, 1'b0));
     end
     wait_cycles(kd + 10);
-    beat = make_beat(0, 0, 1'b0);
+    beat = make_beat(0, kd + 1, 1'b0);
     beat.no_credit = 1'b1;
     plan[0].push_back(beat);
     wait_cycles(10);
@@ -1727,6 +1729,11 @@ module cmb_tb;
     wait_drained(400, "order phase");
     if (owed_returned - returned_before != 4) begin
       miss($sformatf("%0d owed credits returned after four order drops", owed_returned - returned_before));
+    end
+
+    // the stored rows and the four tokens of the order phase, and nothing of the dropped beat
+    if (beats_seen - beats_before != kd + 4) begin
+      miss($sformatf("%0d sum beats after the full and order phases, expected %0d", beats_seen - beats_before, kd + 4));
     end
     reg_expect(REG_ERROR, 32'h0000_0102);
     reg_write_to(REG_ERROR, 32'h0000_0002);
