@@ -116,7 +116,7 @@ What the model leaves out: reset and the initial credits (it starts with ``KEY_D
 Decisions
 ---------
 
-The models needed these rules, which the specification and the interface description do not yet state.
+The models needed these rules, which the first issue of the specification and the interface description did not state.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,8 @@ The models needed these rules, which the specification and the interface descrip
      - the host writes the mask of pass ``q`` only while no mask is pending and before it sends any row of pass ``q``. The interface description asks only that the mask be written before a row of the pass pops, which the sender cannot observe.
    * - when the sender may count ``sum_end`` of pass ``p`` as seen
      - only after pass ``p`` has ended, as the specification's timing gives. If ``sum_end`` were seen before the last marker retired, rows of pass ``p + 2`` would meet a core still in pass ``p``.
+
+The specification has since settled the first four cases. The initial credits are owed credits, so a pop inside the initial window returns its own credit in its usual cycle and the remaining initial credits follow under the owed rule. No credit is lost, and the line carries the same pulses as under the models' stricter rule, which holds pops back instead. A late ``MASK_NEXT`` write is discarded on arrival and the pending mask stays, as in the models. The mask of a pass must be written and acknowledged before the first row of that pass is sent. The models keep their stricter rules for the initial window and for owed credits, so they do not explore a pop inside that window.
 
 Checks seen to fail
 -------------------
