@@ -33,12 +33,6 @@ reason = "scan chains are stitched by location after the first global placement"
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers' flops take their scan inputs, and the tester holds both resets inactive"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
