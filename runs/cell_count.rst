@@ -27,4 +27,4 @@ The key store depth ``KEY_DEPTH`` is set from the first full-size syntheses so t
      - 147,910
      -
 
-Even at the largest allowed depth of 16 the design stays 22 % under the planned count, because the partition datapath came out smaller than the plan's estimate of 19,800 logic cells. ``KEY_DEPTH`` therefore stays at 16, where it was planned, and a depth of 12 would take about 670 registers and their logic away from the top. No logic is added to reach a size. The gap is listed in ``signoff/pending`` as ``placed_cells``.
+Even at the largest allowed depth of 16 the design stays 22 % under the planned count, because the partition datapath came out smaller than the plan's estimate of 19,800 logic cells. ``KEY_DEPTH`` therefore stays at 16, where it was planned, and a depth of 12 would take 416 key flip-flops and their read logic away from the top. No logic is added to reach a size. The gap is listed in ``signoff/pending`` as ``placed_cells``.
