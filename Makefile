@@ -43,7 +43,7 @@ LIB_FILES := $(LIBS_SS) $(MACRO_LIB_TT)
 export PART_RTL PART_OUT PART_SDC PART_NETLIST LIB_FILES
 
 .PHONY: ci model part-synth part-floorplan part-global-place part-gpl part-place part-cts part-route part-final part-check part-check-floorplan part-cases \
-  part-picture part-final-picture part-eqcheck part-eqcheck-final part-early
+  part-picture part-final-picture part-equivalence part-equivalence-final part-early
 
 part-synth: $(PART_NETLIST)
 $(PART_NETLIST): $(PART_RTL) tools/cmb_part_synth.tcl $(PART_SDC)
@@ -78,12 +78,12 @@ $(PART_OUT)/final/cmb_part.odb: $(PART_OUT)/route.odb flow/part_final.tcl
 $(PART_OUT)/final/cmb_part.gds: $(PART_OUT)/final/cmb_part.odb flow/part_gds.py
 	$(KLAYOUT_PYTHON) flow/part_gds.py $(PART_OUT)/final/cmb_part.def $@ > $(PART_OUT)/gds.log 2>&1 || { tail -20 $(PART_OUT)/gds.log; exit 1; }
 
-part-eqcheck: $(PART_OUT)/detail_place.odb
-	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
+part-equivalence: $(PART_OUT)/detail_place.odb
+	$(call part_equivalence,$(realpath $(PART_OUT))/equivalence,$(PART_OUT)/detail_place.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
 
 # the routed netlist against the RTL, which sign-off's own register pairing can't follow on offset bus ranges
-part-eqcheck-final: $(PART_OUT)/final/cmb_part.odb
-	$(call part_equivalence,$(realpath $(PART_OUT))/eqcheck_final,$(PART_OUT)/final/cmb_part.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
+part-equivalence-final: $(PART_OUT)/final/cmb_part.odb
+	$(call part_equivalence,$(realpath $(PART_OUT))/equivalence_final,$(PART_OUT)/final/cmb_part.v,$(PART_OUT)/synth/stages,$(PART_RTL),0)
 
 part-check: $(PART_OUT)/detail_place.odb
 	scripts/check_floorplan $(PART_OUT)/detail_place.def --settings flow/part_settings.tcl --lef $(LEF_FILES)
@@ -122,7 +122,7 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 	grep 'FAIL  chain' $(PART_OUT)/cases/chain.txt
 	sed -f tests/cases/cmb_part_inverted_gate.sed $(PART_OUT)/detail_place.v > $(PART_OUT)/cases/inverted_gate.v
 	! cmp -s $(PART_OUT)/detail_place.v $(PART_OUT)/cases/inverted_gate.v
-	$(call part_equivalence,$(realpath $(PART_OUT))/cases/eqcheck,$(PART_OUT)/cases/inverted_gate.v,$(PART_OUT)/synth/stages,$(PART_RTL),1)
+	$(call part_equivalence,$(realpath $(PART_OUT))/cases/equivalence,$(PART_OUT)/cases/inverted_gate.v,$(PART_OUT)/synth/stages,$(PART_RTL),1)
 
 # top level
 include tools/top.mk

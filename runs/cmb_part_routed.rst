@@ -100,7 +100,7 @@ The second whole run (two cores, 98 minutes, most of it in compiling the gate-le
    fail registers: 384 of 2036 registers' next states differ from the RTL: element_q[0][10], ...
    fail synth/test=workload: fails from ones: %Error: cmb_merge.sv:451: Assertion failed in cmb_tb.dut.u_merge
 
-The trace run and the gate-level runs fail in the top's logic, which the partition's sign-off simulates around it. The drop is a single spot. The rest of the core drops 1.8 mV (0.26 %) at most, but the register files' clock buffer, which drives 100 fF at the full clock rate, stands at the edge of the register files' keep-out, and the drop is over 1.8 mV only within about 15 um of it. The rtl check numbers buses that do not start at bit 0 from 0, so ``element_q[k]``, declared as ``[31:8]``, pairs with the wrong bits and the error spreads to what it feeds. The routed netlist was proved equal to the RTL by the project's own equivalence check instead (``make part-eqcheck-final``).
+The trace run and the gate-level runs fail in the top's logic, which the partition's sign-off simulates around it. The drop is a single spot. The rest of the core drops 1.8 mV (0.26 %) at most, but the register files' clock buffer, which drives 100 fF at the full clock rate, stands at the edge of the register files' keep-out, and the drop is over 1.8 mV only within about 15 um of it. The rtl check numbers buses that do not start at bit 0 from 0, so ``element_q[k]``, declared as ``[31:8]``, pairs with the wrong bits and the error spreads to what it feeds. The routed netlist was proved equal to the RTL by the project's own equivalence check instead (``make part-equivalence-final``).
 
 Result
 ------

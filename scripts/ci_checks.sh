@@ -36,7 +36,7 @@ check coverage signoff run signoff/cmb_top.toml --only coverage --out build/sign
 
 # partition through global placement, its equivalence and floorplan targets
 check part_place make part-gpl
-check part_eqcheck make part-eqcheck
+check part_equivalence make part-equivalence
 check part_floorplan make part-check-floorplan
 
 # constraints of every level before routing
