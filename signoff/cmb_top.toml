@@ -79,63 +79,63 @@ reason = "read data is loaded before the acknowledge toggle and held until the n
 # points along its strap under a 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 4.432, 18.0], ["M9", 4.432, 24.0], ["M9", 4.432, 30.0],
-  ["M9", 4.432, 65.5], ["M9", 4.432, 71.5], ["M9", 4.432, 77.5],
-  ["M9", 4.432, 113.0], ["M9", 4.432, 119.0], ["M9", 4.432, 125.0],
-  ["M9", 47.632, 18.0], ["M9", 47.632, 24.0], ["M9", 47.632, 30.0],
-  ["M9", 47.632, 65.5], ["M9", 47.632, 71.5], ["M9", 47.632, 77.5],
-  ["M9", 47.632, 113.0], ["M9", 47.632, 119.0], ["M9", 47.632, 125.0],
-  ["M9", 90.832, 18.0], ["M9", 90.832, 24.0], ["M9", 90.832, 30.0],
-  ["M9", 90.832, 65.5], ["M9", 90.832, 71.5], ["M9", 90.832, 77.5],
-  ["M9", 90.832, 113.0], ["M9", 90.832, 119.0], ["M9", 90.832, 125.0],
-  ["M9", 134.032, 18.0], ["M9", 134.032, 24.0], ["M9", 134.032, 30.0],
-  ["M9", 134.032, 65.5], ["M9", 134.032, 71.5], ["M9", 134.032, 77.5],
-  ["M9", 134.032, 113.0], ["M9", 134.032, 119.0], ["M9", 134.032, 125.0],
-  ["M9", 177.232, 18.0], ["M9", 177.232, 24.0], ["M9", 177.232, 30.0],
-  ["M9", 177.232, 65.5], ["M9", 177.232, 71.5], ["M9", 177.232, 77.5],
-  ["M9", 177.232, 113.0], ["M9", 177.232, 119.0], ["M9", 177.232, 125.0],
-  ["M9", 220.432, 18.0], ["M9", 220.432, 24.0], ["M9", 220.432, 30.0],
-  ["M9", 220.432, 65.5], ["M9", 220.432, 71.5], ["M9", 220.432, 77.5],
-  ["M9", 220.432, 113.0], ["M9", 220.432, 119.0], ["M9", 220.432, 125.0],
-  ["M9", 263.632, 18.0], ["M9", 263.632, 24.0], ["M9", 263.632, 30.0],
-  ["M9", 263.632, 65.5], ["M9", 263.632, 71.5], ["M9", 263.632, 77.5],
-  ["M9", 263.632, 113.0], ["M9", 263.632, 119.0], ["M9", 263.632, 125.0],
-  ["M9", 306.832, 18.0], ["M9", 306.832, 24.0], ["M9", 306.832, 30.0],
-  ["M9", 306.832, 65.5], ["M9", 306.832, 71.5], ["M9", 306.832, 77.5],
-  ["M9", 306.832, 113.0], ["M9", 306.832, 119.0], ["M9", 306.832, 125.0],
-  ["M9", 350.032, 18.0], ["M9", 350.032, 24.0], ["M9", 350.032, 30.0],
-  ["M9", 350.032, 65.5], ["M9", 350.032, 71.5], ["M9", 350.032, 77.5],
-  ["M9", 350.032, 113.0], ["M9", 350.032, 119.0], ["M9", 350.032, 125.0],
-  ["M9", 393.232, 18.0], ["M9", 393.232, 24.0], ["M9", 393.232, 30.0],
-  ["M9", 393.232, 65.5], ["M9", 393.232, 71.5], ["M9", 393.232, 77.5],
-  ["M9", 393.232, 113.0], ["M9", 393.232, 119.0], ["M9", 393.232, 125.0],
+  ["M9", 7.032, 18.0], ["M9", 7.032, 24.0], ["M9", 7.032, 30.0],
+  ["M9", 7.032, 65.5], ["M9", 7.032, 71.5], ["M9", 7.032, 77.5],
+  ["M9", 7.032, 113.0], ["M9", 7.032, 119.0], ["M9", 7.032, 125.0],
+  ["M9", 50.232, 18.0], ["M9", 50.232, 24.0], ["M9", 50.232, 30.0],
+  ["M9", 50.232, 65.5], ["M9", 50.232, 71.5], ["M9", 50.232, 77.5],
+  ["M9", 50.232, 113.0], ["M9", 50.232, 119.0], ["M9", 50.232, 125.0],
+  ["M9", 93.432, 18.0], ["M9", 93.432, 24.0], ["M9", 93.432, 30.0],
+  ["M9", 93.432, 65.5], ["M9", 93.432, 71.5], ["M9", 93.432, 77.5],
+  ["M9", 93.432, 113.0], ["M9", 93.432, 119.0], ["M9", 93.432, 125.0],
+  ["M9", 136.632, 18.0], ["M9", 136.632, 24.0], ["M9", 136.632, 30.0],
+  ["M9", 136.632, 65.5], ["M9", 136.632, 71.5], ["M9", 136.632, 77.5],
+  ["M9", 136.632, 113.0], ["M9", 136.632, 119.0], ["M9", 136.632, 125.0],
+  ["M9", 179.832, 18.0], ["M9", 179.832, 24.0], ["M9", 179.832, 30.0],
+  ["M9", 179.832, 65.5], ["M9", 179.832, 71.5], ["M9", 179.832, 77.5],
+  ["M9", 179.832, 113.0], ["M9", 179.832, 119.0], ["M9", 179.832, 125.0],
+  ["M9", 223.032, 18.0], ["M9", 223.032, 24.0], ["M9", 223.032, 30.0],
+  ["M9", 223.032, 65.5], ["M9", 223.032, 71.5], ["M9", 223.032, 77.5],
+  ["M9", 223.032, 113.0], ["M9", 223.032, 119.0], ["M9", 223.032, 125.0],
+  ["M9", 266.232, 18.0], ["M9", 266.232, 24.0], ["M9", 266.232, 30.0],
+  ["M9", 266.232, 65.5], ["M9", 266.232, 71.5], ["M9", 266.232, 77.5],
+  ["M9", 266.232, 113.0], ["M9", 266.232, 119.0], ["M9", 266.232, 125.0],
+  ["M9", 309.432, 18.0], ["M9", 309.432, 24.0], ["M9", 309.432, 30.0],
+  ["M9", 309.432, 65.5], ["M9", 309.432, 71.5], ["M9", 309.432, 77.5],
+  ["M9", 309.432, 113.0], ["M9", 309.432, 119.0], ["M9", 309.432, 125.0],
+  ["M9", 352.632, 18.0], ["M9", 352.632, 24.0], ["M9", 352.632, 30.0],
+  ["M9", 352.632, 65.5], ["M9", 352.632, 71.5], ["M9", 352.632, 77.5],
+  ["M9", 352.632, 113.0], ["M9", 352.632, 119.0], ["M9", 352.632, 125.0],
+  ["M9", 395.832, 18.0], ["M9", 395.832, 24.0], ["M9", 395.832, 30.0],
+  ["M9", 395.832, 65.5], ["M9", 395.832, 71.5], ["M9", 395.832, 77.5],
+  ["M9", 395.832, 113.0], ["M9", 395.832, 119.0], ["M9", 395.832, 125.0],
 ]
 sources.VSS = [
-  ["M9", 28.632, 18.0], ["M9", 28.632, 24.0], ["M9", 28.632, 30.0],
-  ["M9", 28.632, 65.5], ["M9", 28.632, 71.5], ["M9", 28.632, 77.5],
-  ["M9", 28.632, 113.0], ["M9", 28.632, 119.0], ["M9", 28.632, 125.0],
-  ["M9", 71.832, 18.0], ["M9", 71.832, 24.0], ["M9", 71.832, 30.0],
-  ["M9", 71.832, 65.5], ["M9", 71.832, 71.5], ["M9", 71.832, 77.5],
-  ["M9", 71.832, 113.0], ["M9", 71.832, 119.0], ["M9", 71.832, 125.0],
-  ["M9", 115.032, 18.0], ["M9", 115.032, 24.0], ["M9", 115.032, 30.0],
-  ["M9", 115.032, 65.5], ["M9", 115.032, 71.5], ["M9", 115.032, 77.5],
-  ["M9", 115.032, 113.0], ["M9", 115.032, 119.0], ["M9", 115.032, 125.0],
-  ["M9", 158.232, 18.0], ["M9", 158.232, 24.0], ["M9", 158.232, 30.0],
-  ["M9", 158.232, 65.5], ["M9", 158.232, 71.5], ["M9", 158.232, 77.5],
-  ["M9", 158.232, 113.0], ["M9", 158.232, 119.0], ["M9", 158.232, 125.0],
-  ["M9", 201.432, 18.0], ["M9", 201.432, 24.0], ["M9", 201.432, 30.0],
-  ["M9", 201.432, 65.5], ["M9", 201.432, 71.5], ["M9", 201.432, 77.5],
-  ["M9", 201.432, 113.0], ["M9", 201.432, 119.0], ["M9", 201.432, 125.0],
-  ["M9", 244.632, 18.0], ["M9", 244.632, 24.0], ["M9", 244.632, 30.0],
-  ["M9", 244.632, 65.5], ["M9", 244.632, 71.5], ["M9", 244.632, 77.5],
-  ["M9", 244.632, 113.0], ["M9", 244.632, 119.0], ["M9", 244.632, 125.0],
-  ["M9", 287.832, 18.0], ["M9", 287.832, 24.0], ["M9", 287.832, 30.0],
-  ["M9", 287.832, 65.5], ["M9", 287.832, 71.5], ["M9", 287.832, 77.5],
-  ["M9", 287.832, 113.0], ["M9", 287.832, 119.0], ["M9", 287.832, 125.0],
-  ["M9", 331.032, 18.0], ["M9", 331.032, 24.0], ["M9", 331.032, 30.0],
-  ["M9", 331.032, 65.5], ["M9", 331.032, 71.5], ["M9", 331.032, 77.5],
-  ["M9", 331.032, 113.0], ["M9", 331.032, 119.0], ["M9", 331.032, 125.0],
-  ["M9", 374.232, 18.0], ["M9", 374.232, 24.0], ["M9", 374.232, 30.0],
-  ["M9", 374.232, 65.5], ["M9", 374.232, 71.5], ["M9", 374.232, 77.5],
-  ["M9", 374.232, 113.0], ["M9", 374.232, 119.0], ["M9", 374.232, 125.0],
+  ["M9", 26.032, 18.0], ["M9", 26.032, 24.0], ["M9", 26.032, 30.0],
+  ["M9", 26.032, 65.5], ["M9", 26.032, 71.5], ["M9", 26.032, 77.5],
+  ["M9", 26.032, 113.0], ["M9", 26.032, 119.0], ["M9", 26.032, 125.0],
+  ["M9", 69.232, 18.0], ["M9", 69.232, 24.0], ["M9", 69.232, 30.0],
+  ["M9", 69.232, 65.5], ["M9", 69.232, 71.5], ["M9", 69.232, 77.5],
+  ["M9", 69.232, 113.0], ["M9", 69.232, 119.0], ["M9", 69.232, 125.0],
+  ["M9", 112.432, 18.0], ["M9", 112.432, 24.0], ["M9", 112.432, 30.0],
+  ["M9", 112.432, 65.5], ["M9", 112.432, 71.5], ["M9", 112.432, 77.5],
+  ["M9", 112.432, 113.0], ["M9", 112.432, 119.0], ["M9", 112.432, 125.0],
+  ["M9", 155.632, 18.0], ["M9", 155.632, 24.0], ["M9", 155.632, 30.0],
+  ["M9", 155.632, 65.5], ["M9", 155.632, 71.5], ["M9", 155.632, 77.5],
+  ["M9", 155.632, 113.0], ["M9", 155.632, 119.0], ["M9", 155.632, 125.0],
+  ["M9", 198.832, 18.0], ["M9", 198.832, 24.0], ["M9", 198.832, 30.0],
+  ["M9", 198.832, 65.5], ["M9", 198.832, 71.5], ["M9", 198.832, 77.5],
+  ["M9", 198.832, 113.0], ["M9", 198.832, 119.0], ["M9", 198.832, 125.0],
+  ["M9", 242.032, 18.0], ["M9", 242.032, 24.0], ["M9", 242.032, 30.0],
+  ["M9", 242.032, 65.5], ["M9", 242.032, 71.5], ["M9", 242.032, 77.5],
+  ["M9", 242.032, 113.0], ["M9", 242.032, 119.0], ["M9", 242.032, 125.0],
+  ["M9", 285.232, 18.0], ["M9", 285.232, 24.0], ["M9", 285.232, 30.0],
+  ["M9", 285.232, 65.5], ["M9", 285.232, 71.5], ["M9", 285.232, 77.5],
+  ["M9", 285.232, 113.0], ["M9", 285.232, 119.0], ["M9", 285.232, 125.0],
+  ["M9", 328.432, 18.0], ["M9", 328.432, 24.0], ["M9", 328.432, 30.0],
+  ["M9", 328.432, 65.5], ["M9", 328.432, 71.5], ["M9", 328.432, 77.5],
+  ["M9", 328.432, 113.0], ["M9", 328.432, 119.0], ["M9", 328.432, 125.0],
+  ["M9", 371.632, 18.0], ["M9", 371.632, 24.0], ["M9", 371.632, 30.0],
+  ["M9", 371.632, 65.5], ["M9", 371.632, 71.5], ["M9", 371.632, 77.5],
+  ["M9", 371.632, 113.0], ["M9", 371.632, 119.0], ["M9", 371.632, 125.0],
 ]
