@@ -125,4 +125,4 @@ The picture of part-6 after detailed placement (``make part-picture``) is `cmb_p
 
 The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-5 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
 
-Run top-6 is timed on extracted wires with both clock trees built. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.
+Run top-6 is timed on extracted wires with both clock trees built. Its first whole sign-off run is recorded in `top_signoff.rst <top_signoff.rst>`_. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.

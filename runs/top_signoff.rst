@@ -12,7 +12,7 @@ Two checks failed on the configuration, not on the layout:
    ERROR ir           0 of 2 items passed
            error drop/VDD: power.sources: ['M9', 4.432, 18.0] lies on no wire of VDD
 
-The crossing entry for shift mode was dropped, because sign-off searches no crossing in a mode that only shifts the chains. The feed points had been written for the opposite order of the straps. The M9 straps alternate VSS then VDD from 4.432 um at a pitch of 21.6 um, and the points now sit on every other strap of their own net. A run of power and drop alone on the same layout then passed.
+The crossing entry for shift mode was dropped, because sign-off searches no crossing in a mode that only shifts the chains. The feed points had been written for the opposite order of the straps. The M9 straps of VSS start at x = 4.432 um and those of VDD at 7.032 um, each net at a pitch of 21.6 um, and the points now sit on every other strap of their own net. A run of power and drop alone on the same layout then passed.
 
 .. list-table::
    :header-rows: 1
