@@ -18,6 +18,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set top_edge $core_top
+
+# The register files' pins lie on M4 tracks only when their origin is on the M4 pitch.
+set macro_pin_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
 set macros {}
 foreach name $macro_names {
   set found {}
@@ -30,7 +33,7 @@ foreach name $macro_names {
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
   set x [expr {$core_right - $width}]
-  set y [expr {$top_edge - $height}]
+  set y [expr {floor(($top_edge - $height) / $macro_pin_pitch + 1e-6) * $macro_pin_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_orient -exact
   $inst setPlacementStatus FIRM
   lappend macros $inst

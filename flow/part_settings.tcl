@@ -1,8 +1,8 @@
 set design cmb_part
 
 # outline and rows
-set die_width 43.2
-set die_height 127.98
+set die_width 40.176
+set die_height 137.7
 set core_margin 0.54
 set site asap7sc7p5t
 
