@@ -22,6 +22,18 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macro_clock_pins] != 4} { error "expected four register file clock pins, found [llength $macro_clock_pins]" }
 
+# Clock gates sit in the tree above most registers, so they take the fastest threshold of their size.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_[LR]$} $name -> size]} continue
+  set faster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  if {$faster eq "NULL"} { error "no SLVT twin of $name" }
+  $inst swapMaster $faster
+  incr gates_swapped
+}
+puts "clock gates moved to SLVT: $gates_swapped"
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -no_inverters
 
 # The register files hang on the root buffer's net through a buffer of their own beside their pins. They are
@@ -36,9 +48,24 @@ $macro_clock setSigType CLOCK
 [$macro_buffer findITerm A] connect $root_net
 [$macro_buffer findITerm Y] connect $macro_clock
 foreach iterm $macro_clock_pins { $iterm connect $macro_clock }
+
+# The buffer switches 100 fF every cycle, so it sits under the last core M5 supply strap before the keep-out.
+# At the keep-out's edge its current ran 3 um along the M1 and M2 rails, which dropped 7 mV.
 lassign [[lindex $macro_clock_pins 0] getAvgXY] found pin_x pin_y
 set halo [expr {round([lindex $macro_halo 0] * [$block getDbUnitsPerMicron])}]
-$macro_buffer setLocation [expr {$pin_x - $halo - [[$macro_buffer getMaster] getWidth]}] $pin_y
+set buffer_width [[$macro_buffer getMaster] getWidth]
+set limit [expr {$pin_x - $halo - $buffer_width / 2}]
+set strap_x {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    if {[$box yMin] > $pin_y || [$box yMax] < $pin_y} continue
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$center <= $limit && ($strap_x eq "" || $center > $strap_x)} { set strap_x $center }
+  }
+}
+if {$strap_x eq ""} { error "no VDD strap on M5 west of the register files at y $pin_y" }
+$macro_buffer setLocation [expr {$strap_x - $buffer_width / 2}] $pin_y
 $macro_buffer setPlacementStatus PLACED
 detailed_placement
 
