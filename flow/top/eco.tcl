@@ -11,12 +11,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
+# The tree stage trims the interface registers on estimated wires. Extraction moves the partitions' leaf
+# arrival by up to 40 ps against the short leaf nets of those registers, so every group that falls more than the
+# tolerance early is trimmed again here, on the extracted wires, ahead of each hold round.
+source flow/top/interface.tcl
+set extracted 1
+
+proc retrim_interface {round} {
+  set leaf {}
+  foreach part $::partitions { dict set leaf $part [leaf_arrival $part/clk] }
+  set groups {}
+  dict for {name parts} $::aim_parts {
+    set time [mean [lmap part $parts { dict get $leaf $part }]]
+    set net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
+    dict lappend groups [list $net [format %.1f $time]] $name/CLK
+  }
+  set log [open $::out/eco_trim$round.txt w]
+  set added 0
+  dict for {key pins} $groups {
+    lassign $key net time
+    set before [register_arrival $pins]
+    if {$before < $time - $::clock_trim_tolerance} { incr added [delay_pins $pins $time register_arrival] }
+    puts $log [format "%s\t%d\t%.1f\t%.1f\t%.1f" $net [llength $pins] $time $before [register_arrival $pins]]
+  }
+  close $log
+  puts "interface trim, round $round: $added buffers"
+}
+
 # Hold is repaired on the extracted wires, whose clock arrivals at the partitions differ from the router's
 # estimate by up to 60 ps at FF, and the design is routed again after each round.
 foreach round {1 2} {
   extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
   report_stage eco_round$round
   remove_fillers
+  retrim_interface $round
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   detailed_placement

@@ -65,24 +65,35 @@ proc refresh_wires {} {
 }
 
 # Buffers go in front of the pins, each new one ahead of the last, until the mean arrival that the measure
-# gives is within the tolerance of the aim. A last step that overshoots by more than it gained is taken back.
+# gives is within the tolerance of the aim. Each new buffer takes the cell of the list that brings the arrival
+# closest to the aim, because one fixed cell steps by up to 40 ps. A buffer that brings it no closer is taken out.
 proc delay_pins {pins aim measure} {
   set loads $pins
-  set cell $::clock_trim_last
   set added 0
   set now [$measure $pins]
   while {$now < $aim - $::clock_trim_tolerance} {
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [centroid $loads] -buffer_name clock_trim]
+    set buffer [insert_buffer -buffer_cell [lindex $::clock_trim_cells 0] -load_pins $loads -location [centroid $loads] \
+      -buffer_name clock_trim]
+    set inst [sta::sta_to_db_inst [get_cells $buffer]]
+    set best ""
+    foreach cell $::clock_trim_cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      refresh_wires
+      set time [$measure $pins]
+      if {$best eq "" || abs($time - $aim) < abs($best_time - $aim)} {
+        set best $cell
+        set best_time $time
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
     refresh_wires
-    set before $now
-    set now [$measure $pins]
-    if {$now - $aim > $aim - $before} {
+    if {abs($best_time - $aim) >= abs($now - $aim)} {
       take_out $buffer
       refresh_wires
       break
     }
+    set now $best_time
     set loads [list [get_full_name [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]]
-    set cell $::clock_trim_buffer
     incr added
   }
   return $added

@@ -45,10 +45,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_cluster_size 24
 set clock_max_slew 45
 
-# Interface registers are trimmed up to their partitions' leaf arrival by a buffer chain, whose last cell
-# drives the group and whose earlier cells are small steps of about 15 ps at SS.
-set clock_trim_last BUFx4_ASAP7_75t_R
-set clock_trim_buffer BUFx2_ASAP7_75t_R
+# Interface registers are trimmed up to their partitions' leaf arrival by a buffer chain. Its cells run from
+# about 15 to 40 ps at SS with a group of 18 registers behind them.
+set clock_trim_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R \
+  BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set clock_trim_tolerance 7.0
 
 # The routed clock reaches the partitions' pins about 18 ps later than the placement estimate puts it, while
