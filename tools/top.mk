@@ -84,7 +84,7 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb flow/top/route.tcl
 	$(call layout_step,flow/top/route.tcl,$(TOP_OUT)/route.log)
 
 top-eco: $(TOP_OUT)/eco.odb
-$(TOP_OUT)/eco.odb: $(TOP_OUT)/route.odb flow/top/eco.tcl
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/route.odb flow/top/eco.tcl flow/top/interface.tcl
 	$(call layout_step,flow/top/eco.tcl,$(TOP_OUT)/eco.log)
 
 top-final: $(TOP_OUT)/final/cmb_top.gds
