@@ -127,3 +127,16 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 # top level
 include tools/top.mk
 -include tools/checks.mk
+
+# Sign-off rebuilds what is missing or out of date at every level, runs the command on each level and then the
+# project's own scripts. Only SIGNOFF PASS at every level counts, so an open verdict fails here too.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) part-final part-views top-final
+	mkdir -p $(SIGNOFF_OUT)
+	@failed=""; for level in cmb_part cmb_top; do \
+	  signoff run signoff/$$level.toml --record 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off at every level"
