@@ -75,67 +75,64 @@ scheme = "qualified"
 from = ["u_core_regs.read_data"]
 reason = "read data is loaded before the acknowledge toggle and held until the next access, and the port takes it only once u_acknowledge_sync shows the toggle"
 
-# Supply bumps at about 45 um per rail, VDD and VSS in alternate columns of the M9 straps, each fed at three
+# Supply bumps at about 43 um per rail, VDD and VSS in alternate columns of the M9 straps, each fed at three
 # points along its strap under a 16 um pad.
 [power]
 sources.VDD = [
-  ["M9", 7.032, 18.0], ["M9", 7.032, 24.0], ["M9", 7.032, 30.0],
-  ["M9", 7.032, 65.5], ["M9", 7.032, 71.5], ["M9", 7.032, 77.5],
-  ["M9", 7.032, 113.0], ["M9", 7.032, 119.0], ["M9", 7.032, 125.0],
-  ["M9", 50.232, 18.0], ["M9", 50.232, 24.0], ["M9", 50.232, 30.0],
-  ["M9", 50.232, 65.5], ["M9", 50.232, 71.5], ["M9", 50.232, 77.5],
-  ["M9", 50.232, 113.0], ["M9", 50.232, 119.0], ["M9", 50.232, 125.0],
-  ["M9", 93.432, 18.0], ["M9", 93.432, 24.0], ["M9", 93.432, 30.0],
-  ["M9", 93.432, 65.5], ["M9", 93.432, 71.5], ["M9", 93.432, 77.5],
-  ["M9", 93.432, 113.0], ["M9", 93.432, 119.0], ["M9", 93.432, 125.0],
-  ["M9", 136.632, 18.0], ["M9", 136.632, 24.0], ["M9", 136.632, 30.0],
-  ["M9", 136.632, 65.5], ["M9", 136.632, 71.5], ["M9", 136.632, 77.5],
-  ["M9", 136.632, 113.0], ["M9", 136.632, 119.0], ["M9", 136.632, 125.0],
-  ["M9", 179.832, 18.0], ["M9", 179.832, 24.0], ["M9", 179.832, 30.0],
-  ["M9", 179.832, 65.5], ["M9", 179.832, 71.5], ["M9", 179.832, 77.5],
-  ["M9", 179.832, 113.0], ["M9", 179.832, 119.0], ["M9", 179.832, 125.0],
-  ["M9", 223.032, 18.0], ["M9", 223.032, 24.0], ["M9", 223.032, 30.0],
-  ["M9", 223.032, 65.5], ["M9", 223.032, 71.5], ["M9", 223.032, 77.5],
-  ["M9", 223.032, 113.0], ["M9", 223.032, 119.0], ["M9", 223.032, 125.0],
-  ["M9", 266.232, 18.0], ["M9", 266.232, 24.0], ["M9", 266.232, 30.0],
-  ["M9", 266.232, 65.5], ["M9", 266.232, 71.5], ["M9", 266.232, 77.5],
-  ["M9", 266.232, 113.0], ["M9", 266.232, 119.0], ["M9", 266.232, 125.0],
-  ["M9", 309.432, 18.0], ["M9", 309.432, 24.0], ["M9", 309.432, 30.0],
-  ["M9", 309.432, 65.5], ["M9", 309.432, 71.5], ["M9", 309.432, 77.5],
-  ["M9", 309.432, 113.0], ["M9", 309.432, 119.0], ["M9", 309.432, 125.0],
-  ["M9", 352.632, 18.0], ["M9", 352.632, 24.0], ["M9", 352.632, 30.0],
-  ["M9", 352.632, 65.5], ["M9", 352.632, 71.5], ["M9", 352.632, 77.5],
-  ["M9", 352.632, 113.0], ["M9", 352.632, 119.0], ["M9", 352.632, 125.0],
-  ["M9", 395.832, 18.0], ["M9", 395.832, 24.0], ["M9", 395.832, 30.0],
-  ["M9", 395.832, 65.5], ["M9", 395.832, 71.5], ["M9", 395.832, 77.5],
-  ["M9", 395.832, 113.0], ["M9", 395.832, 119.0], ["M9", 395.832, 125.0],
+  ["M9", 7.032, 19.5], ["M9", 7.032, 25.5], ["M9", 7.032, 31.5],
+  ["M9", 7.032, 70.5], ["M9", 7.032, 76.5], ["M9", 7.032, 82.5],
+  ["M9", 7.032, 121.5], ["M9", 7.032, 127.5], ["M9", 7.032, 133.5],
+  ["M9", 50.232, 19.5], ["M9", 50.232, 25.5], ["M9", 50.232, 31.5],
+  ["M9", 50.232, 70.5], ["M9", 50.232, 76.5], ["M9", 50.232, 82.5],
+  ["M9", 50.232, 121.5], ["M9", 50.232, 127.5], ["M9", 50.232, 133.5],
+  ["M9", 93.432, 19.5], ["M9", 93.432, 25.5], ["M9", 93.432, 31.5],
+  ["M9", 93.432, 70.5], ["M9", 93.432, 76.5], ["M9", 93.432, 82.5],
+  ["M9", 93.432, 121.5], ["M9", 93.432, 127.5], ["M9", 93.432, 133.5],
+  ["M9", 136.632, 19.5], ["M9", 136.632, 25.5], ["M9", 136.632, 31.5],
+  ["M9", 136.632, 70.5], ["M9", 136.632, 76.5], ["M9", 136.632, 82.5],
+  ["M9", 136.632, 121.5], ["M9", 136.632, 127.5], ["M9", 136.632, 133.5],
+  ["M9", 179.832, 19.5], ["M9", 179.832, 25.5], ["M9", 179.832, 31.5],
+  ["M9", 179.832, 70.5], ["M9", 179.832, 76.5], ["M9", 179.832, 82.5],
+  ["M9", 179.832, 121.5], ["M9", 179.832, 127.5], ["M9", 179.832, 133.5],
+  ["M9", 223.032, 19.5], ["M9", 223.032, 25.5], ["M9", 223.032, 31.5],
+  ["M9", 223.032, 70.5], ["M9", 223.032, 76.5], ["M9", 223.032, 82.5],
+  ["M9", 223.032, 121.5], ["M9", 223.032, 127.5], ["M9", 223.032, 133.5],
+  ["M9", 266.232, 19.5], ["M9", 266.232, 25.5], ["M9", 266.232, 31.5],
+  ["M9", 266.232, 70.5], ["M9", 266.232, 76.5], ["M9", 266.232, 82.5],
+  ["M9", 266.232, 121.5], ["M9", 266.232, 127.5], ["M9", 266.232, 133.5],
+  ["M9", 309.432, 19.5], ["M9", 309.432, 25.5], ["M9", 309.432, 31.5],
+  ["M9", 309.432, 70.5], ["M9", 309.432, 76.5], ["M9", 309.432, 82.5],
+  ["M9", 309.432, 121.5], ["M9", 309.432, 127.5], ["M9", 309.432, 133.5],
+  ["M9", 352.632, 19.5], ["M9", 352.632, 25.5], ["M9", 352.632, 31.5],
+  ["M9", 352.632, 70.5], ["M9", 352.632, 76.5], ["M9", 352.632, 82.5],
+  ["M9", 352.632, 121.5], ["M9", 352.632, 127.5], ["M9", 352.632, 133.5],
 ]
 sources.VSS = [
-  ["M9", 26.032, 18.0], ["M9", 26.032, 24.0], ["M9", 26.032, 30.0],
-  ["M9", 26.032, 65.5], ["M9", 26.032, 71.5], ["M9", 26.032, 77.5],
-  ["M9", 26.032, 113.0], ["M9", 26.032, 119.0], ["M9", 26.032, 125.0],
-  ["M9", 69.232, 18.0], ["M9", 69.232, 24.0], ["M9", 69.232, 30.0],
-  ["M9", 69.232, 65.5], ["M9", 69.232, 71.5], ["M9", 69.232, 77.5],
-  ["M9", 69.232, 113.0], ["M9", 69.232, 119.0], ["M9", 69.232, 125.0],
-  ["M9", 112.432, 18.0], ["M9", 112.432, 24.0], ["M9", 112.432, 30.0],
-  ["M9", 112.432, 65.5], ["M9", 112.432, 71.5], ["M9", 112.432, 77.5],
-  ["M9", 112.432, 113.0], ["M9", 112.432, 119.0], ["M9", 112.432, 125.0],
-  ["M9", 155.632, 18.0], ["M9", 155.632, 24.0], ["M9", 155.632, 30.0],
-  ["M9", 155.632, 65.5], ["M9", 155.632, 71.5], ["M9", 155.632, 77.5],
-  ["M9", 155.632, 113.0], ["M9", 155.632, 119.0], ["M9", 155.632, 125.0],
-  ["M9", 198.832, 18.0], ["M9", 198.832, 24.0], ["M9", 198.832, 30.0],
-  ["M9", 198.832, 65.5], ["M9", 198.832, 71.5], ["M9", 198.832, 77.5],
-  ["M9", 198.832, 113.0], ["M9", 198.832, 119.0], ["M9", 198.832, 125.0],
-  ["M9", 242.032, 18.0], ["M9", 242.032, 24.0], ["M9", 242.032, 30.0],
-  ["M9", 242.032, 65.5], ["M9", 242.032, 71.5], ["M9", 242.032, 77.5],
-  ["M9", 242.032, 113.0], ["M9", 242.032, 119.0], ["M9", 242.032, 125.0],
-  ["M9", 285.232, 18.0], ["M9", 285.232, 24.0], ["M9", 285.232, 30.0],
-  ["M9", 285.232, 65.5], ["M9", 285.232, 71.5], ["M9", 285.232, 77.5],
-  ["M9", 285.232, 113.0], ["M9", 285.232, 119.0], ["M9", 285.232, 125.0],
-  ["M9", 328.432, 18.0], ["M9", 328.432, 24.0], ["M9", 328.432, 30.0],
-  ["M9", 328.432, 65.5], ["M9", 328.432, 71.5], ["M9", 328.432, 77.5],
-  ["M9", 328.432, 113.0], ["M9", 328.432, 119.0], ["M9", 328.432, 125.0],
-  ["M9", 371.632, 18.0], ["M9", 371.632, 24.0], ["M9", 371.632, 30.0],
-  ["M9", 371.632, 65.5], ["M9", 371.632, 71.5], ["M9", 371.632, 77.5],
-  ["M9", 371.632, 113.0], ["M9", 371.632, 119.0], ["M9", 371.632, 125.0],
+  ["M9", 26.032, 19.5], ["M9", 26.032, 25.5], ["M9", 26.032, 31.5],
+  ["M9", 26.032, 70.5], ["M9", 26.032, 76.5], ["M9", 26.032, 82.5],
+  ["M9", 26.032, 121.5], ["M9", 26.032, 127.5], ["M9", 26.032, 133.5],
+  ["M9", 69.232, 19.5], ["M9", 69.232, 25.5], ["M9", 69.232, 31.5],
+  ["M9", 69.232, 70.5], ["M9", 69.232, 76.5], ["M9", 69.232, 82.5],
+  ["M9", 69.232, 121.5], ["M9", 69.232, 127.5], ["M9", 69.232, 133.5],
+  ["M9", 112.432, 19.5], ["M9", 112.432, 25.5], ["M9", 112.432, 31.5],
+  ["M9", 112.432, 70.5], ["M9", 112.432, 76.5], ["M9", 112.432, 82.5],
+  ["M9", 112.432, 121.5], ["M9", 112.432, 127.5], ["M9", 112.432, 133.5],
+  ["M9", 155.632, 19.5], ["M9", 155.632, 25.5], ["M9", 155.632, 31.5],
+  ["M9", 155.632, 70.5], ["M9", 155.632, 76.5], ["M9", 155.632, 82.5],
+  ["M9", 155.632, 121.5], ["M9", 155.632, 127.5], ["M9", 155.632, 133.5],
+  ["M9", 198.832, 19.5], ["M9", 198.832, 25.5], ["M9", 198.832, 31.5],
+  ["M9", 198.832, 70.5], ["M9", 198.832, 76.5], ["M9", 198.832, 82.5],
+  ["M9", 198.832, 121.5], ["M9", 198.832, 127.5], ["M9", 198.832, 133.5],
+  ["M9", 242.032, 19.5], ["M9", 242.032, 25.5], ["M9", 242.032, 31.5],
+  ["M9", 242.032, 70.5], ["M9", 242.032, 76.5], ["M9", 242.032, 82.5],
+  ["M9", 242.032, 121.5], ["M9", 242.032, 127.5], ["M9", 242.032, 133.5],
+  ["M9", 285.232, 19.5], ["M9", 285.232, 25.5], ["M9", 285.232, 31.5],
+  ["M9", 285.232, 70.5], ["M9", 285.232, 76.5], ["M9", 285.232, 82.5],
+  ["M9", 285.232, 121.5], ["M9", 285.232, 127.5], ["M9", 285.232, 133.5],
+  ["M9", 328.432, 19.5], ["M9", 328.432, 25.5], ["M9", 328.432, 31.5],
+  ["M9", 328.432, 70.5], ["M9", 328.432, 76.5], ["M9", 328.432, 82.5],
+  ["M9", 328.432, 121.5], ["M9", 328.432, 127.5], ["M9", 328.432, 133.5],
+  ["M9", 371.632, 19.5], ["M9", 371.632, 25.5], ["M9", 371.632, 31.5],
+  ["M9", 371.632, 70.5], ["M9", 371.632, 76.5], ["M9", 371.632, 82.5],
+  ["M9", 371.632, 121.5], ["M9", 371.632, 127.5], ["M9", 371.632, 133.5],
 ]
