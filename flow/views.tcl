@@ -40,6 +40,15 @@ if {$stage in {route final}} {
 # M1 to M3 become one block over the outline, and M4 and M5 one block between bands along the north and south
 # edges, where the pins are and where the shapes keep their own size. M6 stays whole for the supply pins, which
 # the top joins from M7. Implant and threshold layers are left out, because no router reads them.
+# A band shape that touches a signal pin on its layer is the partition's own wire on that pin, so it joins the
+# pin, cut to the band. Left as an obstruction, it puts every top wire that ends on the pin in its end-of-line
+# keep-out.
+proc touches {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
 proc reduce_abstract {source_file target_file} {
   set band 2.16
   set solid_layers {M1 M2 M3}
@@ -48,17 +57,85 @@ proc reduce_abstract {source_file target_file} {
   set source [open $source_file]
   set lines [split [read $source] \n]
   close $source
-  set target [open $target_file w]
+
+  # signal pin shapes on the banded layers
+  set pin_shapes {}
+  set pin ""
+  foreach line $lines {
+    set words [string trim $line]
+    if {[regexp {^PIN (\S+)} $words -> pin]} { set layer "" }
+    if {[regexp {^END (\S+)} $words -> name] && $name eq $pin} { set pin "" }
+    if {$pin eq ""} continue
+    if {[regexp {^LAYER (\S+) ;} $words -> layer]} continue
+    if {$layer in $banded_layers && [regexp {^RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;} $words -> x0 y0 x1 y1]} {
+      lappend pin_shapes [list $pin $layer [list $x0 $y0 $x1 $y1]]
+    }
+  }
+
+  # obstructions: the shapes kept, and those that join a pin
   set width 0
   set height 0
   set layer ""
   set in_obstruction 0
-  set kept 0
+  set kept {}
+  set joined {}
   foreach line $lines {
     set words [string trim $line]
-    if {[regexp {^SIZE ([0-9.]+) BY ([0-9.]+)} $words -> width height]} {}
+    regexp {^SIZE ([0-9.]+) BY ([0-9.]+)} $words -> width height
     if {$words eq "OBS"} {
       set in_obstruction 1
+      continue
+    }
+    if {!$in_obstruction} continue
+    if {$words eq "END"} {
+      set in_obstruction 0
+      continue
+    }
+    if {[regexp {^LAYER (\S+) ;} $words -> layer]} continue
+    if {![regexp {^RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;} $words -> x0 y0 x1 y1]} {
+      if {$words ne ""} { error "unread line in the abstract's obstructions: $words" }
+      continue
+    }
+    if {$layer in $kept_layers} {
+      lappend kept [list $layer [list $x0 $y0 $x1 $y1]]
+      continue
+    }
+    if {$layer ni $banded_layers || ($y0 >= $band && $y1 <= $height - $band)} continue
+    set owner ""
+    foreach shape $pin_shapes {
+      lassign $shape name pin_layer box
+      if {$pin_layer eq $layer && [touches $box [list $x0 $y0 $x1 $y1]]} {
+        set owner $name
+        break
+      }
+    }
+    if {$owner eq ""} {
+      lappend kept [list $layer [list $x0 $y0 $x1 $y1]]
+      continue
+    }
+    if {$y0 < $band} {
+      dict lappend joined $owner [list $layer [list $x0 $y0 $x1 [expr {min($y1, $band)}]]]
+    } else {
+      dict lappend joined $owner [list $layer [list $x0 [expr {max($y0, $height - $band)}] $x1 $y1]]
+    }
+  }
+  if {$width == 0 || ![llength $kept]} { error "abstract $source_file has no size or no kept obstruction" }
+
+  # the abstract again, with the joined shapes in their pins and the new obstructions
+  set target [open $target_file w]
+  set pin ""
+  foreach line $lines {
+    set words [string trim $line]
+    if {[regexp {^PIN (\S+)} $words -> pin]} {}
+    if {$words eq "END" && $pin ne "" && [dict exists $joined $pin]} {
+      foreach shape [dict get $joined $pin] {
+        lassign $shape layer box
+        puts $target "      LAYER $layer ;"
+        puts $target "        RECT  [join [lmap value $box { format %.3f $value }]] ;"
+      }
+      dict unset joined $pin
+    }
+    if {$words eq "OBS"} {
       puts $target $line
       foreach name $solid_layers {
         puts $target "    LAYER $name ;"
@@ -68,33 +145,25 @@ proc reduce_abstract {source_file target_file} {
         puts $target "    LAYER $name ;"
         puts $target "     RECT  0 $band $width [format %.3f [expr {$height - $band}]] ;"
       }
-      continue
-    }
-    if {!$in_obstruction} {
-      puts $target $line
-      continue
-    }
-    if {[regexp {^LAYER (\S+) ;} $words -> layer]} {
-      if {$layer in [concat $banded_layers $kept_layers]} { puts $target $line }
-      continue
-    }
-    if {[regexp {^RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) ;} $words -> x0 y0 x1 y1]} {
-      if {$layer in $kept_layers || ($layer in $banded_layers && ($y0 < $band || $y1 > $height - $band))} {
-        puts $target $line
-        incr kept
+      foreach name [concat $banded_layers $kept_layers] {
+        puts $target "    LAYER $name ;"
+        foreach shape $kept {
+          lassign $shape layer box
+          if {$layer eq $name} { puts $target "     RECT  [join $box] ;" }
+        }
       }
+      puts $target "  END"
+      set in_obstruction 1
       continue
     }
-    if {$words eq "END"} { set in_obstruction 0 }
-    if {$words eq "" || $words eq "END"} {
-      puts $target $line
+    if {[info exists in_obstruction] && $in_obstruction} {
+      if {$words eq "END"} { unset in_obstruction }
       continue
     }
-    error "unread line in the abstract's obstructions: $words"
+    puts $target $line
   }
   close $target
-  if {$width == 0 || $kept == 0} { error "abstract $source_file has no size or no kept obstruction" }
-  puts "abstract: $kept rectangles kept on [concat $banded_layers $kept_layers]"
+  puts "abstract: [llength $kept] obstruction shapes kept on [concat $banded_layers $kept_layers]"
 }
 
 write_timing_model -library_name cmb_part_$corner -cell_name cmb_part $out/cmb_part_$corner.lib
