@@ -12,27 +12,33 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
 # The tree stage trims the interface registers on estimated wires. Extraction moves the partitions' leaf
-# arrival by up to 40 ps against the short leaf nets of those registers, so every group that falls more than the
-# tolerance early is trimmed again here, on the extracted wires, ahead of each hold round.
+# arrival by up to 40 ps against the short leaf nets of those registers, so every group is trimmed again here,
+# on the extracted wires, ahead of each hold round. The budget holds at SS. Aimed at the mean of the SS and FF
+# offsets instead, the far spine groups, whose top path and partition tree scale 25 ps apart between the
+# corners, came out 18 ps late at SS and 13 ps early at FF.
 source flow/top/interface.tcl
 set extracted 1
+
+proc leaf_offset {pins} {
+  expr {[register_arrival $pins] - $::trim_target}
+}
 
 proc retrim_interface {round} {
   set leaf {}
   foreach part $::partitions { dict set leaf $part [leaf_arrival $part/clk] }
   set groups {}
   dict for {name parts} $::aim_parts {
-    set time [mean [lmap part $parts { dict get $leaf $part }]]
     set net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
-    dict lappend groups [list $net [format %.1f $time]] $name/CLK
+    dict lappend groups [list $net $parts] $name/CLK
   }
   set log [open $::out/eco_trim$round.txt w]
   set added 0
   dict for {key pins} $groups {
-    lassign $key net time
-    set before [register_arrival $pins]
-    if {$before < $time - $::clock_trim_tolerance} { incr added [delay_pins $pins $time register_arrival] }
-    puts $log [format "%s\t%d\t%.1f\t%.1f\t%.1f" $net [llength $pins] $time $before [register_arrival $pins]]
+    lassign $key net parts
+    set ::trim_target [mean [lmap part $parts { dict get $leaf $part }]]
+    set before [leaf_offset $pins]
+    incr added [delay_pins $pins 0.0 leaf_offset]
+    puts $log [format "%s\t%d\t%.1f\t%+.1f\t%+.1f" $net [llength $pins] $::trim_target $before [leaf_offset $pins]]
   }
   close $log
   puts "interface trim, round $round: $added buffers"

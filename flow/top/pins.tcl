@@ -26,11 +26,12 @@ proc bus_bits {pattern} {
   lmap pair [lsort -integer -index 0 $bits] { lindex $pair 1 }
 }
 
-# The x centre of a partition pin in the top's coordinates.
+# The x centre of a partition pin in the top's coordinates. The pin's first shape is the one on the edge; the
+# abstract adds the partition's own wire on the pin after it, which can jog off the track.
 proc partition_pin_x {inst name} {
   set mterm [[$inst getMaster] findMTerm $name]
   if {$mterm eq "NULL"} { error "cmb_part has no pin $name" }
-  set box [$mterm getBBox]
+  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {([[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2.0) / $dbu}
 }
