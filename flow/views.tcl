@@ -78,6 +78,7 @@ proc reduce_abstract {source_file target_file} {
   set layer ""
   set in_obstruction 0
   set kept {}
+  set band_shapes {}
   set joined {}
   foreach line $lines {
     set words [string trim $line]
@@ -101,24 +102,40 @@ proc reduce_abstract {source_file target_file} {
       continue
     }
     if {$layer ni $banded_layers || ($y0 >= $band && $y1 <= $height - $band)} continue
-    set owner ""
-    foreach shape $pin_shapes {
-      lassign $shape name pin_layer box
-      if {$pin_layer eq $layer && [touches $box [list $x0 $y0 $x1 $y1]]} {
-        set owner $name
-        break
-      }
-    }
-    if {$owner eq ""} {
-      lappend kept [list $layer [list $x0 $y0 $x1 $y1]]
-      continue
-    }
-    if {$y0 < $band} {
-      dict lappend joined $owner [list $layer [list $x0 $y0 $x1 [expr {min($y1, $band)}]]]
-    } else {
-      dict lappend joined $owner [list $layer [list $x0 [expr {max($y0, $height - $band)}] $x1 $y1]]
-    }
+    lappend band_shapes [list $layer [list $x0 $y0 $x1 $y1]]
   }
+
+  # A wire can jog on its way from the pin, so shapes join until none touches a joined one.
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set rest {}
+    foreach shape $band_shapes {
+      lassign $shape layer box
+      set owner ""
+      foreach pin_shape $pin_shapes {
+        lassign $pin_shape name pin_layer pin_box
+        if {$pin_layer eq $layer && [touches $pin_box $box]} {
+          set owner $name
+          break
+        }
+      }
+      if {$owner eq ""} {
+        lappend rest $shape
+        continue
+      }
+      lappend pin_shapes [list $owner $layer $box]
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $band} {
+        dict lappend joined $owner [list $layer [list $x0 $y0 $x1 [expr {min($y1, $band)}]]]
+      } else {
+        dict lappend joined $owner [list $layer [list $x0 [expr {max($y0, $height - $band)}] $x1 $y1]]
+      }
+      set grown 1
+    }
+    set band_shapes $rest
+  }
+  set kept [concat $kept $band_shapes]
   if {$width == 0 || ![llength $kept]} { error "abstract $source_file has no size or no kept obstruction" }
 
   # the abstract again, with the joined shapes in their pins and the new obstructions
