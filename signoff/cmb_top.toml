@@ -75,64 +75,83 @@ scheme = "qualified"
 from = ["u_core_regs.read_data"]
 reason = "read data is loaded before the acknowledge toggle and held until the next access, and the port takes it only once u_acknowledge_sync shows the toggle"
 
-# Supply bumps at about 43 um per rail, VDD and VSS in alternate columns of the M9 straps, each fed at three
-# points along its strap under a 16 um pad.
+# Supply bumps in an array of 43.2 um in both directions, VDD and VSS in alternate columns of the M9 straps, each
+# fed at three points along its strap under a 16 um pad. Rows at 51 um left the south strip 16 um from the nearest
+# bump and 2.8 % down at VDD once the partitions' own power was counted.
 [power]
 sources.VDD = [
-  ["M9", 7.032, 19.5], ["M9", 7.032, 25.5], ["M9", 7.032, 31.5],
-  ["M9", 7.032, 70.5], ["M9", 7.032, 76.5], ["M9", 7.032, 82.5],
-  ["M9", 7.032, 121.5], ["M9", 7.032, 127.5], ["M9", 7.032, 133.5],
-  ["M9", 50.232, 19.5], ["M9", 50.232, 25.5], ["M9", 50.232, 31.5],
-  ["M9", 50.232, 70.5], ["M9", 50.232, 76.5], ["M9", 50.232, 82.5],
-  ["M9", 50.232, 121.5], ["M9", 50.232, 127.5], ["M9", 50.232, 133.5],
-  ["M9", 93.432, 19.5], ["M9", 93.432, 25.5], ["M9", 93.432, 31.5],
-  ["M9", 93.432, 70.5], ["M9", 93.432, 76.5], ["M9", 93.432, 82.5],
-  ["M9", 93.432, 121.5], ["M9", 93.432, 127.5], ["M9", 93.432, 133.5],
-  ["M9", 136.632, 19.5], ["M9", 136.632, 25.5], ["M9", 136.632, 31.5],
-  ["M9", 136.632, 70.5], ["M9", 136.632, 76.5], ["M9", 136.632, 82.5],
-  ["M9", 136.632, 121.5], ["M9", 136.632, 127.5], ["M9", 136.632, 133.5],
-  ["M9", 179.832, 19.5], ["M9", 179.832, 25.5], ["M9", 179.832, 31.5],
-  ["M9", 179.832, 70.5], ["M9", 179.832, 76.5], ["M9", 179.832, 82.5],
-  ["M9", 179.832, 121.5], ["M9", 179.832, 127.5], ["M9", 179.832, 133.5],
-  ["M9", 223.032, 19.5], ["M9", 223.032, 25.5], ["M9", 223.032, 31.5],
-  ["M9", 223.032, 70.5], ["M9", 223.032, 76.5], ["M9", 223.032, 82.5],
-  ["M9", 223.032, 121.5], ["M9", 223.032, 127.5], ["M9", 223.032, 133.5],
-  ["M9", 266.232, 19.5], ["M9", 266.232, 25.5], ["M9", 266.232, 31.5],
-  ["M9", 266.232, 70.5], ["M9", 266.232, 76.5], ["M9", 266.232, 82.5],
-  ["M9", 266.232, 121.5], ["M9", 266.232, 127.5], ["M9", 266.232, 133.5],
-  ["M9", 309.432, 19.5], ["M9", 309.432, 25.5], ["M9", 309.432, 31.5],
-  ["M9", 309.432, 70.5], ["M9", 309.432, 76.5], ["M9", 309.432, 82.5],
-  ["M9", 309.432, 121.5], ["M9", 309.432, 127.5], ["M9", 309.432, 133.5],
-  ["M9", 352.632, 19.5], ["M9", 352.632, 25.5], ["M9", 352.632, 31.5],
-  ["M9", 352.632, 70.5], ["M9", 352.632, 76.5], ["M9", 352.632, 82.5],
-  ["M9", 352.632, 121.5], ["M9", 352.632, 127.5], ["M9", 352.632, 133.5],
+  ["M9", 7.032, 5.0], ["M9", 7.032, 11.0], ["M9", 7.032, 17.0],
+  ["M9", 7.032, 48.2], ["M9", 7.032, 54.2], ["M9", 7.032, 60.2],
+  ["M9", 7.032, 91.4], ["M9", 7.032, 97.4], ["M9", 7.032, 103.4],
+  ["M9", 7.032, 134.6], ["M9", 7.032, 140.6], ["M9", 7.032, 146.6],
+  ["M9", 50.232, 5.0], ["M9", 50.232, 11.0], ["M9", 50.232, 17.0],
+  ["M9", 50.232, 48.2], ["M9", 50.232, 54.2], ["M9", 50.232, 60.2],
+  ["M9", 50.232, 91.4], ["M9", 50.232, 97.4], ["M9", 50.232, 103.4],
+  ["M9", 50.232, 134.6], ["M9", 50.232, 140.6], ["M9", 50.232, 146.6],
+  ["M9", 93.432, 5.0], ["M9", 93.432, 11.0], ["M9", 93.432, 17.0],
+  ["M9", 93.432, 48.2], ["M9", 93.432, 54.2], ["M9", 93.432, 60.2],
+  ["M9", 93.432, 91.4], ["M9", 93.432, 97.4], ["M9", 93.432, 103.4],
+  ["M9", 93.432, 134.6], ["M9", 93.432, 140.6], ["M9", 93.432, 146.6],
+  ["M9", 136.632, 5.0], ["M9", 136.632, 11.0], ["M9", 136.632, 17.0],
+  ["M9", 136.632, 48.2], ["M9", 136.632, 54.2], ["M9", 136.632, 60.2],
+  ["M9", 136.632, 91.4], ["M9", 136.632, 97.4], ["M9", 136.632, 103.4],
+  ["M9", 136.632, 134.6], ["M9", 136.632, 140.6], ["M9", 136.632, 146.6],
+  ["M9", 179.832, 5.0], ["M9", 179.832, 11.0], ["M9", 179.832, 17.0],
+  ["M9", 179.832, 48.2], ["M9", 179.832, 54.2], ["M9", 179.832, 60.2],
+  ["M9", 179.832, 91.4], ["M9", 179.832, 97.4], ["M9", 179.832, 103.4],
+  ["M9", 179.832, 134.6], ["M9", 179.832, 140.6], ["M9", 179.832, 146.6],
+  ["M9", 223.032, 5.0], ["M9", 223.032, 11.0], ["M9", 223.032, 17.0],
+  ["M9", 223.032, 48.2], ["M9", 223.032, 54.2], ["M9", 223.032, 60.2],
+  ["M9", 223.032, 91.4], ["M9", 223.032, 97.4], ["M9", 223.032, 103.4],
+  ["M9", 223.032, 134.6], ["M9", 223.032, 140.6], ["M9", 223.032, 146.6],
+  ["M9", 266.232, 5.0], ["M9", 266.232, 11.0], ["M9", 266.232, 17.0],
+  ["M9", 266.232, 48.2], ["M9", 266.232, 54.2], ["M9", 266.232, 60.2],
+  ["M9", 266.232, 91.4], ["M9", 266.232, 97.4], ["M9", 266.232, 103.4],
+  ["M9", 266.232, 134.6], ["M9", 266.232, 140.6], ["M9", 266.232, 146.6],
+  ["M9", 309.432, 5.0], ["M9", 309.432, 11.0], ["M9", 309.432, 17.0],
+  ["M9", 309.432, 48.2], ["M9", 309.432, 54.2], ["M9", 309.432, 60.2],
+  ["M9", 309.432, 91.4], ["M9", 309.432, 97.4], ["M9", 309.432, 103.4],
+  ["M9", 309.432, 134.6], ["M9", 309.432, 140.6], ["M9", 309.432, 146.6],
+  ["M9", 352.632, 5.0], ["M9", 352.632, 11.0], ["M9", 352.632, 17.0],
+  ["M9", 352.632, 48.2], ["M9", 352.632, 54.2], ["M9", 352.632, 60.2],
+  ["M9", 352.632, 91.4], ["M9", 352.632, 97.4], ["M9", 352.632, 103.4],
+  ["M9", 352.632, 134.6], ["M9", 352.632, 140.6], ["M9", 352.632, 146.6],
 ]
 sources.VSS = [
-  ["M9", 26.032, 19.5], ["M9", 26.032, 25.5], ["M9", 26.032, 31.5],
-  ["M9", 26.032, 70.5], ["M9", 26.032, 76.5], ["M9", 26.032, 82.5],
-  ["M9", 26.032, 121.5], ["M9", 26.032, 127.5], ["M9", 26.032, 133.5],
-  ["M9", 69.232, 19.5], ["M9", 69.232, 25.5], ["M9", 69.232, 31.5],
-  ["M9", 69.232, 70.5], ["M9", 69.232, 76.5], ["M9", 69.232, 82.5],
-  ["M9", 69.232, 121.5], ["M9", 69.232, 127.5], ["M9", 69.232, 133.5],
-  ["M9", 112.432, 19.5], ["M9", 112.432, 25.5], ["M9", 112.432, 31.5],
-  ["M9", 112.432, 70.5], ["M9", 112.432, 76.5], ["M9", 112.432, 82.5],
-  ["M9", 112.432, 121.5], ["M9", 112.432, 127.5], ["M9", 112.432, 133.5],
-  ["M9", 155.632, 19.5], ["M9", 155.632, 25.5], ["M9", 155.632, 31.5],
-  ["M9", 155.632, 70.5], ["M9", 155.632, 76.5], ["M9", 155.632, 82.5],
-  ["M9", 155.632, 121.5], ["M9", 155.632, 127.5], ["M9", 155.632, 133.5],
-  ["M9", 198.832, 19.5], ["M9", 198.832, 25.5], ["M9", 198.832, 31.5],
-  ["M9", 198.832, 70.5], ["M9", 198.832, 76.5], ["M9", 198.832, 82.5],
-  ["M9", 198.832, 121.5], ["M9", 198.832, 127.5], ["M9", 198.832, 133.5],
-  ["M9", 242.032, 19.5], ["M9", 242.032, 25.5], ["M9", 242.032, 31.5],
-  ["M9", 242.032, 70.5], ["M9", 242.032, 76.5], ["M9", 242.032, 82.5],
-  ["M9", 242.032, 121.5], ["M9", 242.032, 127.5], ["M9", 242.032, 133.5],
-  ["M9", 285.232, 19.5], ["M9", 285.232, 25.5], ["M9", 285.232, 31.5],
-  ["M9", 285.232, 70.5], ["M9", 285.232, 76.5], ["M9", 285.232, 82.5],
-  ["M9", 285.232, 121.5], ["M9", 285.232, 127.5], ["M9", 285.232, 133.5],
-  ["M9", 328.432, 19.5], ["M9", 328.432, 25.5], ["M9", 328.432, 31.5],
-  ["M9", 328.432, 70.5], ["M9", 328.432, 76.5], ["M9", 328.432, 82.5],
-  ["M9", 328.432, 121.5], ["M9", 328.432, 127.5], ["M9", 328.432, 133.5],
-  ["M9", 371.632, 19.5], ["M9", 371.632, 25.5], ["M9", 371.632, 31.5],
-  ["M9", 371.632, 70.5], ["M9", 371.632, 76.5], ["M9", 371.632, 82.5],
-  ["M9", 371.632, 121.5], ["M9", 371.632, 127.5], ["M9", 371.632, 133.5],
+  ["M9", 26.032, 5.0], ["M9", 26.032, 11.0], ["M9", 26.032, 17.0],
+  ["M9", 26.032, 48.2], ["M9", 26.032, 54.2], ["M9", 26.032, 60.2],
+  ["M9", 26.032, 91.4], ["M9", 26.032, 97.4], ["M9", 26.032, 103.4],
+  ["M9", 26.032, 134.6], ["M9", 26.032, 140.6], ["M9", 26.032, 146.6],
+  ["M9", 69.232, 5.0], ["M9", 69.232, 11.0], ["M9", 69.232, 17.0],
+  ["M9", 69.232, 48.2], ["M9", 69.232, 54.2], ["M9", 69.232, 60.2],
+  ["M9", 69.232, 91.4], ["M9", 69.232, 97.4], ["M9", 69.232, 103.4],
+  ["M9", 69.232, 134.6], ["M9", 69.232, 140.6], ["M9", 69.232, 146.6],
+  ["M9", 112.432, 5.0], ["M9", 112.432, 11.0], ["M9", 112.432, 17.0],
+  ["M9", 112.432, 48.2], ["M9", 112.432, 54.2], ["M9", 112.432, 60.2],
+  ["M9", 112.432, 91.4], ["M9", 112.432, 97.4], ["M9", 112.432, 103.4],
+  ["M9", 112.432, 134.6], ["M9", 112.432, 140.6], ["M9", 112.432, 146.6],
+  ["M9", 155.632, 5.0], ["M9", 155.632, 11.0], ["M9", 155.632, 17.0],
+  ["M9", 155.632, 48.2], ["M9", 155.632, 54.2], ["M9", 155.632, 60.2],
+  ["M9", 155.632, 91.4], ["M9", 155.632, 97.4], ["M9", 155.632, 103.4],
+  ["M9", 155.632, 134.6], ["M9", 155.632, 140.6], ["M9", 155.632, 146.6],
+  ["M9", 198.832, 5.0], ["M9", 198.832, 11.0], ["M9", 198.832, 17.0],
+  ["M9", 198.832, 48.2], ["M9", 198.832, 54.2], ["M9", 198.832, 60.2],
+  ["M9", 198.832, 91.4], ["M9", 198.832, 97.4], ["M9", 198.832, 103.4],
+  ["M9", 198.832, 134.6], ["M9", 198.832, 140.6], ["M9", 198.832, 146.6],
+  ["M9", 242.032, 5.0], ["M9", 242.032, 11.0], ["M9", 242.032, 17.0],
+  ["M9", 242.032, 48.2], ["M9", 242.032, 54.2], ["M9", 242.032, 60.2],
+  ["M9", 242.032, 91.4], ["M9", 242.032, 97.4], ["M9", 242.032, 103.4],
+  ["M9", 242.032, 134.6], ["M9", 242.032, 140.6], ["M9", 242.032, 146.6],
+  ["M9", 285.232, 5.0], ["M9", 285.232, 11.0], ["M9", 285.232, 17.0],
+  ["M9", 285.232, 48.2], ["M9", 285.232, 54.2], ["M9", 285.232, 60.2],
+  ["M9", 285.232, 91.4], ["M9", 285.232, 97.4], ["M9", 285.232, 103.4],
+  ["M9", 285.232, 134.6], ["M9", 285.232, 140.6], ["M9", 285.232, 146.6],
+  ["M9", 328.432, 5.0], ["M9", 328.432, 11.0], ["M9", 328.432, 17.0],
+  ["M9", 328.432, 48.2], ["M9", 328.432, 54.2], ["M9", 328.432, 60.2],
+  ["M9", 328.432, 91.4], ["M9", 328.432, 97.4], ["M9", 328.432, 103.4],
+  ["M9", 328.432, 134.6], ["M9", 328.432, 140.6], ["M9", 328.432, 146.6],
+  ["M9", 371.632, 5.0], ["M9", 371.632, 11.0], ["M9", 371.632, 17.0],
+  ["M9", 371.632, 48.2], ["M9", 371.632, 54.2], ["M9", 371.632, 60.2],
+  ["M9", 371.632, 91.4], ["M9", 371.632, 97.4], ["M9", 371.632, 103.4],
+  ["M9", 371.632, 134.6], ["M9", 371.632, 140.6], ["M9", 371.632, 146.6],
 ]
