@@ -130,13 +130,20 @@ include tools/top.mk
 
 # Sign-off rebuilds what is missing or out of date at every level, runs the command on each level and then the
 # project's own scripts. Only SIGNOFF PASS at every level counts, so an open verdict fails here too.
+# The partition's gate-level simulations compile in several GB each, so its run takes fewer cores than the
+# top's, whose DRC windows are most of its time.
 SIGNOFF_OUT := build/signoff
+PART_SIGNOFF_CORES ?= 4
+TOP_SIGNOFF_CORES ?= 12
+
+# $(call signoff_level,LEVEL,CORES) adds LEVEL to $$failed unless its run ends in SIGNOFF PASS
+signoff_level = signoff run signoff/$(1).toml --record -j $(2) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
+  tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
+
 .PHONY: signoff
 signoff:
 	$(MAKE) part-final part-views top-final
 	mkdir -p $(SIGNOFF_OUT)
-	@failed=""; for level in cmb_part cmb_top; do \
-	  signoff run signoff/$$level.toml --record 2>&1 | tee $(SIGNOFF_OUT)/$$level.log; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; done; \
+	@failed=""; $(call signoff_level,cmb_part,$(PART_SIGNOFF_CORES)); $(call signoff_level,cmb_top,$(TOP_SIGNOFF_CORES)); \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off at every level"
