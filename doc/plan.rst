@@ -248,7 +248,7 @@ Each reset must be held low for at least 40 ns, four ``reg_clk`` periods (34 cor
 Floorplan
 ---------
 
-The die is about 404 um by 162 um, long edge south. It is fixed at RTL freeze from areas measured after scan insertion and hold repair.
+The die is 381.888 um by 152.820 um (58,360 um2, 2.50:1), long edge south. The outline was fixed at RTL freeze from the partition area measured after scan insertion, the clock tree and hold repair, at 53 % utilization (see RTL freeze below).
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +257,16 @@ The die is about 404 um by 162 um, long edge south. It is fixed at RTL freeze fr
      - Place
      - Contents
    * - west region
-     - x 0 to 32 um, full height
+     - x 0 to 32.4 um, full height
      - input staging, key store, merge, pop sequencer, output assembly, credit registers
    * - partitions
-     - eight columns of about 43 x 148 um from x 32 um eastwards, channels of 4 um
+     - eight columns of 40.176 x 137.7 um from x 32.4 um eastwards at a pitch of 44.064 um, channels of 3.888 um
      - ``cmb_part``, all in orientation R0
    * - north band
-     - about 10 um along the north edge
+     - 10.8 um along the north edge
      - spine registers, register port, reset and scan logic
    * - south strip
-     - about 4 um along the south edge
+     - 4.32 um along the south edge
      - port buffers
 
 Every partition sits above its own 128 pins of the south edge. Its ``row_data`` and ``sum_data`` pins are on its south edge in the order of the top's pins, and its command, reset and scan pins are on its north edge. The SRAMs have all their signal pins on their west edge on M4, so they face the datapath, which lies between them and the south pins. Partitions route on M1 to M6 with supply pins on M6. The top routes signals up to M7, carries power on M8 and M9 and joins the partitions' M6 from M7.
@@ -274,12 +274,25 @@ Every partition sits above its own 128 pins of the south edge. Its ``row_data`` 
 Partition area
 ~~~~~~~~~~~~~~
 
-Two macros take 562 um2. About 2,080 scan flip-flops at 0.3645 um2 take 757 um2, and about 19,800 other cells at 0.08 to 0.10 um2 take 1,600 to 2,000 um2. With clock gates, taps and hold buffers the cell area is 3,200 to 3,350 um2, which is 53 % of 6,000 to 6,350 um2 (43 x 148 um). The outline is set from the measured area after scan insertion and hold repair.
+The plan estimated 3,200 to 3,350 um2 of cells for a partition of 22,000 cells. The routed partition holds 17,701 cells (2,068 scan flip-flops) on 2,838.5 um2, macros included, so 53 % utilization needs a core of about 5,350 um2. The partition is 40.176 um wide (93 times the 0.432 um grid on which the top places partitions) and 137.7 um tall, a core of 5,341.3 um2 inside a margin of 0.54 um. These widths give the die its 2.5:1 outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Value
+   * - die width
+     - 32.4 (west region) + 7 x 44.064 + 40.176 + 0.864 (east margin)
+     - 381.888 um
+   * - die height
+     - 4.32 (south strip) + 137.7 + 10.8 (north band)
+     - 152.820 um
 
 Pins
 ~~~~
 
-The south edge carries 1,072 signal pins: 512 ``row_data``, 512 ``sum_data`` and 48 of sideband, throttle and credits at the west end. Each partition's 128 data pins share its 43 um, a pitch of about 0.34 um, which fits the M4 and M5 track pitch of ASAP7 (0.048 to 0.064 um) with room for every pin on one layer.
+The south edge carries 1,072 signal pins: 512 ``row_data``, 512 ``sum_data`` and 48 of sideband, throttle and credits at the west end. Each partition's 128 data pins share its 40.2 um, a pitch of about 0.31 um, which fits the M4 and M5 track pitch of ASAP7 (0.048 to 0.064 um) with room for every pin on one layer.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -319,6 +332,11 @@ Power
 ~~~~~
 
 Static IR drop is shared out between the levels: 0.5 % inside a partition and 2.5 % at the top, with 1.2 mW for each SRAM macro. The top's drop is taken from feed points on its M9 straps placed like a bump array.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``7a204b5``, the last change under ``rtl/``. The layouts of both levels built on it (runs part-8 and top-7 in ``runs/``) asked for no further RTL change. From then on the die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------
