@@ -54,13 +54,13 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - Partitions of about 43 x 148 um and a die of about 404 x 162 um, set from a placement with scan flip-flops and hold repair.
      - partition placement run in runs/, the floorplan check in CI
-     - passed: 52.3 % in the routed partition of run part-7, with a smaller outline of 43.2 x 127.98 um set from the measured area
+     - passed: 53.1 % in the routed partition of run part-8, at 40.176 x 137.7 um set from the measured area so that the die is 2.5:1
    * - R8
      - The port registers of one interface sit at both levels. With the top balanced to the partitions' clock pins, ``sum_data`` launches about 200 ps after ``sum_valid``.
      - medium
      - Partition insertion at most 150 ps at SS, and the top's port and spine registers clocked at the partitions' leaf arrival within 15 ps.
      - flat timing at SS and FF with the spread of each interface's port registers
-     - open: -28.9 to +15.7 ps at SS in run top-6
+     - partly: insertion 147.3 ps at SS (part-8), top registers -7.5 to +5.8 ps from their partitions' leaves at SS and -18.5 to +0.6 ps at FF (top-7)
    * - R9
      - Experts 0 and 1 are active in pass p and expert 0 has no row in p+1. Its marker retires, no next-pass head comes, and with the rule that every active stream needs a head, expert 1's marker never retires.
      - high
