@@ -31,7 +31,8 @@ if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 
 source $env(PLATFORM_DIR)/setRC.tcl
 if {$stage in {route final}} {
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  source flow/extraction.tcl
+  extract_for_timing $out/cmb_part_$corner.spef {}
 } else {
   estimate_parasitics -placement
 }
@@ -184,6 +185,30 @@ proc reduce_abstract {source_file target_file} {
 }
 
 write_timing_model -library_name cmb_part_$corner -cell_name cmb_part $out/cmb_part_$corner.lib
+
+# The view's tree delay is that of the latest register. The top aims its own interface registers at the
+# partition's port registers, which arrive earlier on average, so the difference is written beside the view.
+proc clock_pins_of {pins} {
+  set found {}
+  foreach pin $pins {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $clock_pin is_register_clock]} { lappend found $clock_pin }
+    }
+  }
+  lsort -unique $found
+}
+set inputs [get_ports -filter "direction == input"]
+set inputs [lsearch -all -inline -not -regexp [lmap port $inputs { get_full_name $port }] {^(clk|scan_en|scan_in\[.*)$}]
+set port_registers [concat [clock_pins_of [get_fanout -from [get_ports $inputs] -endpoints_only]] \
+  [clock_pins_of [get_fanin -to [get_ports sum_data*] -startpoints_only]]]
+set latest [tcl::mathfunc::max {*}[lmap pin [get_pins -hierarchical */CLK] { get_property $pin arrival_max_rise }]]
+set mean [expr {[tcl::mathop::+ {*}[lmap pin $port_registers {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}]] / [llength $port_registers]}]
+set leaf [open $out/cmb_part_$corner.leaf w]
+puts $leaf [format "port_registers_before_latest %.2f" [expr {$latest - $mean}]]
+close $leaf
+puts [format "%d port registers, %.1f ps before the latest register" [llength $port_registers] [expr {$latest - $mean}]]
 if {$corner eq "SS"} {
   # The default bloat merges the partition's wires beside its edge pins into blocks that the top's checker
   # counts against every wire into those pins, so the abstract starts from the shapes at their own size.

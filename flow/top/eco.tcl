@@ -8,24 +8,26 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/extraction.tcl
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
 # The tree stage trims the interface registers on estimated wires. Extraction moves the partitions' leaf
-# arrival by up to 40 ps against the short leaf nets of those registers, so every group is trimmed again here,
-# on the extracted wires, ahead of each hold round. The budget holds at SS. Aimed at the mean of the SS and FF
-# offsets instead, the far spine groups, whose top path and partition tree scale 25 ps apart between the
-# corners, came out 18 ps late at SS and 13 ps early at FF.
+# arrival against the short leaf nets of those registers, so every group is trimmed again here, on the extracted
+# wires, ahead of each hold round. The partitions' trees and the top's leaf paths scale differently from SS to
+# FF, so a group is aimed at the mean of its offsets at the two corners.
 source flow/top/interface.tcl
 set extracted 1
 
 proc leaf_offset {pins} {
-  expr {[register_arrival $pins] - $::trim_target}
+  mean [lmap corner {SS FF} { expr {[register_arrival $pins $corner] - [dict get $::trim_target $corner]} }]
 }
 
 proc retrim_interface {round} {
   set leaf {}
-  foreach part $::partitions { dict set leaf $part [leaf_arrival $part/clk] }
+  foreach corner {SS FF} {
+    foreach part $::partitions { dict set leaf $corner $part [leaf_arrival $part/clk $corner] }
+  }
   set groups {}
   dict for {name parts} $::aim_parts {
     set net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
@@ -35,10 +37,11 @@ proc retrim_interface {round} {
   set added 0
   dict for {key pins} $groups {
     lassign $key net parts
-    set ::trim_target [mean [lmap part $parts { dict get $leaf $part }]]
+    set ::trim_target {}
+    foreach corner {SS FF} { dict set ::trim_target $corner [mean [lmap part $parts { dict get $leaf $corner $part }]] }
     set before [leaf_offset $pins]
     incr added [delay_pins $pins 0.0 leaf_offset]
-    puts $log [format "%s\t%d\t%.1f\t%+.1f\t%+.1f" $net [llength $pins] $::trim_target $before [leaf_offset $pins]]
+    puts $log [format "%s\t%d\t%.1f\t%+.1f\t%+.1f" $net [llength $pins] [dict get $::trim_target SS] $before [leaf_offset $pins]]
   }
   close $log
   puts "interface trim, round $round: $added buffers"
@@ -47,7 +50,7 @@ proc retrim_interface {round} {
 # Hold is repaired on the extracted wires, whose clock arrivals at the partitions differ from the router's
 # estimate by up to 60 ps at FF, and the design is routed again after each round.
 foreach round {1 2} {
-  extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_for_timing $out/eco_round$round.spef {SS FF}
   report_stage eco_round$round
   remove_fillers
   retrim_interface $round
