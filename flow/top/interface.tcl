@@ -4,8 +4,8 @@ proc arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# A partition's leaf arrival is the arrival at its clock pin and the latest tree delay that its view states for
-# that pin's slew. The earliest one is set by the register files, which are no interface registers.
+# A partition's leaf arrival is the arrival at its clock pin and the tree delay that its view states for that
+# pin's slew, less what its port registers arrive before its latest register.
 proc table_numbers {text start} {
   set at [string first {values("} $text $start]
   set end [string first {")} $text $at]
@@ -26,7 +26,12 @@ proc part_insertion {slew corner} {
   set x1 [lindex $index $i]
   set y0 [lindex $values $i-1]
   set y1 [lindex $values $i]
-  expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}
+  set latest [expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}]
+  set channel [open $::env(VIEW_OUT)/cmb_part_$corner.leaf]
+  set found [regexp {port_registers_before_latest ([-0-9.]+)} [read $channel] -> before]
+  close $channel
+  if {!$found} { error "the partition view states no arrival of its port registers" }
+  expr {$latest - $before}
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
