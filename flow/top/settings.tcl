@@ -40,15 +40,17 @@ set scan_column_width 6.0
 set tap_distance 25
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# SLVT, as in the partitions' tree: with RVT the top's leaves sped up more than the partitions' from SS to FF, and
+# the interface registers fell 13 ps earlier against the partitions' leaves at FF than at SS.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 24
 set clock_max_slew 45
 
 # Interface registers are trimmed up to their partitions' leaf arrival by a buffer chain. Its cells run from
 # about 15 to 40 ps at SS with a group of 18 registers behind them.
-set clock_trim_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_R \
-  BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set clock_trim_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL \
+  BUFx2_ASAP7_75t_SL}
 set clock_trim_tolerance 7.0
 
 # The routed clock reaches the partitions' pins about 18 ps later than the placement estimate puts it, while
