@@ -108,12 +108,14 @@ proc interface {name pins} {
   set all [concat $top $part]
   set part_mean [expr {[tcl::mathop::+ {*}$part] / [llength $part]}]
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set top_offset [tcl::mathfunc::max {*}[lmap time $top { expr {abs($time - $part_mean)} }]]
+  set offsets [lmap time $top { expr {$time - $part_mean} }]
+  set top_offset [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
   set window [tcl::mathfunc::max {*}[lmap time $all { expr {abs($time - $mean)} }]]
   set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
   judge [expr {$top_offset <= $::clock_budget && $window <= $::port_window}] [format \
-    "%s: %d top and %d partition registers, spread %.1f ps, top at most %.1f ps from the partitions' mean (budget %.0f), all within %.1f ps of the mean (window %.1f)" \
-    $name [llength $top] [llength $part] $spread $top_offset $::clock_budget $window $::port_window]
+    "%s: %d top and %d partition registers, spread %.1f ps, top %+.1f to %+.1f ps from the partitions' mean (budget %.0f), all within %.1f ps of the mean (window %.1f)" \
+    $name [llength $top] [llength $part] $spread [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    $::clock_budget $window $::port_window]
 }
 
 # The walk from a port stops at a partition's pins, so each level's registers are found from its own side.
