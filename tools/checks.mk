@@ -111,12 +111,13 @@ check-targets-cases:
 	grep -m1 '^FAIL  top no pin on the east or west edge' $(CHECK_OUT)/cases/west_pin.txt
 
 # flat timing over both levels
-# A level's extracted parasitics are taken only when sign-off wrote them after that level's final database,
-# since an older file names nets that the database may no longer have. Otherwise both corners read wires
-# estimated from the placement of the last stage.
+# A level's extracted parasitics are taken only when they were written after that level's final database,
+# since an older file names nets that the database may no longer have: sign-off's first, else the final
+# stage's own extraction. Otherwise both corners read wires estimated from the placement of the last stage.
 FLAT_OUT := $(CHECK_OUT)/flat
 flat_source = $(if $(wildcard $(1)/final/$(2).odb),$(shell f=$(1)/final/$(2).odb; \
-  s=build/signoff/$(2)/parasitics; [ $$s/SS.spef -nt $$f -a $$s/FF.spef -nt $$f ] && echo extracted),)
+  s=build/signoff/$(2)/parasitics; if [ $$s/SS.spef -nt $$f -a $$s/FF.spef -nt $$f ]; then echo extracted; \
+  elif [ $(1)/final.spef -nt $$f ]; then echo extracted by the flow; fi),)
 
 # $(call flat_level,FOLDER,DESIGN)
 define flat_level
@@ -125,6 +126,8 @@ define flat_level
 	  $(LAYOUT) -log $(FLAT_OUT)/$(2).log flow/flat_timing.tcl > /dev/null || { tail -20 $(FLAT_OUT)/$(2).log; exit 1; }
 	if [ "$(call flat_source,$(1),$(2))" = extracted ]; then cp $(1)/final/$(2).v $(FLAT_OUT)/$(2).v; \
 	  for corner in SS FF; do cp build/signoff/$(2)/parasitics/$$corner.spef $(FLAT_OUT)/$(2).$$corner.spef; done; \
+	elif [ "$(call flat_source,$(1),$(2))" = "extracted by the flow" ]; then cp $(1)/final/$(2).v $(FLAT_OUT)/$(2).v; \
+	  for corner in SS FF; do cp $(1)/final.spef $(FLAT_OUT)/$(2).$$corner.spef; done; \
 	else for corner in SS FF; do cp $(FLAT_OUT)/$(2).estimated.spef $(FLAT_OUT)/$(2).$$corner.spef; done; fi
 	@echo "$(2): $(or $(call flat_source,$(1),$(2)),estimated from $(call latest_stage,$(1),$(2),odb))"
 endef

@@ -21,7 +21,7 @@ export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
-$(VIEW_OUT)/cmb_part_%.lib: $(PART_PLACED) flow/views.tcl $(PART_SDC)
+$(VIEW_OUT)/cmb_part_%.lib: $(PART_PLACED) flow/views.tcl flow/extraction.tcl $(PART_SDC)
 	@test -n "$(PART_PLACED)" || { echo "no placed partition database in $(PART_OUT)"; exit 1; }
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" PART_PLACED=$(PART_PLACED) \
@@ -84,11 +84,11 @@ $(TOP_OUT)/route.odb: $(TOP_OUT)/cts.odb flow/top/route.tcl
 	$(call layout_step,flow/top/route.tcl,$(TOP_OUT)/route.log)
 
 top-eco: $(TOP_OUT)/eco.odb
-$(TOP_OUT)/eco.odb: $(TOP_OUT)/route.odb flow/top/eco.tcl flow/top/interface.tcl
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/route.odb flow/top/eco.tcl flow/top/interface.tcl flow/extraction.tcl
 	$(call layout_step,flow/top/eco.tcl,$(TOP_OUT)/eco.log)
 
 top-final: $(TOP_OUT)/final/cmb_top.gds
-$(TOP_OUT)/final/cmb_top.odb: $(TOP_OUT)/eco.odb flow/top/final.tcl
+$(TOP_OUT)/final/cmb_top.odb: $(TOP_OUT)/eco.odb flow/top/final.tcl flow/extraction.tcl
 	$(call layout_step,flow/top/final.tcl,$(TOP_OUT)/final.log)
 $(TOP_OUT)/final/cmb_top.gds: $(TOP_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
 	$(KLAYOUT_PYTHON) flow/top/gds.py $(TOP_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(TOP_OUT)/gds.log 2>&1 || { tail -20 $(TOP_OUT)/gds.log; exit 1; }
