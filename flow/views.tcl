@@ -211,7 +211,9 @@ close $leaf
 puts [format "%d port registers, %.1f ps before the latest register" [llength $port_registers] [expr {$latest - $mean}]]
 if {$corner eq "SS"} {
   # The default bloat merges the partition's wires beside its edge pins into blocks that the top's checker
-  # counts against every wire into those pins, so the abstract starts from the shapes at their own size.
-  write_abstract_lef -bloat_factor 1 $out/cmb_part.full.lef
+  # counts against every wire into those pins. Even a bloat of 1 merged a pin's wire with the supply stripe
+  # beside it, which then joined the pin and let the top's router short the two. The abstract starts from the
+  # shapes at their own size, unmerged.
+  write_abstract_lef -bloat_factor 0 $out/cmb_part.full.lef
   reduce_abstract $out/cmb_part.full.lef $out/cmb_part.lef
 }
