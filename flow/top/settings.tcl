@@ -6,7 +6,10 @@ set west_width 32.4
 set channel_width 3.888
 set east_margin 0.864
 set south_strip 4.32
-set south_pin_clearance 1.08
+# The south strip's M5 stripes stop this far below the partitions' data pins. They must still cross the strip's
+# top rail at 4.05 um: stopped 1.08 um below the pins, they left that rail fed only along its M1 and M2, and the
+# strip dropped 23 mV at VDD.
+set south_pin_clearance 0.216
 set north_band 10.8
 set core_margin_x 0.432
 set core_margin_y 0.27
