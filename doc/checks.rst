@@ -81,7 +81,7 @@ Not covered: the order of the sideband pins among themselves, which the network 
 Flat timing
 -----------
 
-``flow/flat_timing.tcl`` links the top's netlist with the partition's netlist for all eight instances and reads each level's parasitics, the partition's file once for each instance. It runs once for each mode (func, shift) and corner (SS, FF) with the top's constraints for that mode and propagated clocks. A level whose extracted parasitics were written by sign-off after its final database uses them, with its final netlist. Otherwise its wires are estimated from the placement of its last stage, and the output says so on its ``parasitics`` line.
+``flow/flat_timing.tcl`` links the top's netlist with the partition's netlist for all eight instances and reads each level's parasitics, the partition's file once for each instance. It runs once for each mode (func, shift) and corner (SS, FF) with the top's constraints for that mode and propagated clocks. A level whose extracted parasitics were written by sign-off after its final database uses them, with its final netlist. Failing that, it uses the SPEF that its final stage extracted, if that is newer than the final database. Otherwise its wires are estimated from the placement of its last stage. The output names the source of each level on its ``parasitics`` line.
 
 Each run reports the worst setup and hold paths that pass a partition pin. Both slacks must be at least 0.
 
@@ -103,6 +103,6 @@ For each interface the clock arrival at every port register is taken midway betw
      - the spine registers driving the command pins and ``part_rst_n``
      - the command registers behind those pins
 
-Every register of the top must be within 15 ps of the mean arrival of the interface's partition registers (specification, Clock budget). Every register of the interface, at either level, must be within 5 % of the core period (58.8 ps) of the interface's mean, which is the sign-off window for registers on port paths in ASAP7. The spread from the earliest to the latest register is printed as well.
+Every register of the top must be within 15 ps of the mean arrival of the interface's partition registers (specification, Clock budget). Every register of the interface, at either level, must be within 5 % of the core period (58.8 ps) of the interface's mean, which is the sign-off window for registers on port paths in ASAP7. The spread from the earliest to the latest register and the signed range of the top's registers against the partitions' mean are printed as well.
 
 Not covered: paths inside one level, which sign-off times, and crosstalk. With estimated parasitics the figures are estimates.
