@@ -98,3 +98,16 @@ $(TOP_OUT)/final/cmb_top.png: $(TOP_OUT)/final/cmb_top.odb flow/top/picture.tcl
 	PICTURE_DEF=$(TOP_OUT)/final/cmb_top.def PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
 	  > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
+
+# hand-off views of the top, one corner per session
+HANDOFF_OUT := build/handoff
+TOP_HANDOFF := $(HANDOFF_OUT)/cmb_top
+export HANDOFF_OUT
+
+$(TOP_HANDOFF)/cmb_top_%.lib: $(TOP_OUT)/final/cmb_top.odb $(VIEW_OUT)/cmb_part_%.lib flow/top/views.tcl flow/extraction.tcl $(TOP_SDC)
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_LIBS="$(subst _SS_,_$*_,$(LIBS_SS)) $(MACRO_LIB_TT)" HANDOFF_OUT=$(@D) \
+	  $(call layout_step,flow/top/views.tcl,$(@D)/views_$*.log)
+
+$(TOP_HANDOFF)/cmb_top.lef: $(TOP_HANDOFF)/cmb_top_SS.lib
+
