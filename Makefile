@@ -128,6 +128,19 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 include tools/top.mk
 -include tools/checks.mk
 
+# Hand-off views of both levels: GDS, abstract, timing views at SS, TT and FF with their SPEF, netlist and the
+# constraints of both modes. The partition's come from its views, the top's from flow/top/views.tcl.
+PART_HANDOFF := $(HANDOFF_OUT)/cmb_part
+.PHONY: handoff
+handoff: part-final part-views $(foreach corner,SS TT FF,$(TOP_HANDOFF)/cmb_top_$(corner).lib) $(TOP_HANDOFF)/cmb_top.lef
+	mkdir -p $(PART_HANDOFF)
+	cp $(PART_OUT)/final/cmb_part.gds $(PART_OUT)/final/cmb_part.v $(VIEW_OUT)/cmb_part.lef $(PART_HANDOFF)/
+	for corner in SS TT FF; do cp $(VIEW_OUT)/cmb_part_$$corner.lib $(VIEW_OUT)/cmb_part_$$corner.spef $(PART_HANDOFF)/; done
+	cp constraints/cmb_part.func.sdc constraints/cmb_part.shift.sdc $(PART_HANDOFF)/
+	cp $(TOP_OUT)/final/cmb_top.gds $(TOP_OUT)/final/cmb_top.v constraints/cmb_top.func.sdc constraints/cmb_top.shift.sdc $(TOP_HANDOFF)/
+	rm -f $(TOP_HANDOFF)/cmb_top.views.sdc
+	ls -l $(PART_HANDOFF) $(TOP_HANDOFF)
+
 # Sign-off rebuilds what is missing or out of date at every level, runs the command on each level and then the
 # project's own scripts. Only SIGNOFF PASS at every level counts, so an open verdict fails here too.
 # The partition's gate-level simulations compile in several GB each, so its run takes fewer cores than the
