@@ -28,7 +28,7 @@ Part-7's mean clock arrival was 151.3 ps at SS, 1.3 ps over the budget. Of the 4
 Results
 -------
 
-Sign-off figures come from runs of the timing, clock, power and drop checks alone (``--only``) on the final layout.
+Sign-off figures come from the whole sign-off run on the final layout, which ended SIGNOFF OPEN with every check passed but the rtl check's tool fault (see signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -67,4 +67,4 @@ Sign-off figures come from runs of the timing, clock, power and drop checks alon
      - 0, 0
      - 0, 0
 
-The flow's own extraction puts hold at -8.5 ps on the row inputs at FF, against +7.9 ps by sign-off, because its clock arrivals differ from sign-off's as in part-7. The register files' figures rest on their typical view and are estimates.
+The flow's own final report puts hold at -8.5 ps on the row inputs at FF, against +7.9 ps by sign-off. That report reads its extraction from memory, which puts the mean clock arrival at 122.5 ps at SS. Written to SPEF and read back, the same extraction gives 161.1 ps, against 160.4 ps from sign-off's. The views for the top now read the SPEF back (see top-7). The partition's final stage was left as it is, so that its GDS stays the one that its whole sign-off run judged. The register files' figures rest on their typical view and are estimates.
