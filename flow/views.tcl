@@ -41,6 +41,8 @@ if {$stage in {route final}} {
 # M1 to M3 become one block over the outline, and M4 and M5 one block between bands along the north and south
 # edges, where the pins are and where the shapes keep their own size. M6 stays whole for the supply pins, which
 # the top joins from M7. Implant and threshold layers are left out, because no router reads them.
+# The abstract holds no via of the partition, so no top via below M6 may stand over it: one on a north pin came
+# within 33 nm of the partition's own V4 beside it. The top's wires reach the pins on M5 from outside.
 # A band shape that touches a signal pin on its layer is the partition's own wire on that pin, so it joins the
 # pin, cut to the band. Left as an obstruction, it puts every top wire that ends on the pin in its end-of-line
 # keep-out.
@@ -53,6 +55,7 @@ proc touches {a b} {
 proc reduce_abstract {source_file target_file} {
   set band 2.16
   set solid_layers {M1 M2 M3}
+  set blocked_cuts {V1 V2 V3 V4 V5}
   set banded_layers {M4 M5}
   set kept_layers {M6}
   set source [open $source_file]
@@ -155,7 +158,7 @@ proc reduce_abstract {source_file target_file} {
     }
     if {$words eq "OBS"} {
       puts $target $line
-      foreach name $solid_layers {
+      foreach name [concat $solid_layers $blocked_cuts] {
         puts $target "    LAYER $name ;"
         puts $target "     RECT  0 0 $width $height ;"
       }
