@@ -323,6 +323,63 @@ def exposing_records(rng):
     return records + zero_records(rng)
 
 
+PARTITION_COLUMNS = 4
+
+
+def level1_cancel_to_exponent_4(rng):
+    """x - y of two products near 2^-121 that leaves exactly 2^-123, so the exponent field is 4."""
+    big, small = rng.choice([(0x40, 0x20), (0x60, 0x40), (0x20, 0x00), (0x70, 0x50)])
+    sign = rng.getrandbits(1)
+    return [(sign, -121, big), (1 - sign, -121, small)]
+
+
+def level2_tie(rng):
+    """(1 + 2^-23) + (1 + 2^-7): the level-2 sum carries and ends on an exact FP32 tie."""
+    sign = rng.getrandbits(1)
+    scale = rng.randint(-8, 8)
+    return [(sign, scale, 0), (sign, scale - 23, 0), (sign, scale, 0), (sign, scale - 7, 0)]
+
+
+def level3_cancel(rng):
+    """(5 + 2^-8 + 2^-20) - 4 cancels two bits and leaves bit 3 of the fraction just above a BF16 tie."""
+    sign = rng.getrandbits(1)
+    scale = rng.randint(-8, 8)
+    return [(sign, scale + 2, 0x20), (sign, scale - 8, 0), (sign, scale - 20, 0), None, (1 - sign, scale + 2, 0)]
+
+
+def level3_sticky(rng):
+    """(1.25 + 2^-7 + 2^-23) + (0.75 + 2^-24): the level-3 sum carries with guard and sticky both set."""
+    sign = rng.getrandbits(1)
+    scale = rng.randint(-8, 8)
+    return [(sign, scale, 0x20), (sign, scale - 7, 0), (sign, scale - 23, 0), None,
+            (sign, scale - 1, 0x40), (sign, scale - 24, 0), None, None]
+
+
+def partition_record(rng, column, draw, gate_exponent):
+    """The given column of every partition from draw(), its exponents less the gate's, and the other columns random."""
+    terms = [draw(rng) for _ in range(COLUMNS // PARTITION_COLUMNS)]
+    count = len(terms[0])
+    gates = [bf16_bits(0, gate_exponent)] * count
+    columns = []
+    for index in range(COLUMNS):
+        if index % PARTITION_COLUMNS == column:
+            elements = [POSITIVE_ZERO if term is None else bf16_bits(term[0], term[1] - gate_exponent, term[2])
+                        for term in terms[index // PARTITION_COLUMNS]]
+        else:
+            elements = [random_normal(rng) for _ in range(count)]
+        columns.append(elements)
+    return gates, transpose(columns)
+
+
+def tie_records(rng):
+    """Segments in which one FP32 bit of an inner sum decides a BF16 tie, or the range of an exact cancellation."""
+    records = []
+    for column, draw in ((0, level1_cancel_to_exponent_4), (1, level2_tie), (2, level3_cancel), (0, level3_sticky)):
+        records.append(partition_record(rng, column, draw, 0))
+        records.append(partition_record(rng, column, draw, rng.choice([-5, -3, 2, 5])))
+    return records
+
+
 def random_record(rng, count):
     gates = []
     for _ in range(count):
@@ -358,7 +415,8 @@ def build_records(seed=SEED):
     for _ in range(RANDOM_RECORDS_PER_N):
         for count in range(1, MAX_ROWS + 1):
             records.append(random_record(rng, count))
-    return records + exposing_records(random.Random(seed + 1))
+    records += exposing_records(random.Random(seed + 1))
+    return records + tie_records(random.Random(seed + 2))
 
 
 def encode(gates, rows):
