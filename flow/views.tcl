@@ -190,7 +190,9 @@ proc reduce_abstract {source_file target_file} {
 write_timing_model -library_name cmb_part_$corner -cell_name cmb_part $out/cmb_part_$corner.lib
 
 # The view's tree delay is that of the latest register. The top aims its own interface registers at the
-# partition's port registers, which arrive earlier on average, so the difference is written beside the view.
+# partition's port registers, which arrive earlier on average: the command registers by the north pins, and
+# the data registers by the south pins. How far each group arrives before the latest register is written
+# beside the view.
 proc clock_pins_of {pins} {
   set found {}
   foreach pin $pins {
@@ -200,18 +202,26 @@ proc clock_pins_of {pins} {
   }
   lsort -unique $found
 }
-set inputs [get_ports -filter "direction == input"]
-set inputs [lsearch -all -inline -not -regexp [lmap port $inputs { get_full_name $port }] {^(clk|scan_en|scan_in\[.*)$}]
-set port_registers [concat [clock_pins_of [get_fanout -from [get_ports $inputs] -endpoints_only]] \
-  [clock_pins_of [get_fanin -to [get_ports sum_data*] -startpoints_only]]]
+
+proc mean_arrival {pins} {
+  expr {[tcl::mathop::+ {*}[lmap pin $pins {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  }]] / [llength $pins]}
+}
+
 set latest [tcl::mathfunc::max {*}[lmap pin [get_pins -hierarchical */CLK] { get_property $pin arrival_max_rise }]]
-set mean [expr {[tcl::mathop::+ {*}[lmap pin $port_registers {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
-}]] / [llength $port_registers]}]
+set command_ports [get_ports {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close part_rst_n}]
+set command_registers [clock_pins_of [get_fanout -from $command_ports -endpoints_only]]
+set data_registers [concat [clock_pins_of [get_fanout -from [get_ports {row_valid row_data*}] -endpoints_only]] \
+  [clock_pins_of [get_fanin -to [get_ports sum_data*] -startpoints_only]]]
 set leaf [open $out/cmb_part_$corner.leaf w]
-puts $leaf [format "port_registers_before_latest %.2f" [expr {$latest - $mean}]]
+foreach kind {command data} {
+  set before [expr {$latest - [mean_arrival [set ${kind}_registers]]}]
+  puts $leaf [format "%s_registers_before_latest %.2f" $kind $before]
+  puts [format "%d %s registers, %.1f ps before the latest register" [llength [set ${kind}_registers]] $kind $before]
+}
 close $leaf
-puts [format "%d port registers, %.1f ps before the latest register" [llength $port_registers] [expr {$latest - $mean}]]
+
 if {$corner eq "SS"} {
   # The default bloat merges the partition's wires beside its edge pins into blocks that the top's checker
   # counts against every wire into those pins. Even a bloat of 1 merged a pin's wire with the supply stripe

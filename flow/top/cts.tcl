@@ -37,14 +37,16 @@ foreach pass {1 2} {
   }
 }
 set leaf {}
-foreach part $partitions { dict set leaf $part [leaf_arrival $part/clk] }
-set mean_leaf [mean [dict values $leaf]]
-puts [format "partition leaf arrival at SS: %s" [join [lmap {name time} $leaf { format "%s %.1f" $name $time }] ", "]]
+foreach kind {command data} {
+  foreach part $partitions { dict set leaf $kind $part [leaf_arrival $part/clk SS $kind] }
+}
+puts [format "partition data leaf arrival at SS: %s" [join [lmap {name time} [dict get $leaf data] { format "%s %.1f" $name $time }] ", "]]
 
 # Each interface register then aims at the leaf arrival of the partition that it drives, or at the mean of all.
 set aim {}
 dict for {name parts} $aim_parts {
-  dict set aim $name [expr {[mean [lmap part $parts { dict get $leaf $part }]] + $clock_route_allowance}]
+  set kind [dict get $aim_kind $name]
+  dict set aim $name [expr {[mean [lmap part $parts { dict get $leaf $kind $part }]] + $clock_route_allowance}]
 }
 set groups {}
 dict for {name time} $aim {

@@ -26,19 +26,23 @@ proc leaf_offset {pins} {
 proc retrim_interface {round} {
   set leaf {}
   foreach corner {SS FF} {
-    foreach part $::partitions { dict set leaf $corner $part [leaf_arrival $part/clk $corner] }
+    foreach kind {command data} {
+      foreach part $::partitions { dict set leaf $corner $kind $part [leaf_arrival $part/clk $corner $kind] }
+    }
   }
   set groups {}
   dict for {name parts} $::aim_parts {
     set net [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]
-    dict lappend groups [list $net $parts] $name/CLK
+    dict lappend groups [list $net $parts [dict get $::aim_kind $name]] $name/CLK
   }
   set log [open $::out/eco_trim$round.txt w]
   set added 0
   dict for {key pins} $groups {
-    lassign $key net parts
+    lassign $key net parts kind
     set ::trim_target {}
-    foreach corner {SS FF} { dict set ::trim_target $corner [mean [lmap part $parts { dict get $leaf $corner $part }]] }
+    foreach corner {SS FF} {
+      dict set ::trim_target $corner [mean [lmap part $parts { dict get $leaf $corner $kind $part }]]
+    }
     set before [leaf_offset $pins]
     incr added [delay_pins $pins 0.0 leaf_offset]
     puts $log [format "%s\t%d\t%.1f\t%+.1f\t%+.1f" $net [llength $pins] [dict get $::trim_target SS] $before [leaf_offset $pins]]

@@ -5,14 +5,14 @@ proc arrival {pin corner} {
 }
 
 # A partition's leaf arrival is the arrival at its clock pin and the tree delay that its view states for that
-# pin's slew, less what its port registers arrive before its latest register.
+# pin's slew, less what its command or data port registers arrive before its latest register.
 proc table_numbers {text start} {
   set at [string first {values("} $text $start]
   set end [string first {")} $text $at]
   split [string range $text [expr {$at + 8}] [expr {$end - 1}]] ,
 }
 
-proc part_insertion {slew corner} {
+proc part_insertion {slew corner kind} {
   set channel [open $::env(VIEW_OUT)/cmb_part_$corner.lib]
   set text [read $channel]
   close $channel
@@ -28,9 +28,9 @@ proc part_insertion {slew corner} {
   set y1 [lindex $values $i]
   set latest [expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}]
   set channel [open $::env(VIEW_OUT)/cmb_part_$corner.leaf]
-  set found [regexp {port_registers_before_latest ([-0-9.]+)} [read $channel] -> before]
+  set found [regexp "${kind}_registers_before_latest (\[-0-9.\]+)" [read $channel] -> before]
   close $channel
-  if {!$found} { error "the partition view states no arrival of its port registers" }
+  if {!$found} { error "the partition view states no arrival of its $kind registers" }
   expr {$latest - $before}
 }
 
@@ -38,9 +38,9 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 
 proc register_arrival {pins {corner SS}} { mean [lmap pin $pins { arrival [get_pins $pin] $corner }] }
 
-proc leaf_arrival {pins {corner SS}} {
+proc leaf_arrival {pins {corner SS} {kind data}} {
   set pin [get_pins [lindex $pins 0]]
-  expr {[arrival $pin $corner] + [part_insertion [get_property $pin slew_max] $corner]}
+  expr {[arrival $pin $corner] + [part_insertion [get_property $pin slew_max] $corner $kind]}
 }
 
 # A new buffer stands at the middle of the pins that it drives, a partition's clock pin included.
@@ -142,11 +142,19 @@ foreach name $drivers {
 }
 
 
-# the partitions whose leaves each interface register is held to
+# the partitions whose leaves each interface register is held to, and which of their port registers: a spine
+# register serves one partition's command registers, the others all partitions' data registers
 set aim_parts {}
-foreach name $interface { dict set aim_parts $name $partitions }
+set aim_kind {}
+foreach name $interface {
+  dict set aim_parts $name $partitions
+  dict set aim_kind $name data
+}
 dict for {part names} $owner {
-  foreach name $names { dict set aim_parts $name [list $part] }
+  foreach name $names {
+    dict set aim_parts $name [list $part]
+    dict set aim_kind $name command
+  }
 }
 
 # spread of the interface registers against their partitions' leaves at both corners
@@ -155,10 +163,13 @@ proc report_spread {stage} {
   set registers [open $::out/$stage.spread.tsv w]
   foreach corner {SS FF} {
     set leaves {}
-    foreach part $::partitions { dict set leaves $part [leaf_arrival $part/clk $corner] }
+    foreach kind {command data} {
+      foreach part $::partitions { dict set leaves $kind $part [leaf_arrival $part/clk $corner $kind] }
+    }
     set offsets {}
     foreach name $::interface {
-      set target [mean [lmap part [dict get $::aim_parts $name] { dict get $leaves $part }]]
+      set kind [dict get $::aim_kind $name]
+      set target [mean [lmap part [dict get $::aim_parts $name] { dict get $leaves $kind $part }]]
       set at [arrival [get_pins $name/CLK] $corner]
       lappend offsets [expr {$at - $target}]
       puts $registers [format "%s\t%s\t%.1f\t%.1f" $corner $name $at [lindex $offsets end]]
