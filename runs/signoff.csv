@@ -15,16 +15,16 @@ cmb_part,timed_endpoints,10891
 cmb_part,wire_length_um,66327.8
 cmb_top,bench_latency_cycles,13
 cmb_top,bench_pass_overhead_cycles,8
-cmb_top,cell_area_um2,2544.44
+cmb_top,cell_area_um2,2500
 cmb_top,core_area_um2,58022.3
 cmb_top,die_area_um2,58360.1
 cmb_top,excepted_endpoints,694
 cmb_top,exceptions,16
-cmb_top,hold_slack_ns,0.009917
+cmb_top,hold_slack_ns,0.010998
 cmb_top,max_delays_ns,1.176
 cmb_top,period_ns,1.176
-cmb_top,power_mw,128.223
-cmb_top,setup_slack_ns,0.078107
+cmb_top,power_mw,128.353
+cmb_top,setup_slack_ns,0.066978
 cmb_top,synth_cells,13471
 cmb_top,timed_endpoints,15440
-cmb_top,wire_length_um,99789.6
+cmb_top,wire_length_um,99981.3

@@ -1,0 +1,105 @@
+Whole sign-off runs on part-8 and top-7
+=======================================
+
+Both levels went through ``make signoff``: the partition's run with four cores and the top's with twelve, each with ``--record``, which writes its figures to ``signoff.csv``. The partition's run took 15 minutes and the top's 16, most of it in DRC.
+
+Partition
+---------
+
+The partition's run on part-8 ended open, with every check passed but the RTL comparison, whose fault is the command's (``signoff/pending``):
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 841 s
+           fail registers: 352 of 2068 registers' next states differ from the RTL: element_q[0][10], ...
+   PASS  drc          3 of 3 items passed, 876 s
+   PASS  mutants      2 of 2 items passed, 904 s
+   SIGNOFF OPEN cmb_part (not signed off): 26 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The check numbers a bus that does not start at bit 0 from 0, so ``element_q[k]``, declared as ``[31:8]``, is paired with the wrong bits. The project's own equivalence check (``make part-equivalence-final``) proves the routed netlist equal to the RTL with ``scan_en`` held at 0.
+
+The mutant check passed its bars with five survivors: two sticky terms and a normalization bit of the rounding adders, a cancellation test of a level-1 adder, and the partition reset of the row valid pipeline. Their tests are listed in the testbench's description (``tests/README.rst``).
+
+Top
+---
+
+The top needed three whole runs. The first stopped after these two failures:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 310 s
+           fail shorts: 89 shorts: VDD to VSS to _0308_ to _0342_, _0282_ to _0288_ to _0290_, ...
+   FAIL  ir           1 of 2 items passed, 452 s
+           fail drop/VDD: 3.2671 % (at most 2.5), 22.9 mV at hold4407 (361.071, 3.78)
+
+The partition's abstract, written with a bloat of 1, merged each north pin's own wire with the supply stripe beside it, and the stripe became part of the pin. The south strip's M5 stripes stopped short of its top rail. Both are described in `top_frozen_outline.rst <top_frozen_outline.rst>`_. After the fixes, routing, LVS, power and drop passed in a run of those checks alone, and the top went through its second whole run:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 890 s
+           fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (36.16, 141.97) in cmb_top, (110.94, 141.97) in cmb_top; stock blocks have none
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail cmb_part: build/signoff/cmb_part/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL cmb_top (not signed off): 27 passed; failed: drc; open: levels
+
+Both markers sat on north pins, where the top's router had stepped from M4 to M5 on the pin beside a via of the partition's own wire. The abstract holds no cut shapes, so it now blocks V1 to V5 over the whole partition and the top's vias stay outside it.
+
+The levels check follows the partition's verdict, so it stays open while the partition's RTL comparison is.
+
+The third whole run of the top passed every check but levels:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 876 s
+   PASS  drc          3 of 3 items passed, 942 s
+           note: the deck ran on 125 of the die's 624 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail cmb_part: build/signoff/cmb_part/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN cmb_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cmb_part (part-8)
+     - cmb_top (top-7)
+   * - verdict
+     - OPEN (rtl, a fault of the command)
+     - OPEN (levels, which follows the partition)
+   * - setup, functional mode, SS
+     - +47.3 ps
+     - +67.0 ps
+   * - hold, FF
+     - +7.9 ps
+     - +11.0 ps
+   * - setup, shift mode, SS
+     - passed
+     - +313.9 ps
+   * - mean clock arrival at SS
+     - 147.3 ps
+     - 442.0 ps
+   * - clock skew, largest clock slew
+     - 9.1 ps, 31.6 ps
+     - 37.3 ps, 33.1 ps
+   * - power on the workload
+     - 15.48 mW
+     - 128.35 mW, the partitions' 15.48 mW each included
+   * - static drop
+     - 0.26 %
+     - 1.43 % (VSS), 1.33 % (VDD)
+   * - line and branch coverage
+     - (tested through the top)
+     - 99.7 %, 99.2 %
+   * - mutants caught
+     - 26 of 30, and 19 of 20 in control logic (four of the five survivors now caught by new records)
+     - 100 %, and 100 % in control logic
+   * - DRC, LVS, routing
+     - pass
+     - pass
+
+The DRC check ran the deck on a draw of windows (36 of 70 for the partition, 125 of 624 for the top), and does not judge the 13 rules that stock blocks break too. The register files' timing and power rest on their typical view and are estimates.
+
+The project's own scripts (``make signoff-scripts``) ran after the top's third run. The scan flush passed on all 28 chains of the top and the three of the partition, the four-state reset check and the targets passed, and flat timing failed only at FF on the spine registers, which lie -18.6 to +0.6 ps from the mean of all partitions' command registers against 15 ps (``signoff/pending``).
