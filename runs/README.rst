@@ -70,6 +70,14 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (17.6 % of tracks used)
      - 0
      - 43.2 x 127.98 um, 5,529 um2
+   * - `part-8 <cmb_part_frozen_outline.rst>`_
+     - GDS and sign-off (open on the rtl check's tool fault)
+     - +47.3 ps (sign-off, SS)
+     - 0
+     - +7.9 ps (sign-off, FF)
+     - 0
+     - 0
+     - 40.176 x 137.7 um, 5,532 um2
    * - `top-1 <top_first_place.rst>`_
      - detailed placement
      - +44.5 / +35.2 ps
@@ -118,11 +126,21 @@ Each row is one run of the partition flow at full size, from the committed sourc
      - 0 (2.1 % of tracks used)
      - 0 router markers
      - 406.08 x 143.1 um, 58,111 um2
+   * - `top-7 <top_frozen_outline.rst>`_
+     - GDS and sign-off (open on levels)
+     - +67.0 ps (sign-off, SS)
+     - 0
+     - +11.0 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
 The picture of part-6 after detailed placement (``make part-picture``) is `cmb_part_place.png <cmb_part_place.png>`_. The register files stand at the north-east corner with their pins facing west, and the accumulators fill the rows between them and the south pins.
 
 The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-5 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
+
+Runs part-8 and top-7 are the layouts of the frozen RTL at the fixed outline. Their whole sign-off runs are recorded in `signoff.rst <signoff.rst>`_, and their figures are in ``signoff.csv``, which the sign-off command writes with ``--record``.
 
 Run top-6 is timed on extracted wires with both clock trees built. Its first whole sign-off run is recorded in `top_signoff.rst <top_signoff.rst>`_. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.
