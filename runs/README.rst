@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the partition flow at full size, from the committed sources. Timing is at the slow corner (SS, 0.63 V, 100 C) in functional mode, with scan flops, clock gates, 5 % derates and the setup uncertainty of 35 ps, on ideal clocks because no clock tree is built yet. Hold is also on ideal clocks at SS, so it says nothing about the fast corner. Overflow is that of a global route of the placed design. Area is the die.
+Each row is one run of a level's flow at full size, from the committed sources. Timing is at the slow corner (SS, 0.63 V, 100 C) in functional mode, with scan flops, clock gates, 5 % derates and the setup uncertainty of 35 ps. Runs that stop at placement are timed on ideal clocks, and their hold, also taken at SS, says nothing about the fast corner. Routed runs give sign-off's setup at SS and hold at FF where a sign-off run was made. Overflow is that of the global route. Area is the die.
 
 .. list-table::
    :header-rows: 1
