@@ -99,10 +99,10 @@ For each interface the clock arrival at every port register is taken midway betw
    * - sum output
      - those driving ``sum_valid``, ``sum_token`` and ``sum_end``
      - those driving ``sum_data``
-   * - spine to command
-     - the spine registers driving the command pins and ``part_rst_n``
-     - the command registers behind those pins
+   * - spine to command, one for each partition
+     - the spine registers driving that partition's command pins and ``part_rst_n``
+     - that partition's command registers behind those pins
 
-Every register of the top must be within 15 ps of the mean arrival of the interface's partition registers (specification, Clock budget). Every register of the interface, at either level, must be within 5 % of the core period (58.8 ps) of the interface's mean, which is the sign-off window for registers on port paths in ASAP7. The spread from the earliest to the latest register and the signed range of the top's registers against the partitions' mean are printed as well.
+Every register of the top must be within 15 ps of the mean arrival of the interface's partition registers (specification, Clock budget). A spine register feeds the command registers of one partition only, so each partition's command interface is judged on its own. Judged against the mean of all partitions' command registers, the spine registers of top-7 lay -18.6 to +0.6 ps from it at FF, while against their own partitions they lie -13.1 to -1.6 ps. Every register of the interface, at either level, must be within 5 % of the core period (58.8 ps) of the interface's mean, which is the sign-off window for registers on port paths in ASAP7. The spread from the earliest to the latest register and the signed range of the top's registers against the partitions' mean are printed as well.
 
 Not covered: paths inside one level, which sign-off times, and crosstalk. With estimated parasitics the figures are estimates.

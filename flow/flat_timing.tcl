@@ -128,11 +128,18 @@ proc partition_pins {patterns} {
 }
 set row_pins [partition_pins {row_valid row_data*}]
 set sum_pins [partition_pins {sum_data*}]
-set command_pins [partition_pins {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close part_rst_n}]
 interface "row input" [concat [registers_after [get_ports {row_valid row_token* row_expert* row_gate* row_end}]] \
   [registers_after $row_pins]]
 interface "sum output" [concat [registers_before [get_ports {sum_valid sum_token* sum_end}]] [registers_before $sum_pins]]
-interface "spine to command" [concat [registers_before $command_pins] [registers_after $command_pins]]
+
+# Each partition's command registers are fed only by its own spine registers, so each pair is an interface.
+foreach instance $partitions {
+  set command_pins {}
+  foreach pattern {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close part_rst_n} {
+    lappend command_pins {*}[get_pins $instance/$pattern]
+  }
+  interface "spine to command, $instance" [concat [registers_before $command_pins] [registers_after $command_pins]]
+}
 
 if {$failures} {
   puts "FLAT TIMING FAIL $mode $corner $failures"
