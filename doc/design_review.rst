@@ -60,7 +60,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - Partition insertion at most 150 ps at SS, and the top's port and spine registers clocked at the partitions' leaf arrival within 15 ps.
      - flat timing at SS and FF with the spread of each interface's port registers
-     - partly: insertion 147.3 ps at SS (part-8), top registers -7.5 to +5.8 ps from their partitions' leaves at SS and -18.5 to +0.6 ps at FF (top-7)
+     - passed: insertion 147.3 ps at SS (part-8); by flat timing on both levels' sign-off parasitics the top's interface registers lie -8.8 to +5.0 ps from their partitions' port registers at SS and -13.1 to -1.6 ps at FF (top-7)
    * - R9
      - Experts 0 and 1 are active in pass p and expert 0 has no row in p+1. Its marker retires, no next-pass head comes, and with the rule that every active stream needs a head, expert 1's marker never retires.
      - high
