@@ -57,11 +57,19 @@ module cmb_input
     last <= row_end;
   end
 
+  // The partitions leave reset one cycle after this stage, through the spine's part_rst_n register, so a
+  // beat is taken only once they can take its data too.
+  logic partitions_ready;
+
+  always_ff @(posedge clk) begin
+    partitions_ready <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= row_valid;
+      beat_valid <= row_valid && partitions_ready;
     end
   end
 
