@@ -284,6 +284,8 @@ Outcomes where requests meet
      - the new beat's products are written after the old read, so each read returns its own row
    * - a beat of an expert in the cycle in which its previous row pops
      - the beat is checked against the free entries and ``row_end`` rows before that pop
+   * - a beat with ``row_valid`` high while the core is in reset, or in cycle 0 or 1 after it (counted as for the credits)
+     - ignored: it is not stored, sets no flag and returns no credit
    * - a core register access while the core is in reset
      - acknowledged, a read returns 0, a write is discarded
    * - a transfer in flight when ``reg_rst_n`` falls

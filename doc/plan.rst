@@ -233,7 +233,7 @@ The two clocks are asynchronous. Every crossing goes through the synchronizer wr
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset. The register port keeps running. A core register access while the core is in reset, or while the core's reset is still seen in the ``reg_clk`` domain, is acknowledged at once: a read returns 0 and a write is discarded.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running. A core register access while the core is in reset, or while the core's reset is still seen in the ``reg_clk`` domain, is acknowledged at once: a read returns 0 and a write is discarded.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
