@@ -174,9 +174,9 @@ proc report_spread {stage} {
       lappend offsets [expr {$at - $target}]
       puts $registers [format "%s\t%s\t%.1f\t%.1f" $corner $name $at [lindex $offsets end]]
     }
-    puts $spread [format "%s: %d interface registers from %+.1f to %+.1f ps of their partitions' leaf arrival, partition leaves %.1f to %.1f ps" \
+    puts $spread [format "%s: %d interface registers from %+.1f to %+.1f ps of their partitions' leaf arrival, partition data leaves %.1f to %.1f ps" \
       $corner [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-      [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
+      [tcl::mathfunc::min {*}[dict values [dict get $leaves data]]] [tcl::mathfunc::max {*}[dict values [dict get $leaves data]]]]
   }
   close $spread
   close $registers
