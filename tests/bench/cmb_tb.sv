@@ -11,6 +11,7 @@ module cmb_tb;
   localparam int TRACE_WORDS = 16384;
   localparam int SUM_LATENCY = 13;
   localparam int MESSAGES = 40;
+  localparam int FIRST_TAKEN_CYCLE = 2;
   localparam int NO_RECORD = -1;
 
   typedef struct packed {
@@ -142,6 +143,10 @@ module cmb_tb;
   int sender_idle;
   int gap_percent;
   bit garbage_in_reset;
+  bit window_armed;
+  beat_t window_beats [3];
+  int credits_returned;
+  int credits_spent;
   logic sent_valid [HISTORY];
   logic [2:0] sent_expert [HISTORY];
   logic [11:0] sent_token [HISTORY];
@@ -212,6 +217,7 @@ module cmb_tb;
   logic [15:0] segment_gates [8];
   int segment_record;
   expect_t expected [$];
+  int sums_expected;
   logic [511:0] last_sum_data;
   logic [11:0] last_sum_token;
   logic last_sum_end;
@@ -677,6 +683,7 @@ module cmb_tb;
                      segment_record, item.data, segment_file[segment_record][511:0]));
     end
     expected.push_back(item);
+    sums_expected++;
   endfunction
 
   // one core cycle, run a cycle late so that the credits it caused are already seen
@@ -792,7 +799,7 @@ module cmb_tb;
     end
 
     // input stage, for the beat at the ports in the cycle before
-    if (step - 1 >= model_first && sent_valid[slot]) begin
+    if (step - 1 >= model_first + FIRST_TAKEN_CYCLE && sent_valid[slot]) begin
       if (count_before >= kd) begin
         error_flags[ERROR_FULL] = 1'b1;
         error_experts[expert] = 1'b1;
@@ -1057,6 +1064,26 @@ module cmb_tb;
     return 1'b1;
   endfunction
 
+  // beats without a credit that the core must ignore, all on expert 0 since every busy_traffic mask holds it
+  function automatic void offer_window_beat(int now, int index);
+    int slot;
+    slot = now % HISTORY;
+    row_valid = 1'b1;
+    row_expert = 3'd0;
+    row_token = window_beats[index].token;
+    row_gate = window_beats[index].gate;
+    row_data = window_beats[index].data;
+    row_end = window_beats[index].last;
+    sent_valid[slot] = 1'b1;
+    sent_expert[slot] = 3'd0;
+    sent_token[slot] = window_beats[index].token;
+    sent_last[slot] = window_beats[index].last;
+    sent_gate[slot] = window_beats[index].gate;
+    sent_data[slot] = window_beats[index].data;
+    sent_on_credit[slot] = 1'b0;
+    sent_record[slot] = NO_RECORD;
+  endfunction
+
   function automatic void send(int now);
     int slot;
     int chosen;
@@ -1081,11 +1108,17 @@ module cmb_tb;
         row_data = random_row(0);
         row_end = random_below(4) == 0;
       end
+      if (window_armed && now == reset_low_edge + 8) begin
+        offer_window_beat(now, 0);
+      end
       return;
     end
 
     chosen = -1;
-    if (!(gap_percent > 0 && random_below(100) < gap_percent)) begin
+    if (window_armed && !core_in_reset && now - reset_high_edge < FIRST_TAKEN_CYCLE) begin
+      offer_window_beat(now, 1 + now - reset_high_edge);
+      window_armed = now - reset_high_edge + 1 < FIRST_TAKEN_CYCLE;
+    end else if (!(gap_percent > 0 && random_below(100) < gap_percent)) begin
       for (int offset = 0; offset < 8; offset++) begin
         if (chosen < 0 && sendable((round_robin + offset) % 8, now)) begin
           chosen = (round_robin + offset) % 8;
@@ -1097,6 +1130,7 @@ module cmb_tb;
       round_robin = (chosen + 1) % 8;
       if (!beat.no_credit) begin
         credits[chosen]--;
+        credits_spent++;
       end
       row_valid = 1'b1;
       row_expert = 3'(chosen);
@@ -1121,6 +1155,7 @@ module cmb_tb;
     for (int expert = 0; expert < 8; expert++) begin
       if (credit_return[expert]) begin
         credits[expert]++;
+        credits_returned++;
         if (credits[expert] > kd) begin
           miss($sformatf("expert %0d holds %0d credits, more than KEY_DEPTH", expert, credits[expert]));
           credits[expert] = kd;
@@ -1995,12 +2030,22 @@ module cmb_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     int status;
+    int beats_before;
+    int expected_before;
+    int returned_before;
+    int spent_before;
 
     // a reset in mid-traffic, and a core register read in the first reg_clk cycle after it
     busy_traffic(40);
     wait_cycles(300 + random_below(50));
     #(0.201);
     garbage_in_reset = 1'b1;
+
+    // one beat in reset and one in each of cycles 0 and 1 after it
+    for (int index = 0; index < 3; index++) begin
+      window_beats[index] = make_beat(0, 1 + index, 1'b0);
+    end
+    window_armed = 1'b1;
     fork
       core_reset_pulse(40.0);
       begin
@@ -2011,6 +2056,13 @@ module cmb_tb;
         end
         reg_expect(REG_ID, ID_VALUE);
       end
+      begin
+        @(posedge rst_n);
+        beats_before = beats_seen;
+        expected_before = sums_expected;
+        returned_before = credits_returned;
+        spent_before = credits_spent;
+      end
     join
     garbage_in_reset = 1'b0;
     clear_plan();
@@ -2019,6 +2071,20 @@ module cmb_tb;
       miss($sformatf("MASK_ACTIVE read 0x%08h in the first reg_clk cycle after the core reset", value));
     end
     after_core_reset("after the first core reset");
+
+    // the window beats leave no sum beat, no credit and no error flag
+    if (window_armed) begin
+      miss("the beats of the reset window were not all sent");
+    end
+    if (beats_seen - beats_before != sums_expected - expected_before) begin
+      miss($sformatf("%0d sum beats after the beats of the reset window, expected %0d",
+                     beats_seen - beats_before, sums_expected - expected_before));
+    end
+    if (credits_returned - returned_before != 8 * kd + credits_spent - spent_before) begin
+      miss($sformatf("%0d credits returned after the beats of the reset window, expected %0d, KEY_DEPTH on each line and %0d for beats on credits",
+                     credits_returned - returned_before, 8 * kd + credits_spent - spent_before, credits_spent - spent_before));
+    end
+    reg_expect(REG_ERROR, 32'd0);
 
     // again, with the mask write in the first reg_clk cycle after and rows from the first credit
     busy_traffic(40);
@@ -2198,6 +2264,9 @@ module cmb_tb;
     sender_idle = 0;
     gap_percent = 0;
     garbage_in_reset = 1'b0;
+    window_armed = 1'b0;
+    credits_returned = 0;
+    credits_spent = 0;
     ready_mode = 0;
     ready_low_percent = 0;
     ready_low_since = -1;
@@ -2228,6 +2297,7 @@ module cmb_tb;
     latency_most = 0;
     latency_least = 1000;
     beats_seen = 0;
+    sums_expected = 0;
     record_count = 0;
     trace_count = 0;
     trace_next = 0;
