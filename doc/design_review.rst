@@ -40,8 +40,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R5
      - Credits granted at reset reach the sender before the partitions leave reset, so a beat is lost with its credit. The sender cannot know the key store depth.
      - high
-     - The sender clears its counts with ``rst_n``. The top returns ``KEY_DEPTH`` credits on every line once ``part_rst_n`` has risen.
-     - ``core_reset``, ``resets``, and the credits in the committed trace
+     - The sender clears its counts with ``rst_n``. The top returns ``KEY_DEPTH`` credits on every line once ``part_rst_n`` has risen, and takes no beat before the partitions can take its data.
+     - ``core_reset`` (with beats offered in the reset and in cycles 0 and 1 after it), ``resets``, and the credits in the committed trace
      - passed
    * - R6
      - A beat dropped while its expert wins every cycle has no free cycle for its credit. Without a return the expert runs out of credits after ``KEY_DEPTH`` errors.
