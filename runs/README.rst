@@ -134,6 +134,14 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `top-8 <top_reset_window.rst>`_
+     - GDS and sign-off (open on levels)
+     - +95.8 ps (sign-off, SS)
+     - 0
+     - +10.0 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -141,6 +149,6 @@ The picture of part-6 after detailed placement (``make part-picture``) is `cmb_p
 
 The top's runs place the eight partitions as hardened blocks by their placed views, so the partitions' own paths are not in these figures. For the top, the first WNS is taken after global placement and before any repair, and the second after detailed placement, which follows the slew and setup repairs from top-3 on. The picture of top-5 after detailed placement (``make top-picture``) is `cmb_top_place.png <cmb_top_place.png>`_.
 
-Runs part-8 and top-7 are the layouts of the frozen RTL at the fixed outline. Their whole sign-off runs are recorded in `signoff.rst <signoff.rst>`_, and their figures are in ``signoff.csv``, which the sign-off command writes with ``--record``.
+Runs part-8 and top-8 are the layouts of the frozen RTL at the fixed outline, and top-7 that of the RTL before the last change. Their whole sign-off runs are recorded in `signoff.rst <signoff.rst>`_, and their figures are in ``signoff.csv``, which the sign-off command writes with ``--record``.
 
 Run top-6 is timed on extracted wires with both clock trees built. Its first whole sign-off run is recorded in `top_signoff.rst <top_signoff.rst>`_. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.

@@ -15,16 +15,16 @@ cmb_part,timed_endpoints,10891
 cmb_part,wire_length_um,66327.8
 cmb_top,bench_latency_cycles,13
 cmb_top,bench_pass_overhead_cycles,8
-cmb_top,cell_area_um2,2500
+cmb_top,cell_area_um2,2579.03
 cmb_top,core_area_um2,58022.3
 cmb_top,die_area_um2,58360.1
 cmb_top,excepted_endpoints,694
 cmb_top,exceptions,16
-cmb_top,hold_slack_ns,0.010998
+cmb_top,hold_slack_ns,0.009992
 cmb_top,max_delays_ns,1.176
 cmb_top,period_ns,1.176
-cmb_top,power_mw,128.353
-cmb_top,setup_slack_ns,0.066978
-cmb_top,synth_cells,13471
-cmb_top,timed_endpoints,15440
-cmb_top,wire_length_um,99981.3
+cmb_top,power_mw,128.503
+cmb_top,setup_slack_ns,0.095785
+cmb_top,synth_cells,13080
+cmb_top,timed_endpoints,15444
+cmb_top,wire_length_um,102393

@@ -1,5 +1,5 @@
-Whole sign-off runs on part-8 and top-7
-=======================================
+Whole sign-off runs on part-8, top-7 and top-8
+==============================================
 
 Both levels went through ``make signoff``: the partition's run with four cores and the top's with twelve, each with ``--record``, which writes its figures to ``signoff.csv``. The partition's run took 15 minutes and the top's 16, most of it in DRC.
 
@@ -113,3 +113,62 @@ The project's own scripts (``make signoff-scripts``) ran after the top's third r
    FLAT TIMING PASS func FF
 
 Every interface register of the top is early at FF, by up to 13.1 ps, because the partition's tree slows less from FF to SS than the top's leaf paths.
+
+make signoff on part-8 and top-8
+--------------------------------
+
+After the input stage's reset window was fixed (`top_reset_window.rst <top_reset_window.rst>`_), the top was built again as top-8, and ``make signoff`` ran both levels and the project's scripts. A whole run of the top before it had failed its levels check, because the partition's testbench reads the top's RTL:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cmb_part: build/signoff/cmb_part/report.json says OPEN, but changed since: rtl/top/cmb_input.sv
+
+``make signoff`` repeated the partition's run first. Both levels then ended open as before, every other check passed, and so did the project's scripts:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cmb_part (not signed off): 26 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN cmb_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff scripts passed
+   not signed off: cmb_part cmb_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cmb_part (part-8)
+     - cmb_top (top-8)
+   * - setup, functional mode, SS
+     - +47.3 ps
+     - +95.8 ps
+   * - hold, FF
+     - +7.9 ps
+     - +10.0 ps
+   * - setup, shift mode, SS
+     - passed
+     - +276.1 ps
+   * - mean clock arrival at SS
+     - 147.3 ps
+     - 445.3 ps
+   * - power on the workload
+     - 15.48 mW
+     - 128.50 mW
+   * - static drop
+     - 0.26 %
+     - 1.33 % (VDD), 1.27 % (VSS)
+   * - mutants caught
+     - 30 of 30, and 19 of 20 in control logic (survivor 95, a listed miss)
+     - 100 %, and 100 % in control logic
+   * - line and branch coverage
+     - (tested through the top)
+     - 99.7 %, 99.2 %
+   * - flat timing across the boundary
+     - setup +177.2 ps at SS, hold +37.5 ps at FF
+     -
+   * - interface registers against their partitions' port registers (flat)
+     - -7.6 to +7.2 ps at SS, -10.9 to -0.1 ps at FF
+     -
+
+The flat-timing figures hold for both levels together and stand in the first column only.
+

@@ -40,3 +40,18 @@ Results
    * - router violations
      - 0
      - 0
+   * - setup, functional mode, SS (sign-off)
+     - +67.0 ps
+     - +95.8 ps
+   * - hold, FF (sign-off)
+     - +11.0 ps
+     - +10.0 ps
+   * - static drop with the partitions' power (sign-off)
+     - 1.43 %
+     - 1.33 %
+   * - top cells, fill and taps left out
+     - 17,673
+     - 18,577
+
+``make signoff`` then ran both levels and the project's scripts on part-8 and top-8 (`signoff.rst <signoff.rst>`_). The partition's run had to be repeated, because its testbench reads the top's RTL, and the top's levels check refused the earlier run once ``cmb_input.sv`` had changed.
+
