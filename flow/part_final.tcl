@@ -14,7 +14,8 @@ write_verilog $out/final/$design.v
 write_db $out/final.odb
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/extraction.tcl
+extract_for_timing $out/final.spef {SS FF}
 report_stage final
 report_clock_latency -corner SS -digits 1 > $out/final.clock.txt
 report_clock_latency -corner FF -digits 1 >> $out/final.clock.txt

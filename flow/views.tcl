@@ -9,16 +9,9 @@ foreach lib $env(VIEW_LIBS) { read_liberty $lib }
 read_db $database
 puts "views of [file tail $database] at $corner"
 
-# The input drivers are left out, because the model would otherwise count the driving cell into every arc
-# and the top would see the partition's hold about 25 ps better than it is.
+source flow/view_constraints.tcl
 set sdc $out/cmb_part.views.sdc
-set source [open $env(PART_SDC)]
-set target [open $sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} { puts $target $line }
-}
-close $source
-close $target
+write_view_constraints $env(PART_SDC) $sdc
 
 # Once the tree is built the port budgets count from the partition's mean leaf arrival.
 set stage [file rootname [file tail $database]]

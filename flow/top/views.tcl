@@ -10,15 +10,9 @@ read_liberty $env(VIEW_OUT)/cmb_part_$corner.lib
 read_db $env(TOP_OUT)/final/cmb_top.odb
 puts "views of the final top at $corner"
 
-# Input drivers are left out of the model, as for the partition.
+source flow/view_constraints.tcl
 set sdc $out/cmb_top.views.sdc
-set source [open $env(TOP_SDC)]
-set target [open $sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell*" [string trim $line]]} { puts $target $line }
-}
-close $source
-close $target
+write_view_constraints $env(TOP_SDC) $sdc
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
