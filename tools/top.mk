@@ -21,7 +21,7 @@ export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
-$(VIEW_OUT)/cmb_part_%.lib: $(PART_PLACED) flow/views.tcl flow/extraction.tcl $(PART_SDC)
+$(VIEW_OUT)/cmb_part_%.lib: $(PART_PLACED) flow/views.tcl flow/view_constraints.tcl flow/extraction.tcl $(PART_SDC)
 	@test -n "$(PART_PLACED)" || { echo "no placed partition database in $(PART_OUT)"; exit 1; }
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(call corner_libs,$*)" PART_PLACED=$(PART_PLACED) \
@@ -104,7 +104,7 @@ HANDOFF_OUT := build/handoff
 TOP_HANDOFF := $(HANDOFF_OUT)/cmb_top
 export HANDOFF_OUT
 
-$(TOP_HANDOFF)/cmb_top_%.lib: $(TOP_OUT)/final/cmb_top.odb $(VIEW_OUT)/cmb_part_%.lib flow/top/views.tcl flow/extraction.tcl $(TOP_SDC)
+$(TOP_HANDOFF)/cmb_top_%.lib: $(TOP_OUT)/final/cmb_top.odb $(VIEW_OUT)/cmb_part_%.lib flow/top/views.tcl flow/view_constraints.tcl flow/extraction.tcl $(TOP_SDC)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_LIBS="$(subst _SS_,_$*_,$(LIBS_SS)) $(MACRO_LIB_TT)" HANDOFF_OUT=$(@D) \
 	  $(call layout_step,flow/top/views.tcl,$(@D)/views_$*.log)
