@@ -73,7 +73,7 @@ $(PART_OUT)/route.odb: $(PART_OUT)/cts.odb flow/part_route.tcl
 	$(call layout_step,flow/part_route.tcl,$(PART_OUT)/route.log)
 
 part-final: $(PART_OUT)/final/cmb_part.gds
-$(PART_OUT)/final/cmb_part.odb: $(PART_OUT)/route.odb flow/part_final.tcl
+$(PART_OUT)/final/cmb_part.odb: $(PART_OUT)/route.odb flow/part_final.tcl flow/extraction.tcl
 	PART_ROUTED=route $(call layout_step,flow/part_final.tcl,$(PART_OUT)/final.log)
 $(PART_OUT)/final/cmb_part.gds: $(PART_OUT)/final/cmb_part.odb flow/part_gds.py
 	$(KLAYOUT_PYTHON) flow/part_gds.py $(PART_OUT)/final/cmb_part.def $@ > $(PART_OUT)/gds.log 2>&1 || { tail -20 $(PART_OUT)/gds.log; exit 1; }
