@@ -67,4 +67,4 @@ Sign-off figures come from the whole sign-off run on the final layout, which end
      - 0, 0
      - 0, 0
 
-The flow's own final report puts hold at -8.5 ps on the row inputs at FF, against +7.9 ps by sign-off. That report reads its extraction from memory, which puts the mean clock arrival at 122.5 ps at SS. Written to SPEF and read back, the same extraction gives 161.1 ps, against 160.4 ps from sign-off's. The views for the top now read the SPEF back (see top-7). The partition's final stage was left as it is, so that its GDS stays the one that its whole sign-off run judged. The register files' figures rest on their typical view and are estimates.
+The flow's own final report first put hold at -8.5 ps on the row inputs at FF, against +7.9 ps by sign-off. That report read its extraction from memory, which puts the mean clock arrival at 122.5 ps at SS. Written to SPEF and read back, the same extraction gives 161.1 ps, against 160.4 ps from sign-off's. Every extraction in the flow now goes through SPEF (see top-7), and the partition's final report reads +40.0 ps of setup and +8.8 ps of hold on the same layout. The register files' figures rest on their typical view and are estimates.
