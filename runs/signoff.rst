@@ -172,3 +172,4 @@ After the input stage's reset window was fixed (`top_reset_window.rst <top_reset
 
 The flat-timing figures hold for both levels together and stand in the first column only.
 
+``make signoff`` ran once more after the partition's final stage began to read its extraction back from SPEF, which rewrote the partition's GDS with a new date and nothing else. Both levels gave the same verdicts and figures, and the project's scripts passed again.
