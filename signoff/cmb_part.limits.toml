@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
+
+# outline fixed at RTL freeze: 40.176 x 137.7 um at 53 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5533

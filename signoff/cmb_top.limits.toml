@@ -86,3 +86,8 @@ max = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 381.888 x 152.820 um, 2.5:1, partitions at 53 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 58361
