@@ -1,7 +1,7 @@
 Darter-CMB interface
 ====================
 
-This is what is seen at the ports and registers of ``cmb_top``. Behaviour behind it is in the specification (doc/plan.rst). Cycles are ``clk`` cycles unless ``reg_clk`` is named. A signal is sampled at the rising edge that ends the cycle in which it is shown.
+This is what is seen at the ports and registers of ``cmb_top``. Behaviour behind it is in the specification (doc/plan.rst). Cycles are ``clk`` cycles unless ``reg_clk`` is named. A signal is sampled at the rising edge that ends the cycle in which it is shown. Two revisions ship. The ECO revision differs from the base revision only as the section ECO revision states, and every other section describes the base revision.
 
 Ports
 -----
@@ -294,3 +294,51 @@ Outcomes where requests meet
      - served normally for ``ID`` and ``CONFIG``; a core register returns 0 until the core's release reaches the ``reg_clk`` domain, at most 3 ``reg_clk`` cycles after ``rst_n`` rises, and is served normally after that
    * - ``MASK_NEXT`` written for pass 0 after a core reset
      - loaded while the core is between passes, so the first pass can start
+
+ECO revision
+------------
+
+The ECO revision differs from the base revision at the ports only in when a pass ends. It has no end markers, and a pass ends in the cycle in which its last row pops. The specification gives the rules in its section "ECO revision", and this section states what they change at the ports. Everything not named here is as in the base revision.
+
+Rows and sums
+~~~~~~~~~~~~~
+
+The rules for the sender in "Row input" are unchanged. A pass of ``R`` rows pops in ``R`` consecutive cycles while every active expert that has not finished the pass has a row stored, and the first row of the next pass can pop in the cycle after the last row of a pass. Sum beats of consecutive passes can therefore leave in consecutive cycles. Every token still gives exactly one sum beat, in cycle ``c + 13`` for a last row that popped in cycle ``c``, and ``sum_end`` is set on the beat of the pass's last row. Because the pass ends in the cycle of that pop, the ``sum_end`` beat always leaves 13 cycles after its pass has ended.
+
+Rows of pass ``p + 2`` may still be sent only once the ``sum_end`` beat of pass ``p`` has been seen. The first of them can pop 16 cycles after the last pop of pass ``p``, so a pass of ``R`` rows between them, with ``R`` below 15, is followed by ``15 - R`` cycles without a pop.
+
+Credits
+~~~~~~~
+
+``credit_return`` follows the rules in "Credits", with one credit a cycle after each pop. With a single active expert that pops in every cycle, an owed credit of that expert waits until a cycle follows one in which it did not pop, which a pass end no longer provides.
+
+Throttle
+~~~~~~~~
+
+``sum_ready`` acts as in "Sum output", and at most 13 beats follow a cycle in which it is low. A pass ends only with the pop of its last row, and that pop needs the registered ``sum_ready`` high. While it is low, no pass ends, and ``PASS``, ``PASS_ROWS`` and a pending mask for the next pass stay as they are. The base revision's rule that markers end a pass while the output is throttled does not apply.
+
+Registers
+~~~~~~~~~
+
+The register map and every reset value are those of the base revision, ``ID`` included. At the end of the cycle in which the last row of a pass pops, ``PASS`` increments, ``MASK_ACTIVE`` bit 16 (between passes) is set until the first row of the next pass pops, and ``PASS_ROWS`` bits 15:0 take the rows of the ended pass, its last row included, while bits 31:16 restart at 0.
+
+Outcomes where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases replace or add to the base revision's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n``, while no pending mask loads in that cycle
+     - judged as if the core were already between passes in pass ``n + 1``. A write for pass ``n + 1`` is loaded at the end of that cycle and governs the first pop of pass ``n + 1``. A write for pass ``n`` or an earlier pass is discarded and sets ``MASK_LATE``. A write for a later pass becomes pending.
+   * - a ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n``, while a pending mask for pass ``n + 1`` loads in that cycle
+     - the pending mask is loaded and the written one becomes pending, whatever pass it names
+   * - a ``MASK_NEXT`` write for pass ``n + 1`` that reaches the core in the cycle after the last pop of pass ``n``, in which the first row of pass ``n + 1`` pops
+     - discarded, ``MASK_LATE`` set
+   * - the last row of a pass wins the merge while the registered ``sum_ready`` is low
+     - it does not pop, and the pass does not end, until the registered ``sum_ready`` is high
+   * - a core reset in the cycle of a pass's last pop
+     - the pass end and the sum beats in flight are lost, and the core restarts between passes in pass 0

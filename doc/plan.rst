@@ -3,7 +3,7 @@ Darter-CMB specification
 
 Darter-CMB is the expert-output combine unit of the MoE inference accelerator. It takes the output rows of eight local experts, merges them in ascending token order, scales every element by the gate weight of its row and sums the rows that share a token. One sum beat leaves for each token. The accelerator holds 32 copies, one for each group of eight experts.
 
-The block is built in ASAP7 for 850 MHz as a top level (``cmb_top``) with eight identical hardened partitions (``cmb_part``, instances ``u_part0`` to ``u_part7``). Each partition owns four of the 32 BF16 columns of a row and holds two 128x64 register-file macros. The ports and registers are defined in the interface description (doc/interface.rst). This document fixes the behaviour that the reference model (``model/``) and the testbench follow, and the floorplan and clocking that the layout follows.
+The block is built in ASAP7 for 850 MHz as a top level (``cmb_top``) with eight identical hardened partitions (``cmb_part``, instances ``u_part0`` to ``u_part7``). Each partition owns four of the 32 BF16 columns of a row and holds two 128x64 register-file macros. The ports and registers are defined in the interface description (doc/interface.rst). This document fixes the behaviour that the reference model (``model/``) and the testbench follow, and the floorplan and clocking that the layout follows. Two revisions ship. The ECO revision, which has no end markers, differs from the base revision only as the section ECO revision states, and every other section describes the base revision.
 
 Levels and sizes
 ----------------
@@ -244,6 +244,131 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 40 ns, four ``reg_clk`` periods (34 core cycles). That lets the other domain's synchronizer see it and clear its side of the handshake, and clears every core pipeline (at most 14 cycles deep). Both resets may be applied together, in either order.
+
+ECO revision
+------------
+
+The ECO revision ends a stream's pass at the pop of its ``row_end`` row, so no end marker spends a merge cycle and a pass of ``R`` rows takes ``R`` cycles. Only the merge's eligibility term changes, together with the pass-end bookkeeping that follows from it. The rest of this document holds for both revisions, and the rules below replace those of the base revision only where they say so. The RTL change is a patch applied to a copy of the frozen RTL, and the ECO revision has its own port trace of the sustained workload.
+
+Streams and the merge order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within the current pass each active expert's stream is in one of two states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Key that the stream offers to the merge
+   * - rows
+     - the stream has not yet popped its ``row_end`` row of this pass
+     - ``{0, 0, token}`` of its oldest stored row, or nothing while its queue is empty
+   * - done
+     - its ``row_end`` row has popped
+     - ``{1, 0, token}`` of its oldest stored row (a row of the next pass), or ``{1, 1, 0}`` while its queue is empty
+
+A stream enters the done state at the end of the cycle in which its ``row_end`` row pops. There is no marker state, so the key ``{0, 1, 0}`` never occurs, and keys compare as in the base revision. A stream is present when it is done, or in the rows state with a stored row. In every cycle in which every active stream is present, the merge selects the active stream with the least key. That stream is always in the rows state, because a done key sorts after every row of the pass and the pass ends as its last stream becomes done. The row pops if the registered ``sum_ready`` is high. Otherwise the merge does nothing in that cycle.
+
+A stream that finishes early in its pass is done from the cycle after its ``row_end`` pop until the pass ends. In that time it offers its next-pass head, or ``{1, 1, 0}`` while its queue is empty. That key never wins within the pass and never holds a segment open, and since a done stream is always present, it never delays the merge.
+
+The segment close and the test for the last row of the pass are those of the base revision. A popped row closes its segment when no other active stream in the rows state offers the same token, so the next-pass head of a done stream never holds a segment open, even with the same token (review case R2). For example, expert 0 pops token 10 with ``row_end`` and then offers token 20 of the next pass, while expert 1 still holds tokens 20 and 30 of the current pass. Expert 1's token 20 pops alone and closes its segment, and token 20 of the next pass later sums the rows of both experts.
+
+Pass end
+~~~~~~~~
+
+A pass ends in the cycle in which its last row pops, which is the row that carries ``row_end`` while every other active stream is done. That row closes its segment, and its sum beat carries ``sum_end``. At the end of that cycle:
+
+* the current pass number increments and the core is between passes,
+* every stream returns to the rows state, and the rows that followed each ``row_end`` become rows of the current pass,
+* a pending mask that names the new current pass is loaded into the active mask,
+* the row count of the ended pass, its last row included, moves to ``PASS_ROWS[15:0]``, and the count of the current pass restarts at 0.
+
+The first row of the new pass can pop in the next cycle, under the new mask. In the base revision a pass never ends in a cycle that pops a row. In the ECO revision it always does, and the pop of that cycle is counted in the ended pass.
+
+In the cycle of the last pop, the winner's next key is its next-pass head ``{1, 0, token}``, or ``{1, 1, 0}`` if its queue holds no further row. That key enters the tree through the replay of the pop, as after any other pop. At the end of the cycle every active stream offers a done key, so taking every next-pass bit as clear keeps the order of every key other than the empty done keys. The stored comparisons therefore stay valid across the boundary, as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - ``c``
+     - the last row of pass ``n`` pops, and pass ``n`` ends at the end of the cycle
+   * - ``c + 1``
+     - ``credit_return`` for that row, the core is between passes, and the first row of pass ``n + 1`` can pop
+   * - ``c + 13``
+     - sum beat of pass ``n`` with ``sum_end``
+   * - ``c + 14``
+     - rows of pass ``n + 2`` may be sent from this cycle on
+   * - ``c + 16``
+     - earliest pop of a row of pass ``n + 2``
+
+Pass timing
+~~~~~~~~~~~
+
+A pass of ``R`` rows takes ``R`` merge cycles when every active stream is present, whatever the number of active experts. The interval between the first pops of consecutive passes is then ``R`` cycles, and the throughput is the full 27.2 G elements/s. Because a row of pass ``n + 2`` pops 16 cycles after the last pop of pass ``n`` at the earliest, a pass ``n + 1`` of ``R`` rows with ``R`` below 15 is followed by ``15 - R`` cycles without a pop. The latency from a token's last pop to its sum beat stays exactly 13 cycles. The sustained workload's figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Base revision
+     - ECO revision
+   * - ``FIGURE pass_overhead_cycles``
+     - at most 8
+     - 0
+   * - ``FIGURE latency_cycles``
+     - at most 16 (13 by design)
+     - at most 16 (13 by design)
+
+Throttle at a pass end
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every merge cycle of the ECO revision pops a row, so the merge does nothing while the registered ``sum_ready`` is low, and a pass can end only in a cycle in which it is high. While the throttle holds back the last row of a pass, the pass number, the between-passes state, ``PASS_ROWS`` and a pending mask for the next pass stay as they are, and the pass ends in the cycle in which that row pops. In the base revision the markers retire during the throttle and end the pass. A mask write for the current pass still loads while the core is between passes, since that needs no pop.
+
+The bound on beats after ``sum_ready`` falls is unchanged. If ``sum_ready`` is low in cycle ``c`` and stays low, the last row can pop, and the last pass can end, in cycle ``c`` itself. At most 13 beats follow, in cycles ``c + 1`` to ``c + 13``, and no further pass ends before the cycle after ``sum_ready`` is high again.
+
+Rows ahead of the merge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``AHEAD`` rule keeps its base form without the marker state. A beat is dropped with ``AHEAD`` when its expert has two stored ``row_end`` rows not yet popped, or one while its stream is done. A stream is done from the end of the cycle of its ``row_end`` pop to the end of the cycle that ends the pass. As in the base revision, a beat is judged against the state before the pop of its check cycle, and an inactive expert's stream counts as being in the rows state.
+
+Rows still run at most one pass ahead of the merge, and rows of pass ``p + 2`` may be sent once the ``sum_end`` beat of pass ``p`` has been seen. Pass ``p`` has then ended, because it ended in the cycle of its last pop, 13 cycles before that beat, whatever ``sum_ready`` did.
+
+Masks at the pass end
+~~~~~~~~~~~~~~~~~~~~~
+
+The mask rules of the base revision apply at the new pass end. A ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n`` is judged against the pass and the between-passes state that hold after that cycle. When a pending mask for pass ``n + 1`` loads in that cycle, the write becomes the pending mask whatever pass it names, as in the base revision. Otherwise the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write in the cycle of the last pop of pass ``n``
+     - Outcome
+   * - for pass ``n + 1``
+     - loaded at the end of the cycle, so it governs the first pop of pass ``n + 1``
+   * - for pass ``n`` or an earlier pass
+     - discarded, ``MASK_LATE`` set, the active mask unchanged
+   * - for a pass after ``n + 1``
+     - pending
+
+No cycle separates the last pop of a pass from the first pop of the next. A write for pass ``n + 1`` that reaches the core in the cycle after the last pop of pass ``n`` is discarded with ``MASK_LATE`` if the first row of pass ``n + 1`` pops in that cycle. The rule that the mask of a pass is written and acknowledged before the first row of that pass is sent avoids this in either revision.
+
+Credits
+~~~~~~~
+
+Every pop returns its credit in the next cycle, and the initial and owed credits follow the base revision's rules. In the base revision each marker gives its expert a cycle without a pop at every pass end, in which an owed credit can be returned. The ECO revision has no such cycle. With two or more active experts every pass still holds a cycle without a pop of any one expert, because every active expert sends at least one row in each pass. A single active expert can pop in every cycle across its pass ends, and its owed credit then waits until a cycle follows one in which it did not pop.
+
+Resets
+~~~~~~
+
+Each reset acts as in the base revision and has the same minimum length. A core reset in any cycle returns every stream to the rows state, the current pass to 0 and both masks to ``0x00``. A core reset in the cycle of a pass's last pop loses that pass end together with the sum beats in flight. Every flip-flop that the ECO adds is in the core's reset domain and is cleared by the core reset. A reset of the register port alone leaves the streams, the pass and the masks running.
+
+What stays
+~~~~~~~~~~
+
+The ECO revision keeps these as they are in the base revision: the partitions and their arithmetic, the write and read pipelines, the 13 cycles from a token's last pop to its sum beat, one sum beat per token, the credit rule, the segment close, every error rule other than the timing of ``AHEAD`` above, the register map with every reset value, and the clocks. ``ID`` reads ``0x434D0001`` in both revisions, so the register port does not tell them apart.
 
 Floorplan
 ---------
