@@ -41,7 +41,7 @@ module cmb_part
   logic data_close_q;
   logic [63:0] read_data [2];
   logic [31:0] element [PART_COLUMNS];
-  logic [31:8] element_q [PART_COLUMNS];
+  logic [23:0] element_q [PART_COLUMNS];
   logic element_valid_q;
   logic element_close_q;
   logic [2:0] hold_load;

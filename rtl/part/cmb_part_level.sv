@@ -25,7 +25,7 @@ module cmb_part_level #(
   logic nan;
   logic infinity;
   logic zero_sign;
-  logic [23:LOW_BITS] big_significand_q;
+  logic [23-LOW_BITS:0] big_significand_q;
   logic [26:0] small_aligned_q;
   logic [7:0] big_exponent_q;
   logic sign_q;
