@@ -109,6 +109,10 @@ check-targets-cases:
 	    --lef $(CHECK_LEF) > $(CHECK_OUT)/cases/$$case.txt || exit 1; done
 	grep -m1 '^FAIL  channels' $(CHECK_OUT)/cases/moved_partition.txt
 	grep -m1 '^FAIL  top no pin on the east or west edge' $(CHECK_OUT)/cases/west_pin.txt
+	sed -f tests/cases/check_targets_few_cells.sed $(call latest_stage,$(PART_OUT),cmb_part,def) > $(CHECK_OUT)/cases/few_cells.def
+	! scripts/check_targets --part $(CHECK_OUT)/cases/few_cells.def --top $(call latest_stage,$(TOP_OUT),cmb_top,def) \
+	  --lef $(CHECK_LEF) > $(CHECK_OUT)/cases/few_cells.txt
+	grep -m1 '^FAIL  partition cells' $(CHECK_OUT)/cases/few_cells.txt
 
 # flat timing over both levels
 # A level's extracted parasitics are taken only when they were written after that level's final database,
