@@ -87,6 +87,7 @@ class Trace:
     pass_ends: list
     drops: list
     mask_events: list
+    pass_rows: list = dataclasses.field(default_factory=list)
 
     def sum_order(self):
         return [(beat.token, beat.end) for beat in self.sums]
@@ -114,6 +115,8 @@ class CmbModel:
 
         self.pass_number = 0
         self.between = True
+        self.rows_current = 0
+        self.rows_last = 0
         self.active = 0
         self.pending = None
 
@@ -128,6 +131,7 @@ class CmbModel:
         self.pops = []
         self.retires = []
         self.pass_ends = []
+        self.pass_rows = []
         self.drops = []
         self.mask_events = []
 
@@ -167,6 +171,8 @@ class CmbModel:
                 return None
             keys[expert] = key
         winner = min(experts, key=lambda expert: (keys[expert], expert))
+        if self.state[winner] == DONE:
+            raise RuntimeError(f"done stream {winner} won at cycle {self.cycle}")
         return winner, self.state[winner] == MARKER
 
     def step(self, beat=None, sum_ready=True, mask_write=None):
@@ -208,10 +214,14 @@ class CmbModel:
                     for expert in others
                 )
                 last = entry.end and all(self.state[expert] != ROWS for expert in others)
-                if entry.end:
-                    self.state[winner] = DONE if self.revision == "eco" else MARKER
-                    if self.revision == "eco":
-                        pass_end = last
+                self.rows_current += 1
+
+                # in the ECO revision the row_end pop itself finishes the stream
+                if entry.end and self.revision == "eco":
+                    self.state[winner] = DONE
+                    pass_end = last
+                elif entry.end:
+                    self.state[winner] = MARKER
                 self.pops.append(Pop(cycle, winner, entry.token, entry.slot, close, last))
                 self.close_segment(entry, close, last, cycle)
 
@@ -245,6 +255,9 @@ class CmbModel:
         # pass boundary
         if pass_end:
             self.pass_ends.append((cycle, self.pass_number))
+            self.pass_rows.append((cycle, self.pass_number, self.rows_current))
+            self.rows_last = self.rows_current
+            self.rows_current = 0
             self.pass_number = (self.pass_number + 1) % PASS_MODULUS
             self.state = [ROWS] * EXPERTS
             self.between = True
@@ -351,7 +364,7 @@ def run(beats, masks=(), sum_ready=None, cycles=None, **options):
                 break
     return Trace(
         sums, credits, model.errors, model.pops, model.retires,
-        model.pass_ends, model.drops, model.mask_events,
+        model.pass_ends, model.drops, model.mask_events, model.pass_rows,
     )
 
 

@@ -1,11 +1,14 @@
+import importlib.util
 import pathlib
 import random
 import struct
+import subprocess
 import sys
 
 import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
+CASES_DIR = ROOT / "tests" / "cases"
 sys.path.insert(0, str(ROOT / "model"))
 
 import cmb_arith  # noqa: E402
@@ -349,14 +352,246 @@ def test_reset_credits():
     assert not any(trace.credits[:3] + trace.credits[19:])
 
 
-def test_at_most_thirteen_beats_after_sum_ready_falls():
+@pytest.mark.parametrize("revision", ["base", "eco"])
+def test_at_most_thirteen_beats_after_sum_ready_falls(revision):
     beats = {cycle: beat(cycle % 2, cycle // 2 + 1) for cycle in range(30)}
     low = 20
     ready = [True] * low + [False] * 40
-    trace = run(beats, [MaskWrite(0, 0, 3)], sum_ready=ready)
+    trace = run(beats, [MaskWrite(0, 0, 3)], sum_ready=ready, revision=revision)
     after = [sum_beat.cycle for sum_beat in trace.sums if low < sum_beat.cycle <= low + 40]
     assert after and max(after) <= low + 13
     assert all(pop.cycle <= low for pop in trace.pops if pop.cycle < low + 40)
+
+
+# ECO revision
+
+def stored_passes(passes, experts):
+    """Beats of every expert for each pass in turn, one a cycle from cycle 0."""
+    beats = {}
+    for rows in passes:
+        for expert in experts:
+            for index, token in enumerate(rows):
+                beats[len(beats)] = beat(expert, token, end=index == len(rows) - 1)
+    return beats
+
+
+def first_pops(trace):
+    firsts = [trace.pops[0].cycle]
+    for pop, following in zip(trace.pops, trace.pops[1:]):
+        if pop.last:
+            firsts.append(following.cycle)
+    return firsts
+
+
+@pytest.mark.parametrize("revision, overhead", [("base", 8), ("eco", 0)])
+def test_pass_of_r_rows_takes_r_cycles(revision, overhead):
+    # both passes are stored under a zero mask before the first pop
+    beats = stored_passes([[1, 2, 3], [4, 5]], range(8))
+    masks = [MaskWrite(0, 0, 0), MaskWrite(60, 0, 0xFF), MaskWrite(61, 1, 0xFF)]
+    trace = run(beats, masks, revision=revision)
+    assert first_pops(trace) == [61, 61 + 24 + overhead]
+    last_pops = [pop.cycle for pop in trace.pops if pop.last]
+    assert last_pops == [84, 84 + overhead + 16]
+    if revision == "eco":
+        assert [pop.cycle for pop in trace.pops] == list(range(61, 101))
+        assert trace.pass_ends == [(84, 0), (100, 1)]
+        assert trace.retires == []
+    assert [rows for _, _, rows in trace.pass_rows] == [24, 16]
+    assert [sum_beat.cycle for sum_beat in trace.sums if sum_beat.end] == [cycle + 13 for cycle in last_pops]
+    assert trace.errors == 0
+
+
+def test_eco_same_token_in_consecutive_passes():
+    trace = run(**cmb_model.example_r2(), revision="eco")
+    # expert 0 is done after token 10, so its next-pass token 20 leaves expert 1's token 20 alone
+    assert [(pop.cycle, pop.expert, pop.token, pop.close, pop.last) for pop in trace.pops] == [
+        (3, 0, 10, True, False), (4, 1, 20, True, False), (5, 1, 30, True, True),
+        (6, 0, 20, False, False), (7, 1, 20, True, True),
+    ]
+    assert trace.pass_ends == [(5, 0), (7, 1)]
+
+
+@pytest.mark.parametrize("revision", ["base", "eco"])
+def test_stream_that_finishes_early(revision):
+    # expert 0's next-pass token 0 sorts below expert 1's rows but must wait for the pass end
+    beats = {
+        0: beat(0, 1, end=True), 1: beat(1, 2), 2: beat(1, 3), 3: beat(1, 4, end=True),
+        4: beat(0, 0, end=True), 5: beat(1, 5, end=True),
+    }
+    trace = run(beats, [MaskWrite(0, 0, 0), MaskWrite(10, 0, 3), MaskWrite(11, 1, 3)], revision=revision)
+    assert [(pop.expert, pop.token) for pop in trace.pops] == [(0, 1), (1, 2), (1, 3), (1, 4), (0, 0), (1, 5)]
+    assert all(pop.close for pop in trace.pops)
+    assert trace.sum_order() == [(1, False), (2, False), (3, False), (4, True), (0, False), (5, True)]
+    pop_cycles = [pop.cycle for pop in trace.pops]
+    if revision == "eco":
+        assert pop_cycles == list(range(11, 17))
+        assert trace.pass_ends == [(14, 0), (16, 1)]
+    else:
+        assert pop_cycles == [11, 12, 13, 14, 17, 18]
+        assert trace.retires == [(15, 0), (16, 1), (19, 0), (20, 1)]
+
+
+def test_eco_done_stream_without_next_row_is_present():
+    trace = run(**cmb_model.example_r9(), revision="eco")
+    assert [pop.cycle for pop in trace.pops] == [3, 4, 5]
+    assert trace.pass_ends == [(4, 0), (5, 1)]
+    assert values(trace) == [(2, True, 0x4040), (6, True, 0x4000)]
+
+
+THROTTLE_BEATS = {0: beat(0, 1), 1: beat(0, 3, end=True), 2: beat(1, 2, end=True), 3: beat(0, 5, end=True)}
+THROTTLE_MASKS = [MaskWrite(0, 0, 0), MaskWrite(10, 0, 3), MaskWrite(11, 1, 1)]
+
+
+@pytest.mark.parametrize("revision, pass_end", [("base", 33), ("eco", 31)])
+def test_throttle_holds_the_last_row_and_the_pass_end(revision, pass_end):
+    # sum_ready falls in cycle 12, so the last row of pass 0 cannot pop from cycle 13 to cycle 30
+    ready = [cycle < 12 or cycle >= 30 for cycle in range(40)]
+    trace = run(THROTTLE_BEATS, THROTTLE_MASKS, sum_ready=ready, revision=revision)
+    assert [(pop.cycle, pop.token) for pop in trace.pops][:3] == [(11, 1), (12, 2), (31, 3)]
+    assert trace.pass_ends[0] == (pass_end, 0)
+    assert (pass_end, "load", 1, 1) in trace.mask_events
+    assert trace.sums[2].cycle == 44 and trace.sums[2].end
+
+
+@pytest.mark.parametrize("revision, pass_end", [("base", 15), ("eco", 13)])
+def test_pass_end_after_sum_ready_falls(revision, pass_end):
+    # the last row pops in cycle 13, the cycle in which sum_ready falls
+    ready = [cycle < 13 or cycle >= 30 for cycle in range(40)]
+    trace = run(THROTTLE_BEATS, THROTTLE_MASKS, sum_ready=ready, revision=revision)
+    assert [(pop.cycle, pop.token, pop.last) for pop in trace.pops][:3] == [(11, 1, False), (12, 2, False), (13, 3, True)]
+    # markers end the base revision's pass under the throttle, the ECO pass ends with its last pop
+    assert trace.pass_ends[0] == (pass_end, 0)
+    assert trace.pops[3].cycle == 31
+    assert trace.sums[2].cycle == 26 and trace.sums[2].end
+
+
+MASK_BEATS = {0: beat(0, 1, end=True), 1: beat(1, 2, end=True), 2: beat(0, 3, end=True), 3: beat(1, 4, end=True)}
+MASK_START = [MaskWrite(0, 0, 0), MaskWrite(10, 0, 3)]
+
+
+def test_eco_mask_for_the_next_pass_in_the_last_pop_cycle_loads():
+    # pass 0 ends with its last pop in cycle 12, and pass 1 runs on expert 1 alone
+    trace = run(MASK_BEATS, MASK_START + [MaskWrite(12, 1, 0b10)], revision="eco")
+    assert trace.pass_ends[:2] == [(12, 0), (13, 1)]
+    assert trace.mask_events[-1] == (12, "load", 1, 0b10)
+    assert [(pop.cycle, pop.expert, pop.token) for pop in trace.pops][:3] == [(11, 0, 1), (12, 1, 2), (13, 1, 4)]
+    assert trace.errors == 0
+
+
+def test_eco_mask_for_the_ended_pass_is_late():
+    trace = run(MASK_BEATS, MASK_START + [MaskWrite(12, 0, 0b10)], revision="eco")
+    assert trace.mask_events[-1] == (12, "late", 0, 0b10)
+    assert trace.errors == cmb_model.ERROR_MASK_LATE
+    assert [pop.cycle for pop in trace.pops] == [11, 12, 13, 14]
+
+
+def test_eco_mask_that_meets_the_first_pop_is_late():
+    # no cycle separates the passes, so the write of cycle 13 meets the first pop of pass 1
+    trace = run(MASK_BEATS, MASK_START + [MaskWrite(13, 1, 0b10)], revision="eco")
+    assert trace.mask_events[-1] == (13, "late", 1, 0b10)
+    assert trace.errors == cmb_model.ERROR_MASK_LATE
+    assert [(pop.expert, pop.token) for pop in trace.pops] == [(0, 1), (1, 2), (0, 3), (1, 4)]
+
+
+def test_eco_write_while_a_pending_mask_loads_at_the_pass_end():
+    trace = run(MASK_BEATS, MASK_START + [MaskWrite(11, 1, 0b10), MaskWrite(12, 2, 0b01)], revision="eco")
+    assert [event for event in trace.mask_events if event[0] >= 11] == [
+        (11, "pending", 1, 0b10), (12, "load", 1, 0b10), (12, "pending", 2, 0b01), (13, "load", 2, 0b01),
+    ]
+    assert trace.pass_ends == [(12, 0), (13, 1), (14, 2)]
+    assert trace.errors == 0
+
+
+@pytest.mark.parametrize("revision, last_dropped", [("base", 14), ("eco", 12)])
+def test_ahead_while_the_stream_is_done(revision, last_dropped):
+    # expert 0 pops its row_end in cycle 11, and pass 0 ends in cycle 15 (base) or 13 (eco)
+    for offered in range(10, 17):
+        beats = {
+            0: beat(0, 1, end=True), 1: beat(0, 2, end=True),
+            2: beat(1, 3), 3: beat(1, 4, end=True), 4: beat(1, 5, end=True),
+            offered: beat(0, 7, end=True),
+        }
+        trace = run(beats, [MaskWrite(0, 0, 0), MaskWrite(10, 0, 3)], revision=revision)
+        dropped = [(cycle, token, outcome) for cycle, _, token, outcome in trace.drops]
+        if offered <= last_dropped:
+            assert dropped == [(offered + 1, 7, cmb_model.ERROR_AHEAD)], offered
+        else:
+            assert dropped == [], offered
+
+
+def single_expert_traffic(revision, passes, stray_at):
+    """Expert 0 alone on credits, its store filled before the first pop, and a repeated token at stray_at."""
+    model = CmbModel(revision=revision)
+    credits = 16
+    queue = [(number, token, index == len(rows) - 1) for number, rows in enumerate(passes) for index, token in enumerate(rows)]
+    seen_ends = 0
+    returned = []
+    for cycle in range(400):
+        offered = None
+        if cycle == stray_at:
+            offered = beat(0, 0)
+        elif queue and credits and queue[0][0] <= seen_ends + 1:
+            _, token, end = queue.pop(0)
+            offered = beat(0, token, end=end)
+        credits -= offered is not None
+        credit, sum_beat = model.step(offered, True, MaskWrite(cycle, 0, 1) if cycle == 20 else None)
+        credits += credit & 1
+        if credit & 1:
+            returned.append(cycle)
+        if sum_beat is not None:
+            seen_ends += sum_beat.end
+    return model, returned
+
+
+@pytest.mark.parametrize("revision", ["base", "eco"])
+def test_owed_credit_of_a_single_expert(revision):
+    model, returned = single_expert_traffic(revision, [list(range(1, 41))] * 5, stray_at=30)
+    pops = [pop.cycle for pop in model.pops]
+    owed = [cycle for cycle in returned if cycle - 1 not in pops]
+    assert model.drops == [(31, 0, 0, cmb_model.ERROR_ORDER)]
+    assert len(pops) == 200 and len(returned) == 201
+    if revision == "eco":
+        # no marker cycle, so the owed credit waits until the expert stops popping
+        assert pops == list(range(21, 221))
+        assert owed == [222]
+    else:
+        assert owed == [62]
+        assert model.retires[0] == (61, 0)
+
+
+def test_eco_checks_fail_with_a_marker_cycle(tmp_path, monkeypatch):
+    broken = tmp_path / "cmb_model_marker.py"
+    with broken.open("w") as output:
+        subprocess.run(["sed", "-f", str(CASES_DIR / "model_eco_marker_cycle.sed"), str(ROOT / "model" / "cmb_model.py")], stdout=output, check=True)
+    assert broken.read_text() != (ROOT / "model" / "cmb_model.py").read_text()
+    spec = importlib.util.spec_from_file_location("cmb_model_marker", broken)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    monkeypatch.setattr(sys.modules[__name__], "run", module.run)
+    monkeypatch.setattr(sys.modules[__name__], "CmbModel", module.CmbModel)
+    checks = [
+        lambda: test_pass_of_r_rows_takes_r_cycles("eco", 0),
+        test_eco_same_token_in_consecutive_passes,
+        lambda: test_stream_that_finishes_early("eco"),
+        lambda: test_throttle_holds_the_last_row_and_the_pass_end("eco", 31),
+        test_eco_mask_for_the_next_pass_in_the_last_pop_cycle_loads,
+        lambda: test_owed_credit_of_a_single_expert("eco"),
+    ]
+    for check in checks:
+        with pytest.raises(AssertionError):
+            check()
+
+
+@pytest.mark.parametrize("revision", ["base", "eco"])
+def test_short_pass_waits_for_rows_two_passes_on(revision):
+    model, _ = single_expert_traffic(revision, [[1, 2, 3, 4, 5]] * 3, stray_at=None)
+    last_pops = [pop.cycle for pop in model.pops if pop.last]
+    firsts = first_pops(model)
+    # rows of pass 2 follow the sum_end beat of pass 0, so they pop 16 cycles after its last row
+    assert firsts[2] == last_pops[0] + 16
+    if revision == "eco":
+        assert firsts[1] - firsts[0] == 5
+        assert firsts[2] - firsts[1] == 15
 
 
 # random traffic against the pass structure
