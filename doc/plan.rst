@@ -14,18 +14,23 @@ Levels and sizes
    * - Level
      - Module
      - Copies
-     - Estimated cells
+     - First estimate (cells)
+     - Planned cells
      - Macros
    * - top
      - ``cmb_top``
      - 1
      - 14,000
+     - 18,600
      - none
    * - partition
      - ``cmb_part``
      - 8
      - 22,000
+     - 16,400
      - ``u_sram0``, ``u_sram1`` (fakeregfile_128x64)
+
+The first estimates, about 190,000 placed cells in all, were set before any synthesis and were high, mainly in the partition's datapath. The planned size is the one measured in the first full pass with ``KEY_DEPTH`` at 16, its largest value, and every unit at full function: 150,041 placed cells in runs part-8 and top-8 (16,433 in each partition and 18,577 at the top, fill, taps and macros left out), so about 150,000 in all. No logic is added to reach the first estimate, and no function is cut. Each level must place within 10 % of its planned count. The locked cell ceilings of 44,000 for a partition and 28,000 for the top still apply.
 
 The key store depth ``KEY_DEPTH`` (entries per expert) is a parameter of ``cmb_pkg``. It is planned at 16 and may be set from 12 to 16 from the cell count of the first synthesis. It changes only the top. Partition ``k`` serves columns ``4k`` to ``4k+3``. Column ``j`` of a 512-bit row occupies bits ``16j+15:16j``.
 
