@@ -75,6 +75,7 @@ What the model leaves out:
 * The register port, its clock crossing and ``MASK_LATE`` writes. The host reads the pending and between-passes state directly.
 * A beat sent without a credit, and a dropped ``row_end`` beat (the pass then waits for a reset as specified). ``FULL`` and ``AHEAD`` are only shown never to fire for a legal sender, so their drop paths are not exercised.
 * More than two experts and two entries, tokens beyond 0 to 2 and the token wrap from 4095 to 0. Tokens restart at any value after each ``row_end``, which covers the wrap.
+* The ECO revision. The model follows the base revision's end markers, so the ECO revision's pass end at the pop of the last row is not checked by it.
 
 Slot pipeline model
 -------------------
@@ -112,6 +113,8 @@ Checks: every read finds the slot written and not yet read, with the tag of the 
 With these latencies a row is read one edge after its write at the earliest (written at the end of ``w + 4``, read at the end of ``w + 5``), and a freed slot is written three edges after its read at the earliest (read at the end of ``c + 3``, written at the end of ``c + 6``). The write path therefore has no spare cycle and the read path two.
 
 What the model leaves out: reset and the initial credits (it starts with ``KEY_DEPTH`` credits at the sender), drops and owed credits, passes and markers (covered by the free pop choice), and the data itself.
+
+The model holds for the ECO revision as it stands, because that revision changes only the cycles in which rows pop, and the free pop choice already covers every sequence of pops and idle cycles.
 
 Decisions
 ---------
