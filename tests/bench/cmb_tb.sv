@@ -12,6 +12,8 @@ module cmb_tb;
   localparam int SUM_LATENCY = 13;
   localparam int MESSAGES = 40;
   localparam int FIRST_TAKEN_CYCLE = 2;
+  localparam int FIRST_CREDIT_CYCLE = 4;
+  localparam int WINDOW_BEATS = 6;
   localparam int NO_RECORD = -1;
 
   typedef struct packed {
@@ -144,7 +146,10 @@ module cmb_tb;
   int gap_percent;
   bit garbage_in_reset;
   bit window_armed;
-  beat_t window_beats [3];
+  beat_t window_beats [WINDOW_BEATS];
+  logic [2:0] window_experts [WINDOW_BEATS];
+  int credit_debt [8];
+  int credits_unspent;
   int credits_returned;
   int credits_spent;
   logic sent_valid [HISTORY];
@@ -1064,24 +1069,38 @@ module cmb_tb;
     return 1'b1;
   endfunction
 
-  // beats without a credit that the core must ignore, all on expert 0 since every busy_traffic mask holds it
+  // beats around a core reset: one in the reset, one in each cycle from 0 to 4 after it
   function automatic void offer_window_beat(int now, int index);
     int slot;
+    int expert;
     slot = now % HISTORY;
+    expert = int'(window_experts[index]);
     row_valid = 1'b1;
-    row_expert = 3'd0;
+    row_expert = window_experts[index];
     row_token = window_beats[index].token;
     row_gate = window_beats[index].gate;
     row_data = window_beats[index].data;
     row_end = window_beats[index].last;
     sent_valid[slot] = 1'b1;
-    sent_expert[slot] = 3'd0;
+    sent_expert[slot] = window_experts[index];
     sent_token[slot] = window_beats[index].token;
     sent_last[slot] = window_beats[index].last;
     sent_gate[slot] = window_beats[index].gate;
     sent_data[slot] = window_beats[index].data;
-    sent_on_credit[slot] = 1'b0;
+    sent_on_credit[slot] = !window_beats[index].no_credit;
     sent_record[slot] = NO_RECORD;
+    if (!window_beats[index].no_credit) begin
+      if (credits[expert] == 0) begin
+        miss($sformatf("expert %0d holds no credit in cycle %0d after the core reset", expert, now - reset_high_edge));
+      end
+      credits[expert]--;
+      credits_spent++;
+    end else if (!core_in_reset && now - reset_high_edge >= FIRST_TAKEN_CYCLE) begin
+
+      // a beat stored without a credit returns one when it pops, which the sender keeps back
+      credit_debt[expert]++;
+      credits_unspent++;
+    end
   endfunction
 
   function automatic void send(int now);
@@ -1099,6 +1118,7 @@ module cmb_tb;
     if (!rst_n) begin
       for (int expert = 0; expert < 8; expert++) begin
         credits[expert] = 0;
+        credit_debt[expert] = 0;
       end
       if (garbage_in_reset && random_below(2) == 1) begin
         row_valid = 1'b1;
@@ -1115,9 +1135,9 @@ module cmb_tb;
     end
 
     chosen = -1;
-    if (window_armed && !core_in_reset && now - reset_high_edge < FIRST_TAKEN_CYCLE) begin
+    if (window_armed && !core_in_reset && now - reset_high_edge <= FIRST_CREDIT_CYCLE) begin
       offer_window_beat(now, 1 + now - reset_high_edge);
-      window_armed = now - reset_high_edge + 1 < FIRST_TAKEN_CYCLE;
+      window_armed = now - reset_high_edge < FIRST_CREDIT_CYCLE;
     end else if (!(gap_percent > 0 && random_below(100) < gap_percent)) begin
       for (int offset = 0; offset < 8; offset++) begin
         if (chosen < 0 && sendable((round_robin + offset) % 8, now)) begin
@@ -1153,7 +1173,10 @@ module cmb_tb;
 
     // a credit shown now can be used from the next cycle
     for (int expert = 0; expert < 8; expert++) begin
-      if (credit_return[expert]) begin
+      if (credit_return[expert] && credit_debt[expert] > 0) begin
+        credit_debt[expert]--;
+        credits_returned++;
+      end else if (credit_return[expert]) begin
         credits[expert]++;
         credits_returned++;
         if (credits[expert] > kd) begin
@@ -2034,6 +2057,8 @@ module cmb_tb;
     int expected_before;
     int returned_before;
     int spent_before;
+    int unspent_before;
+    logic [7:0] mask;
 
     // a reset in mid-traffic, and a core register read in the first reg_clk cycle after it
     busy_traffic(40);
@@ -2041,9 +2066,20 @@ module cmb_tb;
     #(0.201);
     garbage_in_reset = 1'b1;
 
-    // one beat in reset and one in each of cycles 0 and 1 after it
+    // one beat in reset and one in each of cycles 0 and 1 after it, all ignored, on expert 0
     for (int index = 0; index < 3; index++) begin
       window_beats[index] = make_beat(0, 1 + index, 1'b0);
+      window_beats[index].no_credit = 1'b1;
+      window_experts[index] = 3'd0;
+    end
+
+    // Cycles 2 and 3 are taken although no credit can have come back yet, and cycle 4 brings the first
+    // credited beat. The three rows hold token 1 of pass 0, below the ignored tokens 2 and 3 of expert 0,
+    // so a wrongly taken cycle-1 beat also shows as an order error.
+    for (int index = 3; index < WINDOW_BEATS; index++) begin
+      window_beats[index] = make_beat(0, 1, 1'b0);
+      window_beats[index].no_credit = index < 5;
+      window_experts[index] = 3'(index - 3);
     end
     window_armed = 1'b1;
     fork
@@ -2062,6 +2098,7 @@ module cmb_tb;
         expected_before = sums_expected;
         returned_before = credits_returned;
         spent_before = credits_spent;
+        unspent_before = credits_unspent;
       end
     join
     garbage_in_reset = 1'b0;
@@ -2070,19 +2107,35 @@ module cmb_tb;
     if (value != 32'd0 && value != 32'h0001_0000) begin
       miss($sformatf("MASK_ACTIVE read 0x%08h in the first reg_clk cycle after the core reset", value));
     end
-    after_core_reset("after the first core reset");
 
-    // the window beats leave no sum beat, no credit and no error flag
+    // pass 0 holds experts 0 to 2, whose planned rows follow token 1
+    wait_core_ready();
+    check_registers_after_reset();
+    clear_plan();
+    for (int pass = 0; pass < 3; pass++) begin
+      mask = 8'(random_word()) | (pass == 0 ? 8'h07 : 8'h01);
+      add_pass(mask, 20 + random_below(40), 8, 2 + random_below(2000), 3, 0);
+    end
+    start_traffic();
+    wait_drained(3000, "after the first core reset");
+    check_credits_home("after the first core reset");
+
+    // the ignored beats leave no sum beat, credit or error flag, and the taken ones one sum and a credit each
     if (window_armed) begin
       miss("the beats of the reset window were not all sent");
+    end
+    if (credits_unspent - unspent_before != 2) begin
+      miss($sformatf("%0d beats sent without a credit in cycles 2 and 3 after the core reset, expected 2",
+                     credits_unspent - unspent_before));
     end
     if (beats_seen - beats_before != sums_expected - expected_before) begin
       miss($sformatf("%0d sum beats after the beats of the reset window, expected %0d",
                      beats_seen - beats_before, sums_expected - expected_before));
     end
-    if (credits_returned - returned_before != 8 * kd + credits_spent - spent_before) begin
-      miss($sformatf("%0d credits returned after the beats of the reset window, expected %0d, KEY_DEPTH on each line and %0d for beats on credits",
-                     credits_returned - returned_before, 8 * kd + credits_spent - spent_before, credits_spent - spent_before));
+    if (credits_returned - returned_before != 8 * kd + credits_spent - spent_before + credits_unspent - unspent_before) begin
+      miss($sformatf("%0d credits returned after the beats of the reset window, expected %0d, KEY_DEPTH on each line, %0d for beats on credits and %0d for beats taken without one",
+                     credits_returned - returned_before, 8 * kd + credits_spent - spent_before + credits_unspent - unspent_before,
+                     credits_spent - spent_before, credits_unspent - unspent_before));
     end
     reg_expect(REG_ERROR, 32'd0);
 
@@ -2265,6 +2318,7 @@ module cmb_tb;
     gap_percent = 0;
     garbage_in_reset = 1'b0;
     window_armed = 1'b0;
+    credits_unspent = 0;
     credits_returned = 0;
     credits_spent = 0;
     ready_mode = 0;
@@ -2309,6 +2363,7 @@ module cmb_tb;
     last_sum_end = 1'b0;
     for (int expert = 0; expert < 8; expert++) begin
       credits[expert] = 0;
+      credit_debt[expert] = 0;
     end
     for (int index = 0; index < HISTORY; index++) begin
       seen_credit[index] = '0;
