@@ -1,0 +1,53 @@
+# ECO revision of the top: the patch placed and routed on the base's routed database
+ECO_OUT ?= build/cmb_top_eco
+ECO_BASE ?= $(TOP_OUT)/final/cmb_top.odb
+ECO_BASE_DEF ?= $(TOP_OUT)/final/cmb_top.def
+ECO_BASE_CHAINS ?= $(TOP_OUT)/scan_chains.tsv
+ECO_PATCH_NETLIST ?= build/eco/patch/cmb_eco_patch.v
+ECO_CONNECTIONS ?= eco/connections.tsv
+ECO_FLOW := $(TOP_FLOW) flow/eco/settings.tcl flow/eco/common.tcl
+ECO_CELL_LIMIT := 250
+
+export ECO_OUT ECO_BASE ECO_BASE_CHAINS ECO_PATCH_NETLIST ECO_CONNECTIONS
+
+# The stage runs at a fixed thread count, so that a rebuild gives the same layout.
+$(ECO_OUT)/routed.odb $(ECO_OUT)/repaired.odb $(ECO_OUT)/final/cmb_top.odb: THREADS = 4
+
+.PHONY: top-eco-route top-eco-repair top-eco-final top-eco-cells top-eco-cells-cases
+
+top-eco-route: $(ECO_OUT)/routed.odb
+$(ECO_OUT)/routed.odb: $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS) $(ECO_FLOW) flow/eco/patch.tcl \
+  flow/extraction.tcl
+	mkdir -p $(@D)
+	$(call layout_step,flow/eco/patch.tcl,$(ECO_OUT)/patch.log)
+
+top-eco-repair: $(ECO_OUT)/repaired.odb
+$(ECO_OUT)/repaired.odb: $(ECO_OUT)/routed.odb flow/eco/repair.tcl
+	$(call layout_step,flow/eco/repair.tcl,$(ECO_OUT)/repair.log)
+
+$(ECO_OUT)/final/cmb_top.odb: $(ECO_OUT)/repaired.odb flow/eco/final.tcl
+	$(call layout_step,flow/eco/final.tcl,$(ECO_OUT)/final.log)
+$(ECO_OUT)/final/cmb_top.gds: $(ECO_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
+	$(KLAYOUT_PYTHON) flow/top/gds.py $(ECO_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
+
+# cells added and moved against the base, within the bound of the ECO
+top-eco-cells: $(ECO_OUT)/cells.txt
+$(ECO_OUT)/cells.txt: $(ECO_OUT)/final/cmb_top.odb $(ECO_BASE_DEF) scripts/check_eco_cells
+	scripts/check_eco_cells --limit $(ECO_CELL_LIMIT) $(ECO_BASE_DEF) $(ECO_OUT)/final/cmb_top.def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+top-eco-final: $(ECO_OUT)/final/cmb_top.gds $(ECO_OUT)/cells.txt
+
+# A DEF with 300 cells moved must fail the cell count.
+top-eco-cells-cases: $(ECO_BASE_DEF)
+	mkdir -p $(ECO_OUT)/cases
+	python3 tests/cases/eco_moved_cells.py 300 < $(ECO_BASE_DEF) > $(ECO_OUT)/cases/moved.def
+	! scripts/check_eco_cells --limit $(ECO_CELL_LIMIT) $(ECO_BASE_DEF) $(ECO_OUT)/cases/moved.def > $(ECO_OUT)/cases/moved.txt
+	cat $(ECO_OUT)/cases/moved.txt
+	grep -q '^FAIL  300 cells added or moved' $(ECO_OUT)/cases/moved.txt
+
+# scan flush through the ECO revision's chains, the partitions' through their own netlist
+.PHONY: top-eco-scan-shift
+top-eco-scan-shift: top-eco-final
+	$(MAKE) --no-print-directory scan-shift TOP_OUT=$(ECO_OUT) CHECK_OUT=$(ECO_OUT)/checks

@@ -1,0 +1,250 @@
+source flow/top/common.tcl
+source flow/eco/settings.tcl
+set out $env(ECO_OUT)
+file mkdir $out
+
+proc read_timing_setup {database} {
+  read_corner_libraries
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  # scan links are timed with the functional paths, as in the base flow's repairs
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set_wire_values
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# names as the routed netlist writes them, with or without the escape, in the database's form
+proc database_name {name} {
+  if {[string index $name 0] eq "\\"} { set name [string range $name 1 end] }
+  string map {\[ \\\[ \] \\\]} [string map {\\\[ \[ \\\] \]} $name]
+}
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst [database_name $name]]
+  if {$inst eq "NULL"} { error "no instance $name in the routed top" }
+  return $inst
+}
+
+proc is_fill {inst} { expr {[[$inst getMaster] getType] eq "CORE_SPACER"} }
+
+# place, orientation and cell of every instance but fill
+proc placement_record {} {
+  set record {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_fill $inst]} continue
+    dict set record [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $record
+}
+
+# Every instance of the record keeps its place and orientation. Only the names in changeable may differ.
+proc check_unmoved {record changeable stage} {
+  set block [ord::get_db_block]
+  set moved {}
+  dict for {name entry} $record {
+    if {$name in $changeable} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend moved "$name removed"
+      continue
+    }
+    lassign $entry x y orient master
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { lappend moved "$name moved" }
+    if {[[$inst getMaster] getName] ne $master} { lappend moved "$name resized" }
+  }
+  if {[llength $moved]} { error "$stage: [llength $moved] cells of the base changed: [lrange $moved 0 9]" }
+  puts "$stage: no cell of the base moved"
+}
+
+# nets whose pins change, for the router
+set touched_nets {}
+
+proc rewire {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched_nets [$old getName] 1
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+# a pin's place in microns, or its cell's center where the pin has no shape
+proc pin_point {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { return [center_of [$iterm getInst]] }
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# center of an instance in microns
+proc center_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Each cell goes to the site row nearest its aim, and the fill in a window around it is taken out. A cell whose
+# aim lies in a region joins that region's group, since the legalizer keeps every other cell out of it.
+proc open_room {aims} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set windows {}
+  set removed 0
+  dict for {name aim} $aims {
+    set inst [$block findInst $name]
+    lassign $aim x y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+      lassign [$row getOrigin] row_x row_y
+      set distance [expr {abs($row_y + $row_height / 2.0 - $y * $dbu)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    lassign [$best getOrigin] row_x row_y
+    set left [expr {$row_x + round(($x * $dbu - $width / 2.0 - $row_x) / $site_width) * $site_width}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus PLACED
+
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$left >= [$box xMin] && $left < [$box xMax] && $row_y >= [$box yMin] && $row_y < [$box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+        }
+      }
+    }
+
+    set margin_x [expr {round($::fill_window_x * $dbu)}]
+    set margin_y [expr {$::fill_window_rows * $row_height}]
+    set x0 [expr {$left - $margin_x}]
+    set y0 [expr {$row_y - $margin_y}]
+    set x1 [expr {$left + $width + $margin_x}]
+    set y1 [expr {$row_y + $row_height + $margin_y}]
+    set window [list $x0 $y0 $x1 $y1]
+    foreach fill [$block getInsts] {
+      if {![is_fill $fill]} continue
+      set box [$fill getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lassign $window wx0 wy0 wx1 wy1
+        set window [list [expr {min($wx0, [$box xMin])}] [expr {min($wy0, [$box yMin])}] \
+          [expr {max($wx1, [$box xMax])}] [expr {max($wy1, [$box yMax])}]]
+        odb::dbInst_destroy $fill
+        incr removed
+      }
+    }
+    lappend windows $window
+  }
+  puts "took out $removed fill cells around [dict size $aims] cells"
+  return $windows
+}
+
+# Every placed cell but the new ones is locked while the legalizer runs, and placed again after it.
+proc legalize {names} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $names || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "legalized [llength $names] cells with [llength $locked] locked"
+}
+
+# New fill takes only the gaps that the windows opened.
+proc refill {windows} {
+  set block [ord::get_db_block]
+  filler_placement -prefix $::fill_prefix $::fill_cells
+  global_connect
+  set inside 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match $::fill_prefix* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set found 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} { set found 1 }
+    }
+    if {$found} { incr inside } else { lappend outside [$inst getName] }
+  }
+  if {[llength $outside]} { error "[llength $outside] new fill cells lie outside the opened windows: [lrange $outside 0 9]" }
+  puts "refilled the windows with $inside fill cells"
+}
+
+# The router takes the touched nets afresh and keeps every other wire.
+proc reroute {stage} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name [lsort [dict keys $::touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "$stage: [dict size $::touched_nets] nets touched, $destroyed wires taken off"
+  global_route -end_incremental -congestion_report_file $::out/$stage.congestion.rpt
+  set bottom [lindex [split $::signal_layers -] 0]
+  set top [lindex [split $::signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::out/$stage.drc.rpt -verbose 1
+  check_antennas -report_file $::out/$stage.antenna.rpt
+}
+
+proc drc_count {stage} {
+  set file $::out/$stage.drc.rpt
+  if {![file exists $file]} { error "the router wrote no report $file" }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {!$count && [string trim $text] ne ""} { error "$file lists no violation in a form that can be read" }
+  return $count
+}
+
+# patch cells, as the patch step lists them
+proc patch_cells {} {
+  set channel [open $::out/patch_cells.txt]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+# worst slack of the paths through the patch's cells, or 1e30 where none is timed
+proc patch_slack {names delay corner} {
+  set cells [get_cells $names]
+  set worst 1e30
+  foreach through [list [get_pins -of_objects $cells]] {
+    foreach path [find_timing_paths -through $through -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# worst setup slack between registers of the merge loop
+proc loop_slack {} {
+  set registers {}
+  foreach cell [get_cells u_merge.*] {
+    if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} { lappend registers $cell }
+  }
+  set worst 1e30
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay max -corner SS -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}

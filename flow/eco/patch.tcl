@@ -1,0 +1,403 @@
+source flow/eco/common.tcl
+
+read_timing_setup $env(ECO_BASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# base timing on extracted wires
+source flow/extraction.tcl
+extract_for_timing $out/base.spef {SS FF}
+set base_loop [loop_slack]
+puts [format "base: merge loop setup %.1f ps at SS" $base_loop]
+
+# The router follows every edit from here on and takes the touched nets again at the end.
+set record [placement_record]
+global_route -start_incremental
+
+# patch netlist
+proc verilog_name {text} {
+  set text [string trim $text]
+  if {[regexp {^\\(\S+)\s*(\[\d+\])?$} $text -> name bit] || [regexp {^([A-Za-z_][\w$]*)\s*(\[\d+\])?$} $text -> name bit]} {
+    return $name$bit
+  }
+  error "the patch connects '$text', which is neither a net nor one bit of a bus"
+}
+
+proc declared_bits {range names} {
+  set bits {}
+  foreach text [split $names ,] {
+    set name [verilog_name $text]
+    if {$range eq ""} {
+      lappend bits $name
+      continue
+    }
+    regexp {(\d+)\s*:\s*(\d+)} $range -> high low
+    set step [expr {$high >= $low ? -1 : 1}]
+    for {set bit $high} {$bit != $low + $step} {incr bit $step} { lappend bits "$name\[$bit\]" }
+  }
+  return $bits
+}
+
+set channel [open $env(ECO_PATCH_NETLIST)]
+set text [read $channel]
+close $channel
+regsub -all {/\*.*?\*/} $text {} text
+regsub -all {//[^\n]*} $text {} text
+if {![regexp {module\s+(\S+)\s*\(([^)]*)\)\s*;(.*)\mendmodule} $text -> module header body]} {
+  error "$env(ECO_PATCH_NETLIST) holds no module"
+}
+set ports {}
+set cells {}
+set aliases {}
+foreach statement [split $body {;}] {
+  set statement [string trim $statement]
+  if {$statement eq ""} continue
+  if {[regexp {^(input|output|inout|wire)\s*(\[[^\]]*\])?\s*(.*)$} $statement -> kind range names]} {
+    if {$kind eq "inout"} { error "the patch has an inout port" }
+    if {$kind eq "wire"} continue
+    foreach bit [declared_bits $range $names] { dict set ports $bit $kind }
+  } elseif {[regexp {^assign\s+(.*)=(.*)$} $statement -> left right]} {
+    lappend aliases [list [verilog_name $left] [verilog_name $right]]
+  } elseif {[regexp {^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$} $statement -> master name connections]} {
+    set pins {}
+    foreach {match pin net} [regexp -all -inline {\.\s*([A-Za-z_]\w*)\s*\(([^()]*)\)} $connections] {
+      dict set pins $pin [expr {[string trim $net] eq "" ? "" : [verilog_name $net]}]
+    }
+    if {[string trim [regsub -all {\.\s*[A-Za-z_]\w*\s*\([^()]*\)} $connections {}] " \t\n,"] ne ""} {
+      error "cell $name of the patch has connections by position"
+    }
+    dict set cells [verilog_name $name] [list $master $pins]
+  } else {
+    error "the patch has a statement that cannot be read: [string range $statement 0 80]"
+  }
+}
+puts "patch $module: [dict size $ports] ports, [dict size $cells] cells"
+
+# assigns join names into one net
+set parent {}
+proc net_of {name} {
+  while {[dict exists $::parent $name]} { set name [dict get $::parent $name] }
+  return $name
+}
+foreach pair $aliases {
+  lassign [lmap name $pair { net_of $name }] left right
+  if {$left ne $right} { dict set parent $left $right }
+}
+
+# connection table
+set table {}
+set channel [open $env(ECO_CONNECTIONS)]
+set number 0
+foreach line [split [read $channel] \n] {
+  incr number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set words [regexp -all -inline {\S+} $line]
+  lassign $words direction port name pin
+  if {[llength $words] != 4 || $direction ni {input output}} { error "$env(ECO_CONNECTIONS):$number cannot be read: $line" }
+  set port [verilog_name $port]
+  if {![dict exists $ports $port]} { error "$env(ECO_CONNECTIONS):$number names $port, which is no port of the patch" }
+  if {[dict get $ports $port] ne $direction} { error "$env(ECO_CONNECTIONS):$number: $port is an [dict get $ports $port] of the patch" }
+  set iterm [[find_instance $name] findITerm $pin]
+  if {$iterm eq "NULL"} { error "$env(ECO_CONNECTIONS):$number: $name has no pin $pin" }
+  lappend table [list $direction $port $iterm]
+}
+close $channel
+dict for {port direction} $ports {
+  set count [llength [lsearch -all -index 1 -exact $table $port]]
+  if {!$count} { error "port $port of the patch has no line in the connection table" }
+  if {$direction eq "input" && $count > 1} { error "input $port of the patch joins $count nets" }
+}
+
+# Every input net is taken before any pin is cut, so a line may name a pin that another line rewires.
+set input_nets {}
+set anchors {}
+foreach entry $table {
+  lassign $entry direction port iterm
+  set group [net_of $port]
+  dict lappend anchors $group [pin_point $iterm]
+  if {$direction eq "input"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "input $port of the patch names a pin on no net" }
+    dict set input_nets $group $net
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} { dict lappend anchors $group [pin_point $driver] }
+    }
+  }
+}
+
+# patch cells, with flops as their scan twins
+set created {}
+set flops {}
+dict for {name entry} $cells {
+  lassign $entry master_name pins
+  set master_name [regsub {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name {SDFHx\1_ASAP7_75t_\2}]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "cell $name of the patch is a $master_name, which the kit does not have" }
+  set flop [string match SDFH* $master_name]
+  if {!$flop && [regexp {^(DFF|DHL|DLL|ICG|SDF|ASYNC)} $master_name]} { error "cell $name of the patch is a $master_name, which has no scan twin" }
+  set inst_name [database_name $patch_scope$patch_mark$name]
+  if {[$block findInst $inst_name] ne "NULL"} { error "the top already has an instance $inst_name" }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  dict set created $name $inst
+  if {$flop} {
+    foreach pin {SE SI} {
+      if {[dict exists $pins $pin] && [dict get $pins $pin] ne ""} { error "flop $name of the patch drives its own $pin" }
+    }
+    lappend flops $name
+  }
+}
+
+# nets of the patch: an input's existing net, or a new one for each net that a patch cell drives
+set clock_groups {}
+set members {}
+dict for {name inst} $created {
+  dict for {pin net} [lindex [dict get $cells $name] 1] {
+    if {$net eq ""} continue
+    set mterm [[$inst getMaster] findMTerm $pin]
+    if {$mterm eq "NULL"} { error "cell $name of the patch has no pin $pin" }
+    dict lappend members [net_of $net] [list $name $pin [$mterm getIoType]]
+  }
+}
+set patch_nets {}
+set new_nets 0
+dict for {group pins} $members {
+  set drivers [lsearch -all -inline -index 2 -exact $pins OUTPUT]
+  set clock_pins [lsearch -all -inline -index 1 -exact $pins CLK]
+  if {[dict exists $input_nets $group]} {
+    if {[llength $drivers]} { error "patch net $group is driven by an input and by [lindex $drivers 0 0]" }
+    if {[llength $clock_pins] && [llength $clock_pins] != [llength $pins]} { error "clock input $group of the patch also feeds logic" }
+    if {[llength $clock_pins]} {
+      dict set clock_groups $group [dict get $input_nets $group]
+    } else {
+      dict set patch_nets $group [dict get $input_nets $group]
+    }
+    continue
+  }
+  if {[llength $drivers] != 1} { error "patch net $group has [llength $drivers] drivers" }
+  set net_name [database_name $patch_scope$patch_mark$group]
+  if {[$block findNet $net_name] ne "NULL"} { error "the top already has a net $net_name" }
+  dict set patch_nets $group [odb::dbNet_create $block $net_name]
+  incr new_nets
+}
+dict for {name inst} $created {
+  dict for {pin net} [lindex [dict get $cells $name] 1] {
+    if {$net eq "" || [dict exists $clock_groups [net_of $net]]} continue
+    rewire [$inst findITerm $pin] [dict get $patch_nets [net_of $net]]
+  }
+}
+foreach entry $table {
+  lassign $entry direction port iterm
+  if {$direction ne "output"} continue
+  if {![dict exists $patch_nets [net_of $port]]} { error "output $port of the patch is driven by no cell" }
+  rewire $iterm [dict get $patch_nets [net_of $port]]
+}
+set flop_clocks {}
+foreach name $flops {
+  set inst [dict get $created $name]
+  set pins [lindex [dict get $cells $name] 1]
+  if {![dict exists $pins CLK] || ![dict exists $clock_groups [net_of [dict get $pins CLK]]]} {
+    error "flop $name of the patch is not clocked from an input"
+  }
+  dict set flop_clocks $name [dict get $clock_groups [net_of [dict get $pins CLK]]]
+  if {[[$inst findITerm QN] getNet] eq "NULL"} {
+    rewire [$inst findITerm QN] [odb::dbNet_create $block [$inst getName]_qn]
+    incr new_nets
+  }
+}
+# Logic of the base that the patch replaces stays in place, so that no cell of the base is removed.
+dict for {name flag} $touched_nets {
+  if {[string first $patch_scope$patch_mark $name] == 0} continue
+  set net [$block findNet $name]
+  set loads [llength [$net getBTerms]]
+  foreach load [$net getITerms] { if {![$load isOutputSignal]} { incr loads } }
+  if {!$loads} { puts "net $name is left without a load" }
+}
+
+set channel [open $out/patch_cells.txt w]
+dict for {name inst} $created { puts $channel [$inst getName] }
+close $channel
+puts "created [dict size $created] cells and $new_nets nets, rewired [llength [lsearch -all -index 0 -exact $table output]] pins"
+
+write_stage patched
+
+# placement next to the pins each cell joins, then legalized with every other cell locked
+set aims {}
+set all_anchors [concat {*}[dict values $anchors]]
+if {![llength $all_anchors]} { error "the patch joins no placed cell" }
+set start [list [::tcl::mathop::/ [::tcl::mathop::+ {*}[lmap point $all_anchors { lindex $point 0 }]] [llength $all_anchors].0] \
+  [::tcl::mathop::/ [::tcl::mathop::+ {*}[lmap point $all_anchors { lindex $point 1 }]] [llength $all_anchors].0]]
+dict for {name inst} $created { dict set aims $name $start }
+for {set round 0} {$round < $place_spread_rounds} {incr round} {
+  dict for {name inst} $created {
+    set points {}
+    dict for {pin net} [lindex [dict get $cells $name] 1] {
+      if {$net eq "" || [dict exists $clock_groups [net_of $net]]} continue
+      set group [net_of $net]
+      if {[dict exists $anchors $group]} { lappend points {*}[dict get $anchors $group] }
+      foreach member [dict get $members $group] {
+        if {[lindex $member 0] ne $name} { lappend points [dict get $aims [lindex $member 0]] }
+      }
+    }
+    if {![llength $points]} continue
+    dict set aims $name [list [::tcl::mathop::/ [::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] [llength $points].0] \
+      [::tcl::mathop::/ [::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] [llength $points].0]]
+  }
+}
+set placed_aims {}
+dict for {name inst} $created { dict set placed_aims [$inst getName] [dict get $aims $name] }
+set windows [open_room $placed_aims]
+legalize [dict keys $placed_aims]
+dict for {name aim} $placed_aims {
+  lassign [center_of [$block findInst $name]] x y
+  puts [format "placed %s %.2f um from its aim" $name [expr {abs($x - [lindex $aim 0]) + abs($y - [lindex $aim 1])}]]
+}
+check_unmoved $record {} placement
+
+# clock leaf and scan chain of each new flop
+proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
+
+# the clock port behind a net, and whether a clock gate lies on the way
+proc clock_root {net} {
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $gated] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# the pins that a net reaches through buffers: scan inputs of flops and ports
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $iterm]
+      } elseif {[is_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_successor {inst} {
+  set loads [scan_loads [[$inst findITerm QN] getNet]]
+  if {[llength $loads] != 1} { error "[$inst getName] leads to [llength $loads] scan inputs or ports" }
+  lindex $loads 0
+}
+
+# flops of a top chain from its scan input to its scan output
+proc chain_flops {index} {
+  set bterm [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
+  set loads [scan_loads [$bterm getNet]]
+  set flops {}
+  while {1} {
+    if {[llength $loads] != 1} { error "chain $index forks or ends after [llength $flops] flops" }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$index\]"} { error "chain $index ends on $target" }
+      return $flops
+    }
+    set inst [$target getInst]
+    lappend flops $inst
+    if {[llength $flops] > 100000} { error "chain $index does not end" }
+    set loads [scan_loads [[$inst findITerm QN] getNet]]
+  }
+}
+
+# registers of the merge on an ungated leaf of a clock, each with a flop after it in its chain
+proc leaf_registers {clock exclude} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $exclude} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set merge 0
+    foreach prefix $::merge_modules { if {[string first $prefix $name] == 0} { set merge 1 } }
+    if {!$merge || [clock_root [[$inst findITerm CLK] getNet]] ne [list $clock 0]} continue
+    if {[lindex [chain_successor $inst] 0] ne "flop"} continue
+    lappend found $inst
+  }
+  if {![llength $found]} { error "no register of the merge on an ungated leaf of $clock" }
+  return $found
+}
+
+set candidates {}
+foreach name $flops {
+  set inst [dict get $created $name]
+  set clock [lindex [clock_root [dict get $flop_clocks $name]] 0]
+  if {$clock eq ""} { error "the clock input of flop $name leads to no clock port" }
+  if {![dict exists $candidates $clock]} { dict set candidates $clock [leaf_registers $clock [dict keys $placed_aims]] }
+  lassign [center_of $inst] x y
+  set nearest ""
+  foreach candidate [dict get $candidates $clock] {
+    lassign [center_of $candidate] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $candidate
+      set best $distance
+    }
+  }
+  rewire [$inst findITerm CLK] [[$nearest findITerm CLK] getNet]
+  rewire [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+
+  # the new flop takes the link into the next flop's scan input, and feeds that input itself
+  set next [lindex [chain_successor $nearest] 1]
+  rewire [$inst findITerm SI] [$next getNet]
+  rewire $next [[$inst findITerm QN] getNet]
+  puts [format "%s: leaf %s and scan link after %s, %.2f um away" [$inst getName] \
+    [[[$inst findITerm CLK] getNet] getName] [$nearest getName] $best]
+}
+
+# the chain report, checked against the stitched chains
+set channel [open $env(ECO_BASE_CHAINS)]
+set base_chains [split [string trim [read $channel]] \n]
+close $channel
+set chains [open $out/scan_chains.tsv w]
+puts $chains [lindex $base_chains 0]
+foreach line [lrange $base_chains 1 end] {
+  lassign [split $line \t] index clock length inverting first last
+  set found [chain_flops $index]
+  set added [expr {[llength $found] - $length}]
+  if {$added < 0 || $added > [llength $flops]} { error "chain $index holds [llength $found] flops against $length in the base" }
+  if {[[lindex $found 0] getName] ne $first} { error "chain $index starts on [[lindex $found 0] getName], not $first" }
+  set length [llength $found]
+  puts $chains [join [list $index $clock $length [expr {$length % 2 ? "yes" : "no"}] $first [[lindex $found end] getName]] \t]
+  if {$added} { puts "scan chain $index on $clock: $length flops, $added added" }
+}
+close $chains
+
+# fill back into the opened windows
+refill $windows
+check_placement -verbose
+write_stage placed
+
+# route the touched nets
+reroute route
+check_unmoved $record {} routing
+write_stage routed
+set violations [drc_count route]
+if {$violations} { error "the router left $violations violations (route.drc.rpt)" }
+puts "routed with no violation"

@@ -1,0 +1,17 @@
+# patch
+# Patch cells and nets are named inside the merge module, with a mark that keeps them apart from synthesis's
+# numbered names and lets sign-off's frozen check name the new flops by one pattern.
+set patch_scope u_merge.
+set patch_mark eco_
+
+# placement
+# Fill is taken out in a window around each new cell's aim, this far to each side and this many rows above and
+# below, and the legalizer may use only that room.
+set fill_window_x 2.16
+set fill_window_rows 1
+set place_spread_rounds 20
+set fill_prefix ECO_FILL_
+
+# timing of the patch, in ps
+set patch_setup_margin 10
+set patch_hold_margin 8
