@@ -11,7 +11,7 @@ ECO_CELL_LIMIT := 250
 export ECO_OUT ECO_BASE ECO_BASE_CHAINS ECO_PATCH_NETLIST ECO_CONNECTIONS
 
 # The stage runs at a fixed thread count, so that a rebuild gives the same layout.
-$(ECO_OUT)/routed.odb $(ECO_OUT)/repaired.odb $(ECO_OUT)/final/cmb_top.odb: THREADS = 4
+$(ECO_OUT)/synth/cmb_top.v $(ECO_OUT)/routed.odb $(ECO_OUT)/repaired.odb $(ECO_OUT)/final/cmb_top.odb: THREADS = 4
 
 .PHONY: top-eco-route top-eco-repair top-eco-final top-eco-cells top-eco-cells-cases
 
@@ -29,6 +29,16 @@ $(ECO_OUT)/final/cmb_top.odb: $(ECO_OUT)/repaired.odb flow/eco/final.tcl
 	$(call layout_step,flow/eco/final.tcl,$(ECO_OUT)/final.log)
 $(ECO_OUT)/final/cmb_top.gds: $(ECO_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
 	$(KLAYOUT_PYTHON) flow/top/gds.py $(ECO_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
+
+# Synthesis of the patched RTL copy gives the netlist that sign-off compares the ECO's layout with.
+ECO_RTL_DIR ?= build/eco/rtl
+ECO_TOP_RTL ?= $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
+
+.PHONY: top-eco-synth
+top-eco-synth: $(ECO_OUT)/synth/cmb_top.v
+$(ECO_OUT)/synth/cmb_top.v: $(ECO_TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(PART_VIEW_SS)
+	mkdir -p $(@D)
+	TOP_RTL="$(ECO_TOP_RTL)" PART_VIEW_SS="$(PART_VIEW_SS)" $(call synthesize,tools/synth_top.tcl,$(@D))
 
 # cells added and moved against the base, within the bound of the ECO
 top-eco-cells: $(ECO_OUT)/cells.txt
