@@ -502,6 +502,44 @@ def test_eco_write_while_a_pending_mask_loads_at_the_pass_end():
     assert trace.errors == 0
 
 
+def mask_race(revision, writes):
+    """Passes 0 to 4 on experts 0 and 1, then pass 5 with expert 0 at tokens 2 and 7 and expert 1 at token 4."""
+    passes = [{0: [1], 1: [1]}] * 4 + [{0: list(range(1, 7)), 1: list(range(1, 7))}, {0: [2, 7], 1: [4]}]
+    waiting = [
+        (number, expert, token, token == tokens[-1])
+        for number, rows in enumerate(passes) for expert, tokens in rows.items() for token in tokens
+    ]
+    # expert 2 stays inactive, so its row must wait unseen
+    waiting.insert(0, (0, 2, 3, True))
+    model = CmbModel(revision=revision)
+    for cycle in range(120):
+        offered = None
+        if waiting and waiting[0][0] <= model.pass_number + 1:
+            _, expert, token, end = waiting.pop(0)
+            offered = beat(expert, token, end=end)
+        model.step(offered, True, writes.get(cycle))
+    return model
+
+
+@pytest.mark.parametrize("revision", ["base", "eco"])
+def test_r13_pending_mask_never_loads_after_its_pass_began(revision):
+    writes = {0: MaskWrite(0, 0, 0x03), 1: MaskWrite(1, 5, 0x03)}
+    end = dict((number, cycle) for cycle, number in mask_race(revision, writes).pass_ends)[4]
+
+    # 0x06 for pass 5 reaches the core as pass 4 ends, while 0x03 loads for pass 5
+    writes[end] = MaskWrite(end, 5, 0x06)
+    model = mask_race(revision, writes)
+    assert (end, 4) in model.pass_ends
+    assert [event for event in model.mask_events if event[0] >= end] == [(end, "load", 5, 0x03), (end, "pending", 5, 0x06)]
+    pass_five = [(pop.cycle, pop.expert, pop.token) for pop in model.pops if pop.cycle > end]
+    assert pass_five == [(end + 1, 0, 2), (end + 2, 1, 4), (end + 3, 0, 7)]
+    assert model.pass_ends[-1] == (end + (3 if revision == "eco" else 5), 5)
+    assert model.active == 0x03
+    assert model.pending == MaskWrite(end, 5, 0x06)
+    assert len(model.queues[2]) == 1
+    assert model.errors == 0
+
+
 @pytest.mark.parametrize("revision, last_dropped", [("base", 14), ("eco", 12)])
 def test_ahead_while_the_stream_is_done(revision, last_dropped):
     # expert 0 pops its row_end in cycle 11, and pass 0 ends in cycle 15 (base) or 13 (eco)
@@ -576,22 +614,73 @@ def test_eco_checks_fail_with_a_marker_cycle(tmp_path, monkeypatch):
         lambda: test_throttle_holds_the_last_row_and_the_pass_end("eco", 31),
         test_eco_mask_for_the_next_pass_in_the_last_pop_cycle_loads,
         lambda: test_owed_credit_of_a_single_expert("eco"),
+        lambda: test_short_pass_waits_for_rows_two_passes_on("eco", 8, 8),
+        lambda: test_eco_pass_overhead_is_zero_from_fourteen_plus_a_rows(8),
     ]
     for check in checks:
         with pytest.raises(AssertionError):
             check()
 
 
+def paced_traffic(revision, passes, experts):
+    """One beat a cycle on credits, row by row across the experts, with the mask written in cycle 20."""
+    model = CmbModel(revision=revision)
+    credits = {expert: 16 for expert in experts}
+    waiting = []
+    for number, rows in enumerate(passes):
+        for index in range(max(len(tokens) for tokens in rows.values())):
+            for expert in experts:
+                if index < len(rows[expert]):
+                    waiting.append((number, expert, rows[expert][index], index == len(rows[expert]) - 1))
+    seen_ends = 0
+    mask = sum(1 << expert for expert in experts)
+    for cycle in range(1500):
+        offered = None
+        for position, (number, expert, token, end) in enumerate(waiting):
+            if number > seen_ends + 1:
+                break
+            if credits[expert]:
+                offered = beat(expert, token, end=end)
+                credits[expert] -= 1
+                del waiting[position]
+                break
+        credit, sum_beat = model.step(offered, True, MaskWrite(cycle, 0, mask) if cycle == 20 else None)
+        for expert in experts:
+            credits[expert] += credit >> expert & 1
+        if sum_beat is not None:
+            seen_ends += sum_beat.end
+    assert not waiting and model.errors == 0
+    return model
+
+
+def dealt_rows(rows, experts):
+    """A pass of rows tokens dealt round the experts."""
+    return {expert: list(range(position, rows, len(experts))) for position, expert in enumerate(experts)}
+
+
 @pytest.mark.parametrize("revision", ["base", "eco"])
-def test_short_pass_waits_for_rows_two_passes_on(revision):
-    model, _ = single_expert_traffic(revision, [[1, 2, 3, 4, 5]] * 3, stray_at=None)
+@pytest.mark.parametrize("experts, rows", [(1, 5), (8, 8)])
+def test_short_pass_waits_for_rows_two_passes_on(revision, experts, rows):
+    model = paced_traffic(revision, [dealt_rows(rows, range(experts))] * 3, range(experts))
     last_pops = [pop.cycle for pop in model.pops if pop.last]
     firsts = first_pops(model)
-    # rows of pass 2 follow the sum_end beat of pass 0, so they pop 16 cycles after its last row
-    assert firsts[2] == last_pops[0] + 16
+    # rows of pass 2 are sent from 14 cycles after the last pop of pass 0, and every active stream needs one
+    earliest = last_pops[0] + 15 + experts
     if revision == "eco":
-        assert firsts[1] - firsts[0] == 5
-        assert firsts[2] - firsts[1] == 15
+        assert firsts[2] == earliest
+        assert firsts[1] - firsts[0] == rows
+        assert firsts[2] - firsts[1] == 14 + experts
+    else:
+        assert firsts[2] == max(earliest, model.pass_ends[1][0] + 1)
+
+
+@pytest.mark.parametrize("experts", [1, 4, 8])
+def test_eco_pass_overhead_is_zero_from_fourteen_plus_a_rows(experts):
+    for rows, overhead in [(14 + experts, 0), (13 + experts, 1)]:
+        model = paced_traffic("eco", [dealt_rows(rows, range(experts))] * 8, range(experts))
+        firsts = first_pops(model)
+        assert len(firsts) == 8
+        assert max(later - earlier - rows for earlier, later in zip(firsts, firsts[1:])) == overhead, rows
 
 
 # random traffic against the pass structure
