@@ -270,14 +270,16 @@ Outcomes where requests meet
      - the flag stays set
    * - a ``MASK_NEXT`` write in the cycle in which a pending mask is loaded
      - the earlier pending mask is loaded, and the written one becomes pending
-   * - a ``MASK_NEXT`` write for the current pass while the core is between passes
+   * - a ``MASK_NEXT`` write for the current pass while the core is between passes, in a cycle in which no row pops
      - loaded at the end of the cycle in which it reaches the core
-   * - a ``MASK_NEXT`` write for the current pass after its first pop, or for an earlier pass
+   * - a ``MASK_NEXT`` write for the current pass in or after the cycle of its first pop, or for an earlier pass
      - discarded on arrival, ``MASK_LATE`` set, the active mask and any pending mask unchanged
    * - a ``MASK_NEXT`` write for a later pass while another is pending
      - the new write replaces the pending one
    * - a ``MASK_NEXT`` write that reaches the core in the cycle in which another pending mask loads
-     - it becomes the pending mask whatever pass it names. If it names the current pass and that pass begins before the next cycle in which the core is between passes, it stays pending without effect until a later write replaces it, and sets no flag
+     - it becomes the pending mask whatever pass it names. If it names the pass that the loaded mask is for, it loads at the end of a later cycle in which the core is still between passes and no row pops. Once the first row of that pass has popped, the next case applies
+   * - a pending mask for the current pass when the first row of that pass pops
+     - not loaded in that cycle or later. It stays pending without effect and sets no flag until a later write replaces it, or until ``PASS`` comes round to its pass again
    * - a pop credit and an owed credit of one expert in one cycle
      - the pop credit is returned, the owed credit waits for a cycle that follows no pop of that expert
    * - a slot freed by a pop and reused by a beat sent on its credit
@@ -335,7 +337,7 @@ These cases replace or add to the base revision's table.
    * - a ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n``, while no pending mask loads in that cycle
      - judged as if the core were already between passes in pass ``n + 1``. A write for pass ``n + 1`` is loaded at the end of that cycle and governs the first pop of pass ``n + 1``. A write for pass ``n`` or an earlier pass is discarded and sets ``MASK_LATE``. A write for a later pass becomes pending.
    * - a ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n``, while a pending mask for pass ``n + 1`` loads in that cycle
-     - the pending mask is loaded and the written one becomes pending, whatever pass it names
+     - the pending mask is loaded and the written one becomes pending, whatever pass it names. A write for pass ``n + 1`` loads at the end of the next cycle only if no row pops in it. If the first row of pass ``n + 1`` pops in that cycle, the write stays pending without effect, sets no flag, and pass ``n + 1`` runs under the mask loaded at the pass end
    * - a ``MASK_NEXT`` write for pass ``n + 1`` that reaches the core in the cycle after the last pop of pass ``n``, in which the first row of pass ``n + 1`` pops
      - discarded, ``MASK_LATE`` set
    * - the last row of a pass wins the merge while the registered ``sum_ready`` is low

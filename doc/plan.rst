@@ -99,7 +99,9 @@ Masks
 The active-expert mask belongs to a pass. A write of ``MASK_NEXT`` sets a pending mask and the number of the pass that it is for. The core is between passes after reset and after every pass end, until the first row of the new pass pops. The pending mask is loaded into the active mask:
 
 * at the end of the cycle in which the previous pass ends, when it names the pass that then starts, or
-* at the end of any cycle in which the core is between passes and the pending mask names the current pass.
+* at the end of a cycle in which the core is between passes and no row pops, when it names the current pass.
+
+A pending mask that names the current pass is therefore not loaded in the cycle in which the first row of that pass pops, nor later. It stays pending without effect and sets no flag until a later write replaces it, or until the pass number comes round to it again 65,536 passes later. This happens only to a write that arrives in the cycle in which another pending mask loads, because any other write for the current pass is loaded or discarded as it arrives.
 
 A mask is loaded with no lost merge cycle: the first pop of the new pass can come in the cycle after the pass end, under the new mask. While the core is between passes a new write for the current pass replaces the active mask again, so a pass that was set to ``0x00`` can be given its real mask later. With an all-zero active mask nothing pops, the pass does not advance and the core stays idle.
 
@@ -344,7 +346,7 @@ Rows still run at most one pass ahead of the merge, and rows of pass ``p + 2`` m
 Masks at the pass end
 ~~~~~~~~~~~~~~~~~~~~~
 
-The mask rules of the base revision apply at the new pass end. A ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n`` is judged against the pass and the between-passes state that hold after that cycle. When a pending mask for pass ``n + 1`` loads in that cycle, the write becomes the pending mask whatever pass it names, as in the base revision. Otherwise the outcome is as follows.
+The mask rules of the base revision apply at the new pass end. A ``MASK_NEXT`` write that reaches the core in the cycle of the last pop of pass ``n`` is judged against the pass and the between-passes state that hold after that cycle. When a pending mask for pass ``n + 1`` loads in that cycle, the write becomes the pending mask whatever pass it names, as in the base revision. A write for pass ``n + 1`` then loads only at the end of a later cycle in which the core is between passes and no row pops. If the first row of pass ``n + 1`` pops in the next cycle, as it does when every active stream holds a row and the registered ``sum_ready`` is high, the write stays pending without effect and pass ``n + 1`` runs under the mask that loaded at the pass end. Otherwise the outcome is as follows.
 
 .. list-table::
    :header-rows: 1
