@@ -307,7 +307,7 @@ Rows and sums
 
 The rules for the sender in "Row input" are unchanged. A pass of ``R`` rows pops in ``R`` consecutive cycles while every active expert that has not finished the pass has a row stored, and the first row of the next pass can pop in the cycle after the last row of a pass. Sum beats of consecutive passes can therefore leave in consecutive cycles. Every token still gives exactly one sum beat, in cycle ``c + 13`` for a last row that popped in cycle ``c``, and ``sum_end`` is set on the beat of the pass's last row. Because the pass ends in the cycle of that pop, the ``sum_end`` beat always leaves 13 cycles after its pass has ended.
 
-Rows of pass ``p + 2`` may still be sent only once the ``sum_end`` beat of pass ``p`` has been seen. The first of them can pop 16 cycles after the last pop of pass ``p``, so a pass of ``R`` rows between them, with ``R`` below 15, is followed by ``15 - R`` cycles without a pop.
+Rows of pass ``p + 2`` may still be sent only once the ``sum_end`` beat of pass ``p`` has been seen. The sender sees that beat 13 cycles after the last pop of pass ``p`` and sends one beat a cycle from the next cycle, and no row of pass ``p + 2`` pops until each of its ``A`` active experts has a row stored. Its first row can therefore pop ``15 + A`` cycles after the last pop of pass ``p`` at the earliest (16 cycles with one expert, 23 with eight). A pass of ``R`` rows between them, with ``R`` below ``14 + A``, is followed by ``14 + A - R`` cycles without a pop, so ``pass_overhead_cycles`` is 0 only when every pass has at least ``14 + A`` rows, with ``A`` counted in the pass that follows it.
 
 Credits
 ~~~~~~~

@@ -307,14 +307,16 @@ In the cycle of the last pop, the winner's next key is its next-pass head ``{1, 
    * - ``c + 13``
      - sum beat of pass ``n`` with ``sum_end``
    * - ``c + 14``
-     - rows of pass ``n + 2`` may be sent from this cycle on
-   * - ``c + 16``
-     - earliest pop of a row of pass ``n + 2``
+     - rows of pass ``n + 2`` may be sent from this cycle on, one beat a cycle
+   * - ``c + 15 + A``
+     - earliest pop of a row of pass ``n + 2``, with ``A`` experts active in it (``c + 16`` for one expert, ``c + 23`` for eight)
 
 Pass timing
 ~~~~~~~~~~~
 
-A pass of ``R`` rows takes ``R`` merge cycles when every active stream is present, whatever the number of active experts. The interval between the first pops of consecutive passes is then ``R`` cycles, and the throughput is the full 27.2 G elements/s. Because a row of pass ``n + 2`` pops 16 cycles after the last pop of pass ``n`` at the earliest, a pass ``n + 1`` of ``R`` rows with ``R`` below 15 is followed by ``15 - R`` cycles without a pop. The latency from a token's last pop to its sum beat stays exactly 13 cycles. The sustained workload's figures are these:
+A pass of ``R`` rows takes ``R`` merge cycles when every active stream is present, whatever the number of active experts. The interval between the first pops of consecutive passes is then ``R`` cycles, and the throughput is the full 27.2 G elements/s. The latency from a token's last pop to its sum beat stays exactly 13 cycles.
+
+Short passes leave idle cycles, because the merge waits until every active stream of pass ``n + 2`` holds a row. With ``A`` experts active in pass ``n + 2`` at least ``A`` beats are needed, and the last of them is at the ports in cycle ``c + 13 + A`` at the earliest. Its key is stored at the end of cycle ``c + 14 + A`` and is present from ``c + 15 + A``. A pass ``n + 1`` of ``R`` rows pops in cycles ``c + 1`` to ``c + R``, so it is followed by ``14 + A - R`` cycles without a pop when ``R`` is less than ``14 + A``. With eight experts a pass of eight rows leaves 14 idle cycles. ``pass_overhead_cycles`` is therefore 0 only when every pass has at least ``14 + A`` rows, with ``A`` counted in the pass that follows it (22 rows with eight experts). For a sender that sends every row as early as the rules allow this is also enough, and a shorter pass gives an overhead of ``14 + A - R``. The sustained workload's passes are longer than that, and its figures are these:
 
 .. list-table::
    :header-rows: 1
