@@ -214,8 +214,8 @@ Registers
    * - ``0x00``
      - ``ID``
      - read
-     - 31:0
-     - ``0x434D0001``
+     - 31:16 block, 15:0 revision
+     - ``0x434D0001`` in the base revision, ``0x434D0002`` in the ECO revision
      - block identification and revision
    * - ``0x04``
      - ``CONFIG``
@@ -300,7 +300,7 @@ Outcomes where requests meet
 ECO revision
 ------------
 
-The ECO revision differs from the base revision at the ports only in when a pass ends. It has no end markers, and a pass ends in the cycle in which its last row pops. The specification gives the rules in its section "ECO revision", and this section states what they change at the ports. Everything not named here is as in the base revision.
+The ECO revision differs from the base revision at the ports only in when a pass ends and in the value of ``ID``. It has no end markers, and a pass ends in the cycle in which its last row pops. The specification gives the rules in its section "ECO revision", and this section states what they change at the ports. Everything not named here is as in the base revision.
 
 Rows and sums
 ~~~~~~~~~~~~~
@@ -322,7 +322,7 @@ Throttle
 Registers
 ~~~~~~~~~
 
-The register map and every reset value are those of the base revision, ``ID`` included. At the end of the cycle in which the last row of a pass pops, ``PASS`` increments, ``MASK_ACTIVE`` bit 16 (between passes) is set until the first row of the next pass pops, and ``PASS_ROWS`` bits 15:0 take the rows of the ended pass, its last row included, while bits 31:16 restart at 0.
+The register map and every reset value are those of the base revision, except that ``ID`` reads ``0x434D0002``, so the revision can be told from the register port. At the end of the cycle in which the last row of a pass pops, ``PASS`` increments, ``MASK_ACTIVE`` bit 16 (between passes) is set until the first row of the next pass pops, and ``PASS_ROWS`` bits 15:0 take the rows of the ended pass, its last row included, while bits 31:16 restart at 0.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

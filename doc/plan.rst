@@ -255,7 +255,7 @@ Each reset must be held low for at least 40 ns, four ``reg_clk`` periods (34 cor
 ECO revision
 ------------
 
-The ECO revision ends a stream's pass at the pop of its ``row_end`` row, so no end marker spends a merge cycle and a pass of ``R`` rows takes ``R`` cycles. Only the merge's eligibility term changes, together with the pass-end bookkeeping that follows from it. The rest of this document holds for both revisions, and the rules below replace those of the base revision only where they say so. The RTL change is a patch applied to a copy of the frozen RTL, and the ECO revision has its own port trace of the sustained workload.
+The ECO revision ends a stream's pass at the pop of its ``row_end`` row, so no end marker spends a merge cycle and a pass of ``R`` rows takes ``R`` cycles. Only the merge's eligibility term changes, together with the pass-end bookkeeping that follows from it and the revision field of ``ID``. The rest of this document holds for both revisions, and the rules below replace those of the base revision only where they say so. The RTL change is a patch applied to a copy of the frozen RTL, and the ECO revision has its own port trace of the sustained workload.
 
 Streams and the merge order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,7 +377,7 @@ Each reset acts as in the base revision and has the same minimum length. A core 
 What stays
 ~~~~~~~~~~
 
-The ECO revision keeps these as they are in the base revision: the partitions and their arithmetic, the write and read pipelines, the 13 cycles from a token's last pop to its sum beat, one sum beat per token, the credit rule, the segment close, every error rule other than the timing of ``AHEAD`` above, the register map with every reset value, and the clocks. ``ID`` reads ``0x434D0001`` in both revisions, so the register port does not tell them apart.
+The ECO revision keeps these as they are in the base revision: the partitions and their arithmetic, the write and read pipelines, the 13 cycles from a token's last pop to its sum beat, one sum beat per token, the credit rule, the segment close, every error rule other than the timing of ``AHEAD`` above, the register map with every reset value other than that of ``ID``, and the clocks. ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision, so the network interface and a testbench can tell which revision is fitted. The value is a constant of the register port, so the change adds no flip-flop.
 
 Floorplan
 ---------
