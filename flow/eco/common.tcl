@@ -88,16 +88,22 @@ proc center_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Each cell goes to the site row nearest its aim, and the fill in a window around it is taken out. A cell whose
-# aim lies in a region joins that region's group, since the legalizer keeps every other cell out of it.
+proc overlap {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  expr {max(0, min($x1, $wx1) - max($x0, $wx0)) * max(0, min($y1, $wy1) - max($y0, $wy0))}
+}
+
+# Each cell goes to the site row nearest its aim, and the fill in a window around it is taken out. The window
+# grows until the room that it leaves is fill_room_ratio times the area of the new cells inside it. A cell
+# whose aim lies in a region joins that region's group, since the legalizer keeps every other cell out of it.
 proc open_room {aims} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set rows [$block getRows]
   set row_height [[[lindex $rows 0] getSite] getHeight]
   set site_width [[[lindex $rows 0] getSite] getWidth]
-  set windows {}
-  set removed 0
+  set spots {}
   dict for {name aim} $aims {
     set inst [$block findInst $name]
     lassign $aim x y
@@ -116,6 +122,7 @@ proc open_room {aims} {
     $inst setOrient [$best getOrient]
     $inst setLocation $left $row_y
     $inst setPlacementStatus PLACED
+    dict set spots $name [list $left $row_y [expr {$left + $width}] [expr {$row_y + $row_height}]]
 
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
@@ -124,28 +131,52 @@ proc open_room {aims} {
         }
       }
     }
+  }
 
+  # cells and fill near the new cells
+  set reach [expr {round(20.0 * $dbu)}]
+  set near [list [expr {[tcl::mathfunc::min {*}[lmap spot [dict values $spots] { lindex $spot 0 }]] - $reach}] \
+    [expr {[tcl::mathfunc::min {*}[lmap spot [dict values $spots] { lindex $spot 1 }]] - $reach}] \
+    [expr {[tcl::mathfunc::max {*}[lmap spot [dict values $spots] { lindex $spot 2 }]] + $reach}] \
+    [expr {[tcl::mathfunc::max {*}[lmap spot [dict values $spots] { lindex $spot 3 }]] + $reach}]]
+  set standing {}
+  set fills {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $spots [$inst getName]]} continue
+    set box [$inst getBBox]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![overlap $box $near]} continue
+    if {[is_fill $inst]} { lappend fills [list $inst $box] } else { lappend standing $box }
+  }
+
+  set windows {}
+  set removed {}
+  dict for {name spot} $spots {
+    lassign $spot left bottom right top
     set margin_x [expr {round($::fill_window_x * $dbu)}]
     set margin_y [expr {$::fill_window_rows * $row_height}]
-    set x0 [expr {$left - $margin_x}]
-    set y0 [expr {$row_y - $margin_y}]
-    set x1 [expr {$left + $width + $margin_x}]
-    set y1 [expr {$row_y + $row_height + $margin_y}]
-    set window [list $x0 $y0 $x1 $y1]
-    foreach fill [$block getInsts] {
-      if {![is_fill $fill]} continue
-      set box [$fill getBBox]
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lassign $window wx0 wy0 wx1 wy1
-        set window [list [expr {min($wx0, [$box xMin])}] [expr {min($wy0, [$box yMin])}] \
-          [expr {max($wx1, [$box xMax])}] [expr {max($wy1, [$box yMax])}]]
-        odb::dbInst_destroy $fill
-        incr removed
-      }
+    while {1} {
+      set window [list [expr {$left - $margin_x}] [expr {$bottom - $margin_y}] [expr {$right + $margin_x}] [expr {$top + $margin_y}]]
+      set need [::tcl::mathop::+ 0 {*}[lmap other [dict values $spots] { overlap $other $window }]]
+      lassign $window x0 y0 x1 y1
+      set free [expr {($x1 - $x0) * ($y1 - $y0) - [::tcl::mathop::+ 0 {*}[lmap box $standing { overlap $box $window }]]}]
+      if {$free >= $::fill_room_ratio * $need} break
+      if {$margin_y >= $::fill_window_rows_max * $row_height} { error "no room for $name within [expr {$margin_y / $row_height}] rows" }
+      incr margin_x [expr {round($::fill_window_x * $dbu)}]
+      incr margin_y $row_height
+    }
+    foreach entry $fills {
+      lassign $entry fill box
+      if {[dict exists $removed $fill] || ![overlap $box $window]} continue
+      lassign $window wx0 wy0 wx1 wy1
+      lassign $box fx0 fy0 fx1 fy1
+      set window [list [expr {min($wx0, $fx0)}] [expr {min($wy0, $fy0)}] [expr {max($wx1, $fx1)}] [expr {max($wy1, $fy1)}]]
+      dict set removed $fill 1
     }
     lappend windows $window
   }
-  puts "took out $removed fill cells around [dict size $aims] cells"
+  foreach fill [dict keys $removed] { odb::dbInst_destroy $fill }
+  puts "took out [dict size $removed] fill cells around [dict size $aims] cells"
   return $windows
 }
 

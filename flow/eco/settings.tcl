@@ -5,10 +5,12 @@ set patch_scope u_merge.
 set patch_mark eco_
 
 # placement
-# Fill is taken out in a window around each new cell's aim, this far to each side and this many rows above and
-# below, and the legalizer may use only that room.
+# Fill is taken out in a window around each new cell, at first this far to each side and this many rows above
+# and below, and the legalizer may use only that room. Each step widens the window by as much again and a row.
 set fill_window_x 2.16
 set fill_window_rows 1
+set fill_window_rows_max 8
+set fill_room_ratio 3
 set place_spread_rounds 20
 set fill_prefix ECO_FILL_
 
