@@ -1,0 +1,164 @@
+Closing the merge loop
+======================
+
+The merge is a loser tree over the eight stream heads. Each stream's key (``leaf``) is 15 bits, ``{lose, next pass, marker, token}``, and the tree stores three levels of losers (``loser1`` to ``loser3``) with the last winner (``winner``). In every cycle the last winner's new key replays through the three stored losers on its path, and the result is the next winner. That winner decides the pop, which in turn chooses every stream's next key and the losers stored for the following replay. The path from the ``leaf``, ``loser`` and ``winner`` registers of ``u_merge`` back to the same registers is the one loop of the design that cannot be pipelined, because a register anywhere on it would halve the rate of one pop per cycle.
+
+The loop and its budget
+-----------------------
+
+In the plain loser tree (commit ``855ccfb``) the loop is, in order: the winner's key selected from eight leaves, three comparisons in series, each followed by a select of the key that rises, the winner's index decoded to one hot, the pop (the winner ANDed with ``go`` and the registered ``sum_ready``), and the next keys and stored losers. Commit ``0b06f1f`` changed two things on it. Every leaf is compared with its own first stored loser in parallel with the winner's select, and each field of a leaf's next key is chosen apart by the one-hot winner. The same commit moved the pass counter's increment into a register of its own, so that the mask compares in ``u_pass`` no longer wait for it. The replay still holds its second and third comparison in series.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value at SS
+   * - clock period
+     - 1,176 ps
+   * - setup uncertainty
+     - 35 ps
+   * - setup of the loop's scan flops
+     - 18 to 36 ps
+   * - left for clock to output, logic and wires on ideal clocks
+     - 1,105 to 1,123 ps
+   * - logic of the loop on the synthesized netlist, with no wire counted (scratch)
+     - 945 to 960 ps through 29 or 30 cells
+
+The logic alone takes about 81 % of the period, so wires, the placement of the loop's 239 to 247 registers and the clock skew between them share about 150 ps.
+
+How the loop closed
+-------------------
+
+Each row is a change that reached the loop, with the run whose record gives the figures. Slack is the design's worst setup slack, and the loop's own where the record names it. In every run whose record names the worst path, that path starts in the merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Run
+     - Before
+     - After
+   * - plain loser tree, only the merge's registers held in rows 21.6 to 64.8 um, logic optimized across module borders
+     - ``855ccfb``
+     - top-1
+     - synthesis estimate +4 ps (``winner`` to ``next``)
+     - +35.2 ps after detailed placement, worst path ``leaf[42]`` to ``next[86]``
+   * - every cell of ``u_merge`` and ``u_pass`` in one region sized for their area, and every module border kept in synthesis so the loop's logic keeps its prefix
+     - ``4fdf72a`` (the region), ``4cf6200`` (synthesis)
+     - top-2
+     - -93.3 ps (borders crossed)
+     - +27.8 ps (borders kept)
+   * - region at 50 % instead of 40 %, global placement at 0.70, setup repair after the slew repair at global placement
+     - ``f6ef3de``
+     - top-3
+     - +9.8 ps
+     - +100.1 ps
+   * - restructured loop, placed around the sized partition
+     - ``0b06f1f``
+     - top-4
+     - +100.1 ps (top-3)
+     - +122.9 ps, the loop alone (``leaf[44]`` to ``leaf[104]``) +132.4 ps
+   * - region centred at 65 um instead of 100 um, which keeps the key store out of the north band
+     - ``968fa35``
+     - top-4
+     - +133.8 ps
+     - +122.9 ps
+   * - settled specification (mask writes and the first pop of a pass)
+     - ``15ee6c2``
+     - top-5
+     - +122.9 ps (top-4)
+     - +88.5 ps, the loop alone (``leaf[106]`` to ``leaf[81]``) +89.6 ps
+   * - clock trees, routing, repair on extracted wires
+     - ``fc8bcb6``, ``2ebe2a5``
+     - top-6
+     - +88.5 ps (ideal clock, placement)
+     - +70.7 ps (extracted), worst path ``u_merge`` to ``u_pass.pending_pass[0]``
+   * - frozen outline, extraction read back from SPEF
+     - ``cf95625``, ``cbf61a1``
+     - top-7
+     - +70.7 ps (top-6)
+     - +60.0 ps (the flow), +67.0 ps (sign-off)
+   * - frozen RTL, the input stage's reset window
+     - ``43e953a``
+     - top-8
+     - +60.0 ps (top-7, the flow)
+     - +85.8 ps (the flow, ``leaf[70]`` to ``leaf[119]``), +95.8 ps (sign-off, ``leaf[31]`` to ``state[12]``)
+
+Two changes did most of the work. Fencing the whole module with its logic, and keeping the module borders so that the fence could find that logic, moved the loop by 121 ps at detailed placement. The denser placement with setup repair moved it by another 90 ps. Sign-off's worst path on top-8 is the loop, through 33 cells in 993.9 ps:
+
+.. code-block:: text
+
+   Startpoint: u_merge.leaf[31]$_SDFF_PP0_
+   Endpoint: u_merge.state[12]$_SDFFE_PP0P_
+                       0.0344    0.0045    0.4733 ^ u_merge.leaf[31]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_SL)
+                                           1.4672   data arrival time
+                       0.0274    0.0050    1.5866 ^ u_merge.state[12]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 0.0433    1.5948   clock reconvergence pessimism
+                                           0.0958   slack (MET)
+
+The restructuring measured alone
+--------------------------------
+
+No run placed the plain tree and the restructured one with the same flow, so both were built again in scratch builds on the present flow, from synthesis to the final database. The plain tree is the merge of ``855ccfb`` with the mask rules of ``15ee6c2`` and the assertion guard of ``7a204b5``, and ``u_pass`` without its own increment register, on the frozen RTL. Everything else is the same in both. The partition views changed between the first pair of builds and the second: the first used part-8's views, the second the views written after commit ``99fc3ba``, which renumbered two of the partition's buses. Every figure in this table is from a scratch build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Plain tree
+     - Restructured
+   * - synthesized netlist, no wires: loop arrival
+     - 960.4 ps, 29 cells
+     - 944.9 ps, 30 cells
+   * - detailed placement, part-8 views: loop
+     - +82.0 ps (1,023.0 ps, 32 cells)
+     - +86.8 ps (1,028.9 ps, 34 cells)
+   * - detailed placement, part-8 views: from the loop to any register
+     - +36.9 ps (``u_core_regs.flags[3]`` through ``u_pass``)
+     - +73.4 ps (the same register)
+   * - detailed placement, later views: loop
+     - +98.9 ps (1,017.8 ps, 30 cells)
+     - +73.4 ps (1,048.1 ps, 34 cells)
+   * - detailed placement, later views: from the loop to any register
+     - +85.5 ps (``u_key_store.expert[7].used[0]``)
+     - +63.9 ps (``u_pass.pending``)
+   * - final database, extracted, SS, propagated clocks: loop, which is also the design's worst path
+     - +52.5 ps (31 cells)
+     - +51.0 ps (30 cells)
+   * - top cells after the final stage, fill and taps left out
+     - 17,226
+     - 17,588
+
+The restructuring shortens the loop's logic by about 15 ps on the synthesized netlist. After placement that gain is lost in the spread of the placement itself. A change of the partition views alone moved the loop by 17 ps in one RTL and by 13 ps in the other, in opposite directions, and the paths that leave the loop through the pass end to ``u_pass`` and the error flags moved by up to 37 ps. At the final stage both versions close with about 51 ps. The restructuring that the architecture plans for the loop (section The merge loop), with each stream's next key held in registers and its comparisons with the other heads computed a cycle ahead so that the loop is only a one-hot select and an eight-input AND, was not made, so the loop still carries three comparisons in series.
+
+The final stage loses the loop another 19 to 28 ps to clock skew. On the worst loop path the capture register's clock arrives 61 ps (restructured) or 70 ps (plain) before the launch register's, of which 42 ps come back as reconvergence pessimism. The top's tree balances its registers against the partitions' leaves and does not aim at the skew inside the merge. The scratch build of the present RTL with the later views reads:
+
+.. code-block:: text
+
+   Startpoint: u_merge.leaf[9]$_SDFF_PP0_
+   Endpoint: u_merge.leaf[38]$_SDFF_PP0_
+                   36.5    3.3  469.9 ^ u_merge.leaf[9]$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_L)
+                               1506.3   data arrival time
+                   23.8    3.1 1584.9 ^ u_merge.leaf[38]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_R)
+                         -35.0 1549.9   clock uncertainty
+                          42.0 1591.9   clock reconvergence pessimism
+                         -34.6 1557.3   library setup time
+                                 51.0   slack (MET)
+
+Top-8, on part-8's views, read +85.8 ps at the same stage.
+
+Trace
+-----
+
+The port trace of the sustained workload, ``tests/cases/workload_trace.hex``, holds 1,448 records (every cycle with a sum beat or a credit) and was written by ``tests/cases/make_trace.py`` from the RTL of commit ``15ee6c2``. That RTL already carries the restructured loop, so the committed trace holds every later version to the restructured merge, and by itself it does not show that the restructuring kept the plain tree's cycles. The plain tree's own trace is compared with the committed one in the run record on the plain loser tree's trace. The testbench's ``trace`` run compares every sum beat, its cycle and every credit with the file. In the whole sign-off run of top-8 it passed on the RTL, and on the synthesized and final netlists from four start states. The plain tree built for the scratch measurements above also passes the ``trace`` run, with 330 sum beats and no miss, and its ``workload`` run gives a pass overhead of 8 cycles and a latency of 13 cycles.
+
+The ECO and the loop
+--------------------
+
+The ECO revision retires a stream at the pop of its ``row_end`` row, so the marker state goes and the pass ends with its last pop. This changes the eligibility term inside the loop. In the base revision the pass end is the retiring marker ANDed with the one-hot winner and a vector of the streams' states, and it clears the next-pass bit of every stored loser and every leaf and selects the mask loaded into ``active``, all within the same cycle. In the ECO revision the same clearing follows from the pop of the pass's last row. The change is about 40 to 80 gates and two or three flops, with the clock tree frozen and at most 250 cells added or moved. The patch is placed on the routed base database, so the loop starts from that database's slack. The loop's figures for the ECO revision are in the ECO's record (`top_eco.rst <top_eco.rst>`_).
+
+Not checked
+-----------
+
+The scratch builds were timed with the flow's own extraction and reports, not by sign-off, and their final stages were not routed to sign-off's checks. The plain tree built there differs from commit ``855ccfb`` by the mask rules that came later, so its figures stand for the plain tree on the present RTL. Hold on the loop at FF was not looked at. The first pair of scratch builds stopped at detailed placement, because the partition's views changed while their later stages ran, and those stages were discarded.
