@@ -18,6 +18,7 @@ global_route -start_incremental
 # patch netlist
 proc verilog_name {text} {
   set text [string trim $text]
+  if {[regexp {^\d*'[bBhHdD]\s*([01])$} $text -> value]} { return "<const$value>" }
   if {[regexp {^\\(\S+)\s*(\[\d+\])?$} $text -> name bit] || [regexp {^([A-Za-z_][\w$]*)\s*(\[\d+\])?$} $text -> name bit]} {
     return $name$bit
   }
@@ -73,6 +74,17 @@ foreach statement [split $body {;}] {
   }
 }
 puts "patch $module: [dict size $ports] ports, [dict size $cells] cells"
+
+# constants come from tie cells of the stage's own
+foreach value {0 1} master {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} pin {L H} {
+  set used [expr {[lsearch -exact [concat {*}$aliases] <const$value>] >= 0}]
+  dict for {name entry} $cells {
+    if {"<const$value>" in [dict values [lindex $entry 1]]} { set used 1 }
+  }
+  if {!$used} continue
+  if {[dict exists $cells tie_$value]} { error "the patch has a cell tie_$value of its own" }
+  dict set cells tie_$value [list $master [dict create $pin <const$value>]]
+}
 
 # assigns join names into one net
 set parent {}
@@ -162,7 +174,12 @@ dict for {name inst} $created {
 }
 set patch_nets {}
 set new_nets 0
-dict for {group pins} $members {
+set groups [dict keys $members]
+foreach entry $table {
+  if {[lindex $entry 0] eq "output"} { lappend groups [net_of [lindex $entry 1]] }
+}
+foreach group [lsort -unique $groups] {
+  set pins [expr {[dict exists $members $group] ? [dict get $members $group] : {}}]
   set drivers [lsearch -all -inline -index 2 -exact $pins OUTPUT]
   set clock_pins [lsearch -all -inline -index 1 -exact $pins CLK]
   if {[dict exists $input_nets $group]} {
@@ -176,7 +193,7 @@ dict for {group pins} $members {
     continue
   }
   if {[llength $drivers] != 1} { error "patch net $group has [llength $drivers] drivers" }
-  set net_name [database_name $patch_scope$patch_mark$group]
+  set net_name [database_name $patch_scope$patch_mark[regsub {^<const(\d)>$} $group {tie_\1_net}]]
   if {[$block findNet $net_name] ne "NULL"} { error "the top already has a net $net_name" }
   dict set patch_nets $group [odb::dbNet_create $block $net_name]
   incr new_nets
