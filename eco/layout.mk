@@ -22,10 +22,10 @@ $(ECO_OUT)/routed.odb: $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_PATCH_NETLIST) $(ECO
 	$(call layout_step,flow/eco/patch.tcl,$(ECO_OUT)/patch.log)
 
 top-eco-repair: $(ECO_OUT)/repaired.odb
-$(ECO_OUT)/repaired.odb: $(ECO_OUT)/routed.odb flow/eco/repair.tcl
+$(ECO_OUT)/repaired.odb: $(ECO_OUT)/routed.odb $(ECO_FLOW) flow/eco/repair.tcl flow/extraction.tcl
 	$(call layout_step,flow/eco/repair.tcl,$(ECO_OUT)/repair.log)
 
-$(ECO_OUT)/final/cmb_top.odb: $(ECO_OUT)/repaired.odb flow/eco/final.tcl
+$(ECO_OUT)/final/cmb_top.odb: $(ECO_OUT)/repaired.odb $(ECO_FLOW) flow/eco/final.tcl flow/extraction.tcl flow/top/interface.tcl
 	$(call layout_step,flow/eco/final.tcl,$(ECO_OUT)/final.log)
 $(ECO_OUT)/final/cmb_top.gds: $(ECO_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
 	$(KLAYOUT_PYTHON) flow/top/gds.py $(ECO_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
