@@ -1,7 +1,7 @@
 Darter-CMB protocol models
 ==========================
 
-Two Murphi models check the credit and pass protocol between the network interface and the unit, and the slot pipeline that reads and writes the key store and the SRAMs. Both are built at the smallest size at which requests collide: two experts with two key entries each. ``make model`` runs them through ``model/run_models.sh``, which generates each verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and fails on any error, counterexample, deadlock or a run of more than five minutes. The build output is placed in ``build/model_check/``. The models are not part of CI.
+Two Murphi models check the credit and pass protocol between the network interface and the unit, and the slot pipeline that reads and writes the key store and the SRAMs. Both are built at the smallest size at which requests collide: two experts with two key entries each. The credit protocol model is run once for each revision. ``make model`` runs them through ``model/run_models.sh``, which generates each verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and fails on any error, counterexample, deadlock or a run of more than five minutes. The build output is placed in ``build/model_check/``. The models are not part of CI.
 
 Results
 -------
@@ -14,10 +14,15 @@ Results
      - Rules fired
      - Run time (2 threads)
      - Result
-   * - ``credit_protocol.m``
+   * - ``credit_protocol.m``, base revision
      - 2,693,962
      - 15,679,681
-     - 95 s
+     - 93 s
+     - no error, both liveness properties hold
+   * - ``credit_protocol.m``, ECO revision
+     - 2,063,018
+     - 12,074,641
+     - 64 s
      - no error, both liveness properties hold
    * - ``slot_pipeline.m``
      - 53,715
@@ -32,9 +37,11 @@ Credit protocol model
 
 The model has the network interface and the host on one side and the core on the other, joined by message channels. Beats travel in one first-in first-out channel shared by both experts, because the row bus is one bus. Credits and ``sum_end`` beats travel as counts. The core steps one clock cycle at a time, and in each cycle it may take the oldest beat from the channel and sees a registered ``sum_ready`` of either value. Everything else (a send, a credit taken, a mask written, a ``sum_end`` seen) interleaves freely between core cycles, so every delay on the wires is covered.
 
-The core follows the specification's sections "Key store and slots", "Passes, markers and the merge order", "Segments and pass end", "Masks", "Errors" and "Throttle". The key store is kept per expert as a queue of ``{token, row_end}`` entries. Streams take the states rows, marker and done, keys are compared as ``{next pass, marker, token}`` with ties to the lower expert, and markers retire whatever ``sum_ready`` is. Each beat is checked against the queue before that cycle's pop in the order ``FULL``, ``AHEAD``, ``ORDER``. A dropped beat adds to the owed count, which is returned only in a cycle with no pop of that expert. After a reset each expert gets ``KEY_DEPTH`` initial credits, one a cycle. A core reset may occur in any state and clears both sides and every channel.
+The core follows the specification's sections "Key store and slots", "Passes, markers and the merge order", "Segments and pass end", "Masks", "Errors" and "Throttle", or for the ECO revision the rules of its section "ECO revision" in their place. The key store is kept per expert as a queue of ``{token, row_end}`` entries. Streams take the states rows, marker and done, keys are compared as ``{next pass, marker, token}`` with ties to the lower expert, and markers retire whatever ``sum_ready`` is. Each beat is checked against the queue before that cycle's pop in the order ``FULL``, ``AHEAD``, ``ORDER``. A dropped beat adds to the owed count, which is returned only in a cycle with no pop of that expert. After a reset each expert gets ``KEY_DEPTH`` initial credits, one a cycle. A core reset may occur in any state and clears both sides and every channel.
 
 The sender keeps the rules of the interface description, section "Row input". Each expert sends rows in strictly ascending tokens from three values, ends each pass with ``row_end`` on any row, sends only on a credit, runs at most one pass ahead and sends rows of pass ``p + 2`` only after the ``sum_end`` beat of pass ``p``. The host picks a nonzero mask for every pass, so experts skip passes. It may also write a zero mask for the current pass while the core is between passes and the real one later. Once in a run, an expert sends a beat that repeats its last token, which must be dropped by ``ORDER`` and its credit owed.
+
+The constant ``ECO`` selects the revision. When it is set, a stream enters the done state at the pop of its ``row_end`` row, the pass ends at the pop of its last row, and the marker state never occurs. The script runs the model as written and then a copy with ``ECO`` set, as ``credit_protocol_eco``. The checks are the same for both. The ECO form has fewer states because no marker waits to win.
 
 Pass numbers are kept modulo 4, which is enough because the sender, the host and the core are never more than three passes apart. The model therefore runs forever with a finite state space.
 
@@ -71,11 +78,10 @@ The liveness properties are checked only in the half of the state space that sta
 What the model leaves out:
 
 * Row data, gates, sums and the arithmetic. A sum beat is represented only by the segment close and ``sum_end``.
-* Exact cycle timing of the wires. The ``sum_end`` beat is seen by the sender only after its pass has ended, which rests on the specification's timing (the markers retire within eight cycles of the last pop and the beat leaves 13 cycles after it).
-* The register port, its clock crossing and ``MASK_LATE`` writes. The host reads the pending and between-passes state directly.
+* Exact cycle timing of the wires. The ``sum_end`` beat is seen by the sender only after its pass has ended, which rests on the specification's timing (the markers retire within eight cycles of the last pop and the beat leaves 13 cycles after it, and in the ECO revision the pass ends with that pop). The idle cycles that short passes leave before pass ``n + 2`` are therefore not measured here. The reference model's tests give them.
+* The register port, its clock crossing and ``MASK_LATE`` writes. The host reads the pending and between-passes state directly, and writes a mask only while none is pending. A write that meets the load of another pending mask, which can leave the written mask pending without effect (specification, section Masks), is covered by the reference model's tests instead.
 * A beat sent without a credit, and a dropped ``row_end`` beat (the pass then waits for a reset as specified). ``FULL`` and ``AHEAD`` are only shown never to fire for a legal sender, so their drop paths are not exercised.
 * More than two experts and two entries, tokens beyond 0 to 2 and the token wrap from 4095 to 0. Tokens restart at any value after each ``row_end``, which covers the wrap.
-* The ECO revision. The model follows the base revision's end markers, so the ECO revision's pass end at the pop of the last row is not checked by it.
 
 Slot pipeline model
 -------------------
@@ -171,6 +177,10 @@ Each check was broken on purpose in a copy of its model. The copies with a longe
      - read and write of one slot at one edge
    * - the sender ignores credits
      - credits conserved
+   * - ECO form: a done stream's next-pass head of the same token holds a segment open
+     - ``sum_end`` on an open segment
+   * - ECO form: the pass ends at any ``row_end`` pop
+     - pass ended without ``sum_end``
 
 Cases for the testbench
 -----------------------

@@ -1,4 +1,6 @@
 const
+  -- set to true by run_models.sh for the ECO revision, which has no end markers
+  ECO: false;
   EXPERTS: 2;
   KEY_DEPTH: 2;
   TOKENS: 3;
@@ -465,10 +467,6 @@ ruleset ready: boolean do
             ended := false;
           end;
         end;
-        if ended then
-          assert end_sent "pass ended without sum_end";
-          assert !rows_left(current) "pass ended with rows left";
-        end;
       elsif ready then
         pop[winner] := true;
         between := false;
@@ -513,7 +511,12 @@ ruleset ready: boolean do
         end;
 
         if queue[winner].entry[0].last then
-          stream[winner] := MARKER;
+          if ECO then
+            stream[winner] := DONE;
+            ended := pass_last;
+          else
+            stream[winner] := MARKER;
+          end;
         end;
         for i: 0..KEY_DEPTH - 2 do
           queue[winner].entry[i] := queue[winner].entry[i + 1];
@@ -555,6 +558,8 @@ ruleset ready: boolean do
 
     -- pass end
     if ended then
+      assert end_sent "pass ended without sum_end";
+      assert !rows_left(current) "pass ended with rows left";
       current := next_pass(current);
       between := true;
       for e: expert_t do

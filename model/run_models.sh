@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: model/run_models.sh [model.m ...]
+# usage: model/run_models.sh [model.m[:eco] ...]
 
 set -u
 
@@ -10,7 +10,7 @@ limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-2}
 
 if [ $# -eq 0 ]; then
-  set -- "$here/credit_protocol.m" "$here/slot_pipeline.m"
+  set -- "$here/credit_protocol.m" "$here/credit_protocol.m:eco" "$here/slot_pipeline.m"
 fi
 
 if ! command -v rumur >/dev/null 2>&1; then
@@ -21,8 +21,21 @@ fi
 mkdir -p "$out"
 status=0
 
-for model in "$@"; do
+for request in "$@"; do
+  model=${request%:eco}
   name=$(basename "$model" .m)
+
+  # the ECO revision is the same model with its ECO constant set
+  if [ "$model" != "$request" ]; then
+    name=${name}_eco
+    if ! grep -q '^  ECO: false;$' "$model"; then
+      echo "model: $name FAILED, $model has no ECO constant" >&2
+      status=1
+      continue
+    fi
+    sed 's/^  ECO: false;$/  ECO: true;/' "$model" >"$out/$name.m"
+    model=$out/$name.m
+  fi
   log=$out/$name.log
 
   if ! rumur --deadlock-detection stuttering --threads "$threads" \
