@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on, which stay open until the specification is fixed.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification and covered by the reference model, and stays open until the ECO revision's testbench run named for it has passed.
 
 .. list-table::
    :header-rows: 1
@@ -88,18 +88,18 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R13
      - Pass 4 runs on experts 0 and 1, and mask 0x03 is pending for pass 5. A second write, 0x06 for pass 5, reaches the core in cycle ``c``, the last pop of pass 4, so 0x03 loads and 0x06 becomes pending. Expert 0 pops token 2 in cycle ``c + 1`` as the first row of pass 5. The core is between passes in that cycle and the pending mask names the current pass, so the plan loads 0x06 at the end of ``c + 1``, after the pass has begun. Expert 0's later rows of pass 5 then wait unseen and expert 2 joins a begun pass, while the interface says that 0x06 stays pending without effect. The base revision has the same fault.
      - medium
-     - A pending mask is loaded only at the end of a cycle in which the core is between passes and no row pops. A pending mask that names a pass that has begun stays pending without effect and sets no flag, as the interface states. The rule goes into the mask rules of both revisions.
-     - new case in the ECO revision's testbench (a second write for pass ``n + 1`` in the cycle of the last pop of pass ``n``, with the first row of pass ``n + 1`` in the next cycle), and ``masks`` in the base revision
-     - open
+     - A pending mask for the current pass loads only at the end of a cycle in which the core is between passes and no row pops, as the frozen RTL does. Once the pass's first row has popped, the mask stays pending without effect and sets no flag. Stated in the specification's sections Masks and Masks at the pass end and in both outcome tables of the interface. The reference model already followed the rule in both revisions.
+     - ``test_r13_pending_mask_never_loads_after_its_pass_began`` (both revisions), and the ECO revision's ``masks`` run with a second write for pass ``n + 1`` in the cycle of the last pop of pass ``n`` and the first row of pass ``n + 1`` in the next cycle
+     - specified; the ECO testbench run is pending
    * - R14
      - Eight experts are active in passes ``n + 1`` and ``n + 2``, and pass ``n + 1`` has eight rows. Pass ``n`` ends in cycle ``c`` and pass ``n + 1`` pops in cycles ``c + 1`` to ``c + 8``. The first rows of pass ``n + 2`` may be sent only from ``c + 14``, one beat a cycle, so the eighth is present in ``c + 23`` and no row of pass ``n + 2`` can pop before it. That gives 14 cycles without a pop, where the ECO revision states a first pop in ``c + 16`` and ``15 - R`` = 7 cycles. For the same reason ``pass_overhead_cycles`` is 0 only when every pass has at least 22 rows.
      - medium
-     - The first row of pass ``n + 2`` pops in cycle ``c + 15 + A`` at the earliest, where ``A`` is the number of experts active in pass ``n + 2``, so a pass ``n + 1`` of ``R`` rows is followed by at least ``14 + A - R`` cycles without a pop when that is positive. The figure of 0 for ``pass_overhead_cycles`` holds when every pass of the sustained workload has at least ``14 + A`` rows, with ``A`` counted in the pass after it.
-     - new case in the ECO revision's testbench (passes of eight rows on eight experts, the next pass's rows sent as early as the rule allows), ``workload`` (pass lengths against ``14 + A``)
-     - open
+     - The first row of pass ``n + 2`` pops in cycle ``c + 15 + A`` at the earliest, with ``A`` experts active in it, so a pass ``n + 1`` of ``R`` rows is followed by ``14 + A - R`` idle cycles when that is positive. ``pass_overhead_cycles`` is 0 only when every pass has at least ``14 + A`` rows (22 with eight experts). Stated in the ECO revision's pass-end table and pass timing and in the interface's ECO section.
+     - ``test_short_pass_waits_for_rows_two_passes_on`` and ``test_eco_pass_overhead_is_zero_from_fourteen_plus_a_rows``, and the ECO revision's ``passes`` run (passes of eight rows on eight experts, rows sent as early as the rule allows) and ``workload`` run (``pass_overhead_cycles`` 0)
+     - specified; the ECO testbench run is pending
    * - R15
      - Both revisions ship. A pass of ``R`` rows on eight experts takes ``R + 8`` cycles in one and ``R`` in the other, and only the base revision ends a pass while ``sum_ready`` is low. ``ID``, described as block identification and revision, reads ``0x434D0001`` in both, so neither the network interface nor a test can tell which revision is fitted.
      - low
-     - The ECO revision reads ``ID`` as ``0x434D0002``, and its section of the interface lists this as its one change to the register map.
-     - ``masks`` (every register read), with the ECO revision's value in its testbench
-     - open
+     - ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision, stated in the specification's section What stays and in the interface's register table and ECO section.
+     - the ECO revision's ``masks`` run, which reads every register. The reference model has no registers, so no model test covers it.
+     - specified; the ECO testbench run is pending
