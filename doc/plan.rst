@@ -316,7 +316,7 @@ Pass timing
 
 A pass of ``R`` rows takes ``R`` merge cycles when every active stream is present, whatever the number of active experts. The interval between the first pops of consecutive passes is then ``R`` cycles, and the throughput is the full 27.2 G elements/s. The latency from a token's last pop to its sum beat stays exactly 13 cycles.
 
-Short passes leave idle cycles, because the merge waits until every active stream of pass ``n + 2`` holds a row. With ``A`` experts active in pass ``n + 2`` at least ``A`` beats are needed, and the last of them is at the ports in cycle ``c + 13 + A`` at the earliest. Its key is stored at the end of cycle ``c + 14 + A`` and is present from ``c + 15 + A``. A pass ``n + 1`` of ``R`` rows pops in cycles ``c + 1`` to ``c + R``, so it is followed by ``14 + A - R`` cycles without a pop when ``R`` is less than ``14 + A``. With eight experts a pass of eight rows leaves 14 idle cycles. ``pass_overhead_cycles`` is therefore 0 only when every pass has at least ``14 + A`` rows, with ``A`` counted in the pass that follows it (22 rows with eight experts). For a sender that sends every row as early as the rules allow this is also enough, and a shorter pass gives an overhead of ``14 + A - R``. The sustained workload's passes are longer than that, and its figures are these:
+Short passes leave idle cycles, because the merge waits until every active stream of pass ``n + 2`` holds a row. Counting from the last pop of pass ``n`` in cycle ``c``, as in the table above, with ``A`` experts active in pass ``n + 2`` at least ``A`` beats are needed, and the last of them is at the ports in cycle ``c + 13 + A`` at the earliest. Its key is stored at the end of cycle ``c + 14 + A`` and is present from ``c + 15 + A``. A pass ``n + 1`` of ``R`` rows pops in cycles ``c + 1`` to ``c + R``, so it is followed by ``14 + A - R`` cycles without a pop when ``R`` is less than ``14 + A``. With eight experts a pass of eight rows leaves 14 idle cycles. ``pass_overhead_cycles`` is therefore 0 only when every pass has at least ``14 + A`` rows, with ``A`` counted in the pass that follows it (22 rows with eight experts). For a sender that sends every row as early as the rules allow this is also enough, and a shorter pass gives an overhead of ``14 + A - R``. The sustained workload's passes are longer than that, and its figures are these:
 
 .. list-table::
    :header-rows: 1
