@@ -93,6 +93,8 @@ Pass timing
 
 A pass of ``R`` rows over ``A`` active experts takes ``R + A`` merge cycles when nothing stalls, because each end marker must win once. With eight active experts the interval between the first pops of consecutive passes is ``R + 8`` cycles. The throughput is one row per cycle, 32 elements at 850 MHz, or 27.2 G elements/s, less the markers.
 
+Rows of pass ``p + 2`` may be sent only once the ``sum_end`` beat of pass ``p`` has been seen (section Masks), so a pass shorter than ``14 - A`` rows is followed by idle cycles. The overhead of a pass of ``R`` rows is then ``max(A, 14 - R)`` cycles, and the bound of 8 with eight experts holds for passes of 6 rows or more.
+
 Masks
 ~~~~~
 
