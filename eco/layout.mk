@@ -31,7 +31,7 @@ $(ECO_OUT)/final/cmb_top.gds: $(ECO_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/
 	$(KLAYOUT_PYTHON) flow/top/gds.py $(ECO_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
 
 # Synthesis of the patched RTL copy gives the netlist that sign-off compares the ECO's layout with.
-ECO_RTL_DIR ?= build/eco/rtl
+ECO_RTL_DIR ?= build/eco/src/rtl
 ECO_TOP_RTL ?= $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(TOP_RTL))
 
 .PHONY: top-eco-synth
