@@ -58,6 +58,16 @@ proc check_unmoved {record changeable stage} {
   puts "$stage: no cell of the base moved"
 }
 
+# pins of every signal net
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return $pins
+}
+
 # nets whose pins change, for the router
 set touched_nets {}
 
@@ -197,12 +207,16 @@ proc legalize {names} {
 # New fill takes only the gaps that the windows opened.
 proc refill {windows} {
   set block [ord::get_db_block]
+  set earlier {}
+  foreach inst [$block getInsts] {
+    if {[is_fill $inst]} { dict set earlier [$inst getName] 1 }
+  }
   filler_placement -prefix $::fill_prefix $::fill_cells
   global_connect
   set inside 0
   set outside {}
   foreach inst [$block getInsts] {
-    if {![string match $::fill_prefix* [$inst getName]]} continue
+    if {![is_fill $inst] || [dict exists $earlier [$inst getName]]} continue
     set box [$inst getBBox]
     set found 0
     foreach window $windows {
@@ -247,9 +261,9 @@ proc drc_count {stage} {
   return $count
 }
 
-# patch cells, as the patch step lists them
-proc patch_cells {} {
-  set channel [open $::out/patch_cells.txt]
+# patch cells, as the patch step or the repair lists them
+proc patch_cells {list} {
+  set channel [open $::out/$list.txt]
   set names [split [string trim [read $channel]] \n]
   close $channel
   return $names

@@ -27,7 +27,7 @@ foreach corner {SS FF} {
 }
 
 # the patch's own paths, in functional mode and then with the scan links
-set names [patch_cells]
+set names [patch_cells repaired_cells]
 set pins [get_pins -of_objects [get_cells $names]]
 set report $out/final.patch.txt
 report_checks -through $pins -path_delay max -corner SS -format full_clock_expanded -digits 1 > $report
