@@ -99,15 +99,25 @@ $(TOP_OUT)/final/cmb_top.png: $(TOP_OUT)/final/cmb_top.odb flow/top/picture.tcl
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
 	  > $(TOP_OUT)/picture.log 2>&1 || { tail -20 $(TOP_OUT)/picture.log; exit 1; }
 
-# hand-off views of the top, one corner per session
+# hand-off views of both revisions of the top, one corner per session, each written beside its log and copied
+# into the hand-off by the Makefile
 HANDOFF_OUT := build/handoff
+HANDOFF_VIEWS := build/handoff_check/views
 TOP_HANDOFF := $(HANDOFF_OUT)/cmb_top
-export HANDOFF_OUT
+ECO_OUT ?= build/cmb_top_eco
+ECO_HANDOFF := $(HANDOFF_OUT)/cmb_top_eco
+TOP_VIEW_SCRIPTS := flow/top/views.tcl flow/view_constraints.tcl flow/extraction.tcl $(TOP_SDC)
 
-$(TOP_HANDOFF)/cmb_top_%.lib: $(TOP_OUT)/final/cmb_top.odb $(VIEW_OUT)/cmb_part_%.lib flow/top/views.tcl flow/view_constraints.tcl flow/extraction.tcl $(TOP_SDC)
-	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_LIBS="$(subst _SS_,_$*_,$(LIBS_SS)) $(MACRO_LIB_TT)" HANDOFF_OUT=$(@D) \
-	  $(call layout_step,flow/top/views.tcl,$(@D)/views_$*.log)
+# $(call top_views,DATABASE_FOLDER,CORNER,FOLDER)
+top_views = mkdir -p $(3) && VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(2))" TOP_OUT=$(1) HANDOFF_OUT=$(3) \
+  $(call layout_step,flow/top/views.tcl,$(3)/views_$(2).log)
 
-$(TOP_HANDOFF)/cmb_top.lef: $(TOP_HANDOFF)/cmb_top_SS.lib
+$(HANDOFF_VIEWS)/cmb_top/cmb_top_%.lib: $(TOP_OUT)/final/cmb_top.odb $(VIEW_OUT)/cmb_part_%.lib $(TOP_VIEW_SCRIPTS)
+	$(call top_views,$(TOP_OUT),$*,$(@D))
 
+# the ECO revision's database is written with its GDS by the ECO's own final stage
+$(HANDOFF_VIEWS)/cmb_top_eco/cmb_top_%.lib: $(ECO_OUT)/final/cmb_top.gds $(VIEW_OUT)/cmb_part_%.lib $(TOP_VIEW_SCRIPTS)
+	$(call top_views,$(ECO_OUT),$*,$(@D))
+
+$(HANDOFF_VIEWS)/%.spef: $(HANDOFF_VIEWS)/%.lib ;
+$(HANDOFF_VIEWS)/%/cmb_top.lef: $(HANDOFF_VIEWS)/%/cmb_top_SS.lib ;
