@@ -128,18 +128,134 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 include tools/top.mk
 -include tools/checks.mk
 
-# Hand-off views of both levels: GDS, abstract, timing views at SS, TT and FF with their SPEF, netlist and the
-# constraints of both modes. The partition's come from its views, the top's from flow/top/views.tcl.
+# Hand-off views of both levels and of both revisions of the top: database with its DEF, GDS, abstract, timing
+# views at SS, TT and FF with their SPEF, netlist, and a plain SDC of each mode. The partition's views come from
+# its own view stage, the top's from flow/top/views.tcl, and the SDC from flow/handoff_sdc.tcl.
 PART_HANDOFF := $(HANDOFF_OUT)/cmb_part
-.PHONY: handoff
-handoff: part-final part-views $(foreach corner,SS TT FF,$(TOP_HANDOFF)/cmb_top_$(corner).lib) $(TOP_HANDOFF)/cmb_top.lef
-	mkdir -p $(PART_HANDOFF)
-	cp $(PART_OUT)/final/cmb_part.gds $(PART_OUT)/final/cmb_part.v $(VIEW_OUT)/cmb_part.lef $(PART_HANDOFF)/
-	for corner in SS TT FF; do cp $(VIEW_OUT)/cmb_part_$$corner.lib $(VIEW_OUT)/cmb_part_$$corner.spef $(PART_HANDOFF)/; done
-	cp constraints/cmb_part.func.sdc constraints/cmb_part.shift.sdc $(PART_HANDOFF)/
-	cp $(TOP_OUT)/final/cmb_top.gds $(TOP_OUT)/final/cmb_top.v constraints/cmb_top.func.sdc constraints/cmb_top.shift.sdc $(TOP_HANDOFF)/
-	rm -f $(TOP_HANDOFF)/cmb_top.views.sdc
-	ls -l $(PART_HANDOFF) $(TOP_HANDOFF)
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# $(call handoff_files,FOLDER,DESIGN) and $(call handoff_checks,FOLDER) list a level's hand-off and its SDC checks
+handoff_files = $(addprefix $(1)/$(2),.odb .def .gds .v .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+handoff_checks = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/$(notdir $(1)).$(mode).txt)
+
+# The ECO revision's part is built once the ECO's final stage has written its GDS. make handoff HANDOFF_ECO=
+# collects the base revision alone.
+HANDOFF_ECO = $(call handoff_files,$(ECO_HANDOFF),cmb_top) $(call handoff_checks,$(ECO_HANDOFF)) \
+  $(HANDOFF_CHECK)/cmb_top_eco.pins.txt
+
+.PHONY: handoff handoff-check handoff-cases pin-table pin-table-check pin-table-cases
+handoff handoff-check handoff-cases: THREADS = 4
+
+handoff: pin-table-check $(call handoff_files,$(PART_HANDOFF),cmb_part) $(call handoff_checks,$(PART_HANDOFF)) \
+  $(call handoff_files,$(TOP_HANDOFF),cmb_top) $(call handoff_checks,$(TOP_HANDOFF)) $(HANDOFF_ECO)
+	@cat $(filter %.txt,$^)
+	ls -l $(PART_HANDOFF) $(TOP_HANDOFF) $(if $(HANDOFF_ECO),$(ECO_HANDOFF))
+
+handoff-check: $(call handoff_checks,$(PART_HANDOFF)) $(call handoff_checks,$(TOP_HANDOFF)) $(filter %.txt,$(HANDOFF_ECO))
+	@cat $^
+
+# partition
+$(addprefix $(PART_HANDOFF)/cmb_part.,odb def v): $(PART_OUT)/final/cmb_part.odb
+	mkdir -p $(@D) && cp $(PART_OUT)/final/$(@F) $@
+$(PART_HANDOFF)/cmb_part.gds: $(PART_OUT)/final/cmb_part.gds
+	mkdir -p $(@D) && cp $< $@
+$(PART_HANDOFF)/cmb_part.lef: $(PART_LEF)
+	mkdir -p $(@D) && cp $< $@
+$(PART_HANDOFF)/cmb_part_%.lib: $(VIEW_OUT)/cmb_part_%.lib
+	mkdir -p $(@D) && cp $< $@
+$(PART_HANDOFF)/cmb_part_%.spef: $(VIEW_OUT)/cmb_part_%.lib
+	mkdir -p $(@D) && cp $(VIEW_OUT)/$(@F) $@
+
+# both revisions of the top
+$(addprefix $(TOP_HANDOFF)/cmb_top.,odb def v): $(TOP_OUT)/final/cmb_top.odb
+	mkdir -p $(@D) && cp $(TOP_OUT)/final/$(@F) $@
+$(TOP_HANDOFF)/cmb_top.gds: $(TOP_OUT)/final/cmb_top.gds
+	mkdir -p $(@D) && cp $< $@
+$(addprefix $(ECO_HANDOFF)/cmb_top.,odb def v gds): $(ECO_OUT)/final/cmb_top.gds
+	mkdir -p $(@D) && cp $(ECO_OUT)/final/$(@F) $@
+TOP_VIEW_FILES := cmb_top.lef $(foreach corner,$(HANDOFF_CORNERS),cmb_top_$(corner).lib cmb_top_$(corner).spef)
+$(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES)) $(addprefix $(ECO_HANDOFF)/,$(TOP_VIEW_FILES)): $(HANDOFF_OUT)/%: $(HANDOFF_VIEWS)/%
+	mkdir -p $(@D) && cp $< $@
+.SECONDARY: $(addprefix $(HANDOFF_VIEWS)/cmb_top/,$(TOP_VIEW_FILES)) $(addprefix $(HANDOFF_VIEWS)/cmb_top_eco/,$(TOP_VIEW_FILES))
+
+# The plain SDC of each mode is the committed one run as sign-off runs it on the final layout, with the clock
+# arrival procedures replaced by what they returned on the hand-off netlist and SPEF at all three corners.
+# A check then reads it in sta with nothing else, and its setup and hold slack must match those of the
+# committed SDC within 1 ps.
+HANDOFF_SESSION_INPUTS = $(1)/$(2).v $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef) flow/handoff_session.tcl
+handoff_session = HANDOFF_DESIGN=$(2) HANDOFF_NETLIST=$(1)/$(2).v HANDOFF_SPEF=$(1)/$(2)_SS.spef \
+  HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(4)"
+HANDOFF_OPENROAD = openroad -no_init -exit -threads $(THREADS)
+HANDOFF_STA = sta -no_init -exit
+
+# $(call handoff_plain_session,FOLDER,DESIGN,LIBS,SDC,LOG) reads a plain SDC, and a failed session fails its check
+handoff_plain_session = $(call handoff_session,$(1),$(2),$(3),) HANDOFF_PLAIN=1 HANDOFF_SDC=$(4) \
+  $(HANDOFF_STA) flow/handoff_timing.tcl > $(5) 2>&1 || echo "session error: exit status $$?" >> $(5)
+
+# $(call handoff_level,FOLDER,DESIGN,LIBS,LEFS,INPUTS), where INPUTS are the other hand-off files that it reads
+define handoff_level
+$(1)/$(2).%.sdc: constraints/$(2).%.sdc $(call HANDOFF_SESSION_INPUTS,$(1),$(2)) $(5) flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_session,$(1),$(2),$(3),$(4)) HANDOFF_SDC_SOURCE=$$< HANDOFF_SDC_TARGET=$$@ \
+	  $$(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_CHECK)/$(notdir $(1)).$$*.sdc.log 2>&1 || \
+	  { tail -5 $(HANDOFF_CHECK)/$(notdir $(1)).$$*.sdc.log; exit 1; }
+
+$(HANDOFF_CHECK)/$(notdir $(1)).%.txt: $(1)/$(2).%.sdc constraints/$(2).%.sdc $(call HANDOFF_SESSION_INPUTS,$(1),$(2)) $(5) \
+  flow/handoff_timing.tcl scripts/check_handoff_sdc
+	$(call handoff_session,$(1),$(2),$(3),$(4)) HANDOFF_SDC=constraints/$(2).$$*.sdc \
+	  $$(HANDOFF_OPENROAD) flow/handoff_timing.tcl > $$(basename $$@).committed.log 2>&1 || \
+	  { tail -5 $$(basename $$@).committed.log; exit 1; }
+	$$(call handoff_plain_session,$(1),$(2),$(3),$$<,$$(basename $$@).plain.log)
+	scripts/check_handoff_sdc --name "$(notdir $(1)) $$*" --sdc $$< --committed $$(basename $$@).committed.log \
+	  --plain $$(basename $$@).plain.log > $$@.new; status=$$$$?; cat $$@.new; test $$$$status -eq 0 && mv $$@.new $$@
+endef
+
+HANDOFF_TOP_LIBS := $(LIBS_SS) $(MACRO_LIB_TT) $(PART_HANDOFF)/cmb_part_SS.lib
+HANDOFF_TOP_LEFS := $(LEF_FILES) $(PART_HANDOFF)/cmb_part.lef
+HANDOFF_TOP_INPUTS := $(PART_HANDOFF)/cmb_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(PART_HANDOFF)/cmb_part_$(corner).lib)
+$(eval $(call handoff_level,$(PART_HANDOFF),cmb_part,$(LIBS_SS) $(MACRO_LIB_TT),$(LEF_FILES),))
+$(eval $(call handoff_level,$(TOP_HANDOFF),cmb_top,$(HANDOFF_TOP_LIBS),$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP_INPUTS)))
+$(eval $(call handoff_level,$(ECO_HANDOFF),cmb_top,$(HANDOFF_TOP_LIBS),$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP_INPUTS)))
+
+# A hand-off SDC that still sources the clock arrival procedures, and one whose clocks stay ideal, must each
+# fail the check.
+handoff-cases: $(HANDOFF_CHECK)/cmb_part.func.txt
+	mkdir -p $(HANDOFF_CHECK)/cases
+	for case in sources_helper ideal_clock; do sdc=$(HANDOFF_CHECK)/cases/$$case.sdc; log=$(HANDOFF_CHECK)/cases/$$case; \
+	  sed -f tests/cases/handoff_sdc_$$case.sed $(PART_HANDOFF)/cmb_part.func.sdc > $$sdc; \
+	  ! cmp -s $(PART_HANDOFF)/cmb_part.func.sdc $$sdc || exit 1; \
+	  $(call handoff_plain_session,$(PART_HANDOFF),cmb_part,$(LIBS_SS) $(MACRO_LIB_TT),$$sdc,$$log.plain.log); \
+	  ! scripts/check_handoff_sdc --name "case $$case" --sdc $$sdc --committed $(HANDOFF_CHECK)/cmb_part.func.committed.log \
+	    --plain $$log.plain.log > $$log.txt || exit 1; cat $$log.txt; done
+	grep -m1 'FAIL  hand-off SDC: read_sdc error: .* sources /opt/signoff/sdc.tcl' $(HANDOFF_CHECK)/cases/sources_helper.txt
+	grep -m1 'FAIL  setup' $(HANDOFF_CHECK)/cases/ideal_clock.txt
+
+# The pin tables of the integration notes are written from the placed DEF of each level, and the check fails
+# when the committed tables differ from fresh ones.
+PIN_TABLE_INPUTS := --top $(TOP_OUT)/final/cmb_top.def --part $(PART_OUT)/final/cmb_part.def
+pin-table:
+	scripts/pin_table $(PIN_TABLE_INPUTS) --write doc/integration.rst
+
+pin-table-check:
+	scripts/pin_table $(PIN_TABLE_INPUTS) --check doc/integration.rst
+
+# the ECO revision keeps the base revision's pins
+$(HANDOFF_CHECK)/cmb_top_eco.pins.txt: $(ECO_OUT)/final/cmb_top.gds doc/integration.rst scripts/pin_table
+	mkdir -p $(@D)
+	scripts/pin_table --top $(ECO_OUT)/final/cmb_top.def --part $(PART_OUT)/final/cmb_part.def --check doc/integration.rst \
+	  > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+pin-table-cases:
+	mkdir -p $(HANDOFF_CHECK)/cases
+	sed -f tests/cases/pin_table_moved_pin.sed $(TOP_OUT)/final/cmb_top.def > $(HANDOFF_CHECK)/cases/moved_pin.def
+	! cmp -s $(TOP_OUT)/final/cmb_top.def $(HANDOFF_CHECK)/cases/moved_pin.def
+	! scripts/pin_table --top $(HANDOFF_CHECK)/cases/moved_pin.def --part $(PART_OUT)/final/cmb_part.def \
+	  --check doc/integration.rst > $(HANDOFF_CHECK)/cases/moved_pin.txt
+	cat $(HANDOFF_CHECK)/cases/moved_pin.txt
+	grep -q '^PIN TABLE FAIL' $(HANDOFF_CHECK)/cases/moved_pin.txt
 
 # Sign-off rebuilds what is missing or out of date at every level, runs the command on each level and then the
 # project's own scripts. Only SIGNOFF PASS at every level counts, so an open verdict fails here too.
