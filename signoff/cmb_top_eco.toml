@@ -156,13 +156,13 @@ sources.VSS = [
   ["M9", 371.632, 134.6], ["M9", 371.632, 140.6], ["M9", 371.632, 146.6],
 ]
 
-# The ECO starts from the base revision's routed top. Its new flops join existing leaves of the tree.
+# The ECO starts from the base revision's routed top. The patch adds logic cells only, so the clock tree keeps
+# every sink.
 [frozen]
 start = "build/cmb_top/final/cmb_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_merge.eco_*"]
-reason = "netlist and logic are left out because the patch changes the merge's eligibility term and rewires pins of existing cells; base_layers is left out because the patch's cells are placed into the rows. The except pattern names the cells that the patch adds, whose flops are new sinks of the clock tree."
+reason = "netlist and logic are left out because the patch changes the merge's eligibility term and rewires pins of existing cells; base_layers is left out because the patch's cells are placed into the rows."
 
 # a pass of R rows takes R cycles
 [[goal]]
