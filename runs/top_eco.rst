@@ -110,4 +110,4 @@ The first builds stopped on their own checks, and each cause was mended in the s
 Not run
 -------
 
-The hold repair of the patch has not run, since no patch path has missed hold. Shift mode is timed inside the stage only as the functional constraints with ``scan_en`` free, and its own constraints only by sign-off. Equivalence, the RTL comparison, the testbench on the ECO netlist, structure, DRC, LVS, drop and the goals were not run on the ECO revision, nor was the synthesis of the patched RTL copy that sign-off's equivalence check reads. Timing here is at SS and FF on the stage's own extraction, and the partitions are timed by their views.
+No patch path has missed hold, so the hold repair ran only once, in a scratch copy of the repair step with the miss forced 100 ps deeper on a small inverter patch. It put two hold buffers on patch nets, moved no cell of the base, and left hold through the patch at +13.0 ps. Shift mode is timed inside the stage only as the functional constraints with ``scan_en`` free, and its own constraints only by sign-off. Equivalence, the RTL comparison, the testbench on the ECO netlist, structure, DRC, LVS, drop and the goals were not run on the ECO revision, nor was the synthesis of the patched RTL copy that sign-off's equivalence check reads. Timing here is at SS and FF on the stage's own extraction, and the partitions are timed by their views.
