@@ -128,6 +128,14 @@ part-cases: $(PART_NETLIST) $(PART_OUT)/detail_place.odb
 include tools/top.mk
 -include tools/checks.mk
 
+# ECO revision: patched copies of the RTL and testbench, the patch netlist and its layout stage
+-include eco/eco.mk
+include eco/bench.mk
+include eco/layout.mk
+
+# picture of the top's own cells
+include flow/top/picture.mk
+
 # Hand-off views of both levels and of both revisions of the top: database with its DEF, GDS, abstract, timing
 # views at SS, TT and FF with their SPEF, netlist, and a plain SDC of each mode. The partition's views come from
 # its own view stage, the top's from flow/top/views.tcl, and the SDC from flow/handoff_sdc.tcl.
