@@ -78,6 +78,14 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 0
      - 40.176 x 137.7 um, 5,532 um2
+   * - `part-9 <bus_ranges.rst>`_
+     - GDS and sign-off (pass)
+     - +47.4 ps (sign-off, SS)
+     - 0
+     - +6.7 ps (sign-off, FF)
+     - 0
+     - 0
+     - 40.176 x 137.7 um, 5,532 um2
    * - `top-1 <top_first_place.rst>`_
      - detailed placement
      - +44.5 / +35.2 ps
@@ -142,6 +150,14 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `top-9 <bus_ranges.rst>`_
+     - GDS and sign-off (every check but record, which follows the new figures)
+     - +64.3 ps (sign-off, SS)
+     - 0
+     - +11.4 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -152,3 +168,5 @@ The top's runs place the eight partitions as hardened blocks by their placed vie
 Runs part-8 and top-8 are the layouts of the frozen RTL at the fixed outline, and top-7 that of the RTL before the last change. Their whole sign-off runs are recorded in `signoff.rst <signoff.rst>`_, and their figures are in ``signoff.csv``, which the sign-off command writes with ``--record``.
 
 Run top-6 is timed on extracted wires with both clock trees built. Its first whole sign-off run is recorded in `top_signoff.rst <top_signoff.rst>`_. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.
+
+Runs part-9 and top-9 are the layouts of the RTL after its registers were declared from bit 0 (`bus_ranges.rst <bus_ranges.rst>`_), with every script unchanged. How the merge loop closed, run by run and against the plain loser tree in scratch builds, is in `merge_loop.rst <merge_loop.rst>`_, and the plain loser tree's port trace is compared with the committed one in `merge_trace_reference.rst <merge_trace_reference.rst>`_. The ECO revision's layout stage on the routed top is recorded in `top_eco.rst <top_eco.rst>`_.
