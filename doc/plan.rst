@@ -472,7 +472,7 @@ Static IR drop is shared out between the levels: 0.5 % inside a partition and 2.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``43e953a``, the last change under ``rtl/``. The first full pass asked for one change before the freeze, found while the partition's surviving mutants were examined: the input stage took a beat offered in cycle 1 after a core reset, while the partitions were still in reset (see Core reset). The partition's RTL is unchanged since run part-8, and the top was built again on the frozen RTL as run top-8. From then on the die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+The RTL was frozen at commit ``43e953a``. The first full pass asked for one change before the freeze, found while the partition's surviving mutants were examined: the input stage took a beat offered in cycle 1 after a core reset, while the partitions were still in reset (see Core reset). After the freeze, commit ``99fc3ba`` declared two partition registers (``element_q`` and the level adders' ``big_significand_q``) from bit 0, because the sign-off RTL comparison numbers every bus from 0 and paired their bits wrongly. That change alters no function: the placed netlist of the new RTL was proved equal to the RTL of ``43e953a``, and the port trace still matches. The RTL freeze therefore stands at ``99fc3ba``, the last change under ``rtl/``, and the layouts of both levels were built again on it as runs part-9 and top-9. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------
