@@ -119,5 +119,4 @@ $(HANDOFF_VIEWS)/cmb_top/cmb_top_%.lib: $(TOP_OUT)/final/cmb_top.odb $(VIEW_OUT)
 $(HANDOFF_VIEWS)/cmb_top_eco/cmb_top_%.lib: $(ECO_OUT)/final/cmb_top.gds $(VIEW_OUT)/cmb_part_%.lib $(TOP_VIEW_SCRIPTS)
 	$(call top_views,$(ECO_OUT),$*,$(@D))
 
-$(HANDOFF_VIEWS)/%.spef: $(HANDOFF_VIEWS)/%.lib ;
 $(HANDOFF_VIEWS)/%/cmb_top.lef: $(HANDOFF_VIEWS)/%/cmb_top_SS.lib ;
