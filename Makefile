@@ -184,10 +184,13 @@ $(TOP_HANDOFF)/cmb_top.gds: $(TOP_OUT)/final/cmb_top.gds
 	mkdir -p $(@D) && cp $< $@
 $(addprefix $(ECO_HANDOFF)/cmb_top.,odb def v gds): $(ECO_OUT)/final/cmb_top.gds
 	mkdir -p $(@D) && cp $(ECO_OUT)/final/$(@F) $@
-TOP_VIEW_FILES := cmb_top.lef $(foreach corner,$(HANDOFF_CORNERS),cmb_top_$(corner).lib cmb_top_$(corner).spef)
-$(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES)) $(addprefix $(ECO_HANDOFF)/,$(TOP_VIEW_FILES)): $(HANDOFF_OUT)/%: $(HANDOFF_VIEWS)/%
+TOP_VIEW_FILES := cmb_top.lef $(foreach corner,$(HANDOFF_CORNERS),cmb_top_$(corner).lib)
+TOP_SPEF_FILES := $(foreach corner,$(HANDOFF_CORNERS),cmb_top_$(corner).spef)
+$(foreach folder,$(TOP_HANDOFF) $(ECO_HANDOFF),$(addprefix $(folder)/,$(TOP_VIEW_FILES))): $(HANDOFF_OUT)/%: $(HANDOFF_VIEWS)/%
 	mkdir -p $(@D) && cp $< $@
-.SECONDARY: $(addprefix $(HANDOFF_VIEWS)/cmb_top/,$(TOP_VIEW_FILES)) $(addprefix $(HANDOFF_VIEWS)/cmb_top_eco/,$(TOP_VIEW_FILES))
+$(foreach folder,$(TOP_HANDOFF) $(ECO_HANDOFF),$(addprefix $(folder)/,$(TOP_SPEF_FILES))): $(HANDOFF_OUT)/%.spef: $(HANDOFF_VIEWS)/%.lib
+	mkdir -p $(@D) && cp $(HANDOFF_VIEWS)/$*.spef $@
+.SECONDARY: $(foreach revision,cmb_top cmb_top_eco,$(addprefix $(HANDOFF_VIEWS)/$(revision)/,$(TOP_VIEW_FILES)))
 
 # The plain SDC of each mode is the committed one run as sign-off runs it on the final layout, with the clock
 # arrival procedures replaced by what they returned on the hand-off netlist and SPEF at all three corners.
@@ -244,10 +247,10 @@ handoff-cases: $(HANDOFF_CHECK)/cmb_part.func.txt
 # The pin tables of the integration notes are written from the placed DEF of each level, and the check fails
 # when the committed tables differ from fresh ones.
 PIN_TABLE_INPUTS := --top $(TOP_OUT)/final/cmb_top.def --part $(PART_OUT)/final/cmb_part.def
-pin-table:
+pin-table: $(TOP_OUT)/final/cmb_top.odb $(PART_OUT)/final/cmb_part.odb
 	scripts/pin_table $(PIN_TABLE_INPUTS) --write doc/integration.rst
 
-pin-table-check:
+pin-table-check: $(TOP_OUT)/final/cmb_top.odb $(PART_OUT)/final/cmb_part.odb
 	scripts/pin_table $(PIN_TABLE_INPUTS) --check doc/integration.rst
 
 # the ECO revision keeps the base revision's pins
@@ -256,7 +259,7 @@ $(HANDOFF_CHECK)/cmb_top_eco.pins.txt: $(ECO_OUT)/final/cmb_top.gds doc/integrat
 	scripts/pin_table --top $(ECO_OUT)/final/cmb_top.def --part $(PART_OUT)/final/cmb_part.def --check doc/integration.rst \
 	  > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
-pin-table-cases:
+pin-table-cases: $(TOP_OUT)/final/cmb_top.odb $(PART_OUT)/final/cmb_part.odb
 	mkdir -p $(HANDOFF_CHECK)/cases
 	sed -f tests/cases/pin_table_moved_pin.sed $(TOP_OUT)/final/cmb_top.def > $(HANDOFF_CHECK)/cases/moved_pin.def
 	! cmp -s $(TOP_OUT)/final/cmb_top.def $(HANDOFF_CHECK)/cases/moved_pin.def
