@@ -543,35 +543,38 @@ The kit's register file has a typical view only. Its delays at SS and FF are the
 Figures
 -------
 
-The figures come from partition run part-8 and top run top-8 and their sign-off runs, and will change when the levels are rebuilt.
+The figures come from partition run part-9 and top run top-9, the layouts in the hand-off, and their sign-off runs. Flat timing across the boundary has not been repeated on them, and its figures are those of part-8 and top-8. All of them will change when a level is rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``cmb_part`` (part-8)
-     - ``cmb_top`` (top-8)
+     - ``cmb_part`` (part-9)
+     - ``cmb_top`` (top-9)
+   * - sign-off verdict
+     - pass
+     - every check passed but the record of figures, which follows the new layout
    * - setup, functional mode, SS
-     - +47.3 ps (estimate)
-     - +95.8 ps (estimate)
+     - +47.4 ps (estimate)
+     - +64.3 ps (estimate)
    * - hold, FF
-     - +7.9 ps (estimate)
-     - +10.0 ps (estimate)
+     - +6.7 ps (estimate)
+     - +11.4 ps (estimate)
    * - setup, scan shift, SS
-     - met
-     - +276.1 ps
-   * - flat timing across the partition boundary
+     - +5,448.6 ps
+     - +232.8 ps
+   * - mean clock arrival at the registers, SS
+     - 153.7 ps
+     - 446.7 ps
+   * - power on the sustained workload
+     - 15.45 mW (estimate)
+     - 128.18 mW, partitions included (estimate)
+   * - static IR drop, VDD and VSS
+     - 0.27 %, 0.29 % (estimate)
+     - 1.33 %, 1.81 % (estimate)
+   * - flat timing across the partition boundary (part-8 and top-8)
      - setup +177.2 ps at SS, hold +37.5 ps at FF
      - (both levels together)
-   * - mean clock arrival at the registers, SS
-     - 147.3 ps
-     - 445.3 ps
-   * - power on the sustained workload
-     - 15.48 mW (estimate)
-     - 128.50 mW, partitions included (estimate)
-   * - static IR drop
-     - 0.26 % (estimate)
-     - 1.33 % VDD, 1.27 % VSS (estimate)
 
 Revisions
 ---------
