@@ -579,7 +579,7 @@ The figures come from partition run part-9 and top run top-9, the layouts in the
 Revisions
 ---------
 
-The base revision is built from the RTL in ``rtl/``. The ECO revision changes only the eligibility term of the merge at the top, so that a stream's pass ends with the pop of its ``row_end`` row and a pass of ``R`` rows takes ``R`` cycles instead of one more for every active expert. The partitions are untouched. At the top the clock tree is frozen, at most 250 cells are added or moved, and the new flip-flops join existing clock leaves and scan chains. The constraints are those of the base revision, and the ECO revision has a database, views and hand-off SDC of its own. ``make handoff`` checks its pins against the tables above.
+The base revision is built from the RTL in ``rtl/``. The ECO revision changes only the eligibility term of the merge at the top and the pass-end bookkeeping that follows from it, so that a stream's pass ends with the pop of its ``row_end`` row and a pass of ``R`` rows takes ``R`` cycles instead of one more for every active expert. The partitions are untouched. At the top the clock tree is frozen and at most 250 cells are added or moved. The constraints are those of the base revision, and the ECO revision has a database, views and hand-off SDC of its own. ``make handoff`` checks its pins against the tables above.
 
 At the ports the port list is the same. A pass ends in the cycle of its last pop, so the first row of the next pass can pop in the following cycle and sum beats of consecutive passes can leave back to back. A pass no longer ends while ``sum_ready`` holds the merge. ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision. The specification's section ECO revision and the interface's section of the same name give the rules.
 
