@@ -428,7 +428,7 @@ The plan estimated 3,200 to 3,350 um2 of cells for a partition of 22,000 cells. 
 Pins
 ~~~~
 
-The south edge carries 1,072 signal pins: 512 ``row_data``, 512 ``sum_data`` and 48 of sideband, throttle and credits at the west end. Each partition's 128 data pins share its 40.2 um, a pitch of about 0.31 um, which fits the M4 and M5 track pitch of ASAP7 (0.048 to 0.064 um) with room for every pin on one layer.
+The south edge carries 1,080 signal pins: 512 ``row_data``, 512 ``sum_data`` and 56 at the west end (33 of row sideband, ``sum_valid``, ``sum_ready``, 12 of ``sum_token``, ``sum_end`` and 8 credits). Each partition's 128 data pins share its 40.2 um, a pitch of about 0.31 um, which fits the M4 and M5 track pitch of ASAP7 (0.048 to 0.064 um) with room for every pin on one layer.
 
 Port budgets
 ~~~~~~~~~~~~
