@@ -59,8 +59,8 @@ Floorplan targets
 
    * - Figure
      - Limit
-   * - placed cells, eight partitions and the top
-     - about 190,000, printed with its ratio to that figure and never failed
+   * - placed cells, each partition, the top, and both levels with eight partitions
+     - within 10 % of the planned 16,400, 18,600 and 150,000 (specification, Levels and sizes)
    * - SLVT share of cells, each level
      - at most 32 %
    * - partition utilization, cells, taps and macros over the rows
@@ -74,7 +74,7 @@ Floorplan targets
    * - pin edges and south order, partition
      - ``row_valid``, then ``row_data`` and ``sum_data`` ascending on the south edge, all other pins north
 
-Cells are counted without fill, tap and decap cells and without macros. The utilization band is the target of 53 % with two points either side. The outline is set before the clock tree and hold repair, and the trial of those steps came out 1.9 points from the estimate that sized it, so a routed figure within that distance still matches the sizing.
+Cells are counted without fill, tap and decap cells and without macros. The requirements' first estimate of about 190,000 cells is not a limit here, because the specification's plan replaced it with the size that the first full pass measured at full function. The utilization band is the target of 53 % with two points either side. The outline is set before the clock tree and hold repair, and the trial of those steps came out 1.9 points from the estimate that sized it, so a routed figure within that distance still matches the sizing.
 
 Not covered: the order of the sideband pins among themselves, which the network interface sets, and the pin layers, which the floorplan check holds in CI.
 
