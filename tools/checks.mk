@@ -119,8 +119,10 @@ check-targets-cases:
 # since an older file names nets that the database may no longer have: sign-off's first, else the final
 # stage's own extraction. Otherwise both corners read wires estimated from the placement of the last stage.
 FLAT_OUT := $(CHECK_OUT)/flat
+SIGNOFF_RUN_cmb_part ?= build/signoff/cmb_part
+SIGNOFF_RUN_cmb_top ?= build/signoff/cmb_top
 flat_source = $(if $(wildcard $(1)/final/$(2).odb),$(shell f=$(1)/final/$(2).odb; \
-  s=build/signoff/$(2)/parasitics; if [ $$s/SS.spef -nt $$f -a $$s/FF.spef -nt $$f ]; then echo extracted; \
+  s=$(SIGNOFF_RUN_$(2))/parasitics; if [ $$s/SS.spef -nt $$f -a $$s/FF.spef -nt $$f ]; then echo extracted; \
   elif [ $(1)/final.spef -nt $$f ]; then echo extracted by the flow; fi),)
 
 # $(call flat_level,FOLDER,DESIGN)
@@ -129,7 +131,7 @@ define flat_level
 	FLAT_OUT=$(FLAT_OUT) FLAT_LEVEL=$(2) FLAT_LEVEL_DB=$(call latest_stage,$(1),$(2),odb) VIEW_OUT=$(VIEW_OUT) \
 	  $(LAYOUT) -log $(FLAT_OUT)/$(2).log flow/flat_timing.tcl > /dev/null || { tail -20 $(FLAT_OUT)/$(2).log; exit 1; }
 	if [ "$(call flat_source,$(1),$(2))" = extracted ]; then cp $(1)/final/$(2).v $(FLAT_OUT)/$(2).v; \
-	  for corner in SS FF; do cp build/signoff/$(2)/parasitics/$$corner.spef $(FLAT_OUT)/$(2).$$corner.spef; done; \
+	  for corner in SS FF; do cp $(SIGNOFF_RUN_$(2))/parasitics/$$corner.spef $(FLAT_OUT)/$(2).$$corner.spef; done; \
 	elif [ "$(call flat_source,$(1),$(2))" = "extracted by the flow" ]; then cp $(1)/final/$(2).v $(FLAT_OUT)/$(2).v; \
 	  for corner in SS FF; do cp $(1)/final.spef $(FLAT_OUT)/$(2).$$corner.spef; done; \
 	else for corner in SS FF; do cp $(FLAT_OUT)/$(2).estimated.spef $(FLAT_OUT)/$(2).$$corner.spef; done; fi
