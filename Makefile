@@ -280,10 +280,17 @@ TOP_SIGNOFF_CORES ?= 12
 signoff_level = signoff run signoff/$(1).toml --record -j $(2) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
   tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
 
+# The ECO revision is judged as a level of its own, and the project's scripts run on both revisions of the top,
+# the ECO's with its own chains and its own sign-off parasitics.
+ECO_SCRIPTS = TOP_OUT=$(ECO_OUT) CHECK_OUT=build/checks_eco SIGNOFF_RUN_cmb_top=$(SIGNOFF_OUT)/cmb_top_eco
+
 .PHONY: signoff
 signoff:
-	$(MAKE) part-final part-views top-final
+	$(MAKE) part-final part-views top-final top-eco-final
 	mkdir -p $(SIGNOFF_OUT)
 	@failed=""; $(call signoff_level,cmb_part,$(PART_SIGNOFF_CORES)); $(call signoff_level,cmb_top,$(TOP_SIGNOFF_CORES)); \
+	$(call signoff_level,cmb_top_eco,$(TOP_SIGNOFF_CORES)); \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
+	$(MAKE) --no-print-directory signoff-scripts $(ECO_SCRIPTS) || failed="$$failed eco-scripts"; \
+	$(MAKE) --no-print-directory top-eco-cells || failed="$$failed eco-cells"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off at every level"
