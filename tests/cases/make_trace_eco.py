@@ -92,6 +92,7 @@ def main():
     SCRATCH.mkdir(parents=True, exist_ok=True)
     if TREE.exists():
         git("worktree", "remove", "--force", str(TREE))
+    git("worktree", "prune")
     git("worktree", "add", "--detach", str(TREE), SETTLED)
     merge = TREE / "rtl" / "top" / "cmb_merge.sv"
     merge.write_text(git("show", f"{PLAIN_MERGE}:rtl/top/cmb_merge.sv") + "\n")
