@@ -17,9 +17,9 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "cmb_tb",
-    "files": ["tests/bench/cmb_tb_pkg.sv", "tests/bench/cmb_tb.sv"],
+    "files": ["build/eco/src/tests/bench/cmb_tb_pkg.sv", "build/eco/src/tests/bench/cmb_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/fp_segments.hex", "tests/cases/workload_trace.hex"],
+    "data": ["tests/cases/fp_segments.hex", "tests/cases/workload_trace_eco.hex"],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
