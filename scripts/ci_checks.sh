@@ -34,6 +34,9 @@ check bench signoff run signoff/cmb_top.toml --only lock,design,bench --out buil
 check mutants signoff run signoff/cmb_top.toml --only mutants --out build/signoff_ci/mutants
 check coverage signoff run signoff/cmb_top.toml --only coverage --out build/signoff_ci/coverage
 
+# the ECO revision's testbench on the patched copies of the RTL and the testbench
+check eco_bench bash -c "make eco-rtl eco-bench-src && signoff run signoff/cmb_top_eco.toml --only lock,design,bench --out build/signoff_ci/eco_bench"
+
 # partition through global placement, its equivalence and floorplan targets
 check part_place make part-gpl
 check part_equivalence make part-equivalence
