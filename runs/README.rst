@@ -169,4 +169,4 @@ Runs part-8 and top-8 are the layouts of the frozen RTL at the fixed outline, an
 
 Run top-6 is timed on extracted wires with both clock trees built. Its first whole sign-off run is recorded in `top_signoff.rst <top_signoff.rst>`_. Its picture after routing (``make top-final-picture``) is `cmb_top_final.png <cmb_top_final.png>`_, with the partitions and the M9 straps.
 
-Runs part-9 and top-9 are the layouts of the RTL after its registers were declared from bit 0 (`bus_ranges.rst <bus_ranges.rst>`_), with every script unchanged. How the merge loop closed, run by run and against the plain loser tree in scratch builds, is in `merge_loop.rst <merge_loop.rst>`_, and the plain loser tree's port trace is compared with the committed one in `merge_trace_reference.rst <merge_trace_reference.rst>`_. The ECO revision's layout stage on the routed top is recorded in `top_eco.rst <top_eco.rst>`_.
+Runs part-9 and top-9 are the layouts of the RTL after its registers were declared from bit 0 (`bus_ranges.rst <bus_ranges.rst>`_), with every script unchanged. How the merge loop closed, run by run and against the plain loser tree in scratch builds, is in `merge_loop.rst <merge_loop.rst>`_, and the plain loser tree's port trace is compared with the committed one in `merge_trace_reference.rst <merge_trace_reference.rst>`_. The ECO revision's layout stage on the routed top is recorded in `top_eco.rst <top_eco.rst>`_. Further DRC draws on both levels are recorded in `drc_windows.rst <drc_windows.rst>`_.
