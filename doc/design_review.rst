@@ -54,7 +54,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - Partitions of about 43 x 148 um and a die of about 404 x 162 um, set from a placement with scan flip-flops and hold repair.
      - partition placement run in runs/, the floorplan check in CI
-     - passed: 53.1 % in the routed partition of run part-8, at 40.176 x 137.7 um set from the measured area so that the die is 2.5:1
+     - passed: 52.5 % in the routed partition of run part-9 (53.1 % in part-8), at 40.176 x 137.7 um set from the measured area so that the die is 2.5:1
    * - R8
      - The port registers of one interface sit at both levels. With the top balanced to the partitions' clock pins, ``sum_data`` launches about 200 ps after ``sum_valid``.
      - medium
