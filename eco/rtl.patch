@@ -55,7 +55,7 @@
          end
        end
      end
-@@ -219,60 +212,42 @@
+@@ -219,99 +212,35 @@
    logic [2:0] top_index;
    logic [EXPERTS-1:0] top;
    logic pop_row;
@@ -113,23 +113,19 @@
  
 -  // Each field of a key is built apart. A stream in the marker state is always
 -  // the retiring winner at a pass end, so the token never waits for pass_end.
-+  // Each field of a key is built apart. The token is the next head's, which
-+  // only matters while the stream holds a row.
-+  // At a pass end every stream is taken as present. An empty one then holds the
-+  // merge back until its first row, and the write of that row rebuilds the tree.
-   logic [EXPERTS-1:0] active_stay;
-   logic [EXPERTS-1:0] active_after;
-   logic [EXPERTS-1:0] active_next;
+-  logic [EXPERTS-1:0] active_stay;
+-  logic [EXPERTS-1:0] active_after;
+-  logic [EXPERTS-1:0] active_next;
 -  logic [EXPERTS-1:0] retired;
-   logic [EXPERTS-1:0] present_next;
-   logic [EXPERTS-1:0][KEY_W-1:0] leaf_next;
- 
-@@ -280,31 +255,18 @@
-     active_stay = (now_mask_valid && !pop_row) ? now_mask : active;
-     active_after = end_mask_valid ? end_mask : active;
-     active_next = pass_end ? active_after : active_stay;
+-  logic [EXPERTS-1:0] present_next;
+-  logic [EXPERTS-1:0][KEY_W-1:0] leaf_next;
+-
+-  always_comb begin
+-    active_stay = (now_mask_valid && !pop_row) ? now_mask : active;
+-    active_after = end_mask_valid ? end_mask : active;
+-    active_next = pass_end ? active_after : active_stay;
 -    retired = top & {EXPERTS{retire}};
-     for (int e = 0; e < EXPERTS; e++) begin
+-    for (int e = 0; e < EXPERTS; e++) begin
 -      if (pop[e]) begin
 -        leaf_next[e][TOKEN_W-1:0] = popped_token[e];
 -      end else if (state[e] == MARKER && !retired[e]) begin
@@ -137,12 +133,9 @@
 -      end else begin
 -        leaf_next[e][TOKEN_W-1:0] = rows_token[e];
 -      end
-+      leaf_next[e][TOKEN_W-1:0] = pop[e] ? head_popped[e][TOKEN_W:1] : head_kept[e][TOKEN_W:1];
-+      leaf_next[e][MARK] = 1'b0;
- 
+-
 -      if (pop[e]) begin
-+      if (pass_end) begin
-         leaf_next[e][NEXT_PASS] = 1'b0;
+-        leaf_next[e][NEXT_PASS] = 1'b0;
 -        leaf_next[e][MARK] = head_end[e];
 -        present_next[e] = popped_present[e];
 -      end else if (pass_end) begin
@@ -152,21 +145,58 @@
 -      end else if (retired[e]) begin
 -        leaf_next[e][NEXT_PASS] = 1'b1;
 -        leaf_next[e][MARK] = !rows_present[e];
-         present_next[e] = 1'b1;
-+      end else if (pop[e]) begin
-+        leaf_next[e][NEXT_PASS] = head_end[e];
-+        present_next[e] = popped_present[e];
-       end else begin
-         leaf_next[e][NEXT_PASS] = state[e] == DONE;
+-        present_next[e] = 1'b1;
+-      end else begin
+-        leaf_next[e][NEXT_PASS] = state[e] == DONE;
 -        leaf_next[e][MARK] = state[e] == MARKER || (state[e] == DONE && !rows_present[e]);
-         present_next[e] = steady_present[e];
-       end
- 
-@@ -339,22 +301,16 @@
+-        present_next[e] = steady_present[e];
+-      end
+-
+-      leaf_next[e][KEY_W-1] = !(active_next[e] && present_next[e]);
+-    end
+-  end
+-
+   // head and next shadow the two oldest entries of the key store
+   logic [EXPERTS-1:0][TOKEN_W:0] head_popped;
+   logic [EXPERTS-1:0][TOKEN_W:0] head_kept;
+@@ -339,22 +268,49 @@
      end
    end
  
 -  // rebuild the tree after any change away from the winner's leaf, and after every mask load
++  // Each field of a key is built apart. The token is the next head's, which
++  // only matters while the stream holds a row.
++  // At a pass end every stream is taken as present. An empty one then holds the
++  // merge back until its first row, and the write of that row rebuilds the tree.
++  logic [EXPERTS-1:0] active_stay;
++  logic [EXPERTS-1:0] active_after;
++  logic [EXPERTS-1:0] active_next;
++  logic [EXPERTS-1:0] present_next;
++  logic [EXPERTS-1:0][KEY_W-1:0] leaf_next;
++
++  always_comb begin
++    active_stay = (now_mask_valid && !pop_row) ? now_mask : active;
++    active_after = end_mask_valid ? end_mask : active;
++    active_next = pass_end ? active_after : active_stay;
++    for (int e = 0; e < EXPERTS; e++) begin
++      leaf_next[e][TOKEN_W-1:0] = pop[e] ? head_popped[e][TOKEN_W:1] : head_kept[e][TOKEN_W:1];
++      leaf_next[e][MARK] = 1'b0;
++
++      if (pass_end) begin
++        leaf_next[e][NEXT_PASS] = 1'b0;
++        present_next[e] = 1'b1;
++      end else if (pop[e]) begin
++        leaf_next[e][NEXT_PASS] = head_end[e];
++        present_next[e] = popped_present[e];
++      end else begin
++        leaf_next[e][NEXT_PASS] = state[e] == DONE;
++        present_next[e] = steady_present[e];
++      end
++
++      leaf_next[e][KEY_W-1] = !(active_next[e] && present_next[e]);
++    end
++  end
++
 +  // Rebuild the tree after any change away from the winner's leaf, after every
 +  // mask load and after every pass end, where every done key changes at once.
    logic empty_write;
