@@ -1,4 +1,6 @@
 # ECO revision: the RTL patch on a copy of rtl/, the gate-level patch of the base's routed top and its proof
+include tools/eco.mk
+
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_DIR := $(ECO_SRC)/rtl
@@ -18,3 +20,40 @@ $(ECO_RTL_STAMP): eco/rtl.patch $(BASE_RTL_FILES)
 	touch $@
 
 $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(BASE_RTL_FILES)): $(ECO_RTL_STAMP) ;
+
+# The gate-level patch is a module of its own whose ports join nets at register pins of the routed top, as
+# eco/connections.tsv lists them. Its cells are counted in the synthesis report.
+ECO_FINAL ?= $(TOP_OUT)/final
+ECO_PATCH_DIR := $(ECO_BUILD)/patch
+ECO_PATCH := $(ECO_PATCH_DIR)/cmb_eco_patch.v
+ECO_NETLIST := $(ECO_BUILD)/netlist/cmb_top.v
+
+$(ECO_PATCH) $(ECO_NETLIST) eco-proof eco-proof-cases: THREADS = 4
+
+eco-patch: $(ECO_PATCH)
+$(ECO_PATCH): eco/cmb_eco_patch.sv tools/eco.mk
+	mkdir -p $(@D)
+	$(call eco_patch_synthesis,eco/cmb_eco_patch.sv,$(@D))
+	grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(@D)/cells.txt
+
+# the table is written from the register names of a routed top, and only when asked
+.PHONY: eco-connections
+eco-connections: $(ECO_FINAL)/cmb_top.v
+	python3 eco/connections.py $< -o eco/connections.tsv
+
+eco-netlist: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patch_netlist.py
+	mkdir -p $(@D)
+	python3 eco/patch_netlist.py --netlist $< --patch $(ECO_PATCH) --connections eco/connections.tsv -o $@
+
+eco-proof: $(ECO_NETLIST) $(ECO_RTL_STAMP)
+	$(call eco_equivalence,$(realpath $(ECO_BUILD))/proof,$(ECO_NETLIST),$(ECO_TOP_RTL),0)
+
+# A table with two key token bits swapped must be found different, not merely left unproved.
+eco-proof-cases: $(ECO_NETLIST) $(ECO_RTL_STAMP)
+	mkdir -p $(ECO_BUILD)/cases
+	sed -f tests/cases/eco_swapped_tokens.sed eco/connections.tsv > $(ECO_BUILD)/cases/swapped_tokens.tsv
+	! cmp -s eco/connections.tsv $(ECO_BUILD)/cases/swapped_tokens.tsv
+	python3 eco/patch_netlist.py --netlist $(ECO_FINAL)/cmb_top.v --patch $(ECO_PATCH) \
+	  --connections $(ECO_BUILD)/cases/swapped_tokens.tsv -o $(ECO_BUILD)/cases/swapped_tokens.v
+	$(call eco_equivalence,$(realpath $(ECO_BUILD))/cases/proof,$(ECO_BUILD)/cases/swapped_tokens.v,$(ECO_TOP_RTL),1)
