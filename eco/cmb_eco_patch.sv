@@ -1,58 +1,27 @@
 module cmb_eco_patch (
-  // pop command
-  input  logic        pop_valid_base,
-  input  logic        pop_last_base,
-
-  // merge
-  input  logic [7:0]  state_done_base,
-  input  logic [7:0]  state_marker_base,
-  output logic [7:0]  state_done_d,
-  output logic [7:0]  state_marker_d,
-  input  logic [7:0]  next_pass_base,
-  output logic [7:0]  next_pass_d,
-  output logic [7:0]  marker_d,
-  input  logic [7:0]  lose_base,
-  output logic [7:0]  lose_d,
-  input  logic [95:0] head_token_base,
-  output logic [95:0] token_d,
-  input  logic        rebuild_base,
-  output logic        rebuild_d,
-  input  logic [7:0]  active_base,
+  // pass end
+  input  logic [7:0]  pop,
   input  logic [7:0]  active_n,
-  output logic [7:0]  active_d,
+  input  logic [7:0]  finished,
+  input  logic [7:0]  head_end_n,
+  output logic        pass_end,
+  output logic [2:0]  pass_end_n,
 
-  // register request
-  input  logic        request_seen_n,
-  input  logic        acknowledge_n,
-  input  logic        request_write_n,
-  input  logic [2:0]  request_index_n,
-  input  logic [7:0]  write_mask_n,
-  input  logic [15:0] write_pass_n,
+  // stream states and popped keys
+  input  logic [7:0]  state_marker_base,
+  input  logic [7:0]  state_done_base,
+  output logic [7:0]  state_marker_d,
+  output logic [7:0]  state_done_d,
+  input  logic [20:0] popped_select_base,
+  output logic [20:0] popped_select_d,
+  input  logic        rebuild_pass_end,
+  output logic        rebuild_other,
 
-  // passes and masks
-  input  logic [15:0] pass_base,
-  output logic [15:0] pass_d,
-  input  logic [15:0] pass_after_base,
-  input  logic [15:0] pass_after_n,
-  output logic [15:0] pass_after_d,
-  input  logic        between_base,
-  output logic        between_d,
-  input  logic [15:0] rows_current_base,
-  output logic [15:0] rows_current_d,
-  input  logic [15:0] rows_last_base,
-  output logic [15:0] rows_last_d,
-  input  logic        pending_base,
-  input  logic        pending_n,
-  output logic        pending_d,
-  input  logic [7:0]  pending_mask_base,
-  input  logic [7:0]  pending_mask_n,
-  output logic [7:0]  pending_mask_d,
-  input  logic [15:0] pending_pass_base,
-  input  logic [15:0] pending_pass_n,
-  output logic [15:0] pending_pass_d,
-  input  logic        mask_late_base,
-  input  logic        mask_late_n,
-  output logic        mask_late_d,
+  // rows of the pass that ends
+  input  logic [6:0]  rows_sum_base,
+  input  logic [8:0]  rows_carry_n,
+  input  logic [13:1] rows_current_n,
+  output logic [15:0] rows_last_count,
 
   // register port read data
   input  logic        busy_n,
@@ -60,87 +29,114 @@ module cmb_eco_patch (
   output logic [1:0]  read_data_d
 );
 
-  // The base revision's pass end can no longer occur, so each input named
-  // _base carries the next state of a cycle in which no pass ends. The pass
-  // now ends with its last pop, and in that cycle pass_after_base holds the
-  // pass that then starts.
-  logic last_pop;
+  // last_row of the merge: the head has row_end and no other active stream is in the rows state
+  logic [7:0] in_rows;
+  logic [3:0] pair_clear;
+  logic [3:0] other_rows;
+  logic [7:0] last_row;
 
-  assign last_pop = pop_valid_base && pop_last_base;
+  always_comb begin
+    in_rows = ~(active_n | finished);
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_clear[pair] = !(in_rows[2*pair] || in_rows[2*pair+1]);
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      other_rows[pair] = !(&(pair_clear | (4'd1 << pair)));
+    end
+    for (int e = 0; e < 8; e++) begin
+      last_row[e] = !(head_end_n[e] || in_rows[e ^ 1] || other_rows[e / 2]);
+    end
+  end
 
-  // stream states and keys
+  // pass_end = |(pop & last_row)
+  // The pops come late in the merge loop, so they enter only the last three
+  // gates. The middle gates are doubled: one pair drives the merge's own
+  // inverted loads, which are the most critical, and the other the rest.
+  logic [3:0] pair_n;
+  logic [1:0] merge_half;
+  logic [1:0] other_half;
+  logic state_keep;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : pair_gate
+    AOI22x1_ASAP7_75t_SL u_gate (
+      .A1 (pop[2*pair]),
+      .A2 (last_row[2*pair]),
+      .B1 (pop[2*pair+1]),
+      .B2 (last_row[2*pair+1]),
+      .Y  (pair_n[pair])
+    );
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : half_gate
+    NAND2x2_ASAP7_75t_SL u_merge_gate (
+      .A (pair_n[2*half]),
+      .B (pair_n[2*half+1]),
+      .Y (merge_half[half])
+    );
+
+    NAND2x2_ASAP7_75t_SL u_other_gate (
+      .A (pair_n[2*half]),
+      .B (pair_n[2*half+1]),
+      .Y (other_half[half])
+    );
+  end
+
+  OR2x6_ASAP7_75t_SL u_pass_end (
+    .A (other_half[0]),
+    .B (other_half[1]),
+    .Y (pass_end)
+  );
+
+  for (genvar copy = 0; copy < 2; copy++) begin : merge_n
+    NOR2x2_ASAP7_75t_SL u_gate (
+      .A (merge_half[0]),
+      .B (merge_half[1]),
+      .Y (pass_end_n[copy])
+    );
+  end
+
+  NOR2x2_ASAP7_75t_SL u_other_n (
+    .A (other_half[0]),
+    .B (other_half[1]),
+    .Y (pass_end_n[2])
+  );
+
+  NOR2x1_ASAP7_75t_SL u_state_keep (
+    .A (merge_half[0]),
+    .B (merge_half[1]),
+    .Y (state_keep)
+  );
+
+  // A row_end pop enters DONE, which the base sets only on a retiring marker,
+  // unless the pop ends the pass. MARKER is never entered.
   assign state_marker_d = '0;
-  assign state_done_d = (state_done_base | state_marker_base) & ~{8{last_pop}};
-  assign next_pass_d = (next_pass_base | state_marker_base) & ~{8{last_pop}};
-  assign marker_d = '0;
-  assign token_d = head_token_base;
-  assign rebuild_d = rebuild_base || last_pop;
+  assign state_done_d = state_done_base | (state_marker_base & {8{state_keep}});
 
-  // masks judged against the pass that starts
-  logic mask_write;
-  logic pending_for_next;
-  logic write_for_next;
-  logic [15:0] distance;
-  logic write_behind_after;
-  logic write_late;
-  logic write_loads;
-  logic write_stays;
-  logic [7:0] active_after_n;
+  // Pins of the popped key's selects that read head_end take another input of
+  // their own gate, and the rebuild's term (a | b) & pass_end becomes pass_end.
+  assign popped_select_d = popped_select_base;
+  assign rebuild_other = rebuild_pass_end;
 
-  assign mask_write = (request_seen_n != acknowledge_n) && !request_write_n && request_index_n == 3'b101;
-  assign pending_for_next = !pending_n && pending_pass_n == pass_after_n;
-  assign write_for_next = mask_write && write_pass_n == pass_after_n;
-
-  // pass_after - write_pass - 1 is below 0x8000 exactly when the write names an earlier pass
-  assign distance = pass_after_base + write_pass_n;
-  assign write_behind_after = !distance[15];
-
-  assign write_late = !pending_for_next && mask_write && write_behind_after;
-  assign write_loads = !pending_for_next && write_for_next;
-  assign write_stays = mask_write && !write_late;
+  // rows_current + 1 from the base's incrementer: its sum where it has the
+  // bit, and otherwise the inverted carry into the bit or into the bit below
+  logic [15:0] carry_n;
 
   always_comb begin
-    if (pending_for_next) begin
-      active_after_n = pending_mask_n;
-    end else if (write_for_next) begin
-      active_after_n = write_mask_n;
-    end else begin
-      active_after_n = active_n;
-    end
-  end
-
-  assign active_d = last_pop ? ~active_after_n : active_base;
-  assign lose_d = last_pop ? active_after_n : lose_base;
-
-  always_comb begin
-    pending_d = pending_base;
-    pending_mask_d = pending_mask_base;
-    pending_pass_d = pending_pass_base;
-    mask_late_d = mask_late_base;
-    if (last_pop) begin
-      if (write_stays) begin
-        pending_d = !write_loads;
-        pending_mask_d = ~write_mask_n;
-        pending_pass_d = ~write_pass_n;
-      end else begin
-        pending_d = !pending_n && !pending_for_next;
-        pending_mask_d = ~pending_mask_n;
-        pending_pass_d = ~pending_pass_n;
-      end
-      if (mask_write) begin
-        mask_late_d = !mask_late_n || write_late;
+    carry_n = '1;
+    {carry_n[13], carry_n[11], carry_n[10], carry_n[8], carry_n[7], carry_n[5], carry_n[4], carry_n[3], carry_n[1]} = rows_carry_n;
+    carry_n[2] = carry_n[1] | rows_current_n[1];
+    carry_n[6] = carry_n[5] | rows_current_n[5];
+    carry_n[9] = carry_n[8] | rows_current_n[8];
+    carry_n[12] = carry_n[11] | rows_current_n[11];
+    {rows_last_count[15], rows_last_count[14], rows_last_count[11], rows_last_count[8], rows_last_count[5], rows_last_count[1], rows_last_count[0]} = rows_sum_base;
+    for (int b = 2; b <= 13; b++) begin
+      if (b != 5 && b != 8 && b != 11) begin
+        rows_last_count[b] = rows_current_n[b] ^ carry_n[b];
       end
     end
   end
 
-  // pass number and row counts
-  assign pass_d = last_pop ? pass_after_base : pass_base;
-  assign pass_after_d = pass_after_base + 16'(last_pop);
-  assign between_d = between_base || last_pop;
-  assign rows_current_d = rows_current_base & ~{16{last_pop}};
-  assign rows_last_d = last_pop ? rows_current_base : rows_last_base;
-
-  // ID reads 0x434D0002: the idle port loads bit 0 only for ID
+  // ID reads 0x434D0002: bit 0 of the idle port's read data is set for ID alone
   logic identity;
 
   assign identity = busy_n && read_data_base[0];

@@ -39,7 +39,7 @@ $(ECO_PATCH): eco/cmb_eco_patch.sv tools/eco.mk
 # the table is written from the register names of a routed top, and only when asked
 .PHONY: eco-connections
 eco-connections: $(ECO_FINAL)/cmb_top.v
-	python3 eco/connections.py $< -o eco/connections.tsv
+	python3 eco/connections.py $< $(foreach lib,$(LIBS_SS) $(MACRO_LIB_TT) $(PART_VIEW_SS),--lib $(lib)) -o eco/connections.tsv
 
 eco-netlist: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patch_netlist.py
@@ -49,11 +49,11 @@ $(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patc
 eco-proof: $(ECO_NETLIST) $(ECO_RTL_STAMP)
 	$(call eco_equivalence,$(realpath $(ECO_BUILD))/proof,$(ECO_NETLIST),$(ECO_TOP_RTL),0)
 
-# A table with two key token bits swapped must be found different, not merely left unproved.
+# A table with two pop inputs swapped must be found different, not merely left unproved.
 eco-proof-cases: $(ECO_NETLIST) $(ECO_RTL_STAMP)
 	mkdir -p $(ECO_BUILD)/cases
-	sed -f tests/cases/eco_swapped_tokens.sed eco/connections.tsv > $(ECO_BUILD)/cases/swapped_tokens.tsv
-	! cmp -s eco/connections.tsv $(ECO_BUILD)/cases/swapped_tokens.tsv
+	sed -f tests/cases/eco_swapped_pops.sed eco/connections.tsv > $(ECO_BUILD)/cases/swapped_pops.tsv
+	! cmp -s eco/connections.tsv $(ECO_BUILD)/cases/swapped_pops.tsv
 	python3 eco/patch_netlist.py --netlist $(ECO_FINAL)/cmb_top.v --patch $(ECO_PATCH) \
-	  --connections $(ECO_BUILD)/cases/swapped_tokens.tsv -o $(ECO_BUILD)/cases/swapped_tokens.v
-	$(call eco_equivalence,$(realpath $(ECO_BUILD))/cases/proof,$(ECO_BUILD)/cases/swapped_tokens.v,$(ECO_TOP_RTL),1)
+	  --connections $(ECO_BUILD)/cases/swapped_pops.tsv -o $(ECO_BUILD)/cases/swapped_pops.v
+	$(call eco_equivalence,$(realpath $(ECO_BUILD))/cases/proof,$(ECO_BUILD)/cases/swapped_pops.v,$(ECO_TOP_RTL),1)
