@@ -286,7 +286,7 @@ ECO_SCRIPTS = TOP_OUT=$(ECO_OUT) CHECK_OUT=build/checks_eco SIGNOFF_RUN_cmb_top=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) part-final part-views top-final top-eco-final
+	$(MAKE) part-final part-views top-final top-eco-final top-eco-synth eco-bench-src
 	mkdir -p $(SIGNOFF_OUT)
 	@failed=""; $(call signoff_level,cmb_part,$(PART_SIGNOFF_CORES)); $(call signoff_level,cmb_top,$(TOP_SIGNOFF_CORES)); \
 	$(call signoff_level,cmb_top_eco,$(TOP_SIGNOFF_CORES)); \
