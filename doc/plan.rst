@@ -277,7 +277,7 @@ Within the current pass each active expert's stream is in one of two states.
      - its ``row_end`` row has popped
      - ``{1, 0, token}`` of its oldest stored row (a row of the next pass), or ``{1, 1, 0}`` while its queue is empty
 
-A stream enters the done state at the end of the cycle in which its ``row_end`` row pops. There is no marker state, so the key ``{0, 1, 0}`` never occurs, and keys compare as in the base revision. A stream is present when it is done, or in the rows state with a stored row. In every cycle in which every active stream is present, the merge selects the active stream with the least key. That stream is always in the rows state, because a done key sorts after every row of the pass and the pass ends as its last stream becomes done. The row pops if the registered ``sum_ready`` is high. Otherwise the merge does nothing in that cycle.
+A stream enters the done state at the end of the cycle in which its ``row_end`` row pops. There is no marker state, and keys compare as in the base revision. For one cycle after that pop the stream's key in the tree is the base revision's marker key ``{0, 1, 0}``, and in that cycle it is replaced by the done key of the table. Both keys sort after every row of the pass and before every row of the next, so the replays of the pass are unaffected by which of the two the stored comparisons hold. A stream is present when it is done, or in the rows state with a stored row. In every cycle in which every active stream is present, the merge selects the active stream with the least key. That stream is always in the rows state, because a done key sorts after every row of the pass and the pass ends as its last stream becomes done. The row pops if the registered ``sum_ready`` is high. Otherwise the merge does nothing in that cycle.
 
 A stream that finishes early in its pass is done from the cycle after its ``row_end`` pop until the pass ends. In that time it offers its next-pass head, or ``{1, 1, 0}`` while its queue is empty. That key never wins within the pass and never holds a segment open, and since a done stream is always present, it never delays the merge.
 
@@ -295,7 +295,7 @@ A pass ends in the cycle in which its last row pops, which is the row that carri
 
 The first row of the new pass can pop in the next cycle, under the new mask. In the base revision a pass never ends in a cycle that pops a row. In the ECO revision it always does, and the pop of that cycle is counted in the ended pass.
 
-In the cycle of the last pop, the winner's next key is its next-pass head ``{1, 0, token}``, or ``{1, 1, 0}`` if its queue holds no further row. That key enters the tree through the replay of the pop, as after any other pop. At the end of the cycle every active stream offers a done key, so taking every next-pass bit as clear keeps the order of every key other than the empty done keys. The stored comparisons therefore stay valid across the boundary, as in the base revision.
+In the cycle of the last pop, the winner's next key is that of its next row, which now belongs to the current pass (``{0, 0, token}``), and every other stream's key is loaded from its oldest stored row, as at a base-revision pass end. The stored comparisons may still hold marker keys of streams that finished during the pass, so the tree is built afresh from the keys in the cycle after every pass end. A full build takes no merge cycle, as after a mask change. A stream whose queue is empty after the pass end is not present, so the merge waits for its first row, whose write builds the tree again.
 
 .. list-table::
    :header-rows: 1
