@@ -11,15 +11,18 @@ eco_patch_synthesis = $(SYNTHESIS) -e "set_thread_count $(THREADS)" "read_libert
 ECO_PROOF_LIBS = $(LIBS_SS) $(MACRO_LIB_TT) $(realpath $(PART_VIEW_SS))
 ECO_PROOF_BUDGET ?= 3600
 
-# $(call eco_equivalence,FOLDER,NETLIST,FILES,STATUS): the patched top against the patched RTL, scan_en held at 0
-# and scan_out taken off both sides, from both resets. FOLDER must be a real path, not one through a link.
+# $(call eco_equivalence,FOLDER,NETLIST,FILES,STATUS,STAGES): the patched top against the patched RTL, scan_en held
+# at 0 and scan_out taken off both sides, from both resets. FOLDER must be a real path, not one through a link.
+# STAGES are those of the patched RTL's own synthesis: the base's stages lead the search astray in the merge, and
+# with them the proof ran out of its budget.
 define eco_equivalence
+	case "$(1)" in /*/build/*) ;; *) echo "eco_equivalence: $(1) is no folder under build/"; exit 1;; esac
 	rm -rf $(1) && mkdir -p $(1)/inputs
 	$(SYNTHESIS) ref --top cmb_top $(foreach lib,$(ECO_PROOF_LIBS),--lib $(lib)) --threads $(THREADS) \
 	  --remove-port scan_out --findings $(1)/inputs/findings.txt -o $(1)/inputs/ref.v $(3) > $(1)/ref.log 2>&1 \
 	  || { tail -20 $(1)/ref.log; exit 1; }
 	sed -E -e '/^ *scan_out,$$/d' -e 's/^( *)output (\[[0-9]+:[0-9]+\] )?scan_out;/\1wire \2scan_out;/' $(2) > $(1)/inputs/net.v
-	cp -r $(TOP_OUT)/synth/stages $(1)/inputs/stages
+	cp -r $(5) $(1)/inputs/stages
 	printf '%s\n' "input_paths:" "  - ['inputs/ref.v', 'inputs/ref.v.boxes']" "  - ['inputs/net.v', 'inputs/ref.v.boxes']" \
 	  "verilog_design1_top: 'cmb_top'" "verilog_design2_top: 'cmb_top'" "mode: replace" "golden_x: free" \
 	  "coarse_cells: true" "clock: ['clk', 'reg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
