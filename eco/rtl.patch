@@ -1,14 +1,15 @@
 --- a/rtl/top/cmb_merge.sv
 +++ b/rtl/top/cmb_merge.sv
-@@ -40,7 +40,6 @@
+@@ -39,6 +39,8 @@
+   localparam int BODY_W = KEY_W - 1;
    localparam int NEXT_PASS = KEY_W - 2;
    localparam int MARK = KEY_W - 3;
++  // No stream enters the marker state. The terms that test for it stay as in
++  // the base revision, because the gate-level patch keeps them.
    localparam logic [1:0] ROWS = 2'd0;
--  localparam logic [1:0] MARKER = 2'd1;
+   localparam logic [1:0] MARKER = 2'd1;
    localparam logic [1:0] DONE = 2'd2;
-   localparam logic [KEY_W-1:0] NO_KEY = {1'b1, {BODY_W{1'b0}}};
- 
-@@ -69,7 +68,6 @@
+@@ -69,7 +71,6 @@
    logic [EXPERTS-1:0] write;
    logic [EXPERTS-1:0] present;
    logic [EXPERTS-1:0] offers_row;
@@ -16,7 +17,7 @@
    logic [EXPERTS-1:0] head_end;
  
    always_comb begin
-@@ -80,7 +78,6 @@
+@@ -80,7 +81,6 @@
        write[e] = store && store_expert == EXPERT_W'(e);
        present[e] = state[e] != ROWS || has1[e];
        offers_row[e] = active[e] && state[e] == ROWS && has1[e];
@@ -24,7 +25,7 @@
        finished[e] = state[e] != ROWS;
        head_end[e] = head[e][0];
      end
-@@ -90,14 +87,12 @@
+@@ -90,14 +90,12 @@
    logic go;
    logic [EXPERTS-1:0] alone;
    logic [EXPERTS-1:0] last_row;
@@ -39,7 +40,7 @@
        for (int j = 0; j < EXPERTS; j++) begin
          if (j != i) begin
            if (offers_row[j] && head[j][TOKEN_W:1] == head[i][TOKEN_W:1]) begin
-@@ -106,9 +101,6 @@
+@@ -106,9 +104,6 @@
            if (active[j] && state[j] == ROWS) begin
              last_row[i] = 1'b0;
            end
@@ -49,7 +50,7 @@
          end
        end
      end
-@@ -227,13 +219,13 @@
+@@ -227,13 +222,13 @@
      top = EXPERTS'(1) << top_index;
      pop_row = go && !top_key[MARK] && ready;
      retire = go && top_key[MARK];
@@ -64,7 +65,7 @@
    end
  
    // next offer of every stream, with token 0 where nothing is stored
-@@ -253,10 +245,8 @@
+@@ -253,10 +248,8 @@
        end else begin
          rows_token[e] = '0;
        end
@@ -77,7 +78,7 @@
          popped_token[e] = next[e][TOKEN_W:1];
        end else if (write[e]) begin
          popped_token[e] = store_token;
-@@ -267,8 +257,9 @@
+@@ -267,8 +260,9 @@
      end
    end
  
@@ -89,15 +90,7 @@
    logic [EXPERTS-1:0] active_stay;
    logic [EXPERTS-1:0] active_after;
    logic [EXPERTS-1:0] active_next;
-@@ -284,15 +275,13 @@
-     for (int e = 0; e < EXPERTS; e++) begin
-       if (pop[e]) begin
-         leaf_next[e][TOKEN_W-1:0] = popped_token[e];
--      end else if (state[e] == MARKER && !retired[e]) begin
--        leaf_next[e][TOKEN_W-1:0] = '0;
-       end else begin
-         leaf_next[e][TOKEN_W-1:0] = rows_token[e];
-       end
+@@ -292,7 +286,7 @@
  
        if (pop[e]) begin
          leaf_next[e][NEXT_PASS] = 1'b0;
@@ -106,16 +99,7 @@
          present_next[e] = popped_present[e];
        end else if (pass_end) begin
          leaf_next[e][NEXT_PASS] = 1'b0;
-@@ -304,7 +293,7 @@
-         present_next[e] = 1'b1;
-       end else begin
-         leaf_next[e][NEXT_PASS] = state[e] == DONE;
--        leaf_next[e][MARK] = state[e] == MARKER || (state[e] == DONE && !rows_present[e]);
-+        leaf_next[e][MARK] = state[e] == DONE && !rows_present[e];
-         present_next[e] = steady_present[e];
-       end
- 
-@@ -339,22 +328,15 @@
+@@ -339,22 +333,15 @@
      end
    end
  
@@ -141,15 +125,17 @@
    end
  
    // losers to store
-@@ -432,7 +414,7 @@
+@@ -431,9 +418,7 @@
+       for (int e = 0; e < EXPERTS; e++) begin
          if (pass_end) begin
            state[e] <= ROWS;
-         end else if (pop[e] && head_end[e]) begin
+-        end else if (pop[e] && head_end[e]) begin
 -          state[e] <= MARKER;
-+          state[e] <= DONE;
-         end else if (retired[e]) begin
+-        end else if (retired[e]) begin
++        end else if (state[e] != ROWS || (pop[e] && head_end[e]) || retired[e]) begin
            state[e] <= DONE;
          end
+       end
 --- a/rtl/top/cmb_pass.sv
 +++ b/rtl/top/cmb_pass.sv
 @@ -96,7 +96,8 @@
