@@ -151,9 +151,9 @@ class Simulation:
     def set(self, net, value):
         self.cuts[net] = self.values[net] = value & MASK
 
-    def with_pin(self, cell, pin, net):
-        """The same states with one input pin moved to another net."""
-        other = Simulation(self.netlist, 0, {**self.rewired, (cell, pin): net} if cell else dict(self.rewired))
+    def moved(self, moves):
+        """The same states with input pins moved to other nets, given as {(cell, pin): net}."""
+        other = Simulation(self.netlist, 0, {**self.rewired, **moves})
         other.cuts = dict(self.cuts)
         other.values = dict(self.cuts)
         other.compiled = self.compiled
@@ -252,7 +252,7 @@ def find_rebuild_gate(netlist, simulation, pass_end):
         for pin, value in sorted(inputs.items()):
             if not sources or value in sources:
                 continue
-            if simulation.with_pin(driver[0], pin, sources[0])(target) == wanted:
+            if simulation.moved({(driver[0], pin): sources[0]})(target) == wanted:
                 found.append((driver[0], pin, sources[0]))
     gates = sorted({cell for cell, _, _ in found})
     if len(gates) != 1:
@@ -302,13 +302,13 @@ def same_as_constant(netlist, cell, pin, other, constant):
     return moved == held
 
 
-def find_token_selects(netlist, expert, pass_end):
-    # A popped stream's leaf token is 0 when the row had row_end. Every gate of the token bits' cone that reads
-    # head_end, directly or through inverters and buffers, takes another of its own inputs on that pin, one
-    # that gives the gate's output with head_end at 0. The moved gates must feed no register but these tokens,
-    # and head_end must reach no token bit any other way.
+def find_popped_selects(netlist, expert, pass_end):
+    # In the base a popped stream whose row had row_end keeps token 0 and stays present. Every gate of the cones
+    # of its leaf's token and lose bits that reads head_end, directly or through inverters and buffers, takes
+    # another of its own inputs on that pin, one that gives the gate's output with head_end at 0. The moved gates
+    # may feed no other register but DONE, and head_end must reach those bits no other way.
     head_end_n = netlist.net(netlist.register(f"u_merge.head[{HEAD_W * expert}]"), "QN")
-    tokens = {netlist.register(f"u_merge.leaf[{KEY_W * expert + bit}]") for bit in list(range(TOKEN_W)) + [KEY_W - 1]}
+    tokens = {netlist.register(f"u_merge.leaf[{KEY_W * expert + bit}]") for bit in [*range(TOKEN_W), KEY_W - 1]}
     within = lambda cell: module_of(cell) in ("u_merge", "")
     cone = set()
     for token in tokens:
@@ -348,7 +348,7 @@ def find_token_selects(netlist, expert, pass_end):
     done = netlist.register(f"u_merge.state[{2 * expert + 1}]")
     outside = fanout_registers(netlist, {cell for cell, _, _ in moves}) - tokens
     if outside - {done}:
-        raise Failure(f"gates of the leaf tokens of {expert} also feed {', '.join(sorted(outside - {done})[:4])}")
+        raise Failure(f"gates of the popped key of {expert} also feed {', '.join(sorted(outside - {done})[:4])}")
 
     # A row_end pop leaves DONE clear in the base, and the patch sets DONE from MARKER's next state, so a moved gate
     # may change DONE's next state only where MARKER's is set and no pass ends. Only head_end at 1 can differ.
@@ -359,11 +359,10 @@ def find_token_selects(netlist, expert, pass_end):
         simulation.set(pass_end, simulation.random.getrandbits(SAMPLES))
         keep = ~simulation(pass_end) & MASK
         before = simulation(netlist.net(done, "D")) | (simulation(marker) & keep)
-        moved_simulation = simulation.with_pin(None, None, None)
-        moved_simulation.rewired = {(cell, pin): source for cell, pin, source in moves}
-        after = moved_simulation(netlist.net(done, "D")) | (moved_simulation(marker) & keep)
+        changed = simulation.moved({(cell, pin): source for cell, pin, source in moves})
+        after = changed(netlist.net(done, "D")) | (changed(marker) & keep)
         if before != after:
-            raise Failure(f"the gates moved for the leaf tokens of {expert} change DONE's next state")
+            raise Failure(f"the gates moved for the popped key of {expert} change DONE's next state")
 
     reached = set()
     pending = [head_end_n]
@@ -380,7 +379,7 @@ def find_token_selects(netlist, expert, pass_end):
             pending += [value for name, value in netlist.cells[cell][1].items()
                         if netlist.directions[netlist.cells[cell][0]].get(name) == "output" and value in cone]
     if not moves:
-        raise Failure(f"no gate of the leaf tokens of {expert} reads head_end")
+        raise Failure(f"no gate of the popped key of {expert} reads head_end")
     return moves
 
 
@@ -493,8 +492,8 @@ def rows(netlist):
             ("input", f"state_done_base[{expert}]", done, "D"),
             ("output", f"state_done_d[{expert}]", done, "D"),
         ]
-        for cell, pin, source in find_token_selects(netlist, expert, pass_end):
-            note(f"leaf tokens of {expert}: {cell}/{pin} moves to {source}")
+        for cell, pin, source in find_popped_selects(netlist, expert, pass_end):
+            note(f"popped key of {expert}: {cell}/{pin} moves to {source}")
             selects.append((cell, pin, source))
     for index, (cell, pin, source) in enumerate(selects):
         table += [("input", f"popped_select_base[{index}]", *netlist.driver[source]),

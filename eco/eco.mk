@@ -28,6 +28,9 @@ ECO_PATCH_DIR := $(ECO_BUILD)/patch
 ECO_PATCH := $(ECO_PATCH_DIR)/cmb_eco_patch.v
 ECO_NETLIST := $(ECO_BUILD)/netlist/cmb_top.v
 
+# the layout stage places this patch unless told otherwise
+ECO_PATCH_NETLIST ?= $(ECO_PATCH)
+
 $(ECO_PATCH) $(ECO_NETLIST) eco-proof eco-proof-cases: THREADS = 4
 
 eco-patch: $(ECO_PATCH)
@@ -46,14 +49,20 @@ $(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patc
 	mkdir -p $(@D)
 	python3 eco/patch_netlist.py --netlist $< --patch $(ECO_PATCH) --connections eco/connections.tsv -o $@
 
-eco-proof: $(ECO_NETLIST) $(ECO_RTL_STAMP)
-	$(call eco_equivalence,$(realpath $(ECO_BUILD))/proof,$(ECO_NETLIST),$(ECO_TOP_RTL),0)
+# The proof reads the stages of the patched RTL's synthesis, which top-eco-synth writes. Its folder is named
+# through the real path of build/, which exists before the recipe runs.
+ECO_STAGES = $(ECO_OUT)/synth/stages
+ECO_PROOF_DIR = $(realpath build)/$(patsubst build/%,%,$(ECO_BUILD))
 
-# A table with two pop inputs swapped must be found different, not merely left unproved.
-eco-proof-cases: $(ECO_NETLIST) $(ECO_RTL_STAMP)
+eco-proof: $(ECO_NETLIST) $(ECO_RTL_STAMP) top-eco-synth
+	$(call eco_equivalence,$(ECO_PROOF_DIR)/proof,$(ECO_NETLIST),$(ECO_TOP_RTL),0,$(ECO_STAGES))
+
+# A table with the two patched bits of the register port's read data swapped must be found different, not merely
+# left unproved. It shows at an ID read, a few cycles after the resets.
+eco-proof-cases: $(ECO_NETLIST) $(ECO_RTL_STAMP) top-eco-synth
 	mkdir -p $(ECO_BUILD)/cases
-	sed -f tests/cases/eco_swapped_pops.sed eco/connections.tsv > $(ECO_BUILD)/cases/swapped_pops.tsv
-	! cmp -s eco/connections.tsv $(ECO_BUILD)/cases/swapped_pops.tsv
+	sed -f tests/cases/eco_swapped_read_data.sed eco/connections.tsv > $(ECO_BUILD)/cases/swapped_read_data.tsv
+	! cmp -s eco/connections.tsv $(ECO_BUILD)/cases/swapped_read_data.tsv
 	python3 eco/patch_netlist.py --netlist $(ECO_FINAL)/cmb_top.v --patch $(ECO_PATCH) \
-	  --connections $(ECO_BUILD)/cases/swapped_pops.tsv -o $(ECO_BUILD)/cases/swapped_pops.v
-	$(call eco_equivalence,$(realpath $(ECO_BUILD))/cases/proof,$(ECO_BUILD)/cases/swapped_pops.v,$(ECO_TOP_RTL),1)
+	  --connections $(ECO_BUILD)/cases/swapped_read_data.tsv -o $(ECO_BUILD)/cases/swapped_read_data.v
+	$(call eco_equivalence,$(ECO_PROOF_DIR)/cases/proof,$(ECO_BUILD)/cases/swapped_read_data.v,$(ECO_TOP_RTL),1,$(ECO_STAGES))
