@@ -40,9 +40,20 @@ $(ECO_PATCH): eco/cmb_eco_patch.sv tools/eco.mk
 	grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(@D)/cells.txt
 
 # the table is written from the register names of a routed top, and only when asked
-.PHONY: eco-connections
+ECO_CONNECTION_LIBS = $(foreach lib,$(LIBS_SS) $(MACRO_LIB_TT) $(PART_VIEW_SS),--lib $(lib))
+
+.PHONY: eco-connections eco-connections-cases
 eco-connections: $(ECO_FINAL)/cmb_top.v
-	python3 eco/connections.py $< $(foreach lib,$(LIBS_SS) $(MACRO_LIB_TT) $(PART_VIEW_SS),--lib $(lib)) -o eco/connections.tsv
+	python3 eco/connections.py $< $(ECO_CONNECTION_LIBS) -o eco/connections.tsv
+
+# A routed top with two registers named u_merge.rebuild must stop the generator rather than let it pick one.
+eco-connections-cases: $(ECO_FINAL)/cmb_top.v
+	mkdir -p $(ECO_BUILD)/cases
+	sed -f tests/cases/eco_connections_twin_register.sed $< > $(ECO_BUILD)/cases/twin_register.v
+	! cmp -s $< $(ECO_BUILD)/cases/twin_register.v
+	! python3 eco/connections.py $(ECO_BUILD)/cases/twin_register.v $(ECO_CONNECTION_LIBS) \
+	  -o $(ECO_BUILD)/cases/twin_register.tsv > $(ECO_BUILD)/cases/twin_register.log 2>&1
+	grep -m1 '2 registers are named u_merge.rebuild' $(ECO_BUILD)/cases/twin_register.log
 
 eco-netlist: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patch_netlist.py
