@@ -50,8 +50,8 @@ module cmb_eco_patch (
 
   // pass_end = |(pop & last_row)
   // The pops come late in the merge loop, so they enter only the last three
-  // gates. The middle gates are doubled: one pair drives the merge's own
-  // inverted loads, which are the most critical, and the other the rest.
+  // gates. The middle gates are doubled: one pair drives the two most critical
+  // groups of inverted loads and the DONE gates, the other the rest.
   logic [3:0] pair_n;
   logic [1:0] merge_half;
   logic [1:0] other_half;
