@@ -275,11 +275,11 @@ Within the current pass each active expert's stream is in one of two states.
      - ``{0, 0, token}`` of its oldest stored row, or nothing while its queue is empty
    * - done
      - its ``row_end`` row has popped
-     - ``{1, 0, token}`` of its oldest stored row (a row of the next pass), or ``{1, 1, token}`` while its queue is empty, where the token is that of its last popped row and orders nothing that can win
+     - ``{1, 0, token}`` of its oldest stored row (a row of the next pass), or ``{1, 1, 0}`` while its queue is empty
 
-A stream enters the done state at the end of the cycle in which its ``row_end`` row pops. There is no marker state, and keys compare as in the base revision. For one cycle after that pop the stream's key in the tree is the base revision's marker key ``{0, 1, 0}``, and in that cycle it is replaced by the done key of the table. Both keys sort after every row of the pass and before every row of the next, so the replays of the pass are unaffected by which of the two the stored comparisons hold. A stream is present when it is done, or in the rows state with a stored row. In every cycle in which every active stream is present, the merge selects the active stream with the least key. That stream is always in the rows state, because a done key sorts after every row of the pass and the pass ends as its last stream becomes done. The row pops if the registered ``sum_ready`` is high. Otherwise the merge does nothing in that cycle.
+A stream enters the done state at the end of the cycle in which its ``row_end`` row pops. There is no marker state, and keys compare as in the base revision. For one cycle after that pop the stream's key in the tree carries the marker bit with the token of its next stored row (``{0, 1, token}``), or offers nothing while its queue is empty, and in that cycle it is replaced by the done key of the table. The marker key sorts after every row of the pass and before every row of the next, as the done key does, so the replays of the pass are unaffected by which of the two the stored comparisons hold. A stream is present when it is done, or in the rows state with a stored row. In every cycle in which every active stream is present, the merge selects the active stream with the least key. That stream is always in the rows state, because a done key sorts after every row of the pass and the pass ends as its last stream becomes done. The row pops if the registered ``sum_ready`` is high. Otherwise the merge does nothing in that cycle.
 
-A stream that finishes early in its pass is done from the cycle after its ``row_end`` pop until the pass ends. In that time it offers its next-pass head, or ``{1, 1, token}`` while its queue is empty. That key never wins within the pass and never holds a segment open, and since a done stream is always present, it never delays the merge.
+A stream that finishes early in its pass is done from the cycle after its ``row_end`` pop until the pass ends. In that time it offers its next-pass head, or ``{1, 1, 0}`` while its queue is empty. That key never wins within the pass and never holds a segment open, and since a done stream is always present, it never delays the merge.
 
 The segment close and the test for the last row of the pass are those of the base revision. A popped row closes its segment when no other active stream in the rows state offers the same token, so the next-pass head of a done stream never holds a segment open, even with the same token (review case R2). For example, expert 0 pops token 10 with ``row_end`` and then offers token 20 of the next pass, while expert 1 still holds tokens 20 and 30 of the current pass. Expert 1's token 20 pops alone and closes its segment, and token 20 of the next pass later sums the rows of both experts.
 
