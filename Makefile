@@ -293,4 +293,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	$(MAKE) --no-print-directory signoff-scripts $(ECO_SCRIPTS) || failed="$$failed eco-scripts"; \
 	$(MAKE) --no-print-directory top-eco-cells || failed="$$failed eco-cells"; \
+	$(MAKE) --no-print-directory eco-proof || failed="$$failed eco-proof"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off at every level"
