@@ -151,12 +151,12 @@ Top-8, on part-8's views, read +85.8 ps at the same stage.
 Trace
 -----
 
-The port trace of the sustained workload, ``tests/cases/workload_trace.hex``, holds 1,448 records (every cycle with a sum beat or a credit) and was written by ``tests/cases/make_trace.py`` from the RTL of commit ``15ee6c2``. That RTL already carries the restructured loop, so the committed trace holds every later version to the restructured merge, and by itself it does not show that the restructuring kept the plain tree's cycles. The plain tree's own trace is compared with the committed one in the run record on the plain loser tree's trace. The testbench's ``trace`` run compares every sum beat, its cycle and every credit with the file. In the whole sign-off run of top-8 it passed on the RTL, and on the synthesized and final netlists from four start states. The plain tree built for the scratch measurements above also passes the ``trace`` run, with 330 sum beats and no miss, and its ``workload`` run gives a pass overhead of 8 cycles and a latency of 13 cycles.
+The port trace of the sustained workload, ``tests/cases/workload_trace.hex``, holds 1,448 records (every cycle with a sum beat or a credit) and was written by ``tests/cases/make_trace.py`` from the RTL of commit ``15ee6c2``. That RTL already carries the restructured loop, so the committed trace holds every later version to the restructured merge, and by itself it does not show that the restructuring kept the plain tree's cycles. The plain tree's own trace is compared with the committed one in `Port trace of the plain loser tree <merge_trace_reference.rst>`_: all 1,448 records are equal. The testbench's ``trace`` run compares every sum beat, its cycle and every credit with the file. In the whole sign-off run of top-8 it passed on the RTL, and on the synthesized and final netlists from four start states. The plain tree built for the scratch measurements above also passes the ``trace`` run, with 330 sum beats and no miss, and its ``workload`` run gives a pass overhead of 8 cycles and a latency of 13 cycles.
 
 The ECO and the loop
 --------------------
 
-The ECO revision retires a stream at the pop of its ``row_end`` row, so the marker state goes and the pass ends with its last pop. This changes the eligibility term inside the loop. In the base revision the pass end is the retiring marker ANDed with the one-hot winner and a vector of the streams' states, and it clears the next-pass bit of every stored loser and every leaf and selects the mask loaded into ``active``, all within the same cycle. In the ECO revision the same clearing follows from the pop of the pass's last row. The change is about 40 to 80 gates and two or three flops, with the clock tree frozen and at most 250 cells added or moved. The patch is placed on the routed base database, so the loop starts from that database's slack. The loop's figures for the ECO revision are in the ECO's record (`top_eco.rst <top_eco.rst>`_).
+The ECO revision retires a stream at the pop of its ``row_end`` row, so the marker state goes and the pass ends with its last pop. This changes the eligibility term inside the loop. In the base revision the pass end is the retiring marker ANDed with the one-hot winner and a vector of the streams' states, and it clears the next-pass bit of every stored loser and every leaf and selects the mask loaded into ``active``, all within the same cycle. In the ECO revision the same clearing follows from the pop of the pass's last row. The requirements estimated about 40 to 80 gates and two or three flops, with the clock tree frozen and at most 250 cells added or moved. A first patch rebuilt the pass-end bookkeeping behind the last pop and missed the loop by 520 ps with 267 cells. The patch that ships drives the base's own pass-end net anew from the eight pop nets and the streams' last-row terms, so every register that read the base's pass end keeps its own logic, and it adds 62 cells and no flop. The pops enter only its last three gates, and the loop keeps +38.4 ps in the stage's extraction (+51.0 ps in the base) and +58.5 ps at sign-off (`top_eco.rst <top_eco.rst>`_).
 
 Not checked
 -----------
