@@ -96,6 +96,70 @@ The merge patch cannot meet the clock as it stands. It takes the pass end from t
 
 Sign-off's partial run on this revision passed frozen, routing and electrical and failed slack at -561.9 ps in functional mode at SS, from ``u_merge.loser1[0]`` to ``u_pass.pending_mask[6]``, with 124 of 7,111 endpoints missing. The cell count fails at 267 added against the bound of 250.
 
+top-eco-2: the patch on the base's own pass-end logic
+-----------------------------------------------------
+
+The first patch rebuilt, behind the last pop, every register that reads the pass end. The base already holds that logic, driven by one net: the base's pass end, which in the ECO revision never fires, because no stream enters the marker state and a done key never wins. The second patch drives that net's loads anew with ``|(pop & last_row)``, built from the eight pop nets (which the loop reaches at about 1,280 ps) and from each stream's active, finished and ``row_end`` terms. The pop command's next state (``_1050_``, 1,480 ps) arrives about 94 ps after the old net is needed, so it is not used. The pops enter only the last three gates (four AOI22, doubled NAND2s, and OR2x6 and NOR2 drivers for both polarities of the old net's loads).
+
+The rest follows from the base's own terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - How
+     - Cells
+   * - pass end, both polarities
+     - the streams' last-row terms and new drivers for the old net's loads, whose inverters and buffer are bypassed
+     - 37
+   * - a ``row_end`` pop enters DONE
+     - ``done = done | (marker & !pass_end)``, ``marker = 0`` on each stream's state
+     - 9
+   * - the popped key's token after a ``row_end`` pop
+     - 21 pins of the popped-key selects that read ``head_end`` take another input of their own gate
+     - 0
+   * - tree built afresh after every pass end
+     - one pin makes the existing ``(a | b) & pass_end`` term of ``rebuild`` equal to the pass end
+     - 0
+   * - ``PASS_ROWS`` counts the last pop
+     - seven sum nets and nine carry nets of the base's incrementer, and ``rows_current + 1`` completed
+     - 13
+   * - ``ID`` reads ``0x434D0002``
+     - the idle port's read-data bit 0, which only ``ID`` sets
+     - 3
+
+The RTL patch keeps the base's marker terms and sends every stream that is not in the rows state to DONE, so that the patched RTL and the patched netlist hold the same registers. The project's equivalence check (``make eco-proof``) proves the patched routed netlist equal to it in about 6 s with the patched RTL's own synthesis stages as hints, and finds a table with the two patched read-data bits swapped different at ``reg_rdata[0]`` in about 2.5 minutes. A table with the pops of experts 0 and 1 swapped (``tests/cases/eco_swapped_pops.sed``) got no answer within the budget, so it is not used as the bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - first patch, repaired
+     - second patch
+   * - merge loop setup, SS, the stage's extraction
+     - +51.0 ps
+     - -520.7 ps
+     - +38.4 ps
+   * - hold through the patch, FF
+     -
+     - +60.7 ps
+     - +54.8 ps
+   * - setup, functional mode, SS (sign-off)
+     - +64.3 ps
+     - -561.9 ps
+     - +58.5 ps
+   * - cells added / moved
+     -
+     - 267 / 0
+     - 62 / 0
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+The old pass-end gate and the bypassed inverters and buffer stay in place without a load, because the base's placement is frozen. The patch fits this routed netlist only: its connection table names 21 select pins and the incrementer's bits by their cells, and ``eco/connections.py`` stops when a lookup is not unique, which a routed top with a doubled register shows (``make eco-connections-cases``).
+
 Faults found in the stage
 -------------------------
 
