@@ -173,3 +173,63 @@ After the input stage's reset window was fixed (`top_reset_window.rst <top_reset
 The flat-timing figures hold for both levels together and stand in the first column only.
 
 ``make signoff`` ran once more after the partition's final stage began to read its extraction back from SPEF, which rewrote the partition's GDS with a new date and nothing else. Both levels gave the same verdicts and figures, and the project's scripts passed again.
+
+make signoff from a fresh clone: part-9, top-9 and top-eco-2
+------------------------------------------------------------
+
+``make signoff`` ran in a fresh clone with an empty ``build/``. It rebuilt the partition, the top and the ECO revision from synthesis, ran the sign-off command on each level with ``--record``, and then the project's scripts on both revisions. The clone was made at commit ``a12ea16``. While the top's run went on, the clone was brought to commit ``5de838a``, whose ECO RTL patch keeps the base revision's marker terms, and the ECO revision's RTL copy, its synthesized netlist and its layout were made again before its own run began. The layout came out identical. Nothing that the partition's or the top's runs read differs between the two commits. The netlists and DEFs of all three levels are byte for byte those built in the working tree. The run took 60 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cmb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   FAIL  func FF  spine to command, u_part6: 34 top and 132 partition registers, spread 18.4 ps, top -15.2 to -6.2 ps from the partitions' mean (budget 15), ...
+   signoff scripts failed: flat-timing
+   not signed off: scripts eco-scripts
+
+Every level passed. Of the project's scripts, the scan flush (3 chains in the partition, 28 at the top), the four-state reset check (209 and 814 samples) and the targets passed on both revisions, and so did the ECO's cell count (62 added, none moved). Flat timing passed at SS in both modes and failed at FF in both modes on one interface, the spine registers of ``u_part6``, which lie up to 15.2 ps early against the 15 ps budget. The ECO revision shares the base's clock tree, so it gives the same figure. The miss stands in ``signoff/pending``. The ECO proof (``make eco-proof``) was added to ``make signoff`` after this run and was run alone on the same clone: equivalent, exit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cmb_part (part-9)
+     - cmb_top (top-9)
+     - cmb_top_eco (top-eco-2)
+   * - setup, functional mode, SS
+     - +47.4 ps
+     - +64.3 ps
+     - +58.5 ps
+   * - hold, FF
+     - +6.7 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - setup, shift mode, SS
+     - +5,448.6 ps
+     - +232.8 ps
+     - +232.4 ps
+   * - static drop, VDD and VSS
+     - 0.27 %, 0.29 %
+     - 1.33 %, 1.81 %
+     - 1.33 %, 1.85 %
+   * - power on the workload
+     - 15.45 mW
+     - 128.2 mW
+     - 128.2 mW
+   * - pass overhead, latency (testbench)
+     - 8, 13 cycles
+     - 8, 13 cycles
+     - 0, 13 cycles
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - cells added or moved against the base
+     -
+     -
+     - 62, none moved (frozen: ports, pins, pin order, outline, clock tree, placement, layers V7 to M9)
+   * - flat timing across the boundary
+     - setup +125.2 ps at SS, hold +34.9 ps at FF
+     - (both levels together)
+     - the same
