@@ -79,7 +79,7 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 40.176 x 137.7 um, 5,532 um2
    * - `part-9 <bus_ranges.rst>`_
-     - GDS and sign-off (pass)
+     - GDS and sign-off (pass, also in ``make signoff``)
      - +47.4 ps (sign-off, SS)
      - 0
      - +6.7 ps (sign-off, FF)
@@ -151,8 +151,24 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 381.888 x 152.82 um, 58,360 um2
    * - `top-9 <bus_ranges.rst>`_
-     - GDS and sign-off (every check but record, which follows the new figures)
+     - GDS and sign-off (pass in ``make signoff``)
      - +64.3 ps (sign-off, SS)
+     - 0
+     - +11.4 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-1 <top_eco.rst>`_
+     - ECO stage on top-9, first patch, routed (partial sign-off: slack fails)
+     - -520.7 ps (stage's extraction), -561.9 ps (sign-off, SS)
+     - not recorded
+     - +60.7 ps through the patch (FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-2 <top_eco.rst>`_
+     - ECO stage on top-9, GDS and sign-off (pass in ``make signoff``)
+     - +58.5 ps (sign-off, SS)
      - 0
      - +11.4 ps (sign-off, FF)
      - 0
