@@ -174,4 +174,4 @@ The first builds stopped on their own checks, and each cause was mended in the s
 Not run
 -------
 
-No patch path has missed hold, so the hold repair ran only once, in a scratch copy of the repair step with the miss forced 100 ps deeper on a small inverter patch. It put two hold buffers on patch nets, moved no cell of the base, and left hold through the patch at +13.0 ps. Shift mode is timed inside the stage only as the functional constraints with ``scan_en`` free, and its own constraints only by sign-off. Equivalence, the RTL comparison, the testbench on the ECO netlist, structure, DRC, LVS, drop and the goals were not run on the ECO revision, nor was the synthesis of the patched RTL copy that sign-off's equivalence check reads. Timing here is at SS and FF on the stage's own extraction, and the partitions are timed by their views.
+No patch path has missed hold, so the hold repair ran only once, in a scratch copy of the repair step with the miss forced 100 ps deeper on a small inverter patch. It put two hold buffers on patch nets, moved no cell of the base, and left hold through the patch at +13.0 ps. Shift mode is timed inside the stage only as the functional constraints with ``scan_en`` free, and its own constraints only by sign-off. For the first patch, equivalence, the RTL comparison, the testbench on the ECO netlist, structure, DRC, LVS, drop and the goals were not run. Timing in this record is at SS and FF on the stage's own extraction, and the partitions are timed by their views. The second patch had a whole sign-off run in ``make signoff`` from a fresh clone, which passed every check (SIGNOFF PASS, `signoff.rst <signoff.rst>`_): setup +58.5 ps at SS, hold +11.4 ps at FF, frozen with no change to the clock tree or the placement of the base, 62 cells against the goal of 250, drop 1.85 %, the testbench with a pass overhead of 0 and a latency of 13 cycles, and 30 of 30 mutants caught. The project's scan flush (28 chains), four-state reset check and targets passed on it, and flat timing misses at FF by 0.2 ps on the spine of ``u_part6``, as the base does.
