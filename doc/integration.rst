@@ -543,7 +543,7 @@ The kit's register file has a typical view only. Its delays at SS and FF are the
 Figures
 -------
 
-The figures come from partition run part-9 and top run top-9, the layouts in the hand-off, and their sign-off runs. Flat timing across the boundary has not been repeated on them, and its figures are those of part-8 and top-8. All of them will change when a level is rebuilt.
+The figures come from partition run part-9, top run top-9 and the ECO revision's run top-eco-2, the layouts in the hand-off, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -551,30 +551,43 @@ The figures come from partition run part-9 and top run top-9, the layouts in the
    * - Figure
      - ``cmb_part`` (part-9)
      - ``cmb_top`` (top-9)
+     - ``cmb_top`` ECO (top-eco-2)
    * - sign-off verdict
      - pass
-     - every check passed but the record of figures, which follows the new layout
+     - pass
+     - pass
    * - setup, functional mode, SS
      - +47.4 ps (estimate)
      - +64.3 ps (estimate)
+     - +58.5 ps (estimate)
    * - hold, FF
      - +6.7 ps (estimate)
+     - +11.4 ps (estimate)
      - +11.4 ps (estimate)
    * - setup, scan shift, SS
      - +5,448.6 ps
      - +232.8 ps
+     - +232.4 ps
    * - mean clock arrival at the registers, SS
      - 153.7 ps
      - 446.7 ps
+     - 446.7 ps
    * - power on the sustained workload
      - 15.45 mW (estimate)
-     - 128.18 mW, partitions included (estimate)
+     - 128.2 mW, partitions included (estimate)
+     - 128.2 mW, partitions included (estimate)
    * - static IR drop, VDD and VSS
      - 0.27 %, 0.29 % (estimate)
      - 1.33 %, 1.81 % (estimate)
-   * - flat timing across the partition boundary (part-8 and top-8)
-     - setup +177.2 ps at SS, hold +37.5 ps at FF
+     - 1.33 %, 1.85 % (estimate)
+   * - flat timing across the partition boundary
+     - setup +125.2 ps at SS, hold +34.9 ps at FF
      - (both levels together)
+     - the same
+   * - interface registers against the partitions' leaf arrival
+     - within 15 ps at SS and FF but for the spine of ``u_part6`` at FF (-15.2 ps)
+     - (both levels together)
+     - the same
 
 Revisions
 ---------
