@@ -233,3 +233,16 @@ Every level passed. Of the project's scripts, the scan flush (3 chains in the pa
      - setup +125.2 ps at SS, hold +34.9 ps at FF
      - (both levels together)
      - the same
+
+Release runs
+~~~~~~~~~~~~
+
+After ``make signoff``, ``signoff run signoff/NAME.toml --release`` ran in the same clone on each level with its own ``--out`` (``build/release/NAME``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cmb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cmb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` then built the hand-off of the partition and both revisions of the top in the same clone in 20 minutes. Each plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of all three), and the pin tables of the integration notes matched both top revisions. The release bars pass at every level, and the design is still not signed off, because the project's flat timing misses at FF as stated above.
