@@ -70,3 +70,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # repair on the extracted wires, in ps
 set eco_hold_margin 8
 set eco_setup_margin 10
+
+# Each leaf net of the interface is held to the middle of its offsets at SS and FF within this, which the
+# buffer sizes can step.
+set eco_trim_tolerance 2.0
