@@ -132,6 +132,7 @@ include tools/top.mk
 -include eco/eco.mk
 include eco/bench.mk
 include eco/layout.mk
+include eco/faults.mk
 
 # picture of the top's own cells
 include flow/top/picture.mk

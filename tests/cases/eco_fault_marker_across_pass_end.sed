@@ -1,0 +1,1 @@
+s/leaf_next\[e\]\[MARK\] = head_end\[e\] \&\& !pass_end;/leaf_next[e][MARK] = head_end[e];/
