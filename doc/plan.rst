@@ -464,6 +464,8 @@ Clock budget
 
 The partition tree has at most 150 ps of insertion at SS. The top's port registers and spine registers are clocked at the partitions' leaf arrival within 15 ps, by buffers added on the top's leaf nets after its tree is built, because the port registers of one interface sit at both levels.
 
+The budget holds at SS and at FF. The top's trimmed leaf nets slow down 10 to 16 ps more than the partitions' trees from FF to SS, so once the wires are extracted each leaf net of the interface is set to the middle of its offsets at the two corners, by resizing its trim buffer or adding one. Its registers then lie about as far before the partitions' registers at FF as after them at SS.
+
 Power
 ~~~~~
 
