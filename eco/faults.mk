@@ -24,7 +24,8 @@ define eco_fault_bench
 	sed 's|^design = .*|design = "$(1)/design.json"|' signoff/cmb_top_eco.toml > $(1)/cmb_top_eco.toml
 	signoff run $(1)/cmb_top_eco.toml --only bench --out $(1)/signoff -j 2 > $(1)/signoff.log 2>&1; \
 	  test $$? -le 1 || { tail -5 $(1)/signoff.log; exit 1; }
-	jq -r '.checks.bench.items[] | select(.name | startswith("run/")) | "\(.name | ltrimstr("run/"))\t\(.status)"' \
+	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+	  print("\n".join(item["name"][4:] + "\t" + item["status"] for item in items if item["name"].startswith("run/")))' \
 	  $(1)/signoff/report.json | while IFS=$$'\t' read -r run status; do \
 	  if [ "$$status" = pass ]; then verdict=pass; \
 	  elif grep -qx 'BENCH FAIL' "$(1)/signoff/bench/run.$$run.log"; then verdict=fail; \
