@@ -246,3 +246,75 @@ After ``make signoff``, ``signoff run signoff/NAME.toml --release`` ran in the s
    SIGNOFF PASS cmb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 ``make handoff`` then built the hand-off of the partition and both revisions of the top in the same clone in 20 minutes. Each plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of all three), and the pin tables of the integration notes matched both top revisions. The release bars pass at every level, and the design is still not signed off, because the project's flat timing misses at FF as stated above.
+
+make signoff from a fresh clone: part-9, top-10 and top-eco-3
+-------------------------------------------------------------
+
+After the interface trim was changed (`interface_trim.rst <interface_trim.rst>`_), ``make signoff`` ran again in a new clone at commit ``d4e8823`` with an empty ``build/``. It rebuilt all three levels from synthesis, ran the sign-off command on each with ``--record``, then the project's scripts on both revisions, the ECO's cell count and the ECO proof. The run took 55 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cmb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SCAN SHIFT PASS 3 chains
+   SCAN SHIFT PASS 28 chains
+   RESET XCHECK PASS 209 samples
+   RESET XCHECK PASS 814 samples
+   TARGETS PASS
+   FLAT TIMING PASS func SS
+   FLAT TIMING PASS func FF
+   FLAT TIMING PASS shift SS
+   FLAT TIMING PASS shift FF
+   signoff scripts passed
+   PASS  62 cells added or moved, within the limit of 250
+   Verdict: EQUIVALENT (exit 0)
+   signed off at every level
+
+The scripts' lines are those of the base revision, and the ECO revision's gave the same verdicts. The partition is part-9 again, built anew from the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cmb_part (part-9)
+     - cmb_top (top-10)
+     - cmb_top_eco (top-eco-3)
+   * - setup, functional mode, SS
+     - +47.4 ps
+     - +64.3 ps
+     - +58.5 ps
+   * - hold, FF
+     - +6.7 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - setup, shift mode, SS
+     - +5,448.6 ps
+     - +232.8 ps
+     - +232.4 ps
+   * - static drop, VDD and VSS
+     - 0.27 %, 0.29 %
+     - 1.33 %, 1.81 %
+     - 1.33 %, 1.85 %
+   * - power on the workload
+     - 15.45 mW
+     - 128.1 mW
+     - 128.2 mW
+   * - placed cells, fill and taps left out
+     - 16,240
+     - 17,580
+     - 17,642
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - flat timing across the boundary
+     - setup +122.9 ps at SS, hold +37.6 ps at FF
+     - (both levels together)
+     - setup +123.0 ps at SS, hold +37.6 ps at FF
+   * - top registers against their partitions' registers
+     - -5.5 to +7.2 ps at SS, -10.2 to -3.8 ps at FF
+     - (both levels together)
+     - the same within 0.1 ps
+
+Power and drop rest on the register files' typical-only views and are estimates.
