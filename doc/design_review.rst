@@ -24,7 +24,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - high
      - The segment close looks only at streams in the rows state, so heads of the next pass never hold a segment open.
      - ``passes`` (the same token in consecutive passes), in both revisions
-     - passed in both revisions: the ``passes`` run of each revision's testbench in the whole sign-off runs of top-9 and top-eco-2
+     - passed in both revisions: the ``passes`` run of each revision's testbench in the whole sign-off runs of top-10 and top-eco-3, as before in top-9 and top-eco-2
    * - R3
      - With the mask bound to the arrival of a row, a row of an expert that becomes active in the next pass is dropped, or taken as out of order.
      - high
@@ -60,7 +60,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - Partition insertion at most 150 ps at SS, and the top's port and spine registers clocked at the partitions' leaf arrival within 15 ps.
      - flat timing at SS and FF with the spread of each interface's port registers
-     - open at FF: by flat timing on the sign-off parasitics of part-9 with top-9 (and with top-eco-2), the spine registers of ``u_part6`` lie -15.2 to -6.2 ps from their command registers at FF, 0.2 ps over the budget, and every other interface is within it at SS and FF; insertion 147.3 ps at SS (part-8, unchanged in part-9)
+     - passed: by flat timing on the sign-off parasitics of part-9 with top-10 (and with top-eco-3), every top port and spine register lies -5.5 to +7.2 ps at SS and -10.2 to -3.8 ps at FF from its partitions' registers, once each leaf net was trimmed to the middle of its offsets at the two corners; insertion 147.3 ps at SS (part-8, unchanged in part-9)
    * - R9
      - Experts 0 and 1 are active in pass p and expert 0 has no row in p+1. Its marker retires, no next-pass head comes, and with the rule that every active stream needs a head, expert 1's marker never retires.
      - high
@@ -90,16 +90,16 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - A pending mask for the current pass loads only at the end of a cycle in which the core is between passes and no row pops, as the frozen RTL does. Once the pass's first row has popped, the mask stays pending without effect and sets no flag. Stated in the specification's sections Masks and Masks at the pass end and in both outcome tables of the interface. The reference model already followed the rule in both revisions.
      - ``test_r13_pending_mask_never_loads_after_its_pass_began`` (both revisions), and the ECO revision's ``masks`` run with a second write for pass ``n + 1`` in the cycle of the last pop of pass ``n`` and the first row of pass ``n + 1`` in the next cycle
-     - passed: the ECO revision's testbench in the whole sign-off run of top-eco-2
+     - passed: the ECO revision's testbench in the whole sign-off runs of top-eco-2 and top-eco-3
    * - R14
      - Eight experts are active in passes ``n + 1`` and ``n + 2``, and pass ``n + 1`` has eight rows. Pass ``n`` ends in cycle ``c`` and pass ``n + 1`` pops in cycles ``c + 1`` to ``c + 8``. The first rows of pass ``n + 2`` may be sent only from ``c + 14``, one beat a cycle, so the eighth is present in ``c + 23`` and no row of pass ``n + 2`` can pop before it. That gives 14 cycles without a pop, where the ECO revision states a first pop in ``c + 16`` and ``15 - R`` = 7 cycles. For the same reason ``pass_overhead_cycles`` is 0 only when every pass has at least 22 rows.
      - medium
      - The first row of pass ``n + 2`` pops in cycle ``c + 15 + A`` at the earliest, with ``A`` experts active in it, so a pass ``n + 1`` of ``R`` rows is followed by ``14 + A - R`` idle cycles when that is positive. ``pass_overhead_cycles`` is 0 only when every pass has at least ``14 + A`` rows (22 with eight experts). Stated in the ECO revision's pass-end table and pass timing and in the interface's ECO section.
      - ``test_short_pass_waits_for_rows_two_passes_on`` and ``test_eco_pass_overhead_is_zero_from_fourteen_plus_a_rows``, and the ECO revision's ``passes`` run (passes of eight rows on eight experts, rows sent as early as the rule allows) and ``workload`` run (``pass_overhead_cycles`` 0)
-     - passed: the ECO revision's testbench in the whole sign-off run of top-eco-2
+     - passed: the ECO revision's testbench in the whole sign-off runs of top-eco-2 and top-eco-3
    * - R15
      - Both revisions ship. A pass of ``R`` rows on eight experts takes ``R + 8`` cycles in one and ``R`` in the other, and only the base revision ends a pass while ``sum_ready`` is low. ``ID``, described as block identification and revision, reads ``0x434D0001`` in both, so neither the network interface nor a test can tell which revision is fitted.
      - low
      - ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision, stated in the specification's section What stays and in the interface's register table and ECO section.
      - the ECO revision's ``masks`` run, which reads every register. The reference model has no registers, so no model test covers it.
-     - passed: the ECO revision's testbench in the whole sign-off run of top-eco-2
+     - passed: the ECO revision's testbench in the whole sign-off runs of top-eco-2 and top-eco-3

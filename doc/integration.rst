@@ -543,15 +543,15 @@ The kit's register file has a typical view only. Its delays at SS and FF are the
 Figures
 -------
 
-The figures come from partition run part-9, top run top-9 and the ECO revision's run top-eco-2, the layouts in the hand-off, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt.
+The figures come from partition run part-9, top run top-10 and the ECO revision's run top-eco-3, the layouts in the hand-off, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``cmb_part`` (part-9)
-     - ``cmb_top`` (top-9)
-     - ``cmb_top`` ECO (top-eco-2)
+     - ``cmb_top`` (top-10)
+     - ``cmb_top`` ECO (top-eco-3)
    * - sign-off verdict
      - pass
      - pass
@@ -570,22 +570,22 @@ The figures come from partition run part-9, top run top-9 and the ECO revision's
      - +232.4 ps
    * - mean clock arrival at the registers, SS
      - 153.7 ps
-     - 446.7 ps
-     - 446.7 ps
+     - 446.8 ps
+     - 446.8 ps
    * - power on the sustained workload
      - 15.45 mW (estimate)
-     - 128.2 mW, partitions included (estimate)
+     - 128.1 mW, partitions included (estimate)
      - 128.2 mW, partitions included (estimate)
    * - static IR drop, VDD and VSS
      - 0.27 %, 0.29 % (estimate)
      - 1.33 %, 1.81 % (estimate)
      - 1.33 %, 1.85 % (estimate)
    * - flat timing across the partition boundary
-     - setup +125.2 ps at SS, hold +34.9 ps at FF
+     - setup +122.9 ps at SS, hold +37.6 ps at FF
      - (both levels together)
-     - the same
+     - setup +123.0 ps at SS, hold +37.6 ps at FF
    * - interface registers against the partitions' leaf arrival
-     - within 15 ps at SS and FF but for the spine of ``u_part6`` at FF (-15.2 ps)
+     - -5.5 to +7.2 ps at SS, -10.2 to -3.8 ps at FF, within the 15 ps budget
      - (both levels together)
      - the same
 
