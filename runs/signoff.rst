@@ -318,3 +318,16 @@ The scripts' lines are those of the base revision, and the ECO revision's gave t
      - the same within 0.1 ps
 
 Power and drop rest on the register files' typical-only views and are estimates.
+
+Release runs of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clone was then brought to commit ``5f274e7``, which empties ``signoff/pending`` and records the figures above, and changes no input of any level. ``signoff run signoff/NAME.toml --release`` ran on each level with its own ``--out`` (``build/release/NAME``), one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cmb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cmb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 21, 15 and 16 minutes. ``make handoff`` then built the hand-off of the partition and both revisions of the top in the same clone in 16 minutes. Each plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of all three), and the pin tables of the integration notes matched both top revisions (``PIN TABLE PASS``).
