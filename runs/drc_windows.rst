@@ -49,3 +49,25 @@ The top's draw is not uniform. Every draw took most windows of the west region, 
 No marker was found, so nothing was fixed. The ECO revision's DRC is the default draw of its own whole run.
 
 Not run: the windows left out above, and the rules that stock blocks break too, which the check counts and does not judge.
+
+top-10
+------
+
+The routed stage's interface trim changed the top after these draws (`interface_trim.rst <interface_trim.rst>`_), so the same seeds were run again on the GDS of top-10 in the fresh clone of its ``make signoff``, each with its own folder (``build/drc_top_sN``). The partition is part-9 again, whose DEF is byte for byte the one drawn above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+   * - top-10
+     - default (whole run), seeds 1 to 7
+     - 125 each (124 in seeds 2, 4, 5 and 7 after overlap)
+     - pass, 0 judged markers in each
+     - 68,164 to 71,574
+
+Over the eight draws the deck ran on 366 of the top's 624 windows (59 %), placed on the grid as above. Every window of the west region was run again, and no marker was found.
+
