@@ -1,8 +1,9 @@
 # ECO patch: synthesis of the patch module and the proof of the patched top against the patched RTL
 
-# $(call eco_patch_synthesis,SOURCE,FOLDER) builds the patch alone with the top's cells and dont-use list. Ports
+# $(call eco_patch_synthesis,SOURCE,FOLDER) builds the patch alone with the top's cells and ECO_PATCH_DONT_USE, or the
+# top's dont-use list. Ports
 # that carry one net are joined by assign rather than by buffers, so that the patch adds only its logic.
-eco_patch_synthesis = $(SYNTHESIS) -e "set_thread_count $(THREADS)" "read_liberty -dont_use {$(DONT_USE)} $(LIBS_SS)" \
+eco_patch_synthesis = $(SYNTHESIS) -e "set_thread_count $(THREADS)" "read_liberty -dont_use {$(or $(ECO_PATCH_DONT_USE),$(DONT_USE))} $(LIBS_SS)" \
   "read_rtl -top cmb_eco_patch $(1)" "set_port_buffer -none" "synthesize -goal area -effort high" \
   "report_cell_usage > $(2)/cells.txt" "write_netlist $(2)/cmb_eco_patch.v" > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }; grep -E 'FLOW-04[0-9]' $(2)/synth.log

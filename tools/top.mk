@@ -17,7 +17,7 @@ TOP_SYNTH_RTL = $(TOP_RTL) $(if $(wildcard $(PART_VIEW_SS)),,$(PART_RTL))
 
 export TOP_OUT TOP_SDC TOP_NETLIST PART_LEF VIEW_OUT
 
-.PHONY: part-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final top-final-picture top-picture top-early top-cases
+.PHONY: part-views top-synth top-floorplan top-global-place top-spares top-place top-cts top-route top-eco top-final top-final-picture top-picture top-early top-cases
 
 part-views: $(PART_LEF) $(foreach corner,SS TT FF,$(VIEW_OUT)/cmb_part_$(corner).lib)
 
@@ -45,8 +45,15 @@ top-global-place: $(TOP_OUT)/global_place.odb
 $(TOP_OUT)/global_place.odb: $(TOP_OUT)/floorplan.odb flow/top/global_place.tcl
 	$(call layout_step,flow/top/global_place.tcl,$(TOP_OUT)/global_place.log)
 
+top-spares: $(TOP_OUT)/spares.odb
+$(TOP_OUT)/spares.odb: $(TOP_OUT)/global_place.odb flow/top/spares.tcl
+	$(call layout_step,flow/top/spares.tcl,$(TOP_OUT)/spares.log)
+
+$(TOP_OUT)/repaired.odb: $(TOP_OUT)/spares.odb flow/top/scan_repair.tcl flow/top/scan_chains.tcl
+	$(call layout_step,flow/top/scan_repair.tcl,$(TOP_OUT)/scan_repair.log)
+
 top-place: $(TOP_OUT)/detail_place.odb
-$(TOP_OUT)/detail_place.odb: $(TOP_OUT)/global_place.odb flow/top/detail_place.tcl
+$(TOP_OUT)/detail_place.odb: $(TOP_OUT)/repaired.odb flow/top/detail_place.tcl
 	$(call layout_step,flow/top/detail_place.tcl,$(TOP_OUT)/detail_place.log)
 
 top-picture: $(TOP_OUT)/detail_place.png
