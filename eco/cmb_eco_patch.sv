@@ -101,7 +101,7 @@ module cmb_eco_patch (
     .Y (pass_end_n[2])
   );
 
-  NOR2x1_ASAP7_75t_SL u_state_keep (
+  NOR2x2_ASAP7_75t_SL u_state_keep (
     .A (merge_half[0]),
     .B (merge_half[1]),
     .Y (state_keep)

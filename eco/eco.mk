@@ -33,8 +33,16 @@ ECO_PATCH_NETLIST ?= $(ECO_PATCH)
 
 $(ECO_PATCH) $(ECO_NETLIST) eco-proof eco-proof-cases: THREADS = 4
 
+# The patch is built from the spares' types alone, with the scan flop's plain twin and the tie cell whose output
+# the mapping takes for the spares' own tie nets. Every other cell of the libraries is barred.
+SPARE_TYPES := $(shell sed -n 's/^set spare_types {\(.*\)}$$/\1/p' flow/top/settings.tcl)
+ECO_PATCH_TYPES = $(filter-out SDFH%,$(SPARE_TYPES)) $(patsubst SDFH%,DFFHQN%,$(filter SDFH%,$(SPARE_TYPES))) TIELOx1_ASAP7_75t_SL
+LIBRARY_CELLS = $(sort $(shell for file in $(LIBS_SS); do zcat -f $$file | sed -n "s/^ *cell *[^a-z_ ] *\([A-Za-z0-9_]*\).*/\1/p"; done))
+ECO_PATCH_DONT_USE = $(filter-out $(ECO_PATCH_TYPES),$(LIBRARY_CELLS))
+
 eco-patch: $(ECO_PATCH)
-$(ECO_PATCH): eco/cmb_eco_patch.sv tools/eco.mk
+$(ECO_PATCH): eco/cmb_eco_patch.sv tools/eco.mk flow/top/settings.tcl
+	@test -n "$(SPARE_TYPES)" || { echo "flow/top/settings.tcl names no spare types"; exit 1; }
 	mkdir -p $(@D)
 	$(call eco_patch_synthesis,eco/cmb_eco_patch.sv,$(@D))
 	grep -E '^ +[0-9]+ +[0-9.]+ +cells' $(@D)/cells.txt

@@ -15,18 +15,32 @@ $(ECO_OUT)/synth/cmb_top.v $(ECO_OUT)/routed.odb $(ECO_OUT)/repaired.odb $(ECO_O
 
 .PHONY: top-eco-route top-eco-repair top-eco-final top-eco-cells top-eco-cells-cases
 
+# The metal-only revision maps the patch onto the base's spares and routes it, and ends there. The other method
+# places the patch as new cells and repairs its paths.
+ECO_METHOD ?= spares
+
+ifeq ($(ECO_METHOD),spares)
+ECO_FINAL_FROM := routed
+top-eco-route: $(ECO_OUT)/routed.odb
+$(ECO_OUT)/routed.odb: $(ECO_BASE) $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS) $(ECO_FLOW) flow/eco/spares.tcl flow/eco/read_patch.tcl flow/eco/open_base.tcl \
+  flow/extraction.tcl
+	mkdir -p $(@D)
+	$(call layout_step,flow/eco/spares.tcl,$(ECO_OUT)/spares.log)
+else
+ECO_FINAL_FROM := repaired
 top-eco-route: $(ECO_OUT)/routed.odb
 $(ECO_OUT)/routed.odb: $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS) $(ECO_FLOW) flow/eco/patch.tcl \
-  flow/extraction.tcl
+  flow/eco/read_patch.tcl flow/eco/open_base.tcl flow/extraction.tcl
 	mkdir -p $(@D)
 	$(call layout_step,flow/eco/patch.tcl,$(ECO_OUT)/patch.log)
 
 top-eco-repair: $(ECO_OUT)/repaired.odb
 $(ECO_OUT)/repaired.odb: $(ECO_OUT)/routed.odb $(ECO_FLOW) flow/eco/repair.tcl flow/extraction.tcl
 	$(call layout_step,flow/eco/repair.tcl,$(ECO_OUT)/repair.log)
+endif
 
-$(ECO_OUT)/final/cmb_top.odb: $(ECO_OUT)/repaired.odb $(ECO_FLOW) flow/eco/final.tcl flow/extraction.tcl flow/top/interface.tcl
-	$(call layout_step,flow/eco/final.tcl,$(ECO_OUT)/final.log)
+$(ECO_OUT)/final/cmb_top.odb: $(ECO_OUT)/$(ECO_FINAL_FROM).odb $(ECO_FLOW) flow/eco/final.tcl flow/extraction.tcl flow/top/interface.tcl
+	ECO_FINAL_FROM=$(ECO_FINAL_FROM) $(call layout_step,flow/eco/final.tcl,$(ECO_OUT)/final.log)
 $(ECO_OUT)/final/cmb_top.gds: $(ECO_OUT)/final/cmb_top.odb $(PART_GDS) flow/top/gds.py
 	$(KLAYOUT_PYTHON) flow/top/gds.py $(ECO_OUT)/final/cmb_top.def $(PART_GDS) $@ > $(ECO_OUT)/gds.log 2>&1 || { tail -20 $(ECO_OUT)/gds.log; exit 1; }
 

@@ -106,8 +106,12 @@ def main():
         if ports.get(port) != direction:
             sys.exit(f"{args.connections}:{number}: {port} is no {direction} of the patch")
         table.append((direction, port, instance, pin))
-    for port, direction in ports.items():
+    for port, direction in list(ports.items()):
         count = sum(1 for row in table if row[1] == port)
+        if count == 0 and direction == "output":
+            print(f"output {port} of the patch joins no pin of this base and stays open")
+            del ports[port]
+            continue
         if count == 0:
             sys.exit(f"port {port} of the patch has no line in the connection table")
         if direction == "input" and count > 1:

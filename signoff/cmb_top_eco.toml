@@ -156,13 +156,13 @@ sources.VSS = [
   ["M9", 371.632, 134.6], ["M9", 371.632, 140.6], ["M9", 371.632, 146.6],
 ]
 
-# The ECO starts from the base revision's routed top. The patch adds logic cells only, so the clock tree keeps
-# every sink.
+# The ECO starts from the base revision's routed top and is made in metal and vias alone: the patch takes spare
+# cells of the base, so every cell and fill cell stays as it is and the clock tree keeps every sink.
 [frozen]
 start = "build/cmb_top/final/cmb_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "netlist and logic are left out because the patch changes the merge's eligibility term and rewires pins of existing cells; base_layers is left out because the patch's cells are placed into the rows."
+reason = "netlist and logic are left out because the patch rewires pins of existing cells and spares; M1 to M7 and their vias are left out because every net whose pins change is routed afresh, and such nets of the base ran on every layer up to M7."
 
 # a pass of R rows takes R cycles
 [[goal]]

@@ -281,15 +281,27 @@ proc patch_slack {names delay corner} {
   return $worst
 }
 
-# worst setup slack between registers of the merge loop
-proc loop_slack {} {
-  set registers {}
-  foreach cell [get_cells u_merge.*] {
-    if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} { lappend registers $cell }
+proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
+
+# the clock port behind a net, and whether a clock gate lies on the way
+proc clock_root {net} {
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $gated] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return {}
+    }
   }
-  set worst 1e30
-  foreach path [find_timing_paths -from $registers -to $registers -path_delay max -corner SS -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
+  return {}
 }

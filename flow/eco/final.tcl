@@ -1,7 +1,9 @@
 source flow/eco/common.tcl
 
+# The metal-only revision ends at its routed stage, the one with new cells at its repair.
+set from [expr {[info exists env(ECO_FINAL_FROM)] ? $env(ECO_FINAL_FROM) : "repaired"}]
 read_corner_libraries
-read_db $out/repaired.odb
+read_db $out/$from.odb
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -27,7 +29,7 @@ foreach corner {SS FF} {
 }
 
 # the patch's own paths, in functional mode and then with the scan links
-set names [patch_cells repaired_cells]
+set names [patch_cells ${from}_cells]
 set pins [get_pins -of_objects [get_cells $names]]
 set report $out/final.patch.txt
 report_checks -through $pins -path_delay max -corner SS -format full_clock_expanded -digits 1 > $report

@@ -1,79 +1,11 @@
 source flow/eco/common.tcl
-
-read_timing_setup $env(ECO_BASE)
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
-# base timing on extracted wires
-source flow/extraction.tcl
-extract_for_timing $out/base.spef {SS FF}
-set base_loop [loop_slack]
-puts [format "base: merge loop setup %.1f ps at SS" $base_loop]
+source flow/eco/open_base.tcl
 
 # The router follows every edit from here on and takes the touched nets again at the end.
 set record [placement_record]
 global_route -start_incremental
 
-# patch netlist
-proc verilog_name {text} {
-  set text [string trim $text]
-  if {[regexp {^\d*'[bBhHdD]\s*([01])$} $text -> value]} { return "<const$value>" }
-  if {[regexp {^\\(\S+)\s*(\[\d+\])?$} $text -> name bit] || [regexp {^([A-Za-z_][\w$]*)\s*(\[\d+\])?$} $text -> name bit]} {
-    return $name$bit
-  }
-  error "the patch connects '$text', which is neither a net nor one bit of a bus"
-}
-
-proc declared_bits {range names} {
-  set bits {}
-  foreach text [split $names ,] {
-    set name [verilog_name $text]
-    if {$range eq ""} {
-      lappend bits $name
-      continue
-    }
-    regexp {(\d+)\s*:\s*(\d+)} $range -> high low
-    set step [expr {$high >= $low ? -1 : 1}]
-    for {set bit $high} {$bit != $low + $step} {incr bit $step} { lappend bits "$name\[$bit\]" }
-  }
-  return $bits
-}
-
-set channel [open $env(ECO_PATCH_NETLIST)]
-set text [read $channel]
-close $channel
-regsub -all {/\*.*?\*/} $text {} text
-regsub -all {//[^\n]*} $text {} text
-if {![regexp {module\s+(\S+)\s*\(([^)]*)\)\s*;(.*)\mendmodule} $text -> module header body]} {
-  error "$env(ECO_PATCH_NETLIST) holds no module"
-}
-set ports {}
-set cells {}
-set aliases {}
-foreach statement [split $body {;}] {
-  set statement [string trim $statement]
-  if {$statement eq ""} continue
-  if {[regexp {^(input|output|inout|wire)\s*(\[[^\]]*\])?\s*(.*)$} $statement -> kind range names]} {
-    if {$kind eq "inout"} { error "the patch has an inout port" }
-    if {$kind eq "wire"} continue
-    foreach bit [declared_bits $range $names] { dict set ports $bit $kind }
-  } elseif {[regexp {^assign\s+(.*)=(.*)$} $statement -> left right]} {
-    lappend aliases [list [verilog_name $left] [verilog_name $right]]
-  } elseif {[regexp {^(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$} $statement -> master name connections]} {
-    set pins {}
-    foreach {match pin net} [regexp -all -inline {\.\s*([A-Za-z_]\w*)\s*\(([^()]*)\)} $connections] {
-      dict set pins $pin [expr {[string trim $net] eq "" ? "" : [verilog_name $net]}]
-    }
-    if {[string trim [regsub -all {\.\s*[A-Za-z_]\w*\s*\([^()]*\)} $connections {}] " \t\n,"] ne ""} {
-      error "cell $name of the patch has connections by position"
-    }
-    dict set cells [verilog_name $name] [list $master $pins]
-  } else {
-    error "the patch has a statement that cannot be read: [string range $statement 0 80]"
-  }
-}
-puts "patch $module: [dict size $ports] ports, [dict size $cells] cells"
+source flow/eco/read_patch.tcl
 
 # constants come from tie cells of the stage's own
 foreach value {0 1} master {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} pin {L H} {
@@ -84,59 +16,6 @@ foreach value {0 1} master {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} pin {L H} {
   if {!$used} continue
   if {[dict exists $cells tie_$value]} { error "the patch has a cell tie_$value of its own" }
   dict set cells tie_$value [list $master [dict create $pin <const$value>]]
-}
-
-# assigns join names into one net
-set parent {}
-proc net_of {name} {
-  while {[dict exists $::parent $name]} { set name [dict get $::parent $name] }
-  return $name
-}
-foreach pair $aliases {
-  lassign [lmap name $pair { net_of $name }] left right
-  if {$left ne $right} { dict set parent $left $right }
-}
-
-# connection table
-set table {}
-set channel [open $env(ECO_CONNECTIONS)]
-set number 0
-foreach line [split [read $channel] \n] {
-  incr number
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set words [regexp -all -inline {\S+} $line]
-  lassign $words direction port name pin
-  if {[llength $words] != 4 || $direction ni {input output}} { error "$env(ECO_CONNECTIONS):$number cannot be read: $line" }
-  set port [verilog_name $port]
-  if {![dict exists $ports $port]} { error "$env(ECO_CONNECTIONS):$number names $port, which is no port of the patch" }
-  if {[dict get $ports $port] ne $direction} { error "$env(ECO_CONNECTIONS):$number: $port is an [dict get $ports $port] of the patch" }
-  set iterm [[find_instance $name] findITerm $pin]
-  if {$iterm eq "NULL"} { error "$env(ECO_CONNECTIONS):$number: $name has no pin $pin" }
-  lappend table [list $direction $port $iterm]
-}
-close $channel
-dict for {port direction} $ports {
-  set count [llength [lsearch -all -index 1 -exact $table $port]]
-  if {!$count} { error "port $port of the patch has no line in the connection table" }
-  if {$direction eq "input" && $count > 1} { error "input $port of the patch joins $count nets" }
-}
-
-# Every input net is taken before any pin is cut, so a line may name a pin that another line rewires.
-set input_nets {}
-set anchors {}
-foreach entry $table {
-  lassign $entry direction port iterm
-  set group [net_of $port]
-  dict lappend anchors $group [pin_point $iterm]
-  if {$direction eq "input"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { error "input $port of the patch names a pin on no net" }
-    dict set input_nets $group $net
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} { dict lappend anchors $group [pin_point $driver] }
-    }
-  }
 }
 
 # patch cells, with flops as their scan twins
@@ -272,33 +151,7 @@ dict for {name aim} $placed_aims {
 }
 check_unmoved $record {} placement
 
-# clock leaf and scan chain of each new flop
-proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
-
-# the clock port behind a net, and whether a clock gate lies on the way
-proc clock_root {net} {
-  set gated 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $gated] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return {} }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gated 1
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[is_buffer $driver]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
-# the pins that a net reaches through buffers: scan inputs of flops and ports
+# clock leaf and scan chain of each new flop, and the pins that a net reaches through buffers: scan inputs of flops and ports
 proc scan_loads {net} {
   set found {}
   set pending [list $net]

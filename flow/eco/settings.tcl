@@ -14,6 +14,14 @@ set fill_room_ratio 3
 set place_spread_rounds 20
 set fill_prefix ECO_FILL_
 
+# A patch cell takes a free spare of its type within this reach of its aim, in um. It reaches every merge
+# cluster from anywhere in the merge region. The mapping is made again from the mapped places this many times.
+set spare_reach 40.0
+set spare_map_rounds 3
+set spare_swap_passes 20
+set spare_critical_slack 150.0
+set spare_weight_step 10.0
+
 # timing of the patch, in ps
 set patch_setup_margin 10
 set patch_hold_margin 8

@@ -47,3 +47,40 @@ proc read_corner_libraries {} {
   }
   set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 }
+
+# A spare cluster's cells and its tie cells, one for each spare_tie_inputs inputs of the others
+proc spare_cluster_masters {cells} {
+  set db [ord::get_db]
+  set inputs 0
+  foreach name $cells {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} { error "spare cell $name is not in the libraries" }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getName] in {CLK SE SI}} continue
+      incr inputs
+    }
+  }
+  set ties [expr {int(ceil(double($inputs) / $::spare_tie_inputs))}]
+  concat $cells [lrepeat $ties $::spare_tie]
+}
+
+# worst setup slack between registers of the merge loop
+proc loop_slack {{corner SS}} {
+  set registers {}
+  foreach cell [get_cells u_merge.*] {
+    if {[get_property $cell is_sequential] && ![string match ICG* [get_property $cell ref_name]]} { lappend registers $cell }
+  }
+  set worst 1e30
+  foreach path [find_timing_paths -from $registers -to $registers -path_delay max -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# centre of an instance in microns
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}

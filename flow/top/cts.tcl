@@ -12,6 +12,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
   -max_slew $clock_max_slew
 estimate_parasitics -placement
 
+# The spare flops stand on the tree's leaves now, and are held from here on like the other spares.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)

@@ -1,7 +1,7 @@
 source flow/top/common.tcl
 
 read_libraries
-read_db $out/global_place.odb
+read_db $out/repaired.odb
 read_sdc $env(TOP_SDC)
 set_wire_values
 
@@ -10,4 +10,5 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_stage detail_place
+puts [format "detail_place: merge loop setup %.1f ps" [loop_slack default]]
 write_stage detail_place

@@ -17,6 +17,7 @@ write_db $out/final.odb
 source flow/extraction.tcl
 extract_for_timing $out/final.spef {SS FF}
 report_stage final
+puts [format "final: merge loop setup %.1f ps at SS" [loop_slack]]
 report_clock_latency -corner SS -digits 1 > $out/final.clock.txt
 report_clock_latency -corner FF -digits 1 >> $out/final.clock.txt
 source flow/top/interface.tcl

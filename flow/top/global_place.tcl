@@ -12,23 +12,4 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_stage global_place
-
-# scan chains by location
-source flow/top/scan_chains.tcl
-
-# Scan paths are repaired along with the functional ones, and scan_en gets its buffer tree.
-unset_case_analysis [get_ports scan_en]
-
-# size and buffer for slew, load and long wires
-repair_design
-estimate_parasitics -placement
-
-# The slew buffers of repair_design can land on the merge's pop nets to the read pointers, so setup is repaired
-# once more on the ideal clock.
-repair_timing -setup
-estimate_parasitics -placement
-report_stage repaired
-
-# congestion estimate
-global_route -congestion_report_file $out/global_place.congestion.rpt -allow_congestion -verbose
 write_stage global_place

@@ -37,11 +37,24 @@ proc hold_in_region {name box insts} {
     [expr {100 * [cell_area $insts] / (($right - $left) * ($top - $bottom))}] [expr {$right - $left}] [expr {$top - $bottom}]]
 }
 
-# The merge loop, registers and logic, stays together across the width of the west region.
+# The merge loop, registers and logic, stays together across the width of the west region. The region is
+# sized for the spare clusters that will stand inside it too.
 set merge_cells [cells_of $merge_modules]
 set merge_left $core_margin_x
 set merge_right [expr {$west_width - $macro_halo_x}]
-set merge_height [expr {[cell_area $merge_cells] / $merge_density / ($merge_right - $merge_left)}]
+proc masters_area {names} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach name $names {
+    set master [[ord::get_db] findMaster $name]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+set spare_area [expr {[masters_area [spare_cluster_masters $spare_merge_cluster]] * $spare_merge_columns * $spare_merge_rows \
+  + [masters_area [spare_cluster_masters $spare_loop_cluster]]}]
+set merge_height [expr {([cell_area $merge_cells] + $spare_area) / $merge_density / ($merge_right - $merge_left)}]
+puts [format "merge region: %.1f um2 of its own cells and %.1f um2 of spares" [cell_area $merge_cells] $spare_area]
 set merge_rows_count [expr {int(ceil($merge_height / 0.27))}]
 set merge_bottom [expr {$core_margin_y + round(($merge_center - $merge_rows_count * 0.27 / 2 - $core_margin_y) / 0.27) * 0.27}]
 hold_in_region merge [list $merge_left $merge_bottom $merge_right [expr {$merge_bottom + $merge_rows_count * 0.27}]] $merge_cells

@@ -33,12 +33,6 @@ proc clock_domain {port} {
   return $flops
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
 # Flops are visited column by column from west to east, up one column and down the next.
 proc serpentine {flops width} {
   set keyed {}

@@ -38,6 +38,28 @@ set merge_density 0.5
 set spine_rows 4
 set place_density 0.70
 
+# spares
+# The ECO reserve: SLVT gates of the ECO patch's types, and the design's own scan flop. A merge cluster stands
+# in or beside the merge region, a unit cluster at the centre of another unit's cells. Each cluster ties its
+# inputs low through its own tie cells, one for each spare_tie_inputs inputs.
+set spare_types {INVx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL NAND2x2_ASAP7_75t_SL NOR2x2_ASAP7_75t_SL AO21x1_ASAP7_75t_SL OA211x2_ASAP7_75t_SL AOI22x1_ASAP7_75t_SL XOR2x2_ASAP7_75t_SL AND2x2_ASAP7_75t_SL OR2x2_ASAP7_75t_SL OR2x6_ASAP7_75t_SL OAI22x1_ASAP7_75t_SL SDFHx1_ASAP7_75t_R}
+set spare_merge_cluster $spare_types
+set spare_unit_cluster $spare_types
+lappend spare_merge_cluster INVx2_ASAP7_75t_SL
+# The loop cluster stands at the centre of the merge's stream state registers, which the loop's eligibility term
+# writes: four of each gate of a pass-end tree over eight streams, and a gate for each stream's next state.
+set spare_loop_registers u_merge.state
+set spare_loop_cluster [concat [lrepeat 4 AOI22x1_ASAP7_75t_SL] [lrepeat 4 NAND2x2_ASAP7_75t_SL] [lrepeat 4 NOR2x2_ASAP7_75t_SL] \
+  [lrepeat 2 OR2x6_ASAP7_75t_SL] [lrepeat 8 AO21x1_ASAP7_75t_SL] [lrepeat 4 INVx2_ASAP7_75t_SL]]
+set spare_tie TIELOx1_ASAP7_75t_SL
+set spare_tie_inputs 16
+set spare_merge_columns 4
+set spare_merge_rows 3
+set spare_merge_beside 2
+set spare_merge_gap 2.5
+set spare_units {u_input. 1 u_key_store. 2 u_credit. 1 u_pop. 1 u_reg_port. 1}
+set spare_spines {1 3 5 7}
+
 # scan
 set scan_column_width 6.0
 set tap_distance 25
