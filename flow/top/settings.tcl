@@ -59,6 +59,7 @@ set spare_merge_beside 2
 set spare_merge_gap 2.5
 set spare_units {u_input. 1 u_key_store. 2 u_credit. 1 u_pop. 1 u_reg_port. 1}
 set spare_spines {1 3 5 7}
+set spare_unit_window 12.0
 
 # scan
 set scan_column_width 6.0

@@ -20,17 +20,57 @@ proc units_of {prefix} {
   return $found
 }
 
-# centres of the cells of a unit, split into parts from south to north
+# Where a unit's cells are densest: its cells are split into parts from south to north, and each part gives
+# the centre of its cells inside the square window that holds the most of them.
 proc unit_centres {prefix parts} {
   set points [lsort -real -index 1 [lmap inst [units_of $prefix] { centre $inst }]]
   set size [expr {double([llength $points]) / $parts}]
+  set step [expr {$::spare_unit_window / 3.0}]
   set centres {}
   for {set part 0} {$part < $parts} {incr part} {
     set group [lrange $points [expr {round($part * $size)}] [expr {round(($part + 1) * $size) - 1}]]
-    lappend centres [list [expr {[::tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}] \
-      [expr {[::tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]]
+    set bins {}
+    foreach point $group {
+      dict incr bins [list [expr {int(floor([lindex $point 0] / $step))}] [expr {int(floor([lindex $point 1] / $step))}]]
+    }
+    set best ""
+    dict for {bin count} $bins {
+      lassign $bin bx by
+      set total 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set near [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+          if {[dict exists $bins $near]} { incr total [dict get $bins $near] }
+        }
+      }
+      if {$best eq "" || $total > $best_total} {
+        set best $bin
+        set best_total $total
+      }
+    }
+    lassign $best bx by
+    set inside [lmap point $group {
+      expr {abs(floor([lindex $point 0] / $step) - $bx) <= 1 && abs(floor([lindex $point 1] / $step) - $by) <= 1 ? $point : [continue]}
+    }]
+    lappend centres [list [expr {[::tcl::mathop::+ {*}[lmap point $inside { lindex $point 0 }]] / [llength $inside]}] \
+      [expr {[::tcl::mathop::+ {*}[lmap point $inside { lindex $point 1 }]] / [llength $inside]}]]
   }
   return $centres
+}
+
+# A place inside a region that is not the cluster's own moves just beyond the region's nearer edge.
+proc outside_regions {point} {
+  lassign $point x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x * $dbu < [$box xMin] || $x * $dbu >= [$box xMax] || $y * $dbu < [$box yMin] || $y * $dbu >= [$box yMax]} continue
+      set below [expr {double([$box yMin]) / $dbu - $::spare_merge_gap}]
+      set above [expr {double([$box yMax]) / $dbu + $::spare_merge_gap}]
+      set y [expr {$y - $below < $above - $y ? $below : $above}]
+    }
+  }
+  list $x $y
 }
 
 proc is_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
@@ -76,6 +116,7 @@ for {set column 0} {$column < $spare_merge_beside} {incr column} {
 foreach {prefix parts} $spare_units {
   set index 0
   foreach point [unit_centres $prefix $parts] {
+    set point [outside_regions $point]
     lappend clusters [list [string trimright $prefix .]$index $point $spare_unit_cluster [list $prefix]]
     incr index
   }
