@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification, covered by the reference model and by the ECO revision's testbench run named for it, which passed.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification, covered by the reference model and by the ECO revision's testbench run named for it, which passed. The spare cells of the base top, which let the ECO revision be made in metal alone, were reviewed in the same way against the requirements, the specification and the plan, and their findings are the rows from R16 on.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,51 @@ The plan was reviewed before design work against the requirements alone, by work
      - ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision, stated in the specification's section What stays and in the interface's register table and ECO section.
      - the ECO revision's ``masks`` run, which reads every register. The reference model has no registers, so no model test covers it.
      - passed: the ECO revision's testbench in the whole sign-off runs of top-eco-2 and top-eco-3
+   * - R16
+     - Every merge cluster holds one ``AOI22x1``, ``NAND2x2``, ``NOR2x2`` and ``OR2x6``, but the pass-end tree of the patch needs four of each within a few um of (25, 64). Mapped nearest first, the third and fourth gate of each type stand 13 to 15 um away, and the path from ``pop[7]`` through a pair gate, a half gate and ``merge_n[1]`` grows three nets from 2 to 7 um to 19 to 28 um, about 40 ps against the loop's margin.
+     - high
+     - A loop cluster with four of each of these gates, two ``OR2x6`` and eight ``AO21x1`` stands at the centre of the merge's stream state registers, found by query. After the mapping, cells move or swap between spares of their type wherever that shortens the patch's nets weighted by the base's slack at their pins.
+     - the metal-only ECO runs of ``runs/spares.rst``: merge loop 3.3 ps at SS with merge clusters alone and the mapping nearest first, 11.8 ps with the swaps, 57.9 ps with the loop cluster and the weighted swaps (base 66.0 ps)
+     - passed: top-eco-4
+   * - R17
+     - The patch's three gates at the register port's read data (``u_reg_port.rdata``) include an ``AND2x2`` at (26.4, 135.4). The unit cluster there holds no ``AND2x2``, and the nearest one is 50 um away, beyond the reach of 40 um, so the mapping stops. The first ECO run on spares stopped in this way.
+     - medium
+     - Every unit cluster holds one gate of every spare type.
+     - the metal-only ECO run top-eco-4, which maps the three gates onto the register port's cluster
+     - passed: top-eco-4
+   * - R18
+     - The plan put a unit cluster at "the register port's core side" with its flip-flop on ``clk``, but every flip-flop of ``u_reg_port`` is on ``reg_clk``, so the spare flip-flop there joins the register port's chain (77 to 78 flip-flops), not a chain of ``clk``.
+     - low
+     - The plan says that the register port's spare flip-flop is on ``reg_clk`` and in that clock's chain.
+     - the spare table of top-11 (``spares.tsv``, clock column) and the scan flush of every chain in make signoff
+     - passed: top-11
+   * - R19
+     - The plan said that 40 um reaches every merge cluster from anywhere in the merge region. From the region's south-west corner the farthest cluster is 63.4 um away along x and y.
+     - low
+     - The reach is stated as counted along x and y from the cell's aim, and reaches every cluster in and around the merge region from the region's centre. A patch that needs more gates of one type than the reach offers stops the mapping.
+     - ``make top-eco-spares-cases``: a patch whose 29 two-input gates are all ``XOR2x2`` stops with "no free spare of its type within 40 um"
+     - passed: top-eco-4
+   * - R20
+     - The centre of the input stage's cells (16.7, 46.1) lies inside the merge region, although 4 of its 605 cells are there, so its cluster would join the merge region's group, which is not sized for it. The centre of the pop sequencer's cells lies where few of them are.
+     - low
+     - A unit cluster stands at the centre of its unit's cells in the 12 um square that holds the most of them, and moves out of any other unit's region.
+     - the spare table of top-11: no unit cluster in the merge region, input stage's cluster at (14.1, 37.9)
+     - passed: top-11
+   * - R21
+     - The ECO's sign-off configuration left ``base_layers`` out of its frozen list, so nothing showed that the ECO revision shares the base revision's base layers.
+     - low
+     - ``base_layers`` is kept in the ECO configuration's ``[frozen]`` table with the ECO's start, the base's routed top.
+     - sign-off's frozen check on top-eco-4: 11 of 11 items, 0 cells added, removed, resized or moved
+     - passed: top-eco-4
+   * - R22
+     - The plan did not say where a constant of the patch comes from. The patch ties the D pins of the eight marker state registers low, and no spare gives a 1.
+     - low
+     - A constant 0 comes from the nearest spare tie net. No spare gives a 1, and a patch that needs one stops the mapping, which this patch does not. A free ``INVx2`` whose input stays tied would give one, and the mapping does not use that yet.
+     - the metal-only ECO run top-eco-4 (the eight D pins on spare tie nets). A constant 1 is not covered.
+     - passed for a constant 0, open for a constant 1
+   * - R23
+     - The patch uses no ``BUFx4f``, and the ten unit clusters serve no change that the requirements name.
+     - low
+     - None. They are the thinner reserve for later fixes that the plan asks for, and they are named as the ECO reserve wherever cells are counted.
+     - the targets script, which counts the spares apart from the top's own cells
+     - passed: top-11

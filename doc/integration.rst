@@ -594,6 +594,10 @@ Revisions
 
 The base revision is built from the RTL in ``rtl/``. The ECO revision changes only the eligibility term of the merge at the top and the pass-end bookkeeping that follows from it, so that a stream's pass ends with the pop of its ``row_end`` row and a pass of ``R`` rows takes ``R`` cycles instead of one more for every active expert. The partitions are untouched. At the top the clock tree is frozen and at most 250 cells are added or moved. The constraints are those of the base revision, and the ECO revision has a database, views and hand-off SDC of its own. ``make handoff`` checks its pins against the tables above.
 
+The ECO revision is made in metal and vias alone. The base top carries 436 spare cells, an ECO reserve that serves no function of the base revision (the specification's section Spare cells), and the ECO's patch takes 67 of them. No cell or fill cell is added, moved or resized, so the two revisions share every mask below M1 (wells, implants, fins, diffusion, gate and the cells' own contacts and local interconnect) and M8, M9 and the vias V7 and V8. They differ in M1 to M7 and the vias V1 to V6, where the nets whose pins the patch changes are routed afresh. The masks of the base revision can therefore be made before the network interface's answer, and the ECO revision then needs new masks of M1 to M7 and V1 to V6 alone.
+
+The partitions carry no spares. The ECO leaves them untouched, every ``cmb_part`` is the same block in both revisions, and a later change inside a partition would need a new hardened partition, its views and a new top, which spares in the partition would not spare. Keeping them out leaves the partition's outline and its 53 % utilization as they are.
+
 At the ports the port list is the same. A pass ends in the cycle of its last pop, so the first row of the next pass can pop in the following cycle and sum beats of consecutive passes can leave back to back. A pass no longer ends while ``sum_ready`` holds the merge. ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision. The specification's section ECO revision and the interface's section of the same name give the rules.
 
 The ECO revision may be fitted only once the network interface has confirmed that its pass-start handshake tolerates a pass that finishes with its last row, without the cycles of the end markers. Until then the base revision is the one to fit, and both are delivered.

@@ -471,6 +471,59 @@ Power
 
 Static IR drop is shared out between the levels: 0.5 % inside a partition and 2.5 % at the top, with 1.2 mW for each SRAM macro. The top's drop is taken from feed points on its M9 straps placed like a bump array.
 
+Spare cells
+~~~~~~~~~~~
+
+The base top carries spare cells, so that the ECO revision, or a later fix, can be made in metal and vias alone and share every base layer mask with the base revision. The spares are an ECO reserve and serve no function of the base revision. The partitions carry none (see the integration notes). Every spare gate is an SLVT gate of a type that the ECO's patch uses, or a ``BUFx4f`` for a later fix that needs drive, and every spare flip-flop is the design's own scan flip-flop ``SDFHx1_ASAP7_75t_R``. They stand in clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Merge cluster
+     - Loop cluster
+     - Unit cluster
+   * - ``INVx2``
+     - 2
+     - 4
+     - 1
+   * - ``AOI22x1``, ``NAND2x2``, ``NOR2x2``
+     - 1 each
+     - 4 each
+     - 1 each
+   * - ``OR2x6``
+     - 1
+     - 2
+     - 1
+   * - ``AO21x1``
+     - 1
+     - 8
+     - 1
+   * - ``BUFx4f``, ``AND2x2``, ``OR2x2``, ``OA211x2``, ``OAI22x1``, ``XOR2x2``
+     - 1 each
+     - none
+     - 1 each
+   * - ``SDFHx1`` (RVT)
+     - 1
+     - none
+     - 1
+   * - ``TIELOx1``
+     - 2
+     - 4
+     - 2
+
+The count follows from the ECO. Its patch, synthesized from these types alone, is 67 gates and no flip-flop in the merge and pass logic and at the register port's read data, and the requirements estimate 40 to 80 gates and two or three flip-flops. Sixteen merge clusters and the loop cluster give 234 gates and 16 flip-flops in and around the merge region, 2.9 times the largest estimate of gates and five times that of flip-flops. Twelve merge clusters stand inside the merge region on a grid of four columns by three rows, and four stand 2.5 um outside it, two above and two below, within the west region.
+
+The loop cluster stands at the centre of the merge's stream state registers (``u_merge.state``), which the loop's eligibility term writes. It holds four of each gate of a pass-end tree over eight streams and a gate for each stream's next state, because a change of the loop needs its gates close together and a merge cluster holds one of each type (review case R16).
+
+Ten unit clusters are a thinner reserve for later fixes in the rest of the top's own logic: one at the input stage, two over the key store, one at the credits, one at the pop sequencer and output assembly, one at the register port, and four in the spine rows above partitions 1, 3, 5 and 7. Each holds one gate of every type (review case R17) and stands where its unit's cells are densest, at the centre of the unit's cells in the 12 um square that holds the most of them, and outside every other unit's region. The register port's cluster has its flip-flop on ``reg_clk`` and in the register port's chain, the others on ``clk``. In all the top holds 354 spare gates, 26 spare flip-flops and 56 tie cells, 436 cells.
+
+Every input of a spare gate and the D input of a spare flip-flop is tied low by a tie cell of its own cluster, one for each 16 inputs, and every gate output is left open. A spare flip-flop stands on an ungated leaf of its clock and in a scan chain from the start: its clock pin joins the clock net of its unit's nearest register before the tree is built, and the chain stitching, which runs after the spares are placed, takes it with the other registers of its place. It therefore adds no clock sink and edits no chain when an ECO uses it. Spare gates, tie cells and tie nets are marked ``dont_touch`` when they are created, so that no repair resizes, buffers or removes them. The spare flip-flops are marked once the tree is built, because the tree builder refuses such a sink.
+
+The merge region is sized for its own cells and the spares inside it together, at the same density of 50 %, so the spares take no room from the loop's logic. A spare whose place lies in a placement region joins that region's group, as the spine rows' clusters do.
+
+A metal-only ECO synthesizes its patch from these types alone, and maps each patch cell onto the free spare of its type nearest to its aim, the mean place of the pins that it joins. Cells are taken in the order of their distance to that spare, nearest first, so a cell whose nearest spare is taken gets the next free one. The mapping is made three times, each time from the places of the previous one. Then a cell moves to another spare of its type, or swaps with the cell on it, wherever that shortens the patch's nets, each taken as half the perimeter of its pins and weighted by the base's setup slack at the pins that it joins (weight 1, and one more for every 10 ps below 150 ps), so the loop's nets stay shortest. The mapping stops when a cell has no free spare of its type within 40 um of its aim, counted along x and y, which reaches every cluster in and around the merge region from the region's centre. A constant 0 of the patch comes from the nearest spare tie net. No spare gives a constant 1, so a patch that needs one stops the mapping. Only the used spares' connections and the nets that they join change, and unused spares stay tied.
+
 RTL freeze
 ----------
 

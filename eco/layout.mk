@@ -13,7 +13,7 @@ export ECO_OUT ECO_BASE ECO_BASE_CHAINS ECO_PATCH_NETLIST ECO_CONNECTIONS
 # The stage runs at a fixed thread count, so that a rebuild gives the same layout.
 $(ECO_OUT)/synth/cmb_top.v $(ECO_OUT)/routed.odb $(ECO_OUT)/repaired.odb $(ECO_OUT)/final/cmb_top.odb: THREADS = 4
 
-.PHONY: top-eco-route top-eco-repair top-eco-final top-eco-cells top-eco-cells-cases
+.PHONY: top-eco-route top-eco-repair top-eco-final top-eco-cells top-eco-cells-cases top-eco-spares-cases
 
 # The metal-only revision maps the patch onto the base's spares and routes it, and ends there. The other method
 # places the patch as new cells and repairs its paths.
@@ -75,3 +75,21 @@ top-eco-cells-cases: $(ECO_BASE_DEF)
 .PHONY: top-eco-scan-shift
 top-eco-scan-shift: top-eco-final
 	$(MAKE) --no-print-directory scan-shift TOP_OUT=$(ECO_OUT) CHECK_OUT=$(ECO_OUT)/checks
+
+# A patch whose two-input gates are all XOR2, 29 of them against about 18 spare XOR2 within reach of the merge
+# logic, must stop the mapping rather than take a spare beyond the reach.
+top-eco-spares-cases: $(ECO_BASE) $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS)
+	mkdir -p $(ECO_OUT)/cases
+	sed -f tests/cases/eco_spares_out_of_reach.sed $(ECO_PATCH_NETLIST) > $(ECO_OUT)/cases/out_of_reach.v
+	! cmp -s $(ECO_PATCH_NETLIST) $(ECO_OUT)/cases/out_of_reach.v
+	$(call layout_step_fails,flow/eco/spares.tcl,$(ECO_OUT)/cases/out_of_reach.log,has no free spare of its type within,\
+	  ECO_OUT=$(ECO_OUT)/cases ECO_PATCH_NETLIST=$(ECO_OUT)/cases/out_of_reach.v)
+
+# the merge region with the spares left tied and those that the ECO took, for the records
+.PHONY: top-eco-spares-picture
+top-eco-spares-picture: $(ECO_OUT)/final/spares.png
+$(ECO_OUT)/final/spares.png: $(ECO_OUT)/final/cmb_top.odb flow/eco/picture_spares.tcl flow/top/settings.tcl
+	PICTURE_DEF=$(ECO_OUT)/final/cmb_top.def PICTURE_IMAGE=$@ PICTURE_USED=$(ECO_OUT)/patch_cells.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco/picture_spares.tcl \
+	  > $(ECO_OUT)/picture_spares.log 2>&1 || { tail -20 $(ECO_OUT)/picture_spares.log; exit 1; }
+	test -s $@
