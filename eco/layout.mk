@@ -22,7 +22,8 @@ ECO_METHOD ?= spares
 ifeq ($(ECO_METHOD),spares)
 ECO_FINAL_FROM := routed
 top-eco-route: $(ECO_OUT)/routed.odb
-$(ECO_OUT)/routed.odb: $(ECO_BASE) $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS) $(ECO_FLOW) flow/eco/spares.tcl flow/eco/read_patch.tcl flow/eco/open_base.tcl \
+$(ECO_OUT)/routed.odb: $(ECO_BASE) $(ECO_BASE_CHAINS) $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS) $(ECO_FLOW) flow/eco/spares.tcl \
+  flow/eco/read_patch.tcl flow/eco/open_base.tcl \
   flow/extraction.tcl
 	mkdir -p $(@D)
 	$(call layout_step,flow/eco/spares.tcl,$(ECO_OUT)/spares.log)

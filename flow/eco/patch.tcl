@@ -151,53 +151,7 @@ dict for {name aim} $placed_aims {
 }
 check_unmoved $record {} placement
 
-# clock leaf and scan chain of each new flop, and the pins that a net reaches through buffers: scan inputs of flops and ports
-proc scan_loads {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $iterm]
-      } elseif {[is_buffer $inst]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-proc chain_successor {inst} {
-  set loads [scan_loads [[$inst findITerm QN] getNet]]
-  if {[llength $loads] != 1} { error "[$inst getName] leads to [llength $loads] scan inputs or ports" }
-  lindex $loads 0
-}
-
-# flops of a top chain from its scan input to its scan output
-proc chain_flops {index} {
-  set bterm [[ord::get_db_block] findBTerm "scan_in\[$index\]"]
-  set loads [scan_loads [$bterm getNet]]
-  set flops {}
-  while {1} {
-    if {[llength $loads] != 1} { error "chain $index forks or ends after [llength $flops] flops" }
-    lassign [lindex $loads 0] kind target
-    if {$kind eq "port"} {
-      if {$target ne "scan_out\[$index\]"} { error "chain $index ends on $target" }
-      return $flops
-    }
-    set inst [$target getInst]
-    lappend flops $inst
-    if {[llength $flops] > 100000} { error "chain $index does not end" }
-    set loads [scan_loads [[$inst findITerm QN] getNet]]
-  }
-}
-
+# clock leaf and scan chain of each new flop
 # registers of the merge on an ungated leaf of a clock, each with a flop after it in its chain
 proc leaf_registers {clock exclude} {
   set found {}
@@ -242,22 +196,7 @@ foreach name $flops {
 }
 
 # the chain report, checked against the stitched chains
-set channel [open $env(ECO_BASE_CHAINS)]
-set base_chains [split [string trim [read $channel]] \n]
-close $channel
-set chains [open $out/scan_chains.tsv w]
-puts $chains [lindex $base_chains 0]
-foreach line [lrange $base_chains 1 end] {
-  lassign [split $line \t] index clock length inverting first last
-  set found [chain_flops $index]
-  set added [expr {[llength $found] - $length}]
-  if {$added < 0 || $added > [llength $flops]} { error "chain $index holds [llength $found] flops against $length in the base" }
-  if {[[lindex $found 0] getName] ne $first} { error "chain $index starts on [[lindex $found 0] getName], not $first" }
-  set length [llength $found]
-  puts $chains [join [list $index $clock $length [expr {$length % 2 ? "yes" : "no"}] $first [[lindex $found end] getName]] \t]
-  if {$added} { puts "scan chain $index on $clock: $length flops, $added added" }
-}
-close $chains
+write_chains [llength $flops]
 
 # fill back into the opened windows
 refill $windows

@@ -362,6 +362,9 @@ foreach name [dict keys $now] {
 }
 if {[llength $changed]} { error "[llength $changed] cells changed: [lrange $changed 0 9]" }
 puts "routing: every cell and fill cell of the base in its place"
+
+# A spare flop keeps its place in its chain, so every chain is the base's.
+write_chains 0
 write_stage routed
 set violations [drc_count route]
 if {$violations} { error "the router left $violations violations (route.drc.rpt)" }
