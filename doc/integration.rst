@@ -543,51 +543,55 @@ The kit's register file has a typical view only. Its delays at SS and FF are the
 Figures
 -------
 
-The figures come from partition run part-9, top run top-10 and the ECO revision's run top-eco-3, the layouts in the hand-off, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt.
+The figures come from partition run part-9, top run top-11 and the ECO revision's run top-eco-4, the layouts in the hand-off, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``cmb_part`` (part-9)
-     - ``cmb_top`` (top-10)
-     - ``cmb_top`` ECO (top-eco-3)
+     - ``cmb_top`` (top-11)
+     - ``cmb_top`` ECO (top-eco-4)
    * - sign-off verdict
      - pass
      - pass
      - pass
    * - setup, functional mode, SS
      - +47.4 ps (estimate)
-     - +64.3 ps (estimate)
-     - +58.5 ps (estimate)
+     - +79.0 ps (estimate)
+     - +70.7 ps (estimate)
    * - hold, FF
      - +6.7 ps (estimate)
-     - +11.4 ps (estimate)
-     - +11.4 ps (estimate)
+     - +11.7 ps (estimate)
+     - +11.7 ps (estimate)
    * - setup, scan shift, SS
      - +5,448.6 ps
-     - +232.8 ps
-     - +232.4 ps
+     - +289.5 ps
+     - +288.4 ps
    * - mean clock arrival at the registers, SS
      - 153.7 ps
-     - 446.8 ps
-     - 446.8 ps
+     - 392.5 ps
+     - 392.5 ps
    * - power on the sustained workload
      - 15.45 mW (estimate)
+     - 128.0 mW, partitions included (estimate)
      - 128.1 mW, partitions included (estimate)
-     - 128.2 mW, partitions included (estimate)
    * - static IR drop, VDD and VSS
      - 0.27 %, 0.29 % (estimate)
-     - 1.33 %, 1.81 % (estimate)
-     - 1.33 %, 1.85 % (estimate)
+     - 1.33 %, 1.50 % (estimate)
+     - 1.33 %, 1.53 % (estimate)
    * - flat timing across the partition boundary
-     - setup +122.9 ps at SS, hold +37.6 ps at FF
+     - setup +191.8 ps at SS, hold +36.5 ps at FF
      - (both levels together)
-     - setup +123.0 ps at SS, hold +37.6 ps at FF
+     - setup +192.7 ps at SS, hold +36.5 ps at FF
    * - interface registers against the partitions' leaf arrival
-     - -5.5 to +7.2 ps at SS, -10.2 to -3.8 ps at FF, within the 15 ps budget
+     - -3.3 to +9.8 ps at SS, -11.7 to +1.3 ps at FF, within the 15 ps budget
      - (both levels together)
      - the same
+   * - spare cells, the ECO reserve
+     - none
+     - 436, all tied
+     - 436, 67 of them used by the ECO
 
 Revisions
 ---------

@@ -190,6 +190,22 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `top-11 <spares.rst>`_
+     - GDS and sign-off with 436 spare cells (pass in ``make signoff``, with flat timing)
+     - +79.0 ps (sign-off, SS)
+     - 0
+     - +11.7 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-4 <spares.rst>`_
+     - metal-only ECO stage on top-11's spares, GDS and sign-off (pass in ``make signoff``, with flat timing and ``base_layers`` frozen)
+     - +70.7 ps (sign-off, SS)
+     - 0
+     - +11.7 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -204,3 +220,5 @@ Run top-6 is timed on extracted wires with both clock trees built. Its first who
 Runs part-9 and top-9 are the layouts of the RTL after its registers were declared from bit 0 (`bus_ranges.rst <bus_ranges.rst>`_), with every script unchanged. How the merge loop closed, run by run and against the plain loser tree in scratch builds, is in `merge_loop.rst <merge_loop.rst>`_, and the plain loser tree's port trace is compared with the committed one in `merge_trace_reference.rst <merge_trace_reference.rst>`_. The ECO revision's layout stage on the routed top is recorded in `top_eco.rst <top_eco.rst>`_. Further DRC draws on both levels are recorded in `drc_windows.rst <drc_windows.rst>`_.
 
 Run top-10 is top-9's flow with the routed stage's interface trim aimed at the middle of each leaf net's offsets at SS and FF, and top-eco-3 is the same ECO patch on it (`interface_trim.rst <interface_trim.rst>`_). They are the layouts of the sign-off in ``make signoff`` from a fresh clone at commit ``d4e8823``, with part-9 (`signoff.rst <signoff.rst>`_).
+
+Run top-11 is top-10's flow with a stage that places the spare cells of the ECO reserve after the first global placement, and top-eco-4 is the ECO revision made on those spares in metal alone (`spares.rst <spares.rst>`_, with the picture `cmb_top_eco_spares.png <cmb_top_eco_spares.png>`_). They are the layouts of the sign-off in ``make signoff`` from a fresh clone at commit ``9f90535``, with part-9 (`signoff.rst <signoff.rst>`_). The README's picture is top-11's (``make top-cells-picture``).

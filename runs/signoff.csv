@@ -15,32 +15,32 @@ cmb_part,timed_endpoints,10891
 cmb_part,wire_length_um,66372.1
 cmb_top,bench_latency_cycles,13
 cmb_top,bench_pass_overhead_cycles,8
-cmb_top,cell_area_um2,2514.32
+cmb_top,cell_area_um2,2518.14
 cmb_top,core_area_um2,58022.3
 cmb_top,die_area_um2,58360.1
 cmb_top,excepted_endpoints,694
 cmb_top,exceptions,16
-cmb_top,hold_slack_ns,0.01137
+cmb_top,hold_slack_ns,0.011698
 cmb_top,max_delays_ns,1.176
 cmb_top,period_ns,1.176
-cmb_top,power_mw,128.141
-cmb_top,setup_slack_ns,0.064336
+cmb_top,power_mw,128.048
+cmb_top,setup_slack_ns,0.078953
 cmb_top,synth_cells,12946
-cmb_top,timed_endpoints,15444
-cmb_top,wire_length_um,98552.4
+cmb_top,timed_endpoints,15496
+cmb_top,wire_length_um,102024
 cmb_top_eco,bench_latency_cycles,13
 cmb_top_eco,bench_pass_overhead_cycles,0
-cmb_top_eco,cell_area_um2,2521.16
+cmb_top_eco,cell_area_um2,2518.14
 cmb_top_eco,core_area_um2,58022.3
 cmb_top_eco,die_area_um2,58360.1
-cmb_top_eco,eco_cells_changed,62
+cmb_top_eco,eco_cells_changed,0
 cmb_top_eco,excepted_endpoints,694
 cmb_top_eco,exceptions,16
-cmb_top_eco,hold_slack_ns,0.01137
+cmb_top_eco,hold_slack_ns,0.011677
 cmb_top_eco,max_delays_ns,1.176
 cmb_top_eco,period_ns,1.176
-cmb_top_eco,power_mw,128.183
-cmb_top_eco,setup_slack_ns,0.058525
+cmb_top_eco,power_mw,128.092
+cmb_top_eco,setup_slack_ns,0.070658
 cmb_top_eco,synth_cells,13044
-cmb_top_eco,timed_endpoints,15428
-cmb_top_eco,wire_length_um,98961.1
+cmb_top_eco,timed_endpoints,15480
+cmb_top_eco,wire_length_um,103208

@@ -331,3 +331,74 @@ The same clone was then brought to commit ``5f274e7``, which empties ``signoff/p
    SIGNOFF PASS cmb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 They took 21, 15 and 16 minutes. ``make handoff`` then built the hand-off of the partition and both revisions of the top in the same clone in 16 minutes. Each plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of all three), and the pin tables of the integration notes matched both top revisions (``PIN TABLE PASS``).
+
+make signoff from a fresh clone: part-9, top-11 and top-eco-4
+-------------------------------------------------------------
+
+With the spare cells in the base top and the ECO revision made on them in metal alone (`spares.rst <spares.rst>`_), ``make signoff`` ran in a new clone at commit ``9f90535`` with an empty ``build/``. It rebuilt all three levels from synthesis, ran the sign-off command on each with ``--record``, then the project's scripts on both revisions, the ECO's cell count and the ECO proof. The run took 97 minutes, beside DRC draws on the same machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cmb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SCAN SHIFT PASS 28 chains
+   RESET XCHECK PASS 814 samples
+   TARGETS PASS
+   FLAT TIMING PASS func SS
+   FLAT TIMING PASS func FF
+   FLAT TIMING PASS shift SS
+   FLAT TIMING PASS shift FF
+   PASS  0 cells added or moved, within the limit of 250
+   Verdict: EQUIVALENT (exit 0)
+   signed off at every level
+
+The scripts gave the same verdicts on both revisions. Sign-off's frozen check of the ECO revision kept ``base_layers`` with the placement, pins, outline and clock tree: 0 cells added, removed, resized or moved, and 222 nets routed again. Its equivalence and RTL checks passed with the 26 spare flip-flops, which have no counterpart in the RTL, in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cmb_part (part-9)
+     - cmb_top (top-11)
+     - cmb_top_eco (top-eco-4)
+   * - setup, functional mode, SS
+     - +47.4 ps
+     - +79.0 ps
+     - +70.7 ps
+   * - hold, FF
+     - +6.7 ps
+     - +11.7 ps
+     - +11.7 ps
+   * - setup, shift mode, SS
+     - +5,448.6 ps
+     - +289.5 ps
+     - +288.4 ps
+   * - static drop, VDD and VSS
+     - 0.27 %, 0.29 %
+     - 1.33 %, 1.50 %
+     - 1.33 %, 1.53 %
+   * - power on the workload
+     - 15.45 mW
+     - 128.0 mW
+     - 128.1 mW
+   * - placed cells, fill and taps left out (sign-off's count)
+     - 16,240
+     - 17,622, 436 spares among them
+     - 17,622
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - flat timing across the boundary
+     - setup +191.8 ps at SS, hold +36.5 ps at FF
+     - (both levels together)
+     - setup +192.7 ps at SS, hold +36.5 ps at FF
+   * - top registers against their partitions' registers
+     - -3.3 to +9.8 ps at SS, -11.7 to +1.3 ps at FF
+     - (both levels together)
+     - the same
+
+Against release 1.1 (part-9, top-10 and top-eco-3) every sign-off margin grew or held: setup by 14.7 ps at the top and 12.2 ps in the ECO revision, hold by 0.3 ps, the drop at VSS fell. Two figures of the project's flat timing came out slightly lower on the rebuilt top, both within their limits: the interface registers lie up to 11.7 ps early at FF against 10.2 ps (budget 15 ps), on the spine of ``u_part4``, and hold across the boundary is +36.5 ps against +37.6 ps. The partition is part-9 again, byte for byte.
+
+Power and drop rest on the register files' typical-only views and are estimates.

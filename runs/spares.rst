@@ -37,9 +37,15 @@ The stage finds the merge region, the stream state registers and each unit's cel
    * - merge loop setup after routing (the flow's extraction, SS)
      - +51.0 ps
      - +66.0 ps
+   * - worst setup at sign-off, SS (a path of the merge loop in both)
+     - +64.3 ps
+     - +79.0 ps
+   * - hold at sign-off, FF
+     - +11.4 ps
+     - +11.7 ps
    * - top cells placed (fill, taps and partitions left out)
      - 17,580
-     - 17,308 and 436 spares
+     - 17,186 and 436 spares
    * - top chains of ``clk``, ``reg_clk``
      - 3 x 1,021, 77
      - 1,030, 1,030, 1,028, 78
@@ -84,6 +90,8 @@ The first two attempts lost 50 to 58 ps because each merge cluster held one gate
    routing: every cell and fill cell of the base in its place
    routed with no violation
    patch paths on the routed wires: setup 57.9 ps at SS, hold 51.8 ps at FF, merge loop 57.9 ps (base 66.0 ps)
+
+At sign-off (``make signoff`` at commit ``9f90535``) the ECO revision's worst setup path is again the loop, from ``u_merge.loser1[0]`` to ``u_merge.state[5]``, at +70.7 ps against +79.0 ps in the base. The release 1.1 ECO revision had +58.5 ps. Hold is +11.7 ps at FF.
 
 Sign-off's frozen check, with ``base_layers`` kept:
 
