@@ -71,3 +71,58 @@ The routed stage's interface trim changed the top after these draws (`interface_
 
 Over the eight draws the deck ran on 366 of the top's 624 windows (59 %), placed on the grid as above. Every window of the west region was run again, and no marker was found.
 
+
+Release 1.2: top-11 and part-9
+------------------------------
+
+The top of release 1.2 is top-11, with the spare cells, and its ECO revision top-eco-4 changes only its wiring. The draws below ran on top-11's GDS in a fresh clone of commit ``69a33b3``, whose top DEF is byte for byte the one of the signed-off run at ``9f90535``, each with its own folder (``build/drc_top_sN``). The partition is part-9 in both releases, so its draws of release 1.1 count again, with new seeds run the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows
+     - Result
+     - Markers in rules that stock blocks break too (not judged)
+   * - top-11
+     - default (whole run of ``make signoff``), seeds 8 to 25
+     - 125 each
+     - pass, 0 judged markers in each
+     - 67,837 to 73,517
+   * - part-9
+     - default (two whole runs), seeds 1 to 26
+     - 36 each
+     - pass, 0 judged markers in each
+     - 10,019 to 11,143 in seeds 4 to 26
+
+The windows were placed on the die's grid as above, by the median centre of the local shapes of each window file's layers, leaving out layers that span more than 20 um. Over its 19 draws the deck ran on 524 of the top's 624 windows (84 %), and over 28 draws on 62 of the partition's 70 (89 %). No marker was found, so nothing was fixed.
+
+.. code-block:: text
+
+   windows of top-11 run by the 19 draws, north row first, west on the left (a digit counts the draws, '+' ten or more, '.' none)
+   +++666555+27244345544236245686317425846
+   +++++5745+964+89279775678479+258562+743
+   +++72123122.244..215..1122213.111122.4.
+   +++6.32.133.113..314.1221.2.3..123.135.
+   +++643421.2..1211124.1122.313.12.417.4.
+   +++62.122.6.44.31231.1.3..112.13221133.
+   +++412.1111.1.2.2.31.12.11112.22.21313.
+   +++951.1321.11122235.123.2222.4.323213.
+   +++7.131512214112211.42.5121221.324243.
+   +++72122.242..3131.25.1.3122113121.1311
+   +++922142213221222131.3222212112312.114
+   ++++116.11..42.121.222332234..611.14123
+   +++.3113212243.32.1.12.5133354122321..2
+   13+13.25121.4...11.422221231423221111..
+   11+2.221111252121221.23322212.21.22...1
+   457++862+++97+854++885++94++88+++95++9+
+
+Unchecked windows
+~~~~~~~~~~~~~~~~~
+
+Of the top, 100 windows were reached by no draw. All of them lie over the partitions and the channels between them, one of them (x 29.4 to 39.2 um, y 28.7 to 38.2 um) across the west region's east edge, and none in the north band or the south strip. Inside them the partitions' own layout is checked by the partition's draws, and what stays unchecked there is the top's wiring over the partitions (M7 and the power straps) and the channels' fill.
+
+Of the partition, 8 windows were reached by no draw: the six windows of the east column from y 68.8 um to 137.7 um, which lie over the two register files (their GDS is the kit's empty stand-in, so little but the top layers' straps is there to check), and two windows of the north row, at x 16.1 and 32.1 um.
+
+Not run: the windows listed above, and the rules that stock blocks break too, which the check counts and does not judge. The ECO revision's DRC is the default draw of its own whole run.

@@ -402,3 +402,17 @@ The scripts gave the same verdicts on both revisions. Sign-off's frozen check of
 Against release 1.1 (part-9, top-10 and top-eco-3) every sign-off margin grew or held: setup by 14.7 ps at the top and 12.2 ps in the ECO revision, hold by 0.3 ps, the drop at VSS fell. Two figures of the project's flat timing came out slightly lower on the rebuilt top, both within their limits: the interface registers lie up to 11.7 ps early at FF against 10.2 ps (budget 15 ps), on the spine of ``u_part4``, and hold across the boundary is +36.5 ps against +37.6 ps. The partition is part-9 again, byte for byte.
 
 Power and drop rest on the register files' typical-only views and are estimates.
+
+Release runs of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clone was then brought to commit ``f6c5b24``, which records the figures above and changes no input of any level. ``signoff run signoff/NAME.toml --release`` ran on each level with its own ``--out`` (``build/release/NAME``), one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cmb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cmb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They took 10, 12 and 22 minutes, beside DRC draws on the same machine.
+``make handoff`` then built the hand-off of the partition and both revisions of the top in the same clone in 20 minutes. Each plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of all three), and the pin tables of the integration notes matched both top revisions (``PIN TABLE PASS``).

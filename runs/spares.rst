@@ -110,6 +110,8 @@ A patch with its 29 two-input gates all made ``XOR2x2`` (``make top-eco-spares-c
 
 The layout picture `cmb_top_eco_spares.png <cmb_top_eco_spares.png>`_ (``make top-eco-spares-picture``) shows the west region around the merge region: the merge's cells in red, the spares left tied in cyan and the spares that the ECO took in yellow.
 
+The RTL and testbench patches are those of release 1.1. The ECO proof of the patched routed netlist against the patched RTL (``make eco-proof``) gave EQUIVALENT on the new connection table, and its bad input with two read-data bits swapped gave NOT-EQUIVALENT. The thirteen hand-made faults (``make -j2 eco-faults``) ran again: each failed at least one of the twelve runs, and the copy without a fault passed all twelve. The ECO testbench's ``trace`` run matched all 1,440 records in the sign-off run.
+
 The release 1.1 method, new cells placed on the routed top (``ECO_METHOD=cells``), was also run on top-11 with the same patch: merge loop +55.3 ps, no repair needed. It stays buildable, and the metal-only revision is the one signed off.
 
 Not done
