@@ -125,4 +125,4 @@ Of the top, 100 windows were reached by no draw. All of them lie over the partit
 
 Of the partition, 8 windows were reached by no draw: the six windows of the east column from y 68.8 um to 137.7 um, which lie over the two register files (their GDS is the kit's empty stand-in, so little but the top layers' straps is there to check), and two windows of the north row, at x 16.1 and 32.1 um.
 
-Not run: the windows listed above, and the rules that stock blocks break too, which the check counts and does not judge. The ECO revision's DRC is the default draw of its own whole run.
+Not run: the windows listed above, and the rules that stock blocks break too, which the check counts and does not judge. Further draws of the top (seeds 26 to 28) and of the partition (seeds 27 and 28) were stopped unfinished when the machine's disk filled, and are not counted. The ECO revision's DRC is the default draw of its own whole run.
