@@ -29,7 +29,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # cells kept out of synthesis: the platform's congested cells, flops without a scan twin, latches
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
 
-export PLATFORM_DIR LEF_FILES MACRO_LIB_TT LIBS_SS LIBS_FF SIGNOFF_DIR DONT_USE THREADS
+# core period of the speed grade in ps, which the constraints read
+CORE_PERIOD_PS ?= 1176
+
+export PLATFORM_DIR LEF_FILES MACRO_LIB_TT LIBS_SS LIBS_FF SIGNOFF_DIR DONT_USE THREADS CORE_PERIOD_PS
 
 # partition
 PART_RTL ?= rtl/cmb_pkg.sv rtl/part/cmb_part_pkg.sv rtl/cmb_clock_gate.sv rtl/cmb_sram_128x64.sv \

@@ -1,5 +1,8 @@
 # clock
-create_clock -name clk -period 1176 [get_ports clk]
+# The core period is that of the speed grade (1176 ps at 850 MHz, 1000 ps at 1 GHz), which each sign-off mode
+# and the flow set. Both grades time the same layout.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -21,27 +24,36 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Port budgets of each grade in ps, from the partitions' mean clock arrival. Those of 1 GHz cover the arrivals
+# that flat timing measured at the partitions' pins on the routed top.
+set port_budgets {
+  1176 {part_rst_n 300 command 250 row_valid 700 row_data 600 sum_data 550}
+  1000 {part_rst_n 300 command 250 row_valid 750 row_data 780 sum_data 630}
+}
+set budget [dict get $port_budgets $core_period]
+
 # reset from a top register
-set_input_delay {*}$outside -max 300 [get_ports part_rst_n]
+set_input_delay {*}$outside -max [dict get $budget part_rst_n] [get_ports part_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports part_rst_n]
 
 # write and read commands from the spine registers
 set command_inputs [get_ports {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close}]
-set_input_delay {*}$outside -max 250 $command_inputs
+set_input_delay {*}$outside -max [dict get $budget command] $command_inputs
 set_input_delay {*}$outside -min 0 $command_inputs
 
 # row beats from the network interface
-set_input_delay {*}$outside -max 700 [get_ports row_valid]
+set_input_delay {*}$outside -max [dict get $budget row_valid] [get_ports row_valid]
 set_input_delay {*}$outside -min 0 [get_ports row_valid]
-set_input_delay {*}$outside -max 600 [get_ports row_data*]
+set_input_delay {*}$outside -max [dict get $budget row_data] [get_ports row_data*]
 set_input_delay {*}$outside -min 0 [get_ports row_data*]
 
 # sums to the network interface
-set_output_delay {*}$outside -max 550 [get_ports sum_data*]
+set_output_delay {*}$outside -max [dict get $budget sum_data] [get_ports sum_data*]
 set_output_delay {*}$outside -min 0 [get_ports sum_data*]
 
 # scan ports at the shift budget share of this period
-set_input_delay {*}$outside -max 470.4 [get_ports scan_in*]
+set scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 470.4 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

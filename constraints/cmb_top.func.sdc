@@ -1,5 +1,8 @@
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
+# The core period is that of the speed grade (1176 ps at 850 MHz, 1000 ps at 1 GHz), which each sign-off mode
+# and the flow set. Both grades time the same layout.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
@@ -23,8 +26,8 @@ set register [at_mean_arrival reg_clk]
 # clock crossings
 # The clocks are asynchronous and every crossing passes a two-flop synchronizer. Each path between them is
 # bounded to one core period so that the synchronized value is never older than the handshake allows.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning, since the synchronizer absorbs any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -33,7 +36,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Both resets are asynchronous at the pin and enter only through their synchronizers. The bound keeps the wire
 # to the first stage within one core period, and hold is meaningless for an input with no clock.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 # reg_rst_n also forces reg_ack and reg_rdata low through a gate while it is held, which is at least four reg_clk
 # periods. The pin has no clock, so no output budget applies to that gate, and only these port-to-port paths are cut.
@@ -69,9 +72,10 @@ for {set chain 0} {$chain < $register_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 471 [get_ports $core_scan_in]
+set core_scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core -max $core_scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 471 [get_ports $core_scan_out]
+set_output_delay {*}$core -max $core_scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register -max 4000 [get_ports "scan_in\[$register_chain\]"]
 set_input_delay {*}$register -min 0 [get_ports "scan_in\[$register_chain\]"]

@@ -23,8 +23,10 @@ set register [at_mean_arrival reg_clk]
 # clock crossings
 # The clocks stay asynchronous in shift, where no chain crosses between them. Functional crossings keep the
 # same one-period bound as in functional mode, so a shift pattern cannot catch a longer one.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# That period is the speed grade's, set by each sign-off mode and by the flow.
+set core_period $::env(CORE_PERIOD_PS)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning, since the synchronizer absorbs any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -33,7 +35,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Both resets are asynchronous at the pin and enter only through their synchronizers. The bound keeps the wire
 # to the first stage within one core period, and hold is meaningless for an input with no clock.
 set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay 1176 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 # reg_rst_n also forces reg_ack and reg_rdata low through a gate while it is held, which is at least four reg_clk
 # periods. The pin has no clock, so no output budget applies to that gate, and only these port-to-port paths are cut.

@@ -1,5 +1,5 @@
 set out $env(FLAT_OUT)
-set period 1176.0
+set period [expr {double($env(CORE_PERIOD_PS))}]
 set partitions {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
 set clock_budget 15.0
 set port_window [expr {0.05 * $period}]
@@ -139,6 +139,73 @@ foreach instance $partitions {
     lappend command_pins {*}[get_pins $instance/$pattern]
   }
   interface "spine to command, $instance" [concat [registers_before $command_pins] [registers_after $command_pins]]
+}
+
+# Arrivals at the partitions' pins against the partition's port budgets of this grade, both counted from each
+# partition's mean clock arrival. An output's figure is the time that the top takes from the pin to its port,
+# with the port's own budget. These are reported and not judged, since the boundary slack above judges the paths.
+proc partition_budgets {} {
+  set source [open constraints/cmb_part.func.sdc]
+  set command ""
+  foreach line [split [read $source] \n] {
+    if {$command eq "" && ![string match "set port_budgets *" $line]} continue
+    append command $line \n
+    if {[info complete $command]} break
+  }
+  close $source
+  if {$command eq ""} { error "constraints/cmb_part.func.sdc sets no port_budgets" }
+  set port_budgets [lindex $command 2]
+  dict get $port_budgets $::env(CORE_PERIOD_PS)
+}
+
+proc partition_pins_of {instance patterns} {
+  set pins {}
+  foreach pattern $patterns { lappend pins {*}[get_pins $instance/$pattern] }
+  return $pins
+}
+
+proc pin_times {pins} {
+  set arrivals {}
+  set required {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_max_$edge]
+      set slack [get_property $pin slack_max_$edge]
+      if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} continue
+      lappend arrivals $arrival
+      lappend required [expr {$arrival + $slack}]
+    }
+  }
+  list $arrivals $required
+}
+
+if {$mode eq "func" && $corner eq "SS"} {
+  set budget [partition_budgets]
+  set setup_uncertainty 35.0
+  foreach {group patterns} {part_rst_n part_rst_n command {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close}
+                            row_valid row_valid row_data row_data* sum_data sum_data*} {
+    set worst ""
+    foreach instance $partitions {
+      set means [lmap pin [clock_pins [get_pins $instance/*/CLK]] { arrival $pin }]
+      set mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+      lassign [pin_times [partition_pins_of $instance $patterns]] arrivals required
+      if {![llength $arrivals]} {
+        judge 0 "partition budgets: no timed pin of $group on $instance"
+        continue
+      }
+      if {$group eq "sum_data"} {
+        set figure [expr {$period - $setup_uncertainty + $mean - [tcl::mathfunc::min {*}$required]}]
+      } else {
+        set figure [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+      }
+      if {$worst eq "" || $figure > [lindex $worst 0]} { set worst [list $figure $instance] }
+    }
+    if {$worst ne ""} {
+      lassign $worst figure instance
+      puts [format "note  %s %s  partition budget %s: %.1f ps measured on %s, budget %s ps" $mode $corner $group \
+        $figure $instance [dict get $budget $group]]
+    }
+  }
 }
 
 if {$failures} {

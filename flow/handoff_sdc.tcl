@@ -63,6 +63,13 @@ foreach line $lines {
     continue
   }
 
+  # a value taken from the environment, such as the speed grade's core period, is written as the value itself
+  if {[regexp {^set\s+(\w+)\s+\$::env\((\w+)\)$} $words -> variable name]} {
+    uplevel #0 $text
+    lappend output "set $variable [set ::$variable]"
+    continue
+  }
+
   set called {}
   foreach name $arrival_procs {
     if {[regexp "\\m$name\\M" $words]} { lappend called $name }

@@ -9,10 +9,12 @@ gds = "build/cmb_part/final/cmb_part.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cmb_part.func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cmb_part.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
 
 # reset from a top register
 [[timing.port]]

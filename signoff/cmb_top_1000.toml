@@ -1,0 +1,30 @@
+include = ["signoff/cmb_top_1000.limits.toml", "signoff/cmb_top.shared.toml"]
+design = "designs/cmb_top_1000.json"
+patience = 3
+
+[files]
+synth = "build/cmb_top/synth/cmb_top.v"
+def = "build/cmb_top/final/cmb_top.def"
+gds = "build/cmb_top/final/cmb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmb_top.func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmb_top.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "cmb_part"
+lef = "build/cmb_part/views/cmb_part.lef"
+gds = "build/cmb_part/final/cmb_part.gds"
+lib = { slow = "build/cmb_part/views/cmb_part_SS.lib", typical = "build/cmb_part/views/cmb_part_TT.lib", fast = "build/cmb_part/views/cmb_part_FF.lib" }
+# the partition of this grade is its 1 GHz run, whose power also feeds the drop analysis
+report = "build/signoff/cmb_part_1000/report.json"

@@ -1,0 +1,49 @@
+include = ["signoff/cmb_top_1000.limits.toml", "signoff/cmb_top.shared.toml"]
+design = "designs/cmb_top_eco_1000.json"
+patience = 3
+
+[files]
+synth = "build/cmb_top_eco/synth/cmb_top.v"
+def = "build/cmb_top_eco/final/cmb_top.def"
+gds = "build/cmb_top_eco/final/cmb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmb_top.func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmb_top.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "cmb_part"
+lef = "build/cmb_part/views/cmb_part.lef"
+gds = "build/cmb_part/final/cmb_part.gds"
+lib = { slow = "build/cmb_part/views/cmb_part_SS.lib", typical = "build/cmb_part/views/cmb_part_TT.lib", fast = "build/cmb_part/views/cmb_part_FF.lib" }
+# the partition of this grade is its 1 GHz run, whose power also feeds the drop analysis
+report = "build/signoff/cmb_part_1000/report.json"
+
+# The ECO starts from the base revision's routed top and is made in metal and vias alone: the patch takes spare
+# cells of the base, so every cell and fill cell stays as it is and the clock tree keeps every sink.
+[frozen]
+start = "build/cmb_top/final/cmb_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "netlist and logic are left out because the patch rewires pins of existing cells and spares; M1 to M7 and their vias are left out because every net whose pins change is routed afresh, and such nets of the base ran on every layer up to M7."
+
+# a pass of R rows takes R cycles
+[[goal]]
+figure = "bench_pass_overhead_cycles"
+max = 0
+
+# top cells added or moved by the ECO
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 250
