@@ -206,6 +206,22 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `part-10 <grade_1000_trial.rst>`_
+     - detailed placement at 1.000 ns (trial)
+     - +53.7 / +38.8 ps
+     - 0
+     - +15.8 ps
+     - 0 (13.0 % of tracks used)
+     - not routed
+     - 40.176 x 137.7 um, 5,532 um2
+   * - `top-12 <grade_1000_trial.rst>`_
+     - detailed placement at 1.000 ns (trial)
+     - +27.3 / -6.9 ps
+     - -6.9 ps (one scan link)
+     - +2.4 ps
+     - 0 (3.4 % of tracks used)
+     - not routed
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
