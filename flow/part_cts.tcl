@@ -87,7 +87,7 @@ estimate_parasitics -placement
 # ports' share of the period, times the shift paths too, so that the scan links and the enable get hold repair,
 # which sign-off checks in the shift mode.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 470.4 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $env(CORE_PERIOD_PS)}] [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $setup_margin

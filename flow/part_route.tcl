@@ -16,7 +16,7 @@ report_stage global_route
 
 # repair on the router's wires, shift paths included as at the tree
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 470.4 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $env(CORE_PERIOD_PS)}] [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
