@@ -131,6 +131,8 @@ module cmb_tb;
   bit core_in_reset;
   bit outputs_judged;
   bit origin_set;
+  bit load_seen;
+  int load_origin;
   int reset_low_edge;
   int reset_high_edge;
   int owed_from;
@@ -214,6 +216,10 @@ module cmb_tb;
   bit write_open;
   bit write_applied;
   int write_id;
+  int model_cycle;
+  int pending_arrival;
+  int write_margin_least;
+  int stream_waits;
 
   // open segment and expected beats
   int segment_count;
@@ -573,6 +579,7 @@ module cmb_tb;
     pending_valid = 1'b1;
     pending_mask = mask;
     pending_pass = pass;
+    pending_arrival = model_cycle;
     next_mask_field = mask;
     next_pass_field = pass;
     if (distance == 16'd0) begin
@@ -710,6 +717,7 @@ module cmb_tb;
     int ends_before;
     int stream_before;
 
+    model_cycle = step;
     record_history(step, 1'b0);
     ready = ready_driven[(step - 1) % HISTORY];
     seen = seen_credit[(step + 1) % HISTORY];
@@ -739,10 +747,19 @@ module cmb_tb;
     ends_before = key_ends[expert];
     stream_before = stream[expert];
 
+    // the trace counts from the first cycle with a mask in the merge
+    if (!load_seen && active_mask != 8'h00) begin
+      load_seen = 1'b1;
+      load_origin = step;
+    end
+
     // merge
     popped = 8'h00;
     pass_end = 1'b0;
     winner = winner_of(active_mask);
+    if (winner < 0 && active_mask != 8'h00 && int'(model_pass) < plan_passes) begin
+      stream_waits++;
+    end
     if (winner >= 0 && stream[winner] == STREAM_ROWS && ready) begin
       index = key_head[winner];
       token = key_token[winner][index];
@@ -841,6 +858,9 @@ module cmb_tb;
       end
     end
     if (pending_valid && pending_pass == model_pass && between) begin
+      if (step - pending_arrival < write_margin_least) begin
+        write_margin_least = step - pending_arrival;
+      end
       active_mask = pending_mask;
       pending_valid = 1'b0;
     end
@@ -887,12 +907,29 @@ module cmb_tb;
     end
   endfunction
 
+  // A record's cycle counts from the core's reset release until the first mask loads, and from that load
+  // after it (bit 532 set), because the load waits on the register port, whose clock is not tied to clk.
+  function automatic logic [32:0] trace_position(logic [575:0] word);
+    return {word[532], word[575:544]};
+  endfunction
+
+  function automatic string origin_name(bit after_load);
+    if (after_load) begin
+      return " from the mask load";
+    end
+    return "";
+  endfunction
+
   function automatic void trace_ports(int now);
     logic [575:0] word;
+    bit after_load;
+    int count;
     if (core_in_reset || !(credit_return != 8'h00 || sum_valid)) begin
       return;
     end
-    word = {32'(now - trace_origin), credit_return, 7'd0, sum_valid, 3'd0, sum_end, sum_token, sum_valid ? sum_data : 512'd0};
+    after_load = load_seen && now > load_origin;
+    count = after_load ? now - load_origin : now - trace_origin;
+    word = {32'(count), credit_return, 3'd0, after_load, 3'd0, sum_valid, 3'd0, sum_end, sum_token, sum_valid ? sum_data : 512'd0};
     if (dump_trace) begin
       $display("TRACE %h", word);
     end
@@ -900,14 +937,15 @@ module cmb_tb;
       return;
     end
     if (trace_next >= trace_count) begin
-      miss($sformatf("trace: cycle %0d shows credits 0x%02h and sum_valid %0d after the last record",
-                     now - trace_origin, credit_return, sum_valid));
+      miss($sformatf("trace: cycle %0d%s shows credits 0x%02h and sum_valid %0d after the last record",
+                     count, origin_name(after_load), credit_return, sum_valid));
     end else if (trace_file[trace_next] != word) begin
-      miss($sformatf("trace: record %0d has cycle %0d credits 0x%02h sum_valid %0d token %0d end %0d, seen cycle %0d credits 0x%02h sum_valid %0d token %0d end %0d%s",
-                     trace_next, trace_file[trace_next][575:544], trace_file[trace_next][543:536], trace_file[trace_next][528],
-                     trace_file[trace_next][523:512], trace_file[trace_next][524], now - trace_origin, credit_return, sum_valid,
+      miss($sformatf("trace: record %0d has cycle %0d%s credits 0x%02h sum_valid %0d token %0d end %0d, seen cycle %0d%s credits 0x%02h sum_valid %0d token %0d end %0d%s",
+                     trace_next, trace_file[trace_next][575:544], origin_name(trace_file[trace_next][532]),
+                     trace_file[trace_next][543:536], trace_file[trace_next][528], trace_file[trace_next][523:512],
+                     trace_file[trace_next][524], count, origin_name(after_load), credit_return, sum_valid,
                      sum_token, sum_end, trace_file[trace_next][511:0] != word[511:0] ? ", and the data differs" : ""));
-      while (trace_next < trace_count && int'(trace_file[trace_next][575:544]) <= now - trace_origin) begin
+      while (trace_next < trace_count && trace_position(trace_file[trace_next]) <= trace_position(word)) begin
         trace_next++;
       end
     end else begin
@@ -1622,6 +1660,14 @@ module cmb_tb;
     if (latency_most != SUM_LATENCY || latency_least != SUM_LATENCY) begin
       miss($sformatf("latency from %0d to %0d cycles, expected %0d", latency_least, latency_most, SUM_LATENCY));
     end
+
+    // The pops, and so the trace, are the same at any clock ratio only while every stream has a head when it
+    // must, which the sender's rows and the mask writes that they wait for decide.
+    if (stream_waits != 0) begin
+      miss($sformatf("the merge waited %0d cycles for a row of an active expert", stream_waits));
+    end
+    $display("workload: first pop %0d cycles after the core reset, mask writes reached the core at least %0d cycles before their pass",
+             load_origin - trace_origin, write_margin_least);
     if (test_name == "workload") begin
       $display("FIGURE pass_overhead_cycles %0d", pass_overhead_most);
       $display("FIGURE latency_cycles %0d", latency_most);
@@ -2257,7 +2303,9 @@ module cmb_tb;
     end
     dump_trace = $test$plusargs("dump_trace");
     reg_period_ns = 10.0;
-    reg_phase_ns = 3.002;
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase_ns)) begin
+      reg_phase_ns = 3.002;
+    end
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
   end
 
@@ -2308,6 +2356,8 @@ module cmb_tb;
     core_in_reset = 1'b0;
     outputs_judged = 1'b0;
     origin_set = 1'b0;
+    load_seen = 1'b0;
+    load_origin = 0;
     reset_low_edge = -100;
     reset_high_edge = -100;
     owed_from = 0;
@@ -2333,6 +2383,10 @@ module cmb_tb;
     model_first = 0;
     owed_returned = 0;
     write_id = 0;
+    model_cycle = 0;
+    pending_arrival = 0;
+    write_margin_least = 1000000;
+    stream_waits = 0;
     transfer_count = 0;
     reg_active = 1'b0;
     reg_current = 0;
@@ -2395,6 +2449,10 @@ module cmb_tb;
     end
     #(0.002);
 
+    // reg_clk edges must stay on odd picoseconds, as those of clk are
+    if ($rtoi(reg_phase_ns * 1000.0 + 0.5) % 2 != 0 || reg_phase_ns < 0.0 || reg_phase_ns >= reg_period_ns) begin
+      miss($sformatf("+reg_phase_ns=%0.3f is not an even number of picoseconds within one reg_clk period", reg_phase_ns));
+    end
     power_up();
     case (test_name)
       "workload": run_workload();
