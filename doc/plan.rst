@@ -381,6 +381,461 @@ What stays
 
 The ECO revision keeps these as they are in the base revision: the partitions and their arithmetic, the write and read pipelines, the 13 cycles from a token's last pop to its sum beat, one sum beat per token, the credit rule, the segment close, every error rule other than the timing of ``AHEAD`` above, the register map with every reset value other than that of ``ID``, and the clocks. ``ID`` reads ``0x434D0002`` in the ECO revision and ``0x434D0001`` in the base revision, so the network interface and a testbench can tell which revision is fitted. The value is a constant of the register port, so the change adds no flip-flop.
 
+Speed grade of 1 GHz
+--------------------
+
+The block has a second speed grade at 1 GHz, a core clock of 1.000 ns, in both revisions. Each level keeps one layout, which is closed at 1.000 ns and timed at both periods by sign-off configurations of its own. The grade is cycle-exact. The port trace of the sustained workload is the one committed for each revision, the latency from a token's last pop to its sum beat stays 13 cycles, the pass overhead stays 8 cycles in the base revision and 0 in the ECO revision, and no path gains a cycle. Every other section of this document holds unchanged at 1 GHz, where one row a cycle is 32 G elements/s. The one change of the design is the merge, whose loser tree holds 945 to 960 ps of logic in its loop on the synthesized netlist, where about 870 ps remain at 1.000 ns for logic and wires after clock to output, setup and 20 ps of skew.
+
+Merge at 1.000 ns
+~~~~~~~~~~~~~~~~~
+
+The merge keeps a register bit for every ordered pair of streams, set when the first stream's key goes before the second's. A stream wins when its seven bits are set. The winner is therefore an eight-input AND of registers, and at most one stream leaves the head in a cycle. The bits of the next cycle are chosen by the winner from three candidates, each the order of the two streams' keys in the next cycle: when the first stream leaves, when the second leaves, and when neither does. The candidates are formed from registers and the row being stored, and each stream's next key is thus compared with the other heads in the cycle before it becomes a head. The merge order, the segment close, the pass end and every cycle count of sections Passes, markers and the merge order to Throttle are unchanged. The loser tree, its stored losers and its rebuild go.
+
+A stream's key is the key of section Passes, markers and the merge order with a bit ``lose`` above it, ``{lose, next pass, marker, token}``. ``lose`` is set when the stream is not active or not present. Keys are ordered by these rules, taken in turn.
+
+#. Two keys with ``lose`` set are equal.
+#. A key with ``lose`` clear goes before a key with ``lose`` set.
+#. Keys whose ``{next pass, marker}`` differ compare by those two bits.
+#. Two rows keys (``{0, 0}``) or two done keys with a row (``{1, 0}``) compare by token. Two markers (``{0, 1}``) and two empty done keys (``{1, 1}``) are equal.
+#. Of two equal keys, the key of the lower expert goes first.
+
+For streams that are active and present this is the order of section Passes, markers and the merge order. Rules 1 and 4 make every bit defined from registers alone, even for a stream whose head register holds no row.
+
+.. list-table:: Registers of the merge
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+     - Reset
+   * - ``head[e]``
+     - 8 x 13
+     - ``{token, row_end}`` of the stream's oldest stored row
+     - none
+   * - ``next[e]``
+     - 8 x 13
+     - ``{token, row_end}`` of its second oldest stored row
+     - none
+   * - ``head_valid[e]``
+     - 8
+     - at least one row stored
+     - 0
+   * - ``next_valid[e]``
+     - 8
+     - at least two rows stored
+     - 0
+   * - ``state[e]``
+     - 8 x 2
+     - rows, marker or done (section Passes, markers and the merge order)
+     - rows
+   * - ``active``
+     - 8
+     - active-expert mask
+     - ``0x00``
+   * - ``ready``
+     - 1
+     - ``sum_ready``, registered
+     - 0
+   * - ``precedes[e][f]``
+     - 56
+     - the key of stream ``e`` goes before the key of stream ``f`` (``e`` not ``f``)
+     - none
+
+``precedes[f][e]`` is always the complement of ``precedes[e][f]``. Both are kept, so that each stream's AND reads its own seven bits in one polarity and every bit drives one gate. ``head_valid[e]`` and ``next_valid[e]`` equal the key store's count of the expert being at least 1 and at least 2, and ``head[e]`` and ``next[e]`` equal its two oldest entries while they are valid. The key store supplies the third oldest entry (``third_entry``) and its count as it does today. The registers of the loser tree (``leaf``, ``loser1`` to ``loser3`` with their indices, ``winner``, ``winner_hot`` and ``rebuild``), 248 flip-flops, are removed, and 72 are added.
+
+The pair bits need no reset. From the second cycle of a core reset ``active`` is 0. Every key then has ``lose`` set, and every candidate is the order of the expert numbers, which holds no unknown.
+
+These signals are formed from registers alone.
+
+.. list-table:: Terms formed from registers
+   :header-rows: 1
+
+   * - Signal
+     - Definition
+   * - ``present[e]``
+     - ``state[e]`` is not rows, or ``head_valid[e]``
+   * - ``go``
+     - every active stream is present, and at least one stream is active
+   * - ``eligible[e]``
+     - ``active[e]`` and ``go`` and (``ready`` or ``state[e]`` is marker)
+   * - ``pass_end``
+     - an active stream is in the marker state and every other active stream is done
+   * - ``active_next``
+     - ``end_mask`` if ``pass_end`` and ``end_mask_valid``, else ``now_mask`` if ``now_mask_valid`` and not (``go`` and ``ready``), else ``active``
+
+Every active stream is then present and the stream that ends the pass holds the least key, because a marker goes before every done key. It therefore wins and retires in that cycle whatever ``ready`` is. ``now_mask_valid`` is set only while the core is between passes, when no stream is in the marker state. A row then pops exactly when ``go`` and ``ready`` are set, and the condition for a mask load is the present merge's without the pop.
+
+The loop is the eight-input AND and the one-hot select that follows it. Exactly eight terms lie between the registers and a stream's winner bit:
+
+``leave[e] = eligible[e] & precedes[e][f]`` for the seven streams ``f`` other than ``e``.
+
+``pop[e]`` is ``leave[e]`` of a stream not in the marker state and ``retire[e]`` is ``leave[e]`` of a stream in the marker state. The loop keeps these selects and no others.
+
+.. list-table:: Selects that follow the winner
+   :header-rows: 1
+
+   * - Register or output
+     - Select by the loop
+   * - ``precedes[e][f]`` and ``precedes[f][e]``
+     - the candidate for ``leave[e]``, for ``leave[f]``, or for neither
+   * - ``head``, ``next``, ``head_valid``, ``next_valid`` of ``e``
+     - ``pop[e]``, as in the register loads below
+   * - ``state[e]``
+     - ``pop[e]`` of a row with ``row_end``, and ``retire[e]``
+   * - read pointer and count of expert ``e`` in the key store, credit of expert ``e``
+     - ``pop[e]``
+   * - ``pop_expert``, ``pop_token``, ``pop_end``, ``pop_close``, ``pop_last``
+     - one-hot select by ``pop`` of each stream's values, which come from registers
+
+``pop_close`` and ``pop_last`` are each stream's segment-close and last-row terms of section Segments and pass end, formed from the heads (the equality outputs of the head comparisons below), the states and the mask. In a cycle without a pop these outputs are 0, where the present merge drives the winner's values. Every reader qualifies them with a pop, so the trace does not change.
+
+Every stream has two candidate keys for the next cycle, its stay key if it does not leave and its leave key if it does. Both are formed in every cycle for all eight streams, whatever the mask. The oldest row of a stream is ``head[e]`` if ``head_valid[e]``, and otherwise the row that the input stage stores for the expert in this cycle, if any. Its following row is ``next[e]`` if ``next_valid[e]``, and otherwise the row stored in this cycle, if any. In both keys ``lose`` is set unless ``active_next[e]`` is set and the key is present. The first case that applies decides.
+
+.. list-table:: Stay keys
+   :header-rows: 1
+
+   * - Stream in this cycle
+     - Stay key
+     - Present
+   * - any state, ``pass_end`` set
+     - ``{0, 0, token of the oldest row}``
+     - if it has an oldest row
+   * - rows
+     - ``{0, 0, token of the oldest row}``
+     - if it has an oldest row
+   * - marker
+     - ``{0, 1, 0}``
+     - always
+   * - done, with an oldest row
+     - ``{1, 0, token of the oldest row}``
+     - always
+   * - done, without
+     - ``{1, 1, 0}``
+     - always
+
+.. list-table:: Leave keys
+   :header-rows: 1
+
+   * - Stream in this cycle
+     - Leave key
+     - Present
+   * - rows, the head carries ``row_end``
+     - ``{0, 1, 0}``
+     - always
+   * - rows, the head carries no ``row_end``
+     - ``{0, 0, token of the following row}``
+     - if it has a following row
+   * - marker, ``pass_end`` set
+     - ``{0, 0, token of the oldest row}``
+     - if it has an oldest row
+   * - marker, with an oldest row
+     - ``{1, 0, token of the oldest row}``
+     - always
+   * - marker, without
+     - ``{1, 1, 0}``
+     - always
+
+A done stream never leaves. The marker bit of a rows stream's leave key (``leave_marker[e]``, set when its head carries ``row_end``) is a signal of its own, from which the leave key's present bit is also formed. It and ``pass_end`` must stay nets of their own through synthesis, because the ECO revision's gates join them.
+
+The pair bits of the next cycle are loaded from the candidates as follows.
+
+.. list-table:: Candidates of the pair bits
+   :header-rows: 1
+
+   * - In this cycle
+     - ``precedes[e][f]`` of the next cycle
+   * - ``leave[e]``
+     - the leave key of ``e`` goes before the stay key of ``f``
+   * - ``leave[f]``
+     - the stay key of ``e`` goes before the leave key of ``f``
+   * - neither
+     - the stay key of ``e`` goes before the stay key of ``f``
+
+``precedes[f][e]`` is loaded with the complement. A token enters a candidate only through one of these comparisons of 12-bit tokens, each of which gives less-than and equal.
+
+.. list-table:: Token comparisons
+   :header-rows: 1
+
+   * - Comparison
+     - Comparators
+     - Used for
+   * - head of ``e`` with head of ``f``
+     - 28
+     - stay keys, retiring markers, pass ends, and the segment close
+   * - next of ``e`` with head of ``f``
+     - 56
+     - a stream that pops with a following row stored
+   * - stored row with head of ``f``
+     - 8
+     - a row written into an empty stream, or behind the row that pops
+   * - stored row with next of ``f``
+     - 8
+     - a row written into an empty stream while ``f`` pops
+
+The registers load as follows. The stored row is the row that the input stage stores for the expert in the cycle, and a register holds its value where its column gives no load.
+
+.. list-table:: Register loads
+   :header-rows: 1
+
+   * - Register
+     - Stream pops
+     - Otherwise
+   * - ``head[e]``
+     - ``next[e]`` if ``next_valid[e]``, else the stored row
+     - the stored row if ``head_valid[e]`` is clear
+   * - ``next[e]``
+     - the third entry if the count is 3 or more, else the stored row if ``next_valid[e]``
+     - the stored row if ``head_valid[e]`` is set and ``next_valid[e]`` clear
+   * - ``head_valid[e]``
+     - ``next_valid[e]``, or a row stored
+     - set by a row stored
+   * - ``next_valid[e]``
+     - count of 3 or more, or ``next_valid[e]`` and a row stored
+     - set by a row stored while ``head_valid[e]``
+   * - ``state[e]``
+     - rows if ``pass_end``, else marker if the row carries ``row_end``
+     - rows if ``pass_end``, else done if ``retire[e]``
+   * - ``active``
+     - ``active_next``
+     - ``active_next``
+   * - ``precedes``
+     - candidates
+     - candidates
+
+In every case below the pair bits of cycle ``t + 1`` are the order of the keys of ``t + 1``. The winner and the pop of every cycle are therefore those of the present merge, whose winner is the least key of its leaves.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - Case in cycle ``t``
+     - Candidates formed in ``t``
+     - Cycle ``t + 1``
+   * - stream ``e`` pops, with ``next_valid[e]``
+     - leave key from ``next[e]``, compared with every head
+     - ``next[e]`` is the head, and the entry after it, loaded into ``next[e]`` from the key store's third entry at the end of ``t``, is compared with the heads in ``t + 1``, ready for the next pop of ``e``
+   * - ``e`` pops its only row and a row of ``e`` is stored
+     - leave key from the stored row, compared with every head
+     - the stored row is the head of ``e``, ordered
+   * - ``e`` pops its only row and no row is stored
+     - leave key not present, so ``lose`` is set
+     - ``go`` is clear while ``e`` is active and empty, and ``e`` waits for its next row
+   * - a row is stored into an empty stream ``f``
+     - stay key of ``f`` from the stored row, compared with the other stay keys (heads) and with the leave key (next entry or stored row) of a stream that pops
+     - ``f`` is present and ordered. The present merge rebuilds its tree in this cycle
+   * - ``e`` pops a row with ``row_end``
+     - leave key ``{0, 1, 0}``
+     - ``e`` is a marker, after every row and before every done key
+   * - a marker retires, the pass goes on
+     - leave key ``{1, 0, token}`` of its oldest row, which is its next-pass head, or ``{1, 1, 0}``
+     - ``e`` is done, and its next-pass head is ordered among the other done keys
+   * - the last marker retires (``pass_end``)
+     - every stay key and the leave key of the marker are the rows keys of the oldest rows, with ``lose`` from the mask that loads at the pass end
+     - every pair bit is the order of the heads of the new pass. The present merge rebuilds its tree here when the mask changes or a finished stream is empty
+   * - a mask loads between passes (``now_mask_valid``, no pop)
+     - stay keys with ``lose`` from the new mask
+     - ordered under the new mask. The present merge rebuilds its tree here
+   * - registered ``sum_ready`` low
+     - stay keys, or the leave key of a retiring marker
+     - no row pops, a marker retires when it holds the least key, and the bits follow the keys
+   * - core reset
+     - every key has ``lose`` set from the second reset cycle
+     - the pair bits hold the expert order, ``go`` is clear until every active stream has a row
+
+After a core reset, the first cycle after the release finds no stream active or present, ``ready`` at 0 and the pair bits in the expert order. The first mask loads between passes and each stream's first row is a row stored into an empty stream, and both form their candidates in their own cycle. The first pop therefore comes in the first cycle in which every active stream is present and the registered ``sum_ready`` is high, as with the loser tree. A reset of the register port alone does not reach the merge.
+
+In the example of back-to-back pops below, expert 3 holds tokens 4, 6 and 9 and expert 5 holds token 7. Both are active and ``ready`` is high.
+
+.. list-table:: Back-to-back pops of one stream
+   :header-rows: 1
+
+   * - Cycle
+     - Heads (3, 5)
+     - ``next[3]``
+     - Pop
+     - ``precedes[3][5]`` loaded from
+   * - ``t``
+     - 4, 7
+     - 6
+     - 3 (token 4)
+     - leave key 6 before stay key 7: 1
+   * - ``t + 1``
+     - 6, 7
+     - 9 (the third entry in ``t``)
+     - 3 (token 6)
+     - leave key 9 before stay key 7: 0
+   * - ``t + 2``
+     - 9, 7
+     -
+     - 5 (token 7)
+     - stay key 9 before leave key of 5
+
+Review case DR-10 is a pass end. Pass 0 runs under ``0xFB`` and ``0xFF`` is pending for pass 1. Expert 2, inactive, has stored a row of pass 1 with token 9. The other seven end pass 0 with heads of pass 1 of tokens 1 to 6 (experts 0, 1, 3, 4, 5, 6 and 7 with 1, 2, 3, 4, 5, 6 and 6), and no other stored row is below token 9. Expert 7's marker is the last to retire, in cycle ``c``.
+
+.. list-table:: Pass end of review case DR-10
+   :header-rows: 1
+
+   * - Cycle
+     - Keys
+     - Pair bits
+     - Pop
+   * - ``c``
+     - 0, 1, 3 to 6 done ``{1, 0, t}``, 7 marker, 2 rows with ``lose`` (inactive)
+     - 7 before all, 2 after all. ``pass_end`` is set from registers, the stay keys are ``{0, 0, 1}``, ``{0, 0, 2}``, ``{0, 0, 9}`` and so on, the leave key of 7 is ``{0, 0, 6}``, and no key has ``lose``, since ``active_next`` is ``0xFF``
+     - 7 retires
+   * - ``c + 1``
+     - every stream rows, tokens 1, 2, 9, 3, 4, 5, 6, 6
+     - 0 before all, 2 after all
+     - 0 (token 1)
+   * - ``c + 7``
+     - 7 (token 6) and 2 (token 9) left
+     - 7 before 2
+     - 7, then 2 in ``c + 8``
+
+Had the pair bits kept the classes of cycle ``c``, where the rows key of expert 2 goes before every done key, token 9 would pop in ``c + 1``, before token 1. The stay keys of a pass end are rows keys whatever the state, which prevents this.
+
+The present merge rebuilds its tree in the cycle after a mask load, a write into an empty stream or a pass end with an empty finished stream, and after every pass end in the ECO revision, and takes that cycle's pop from a full tournament over its leaves. The new merge has formed the order of the same keys in the cycle before, from registers and the stored row, so it pops the same row in the same cycle with no rebuild state. The trace of the sustained workload, its figures ``pass_overhead_cycles`` and ``latency_cycles``, and every run of the testbench give the same results as with the loser tree.
+
+The RTL asserts the following, and they hold in every cycle from the third cycle of a core reset on.
+
+* ``leave`` has at most one bit set, and a set bit names the active stream with the least key.
+* ``pass_end`` implies ``leave`` of the stream in the marker state, or in the ECO revision of the stream whose last row pops.
+* ``precedes[f][e]`` is the complement of ``precedes[e][f]``. For every pair in which at least one key has ``lose`` clear, ``precedes[e][f]`` is the order of the two keys of that cycle, with one exception in the ECO revision (below).
+* ``head_valid[e]`` and ``next_valid[e]`` equal the key store's count of the expert being at least 1 and at least 2.
+
+The loop's composition below counts gate stages between registers. The estimates take ASAP7 SLVT and LVT cells at SS with their fan-out: 15 to 25 ps a NAND2, NOR2 or AOI stage, 50 to 60 ps from clock to output and 20 to 30 ps of setup. The last column is a trial synthesis of the merge alone on SLVT cells at SS, with ideal clocks and no wires, from clock to output to setup. The same trial gives the loser tree's loop 952 ps plus setup, which matches the 945 to 960 ps of the synthesized netlist.
+
+.. list-table:: Loop composition
+   :header-rows: 1
+
+   * - Path
+     - Stages
+     - Estimate at SS
+     - Trial synthesis
+   * - ``precedes`` to ``precedes`` (the loop): clock to output, AND of eight (two NAND4 into a NOR2) in a copy that drives only the stream's 14 pair selects, a buffer, the one-hot select (an AO222 with the NOR of ``leave[e]`` and ``leave[f]``), setup
+     - 5
+     - 160 to 220 ps
+     - 300 ps, 9 cells
+   * - ``head_valid``, ``state`` or ``active`` to the same registers (the loop through eligibility): clock to output, ``present`` and the AND over eight streams into ``go`` (4 stages), ``eligible`` (1), the AND of eight (2), buffers of ``pop`` to about 60 loads (2), select of ``head_valid`` or ``state`` (2), setup
+     - 11
+     - 235 to 365 ps
+     - 500 ps, 13 cells
+   * - ``state``, ``active`` and the masks to ``precedes``, not a loop: ``pass_end`` and ``active_next`` (5 stages), fan-out to the sixteen keys (2), their ``lose`` and class bits (2), key order rules (4), select (1)
+     - 14
+     - 280 to 440 ps
+     - 570 ps, 20 cells
+   * - ``head`` and ``next`` to ``precedes``, not a loop: 12-bit comparison (5 stages), choice of comparison and key order rules (4), select (1)
+     - 10
+     - 220 to 340 ps
+     - below 570 ps
+   * - input stage's checks to ``precedes``, not a loop: the checks and ``store`` (about 10 stages), expert decode and its fan-out (3), choice of the stored row's comparison and presence (2), key order rules (4), select (1)
+     - 20
+     - 370 to 590 ps
+     - 450 ps from ``store`` at the merge, with the checks before it not in the trial
+
+The loop itself holds 5 gate stages by hand and about 300 ps in the trial, and the loop through eligibility about 500 ps, where the loser tree's loop holds 29 to 33 cells and 945 to 960 ps. Of the 870 ps for logic and wires at 1.000 ns, the loop leaves more than 600 ps to wires and the loop through eligibility about 450 ps. The tightest path into the merge is not a loop but the stored row's, with about 650 to 700 ps from clock to setup including the input stage's checks, which leaves about 250 ps to the wires inside the west region. To keep it there, the comparisons of the stored row are formed from the input stage's token register whatever ``store`` is, and the write enters the candidates only as a choice of comparison outputs and presence bits. The trial gives 5,880 cells with 305 flip-flops for the new merge and 5,940 with 481 for the loser tree, so the top keeps its size.
+
+ECO revision at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision keeps its function: a marker retires in the cycle it reaches a stream's head, so a stream whose ``row_end`` row pops is done in that cycle and a pass of ``R`` rows takes ``R`` cycles. On the restructured merge it changes three terms of the merge, all formed from registers, and as today ``PASS_ROWS`` and ``ID``. The AND, the selects of the loop and ``eligible`` stay as they are. As no stream enters the marker state, the term (``ready`` or marker) of ``eligible`` reduces to ``ready``.
+
+.. list-table:: Terms that the ECO changes
+   :header-rows: 1
+
+   * - Term
+     - Base revision
+     - ECO revision
+   * - ``pass_end``
+     - an active stream in the marker state and every other active stream done
+     - ``go`` and ``ready`` and a stream whose last-row term and ``offers_row`` are both set (its head carries ``row_end``, it is active in the rows state with a row, and no other active stream is in the rows state)
+   * - ``leave_marker[e]``
+     - head carries ``row_end``
+     - head carries ``row_end`` and ``pass_end`` is clear
+   * - ``state[e]`` after a ``row_end`` pop
+     - marker
+     - done
+   * - ``PASS_ROWS`` at the pass end
+     - ``rows_current``
+     - ``rows_current + 1``
+   * - ``ID``
+     - ``0x434D0001``
+     - ``0x434D0002``
+
+The ECO's pass end is the pop of the last row, and its stream is known from registers: the only active stream in the rows state, with ``row_end`` at its head. The pass therefore ends in the cycle in which that stream pops, which needs ``go`` and ``ready``. Its leave key is then the rows key of its following row, the key of every other pop, so the candidates need no comparison that the base lacks. Every stay key of that cycle is the rows key of the oldest row, as at a base pass end, and the ECO revision therefore takes its comparisons of the following heads at every pass end in the same way. A stream whose ``row_end`` row pops while the pass goes on leaves with the marker key ``{0, 1, 0}`` and is done from the next cycle. For that one cycle its pair bits hold the marker's order, which differs from its done key's only against other done keys. Those bits never decide a winner, because a done stream never wins within a pass, and the next cycle or a pass end forms them again. This is the one exception to the checks above.
+
+The patch, estimated gate by gate from the spare types, holds about 40 gates and no flip-flop.
+
+.. list-table:: ECO patch on the restructured merge
+   :header-rows: 1
+
+   * - Function
+     - Gates
+   * - pass end: four pair terms, two halves, and ``go`` with ``ready``, driving the base's ``pass_end`` net at its root
+     - 4 ``AOI22x1``, 2 ``NAND2x2``, 1 ``OA211x2``
+   * - ``leave_marker[e]`` gated by ``pass_end``
+     - 8 ``AND2x2``, 1 ``INVx2``
+   * - ``state[e]``: the marker bit's set term moved to the done bit, the marker bit tied low
+     - 8 ``OR2x2``
+   * - ``PASS_ROWS``: ``rows_current + 1`` from the base's incrementer
+     - 4 ``OR2x2``, 9 ``XOR2x2``
+   * - ``ID``
+     - 1 ``AND2x2``, 1 ``OR2x2``, 1 ``INVx2``
+
+The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. Made with new cells, it adds about 40. None of its gates is on the loop, whereas today's patch drives the pass end from the pops.
+
+The ECO is again made in metal and vias alone on the base's spares, whose plan in section Spare cells is derived again from this patch. Every type the patch uses is carried at least twice over in and around the merge region, and the per-stream gates (eight ``AND2x2`` and eight ``OR2x2``) and the pass-end gates stand next to the stream state registers, where their nets join. The sixteen merge clusters and the ten unit clusters stay as they are, and the register port's unit cluster takes the three gates of ``ID``. The loop cluster, whose gates served today's pass-end tree after the pops, is replaced by a stream cluster at the centre of ``u_merge.state``.
+
+.. list-table:: Spares for the ECO on the restructured merge
+   :header-rows: 1
+
+   * - Type
+     - Patch (merge and pass control)
+     - Merge clusters (16)
+     - Stream cluster
+     - Carried
+   * - ``AOI22x1``
+     - 4
+     - 16
+     - 4
+     - 20
+   * - ``NAND2x2``
+     - 2
+     - 16
+     - 2
+     - 18
+   * - ``OA211x2``
+     - 1
+     - 16
+     - 2
+     - 18
+   * - ``AND2x2``
+     - 8
+     - 16
+     - 8
+     - 24
+   * - ``OR2x2``
+     - 12
+     - 16
+     - 8
+     - 24
+   * - ``XOR2x2``
+     - 9
+     - 16
+     - 4
+     - 20
+   * - ``INVx2``
+     - 1
+     - 32
+     - 2
+     - 34
+   * - ``TIELOx1``
+     - a constant 0
+     - 32
+     - 5
+     - 37
+
+The stream cluster holds 30 gates and five tie cells (one for each 16 inputs), against 26 gates and four tie cells in the loop cluster. The top then holds 358 spare gates, 26 spare flip-flops and 57 tie cells, 441 cells. The types ``NOR2x2``, ``AO21x1``, ``OAI22x1``, ``OR2x6``, ``BUFx4f`` and the spare flip-flops stay in the merge and unit clusters for later fixes, although this patch uses none of them. The figures are estimates until the patch is synthesized from the spare types on the new merge. A type whose synthesized count exceeds half of what is carried is added to the stream cluster before the base is built.
+
 Floorplan
 ---------
 
