@@ -252,7 +252,7 @@ A reset of the register port alone leaves the core running, its mask, pass and e
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 40 ns, four ``reg_clk`` periods (34 core cycles). That lets the other domain's synchronizer see it and clear its side of the handshake, and clears every core pipeline (at most 14 cycles deep). Both resets may be applied together, in either order.
+Each reset must be held low for at least 40 ns, four ``reg_clk`` periods (34 core cycles at 1.176 ns, 40 at 1.000 ns). That lets the other domain's synchronizer see it and clear its side of the handshake, and clears every core pipeline (at most 14 cycles deep). Both resets may be applied together, in either order.
 
 ECO revision
 ------------
@@ -836,6 +836,107 @@ The ECO is again made in metal and vias alone on the base's spares, whose plan i
 
 The stream cluster holds 30 gates and five tie cells (one for each 16 inputs), against 26 gates and four tie cells in the loop cluster. The top then holds 358 spare gates, 26 spare flip-flops and 57 tie cells, 441 cells. The types ``NOR2x2``, ``AO21x1``, ``OAI22x1``, ``OR2x6``, ``BUFx4f`` and the spare flip-flops stay in the merge and unit clusters for later fixes, although this patch uses none of them. The figures are estimates until the patch is synthesized from the spare types on the new merge. A type whose synthesized count exceeds half of what is carried is added to the stream cluster before the base is built.
 
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every budget below is at SS with 5 % derates and the setup uncertainty of 35 ps, so a register-to-register path has 965 ps less the setup time of its capturing flip-flop. Two figures describe today's design. The first is sign-off's timing of the routed layouts of release 1.2 at a period of 1.000 ns (``cmb_part_1000`` and ``cmb_top_1000`` on part-9 and top-11). The second is the trial of the frozen RTL synthesized and placed at 1.000 ns (part-10 and top-12, detailed placement on ideal clocks, ``runs/grade_1000_trial.rst``). Figures that touch the register files rest on their typical view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Available at 1.000 ns
+     - Routed at 1.000 ns (part-9, top-11)
+     - Trial placement (part-10, top-12)
+     - What closes it
+   * - merge loop
+     - about 870 ps of logic and wire after 60 ps of clock to output, 25 ps of setup and 20 ps of skew
+     - -97.0 ps, the loser tree (556 of 7,153 endpoints miss, all in and around the merge)
+     - +50.9 ps on ideal clocks, 25 cells of which 24 SLVT. The routed builds at 1.176 ns lost 19 to 28 ps of the loop to skew and wires
+     - the merge of section Merge at 1.000 ns, whose loop holds 5 gate stages (about 300 ps in a trial synthesis) and whose loop through eligibility about 500 ps
+   * - stored row into the merge
+     - as the merge loop
+     - part of the loop's miss
+     - +53.5 ps (key store to ``u_merge.head``, a launching flip-flop of 118 ps clock to output)
+     - the stored row's comparisons formed from the input stage's token register whatever ``store`` is (section Merge at 1.000 ns), about 250 ps left to wires
+   * - partition accumulators
+     - 965 ps less about 25 ps of setup
+     - -128.6 ps in the second cycle of a level-1 adder (795 of 4,323 endpoints miss, -67.2 ns in all)
+     - +42.1 ps (multiplier and level-1 addition), 17.3 % SLVT before the tree
+     - SLVT on the cones that miss (below), then the cancellation's leading-zero count anticipated from the operands beside the subtraction in the same cycle, which keeps every result bit and every cycle
+   * - ``row_valid`` into a partition
+     - 1000 - 35 - 750 = 215 ps inside the partition to its first register or clock gate, after the partition budget of 750 ps
+     - arrives 724.9 ps after the partitions' mean clock arrival at ``u_part7``. Flat timing gives +1.2 ps
+     - top +74.2 ps, partition +76.6 ps from its pin
+     - the budget of 750 ps, and ``row_valid``'s buffer tree across the top built for it, so that the flat margin is not taken by routing
+   * - ``row_data`` into a partition
+     - 185 ps inside the partition after its budget of 780 ps
+     - arrives 761.9 ps after the mean clock arrival, hold buffers at FF included
+     - top +289.6 ps, partition +68.7 ps from its pin
+     - the budget of 780 ps, with the hold buffers on these nets kept as they are
+   * - spine and commands
+     - 250 ps budget at the partition
+     - commands arrive 185.9 ps after the mean clock arrival
+     - +259.8 ps (pop command to spine), +365.9 ps (spine to pins)
+     - unchanged
+   * - crossings
+     - one core period, 1,000 ps, in both directions
+     - met
+     - +118.9 ps (``reg_clk`` to ``clk``)
+     - unchanged
+   * - sum outputs and credits
+     - 495 ps and 325 ps from the clock edge to the pin, with the port budgets of 470 ps and 640 ps
+     - ``sum_data`` needs 608.2 ps of the partition budget of 630 ps
+     - +290.1 ps (``sum_data``), +124.9 ps (``credit_return``)
+     - registers beside the pins, unchanged
+   * - scan links in functional mode
+     - 40 % of the period, 400 ps, at the scan ports
+     - met
+     - -7.1 ps on one link whose repair buffer detailed placement moved 224 um
+     - repair after the last legalization, and a bound on that buffer's move
+   * - partition clock pin
+     - the partition view's minimum period at most 1,000 ps
+     - -135.6 ps, since the view of part-9 carries that partition's own worst path
+     - not timed
+     - the partition closed at 1.000 ns
+
+The partition's budgets of 1 GHz cover the arrivals that flat timing measured at its pins on top-11, which are longer than the 850 MHz budgets (700, 600 and 550 ps) because the top's hold buffers for the fast corner lie on these nets and ``row_valid`` crosses the die. The 850 MHz grade keeps its own budgets, since its flat timing across the boundary passes with +177.2 ps. Flat timing reports these arrivals against the budgets of the grade at every run.
+
+Threshold voltages. The share of SLVT cells stays under the specification's 32 % at each level. SLVT goes first to the cones that miss: at the top the merge's pair-bit selects and comparators and the key store's outputs into the merge, in the partition the second cycle of each adder level (the significand addition, the one-bit normalization with rounding, and the cancellation's shift) and the multiplier's product reduction. Repair after the tree puts every cell with room to spare back to LVT or RVT. At 1.176 ns that repair took the partition from about 12 % to 5.6 % SLVT. The trial at 1.000 ns starts at 17.3 % in the partition and 10.6 % at the top before the tree, so the grade is planned at no more than 25 % in the partition and 15 % at the top, which leaves at least 7 points of the limit for hold repair and ECO cells. More SLVT cells need more hold repair at FF, and the trial's hold at SS fell from +21.4 to +15.8 ps in the partition.
+
+Power and IR drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, and leakage does not. At 850 MHz the sustained workload gives each partition 15.45 mW and the whole block 128.1 mW, nearly all of it dynamic at the typical corner, so at 1 GHz a partition takes about 18 mW and the block about 150 mW (estimates, since the register files have a typical view only). The static drop grows in the same proportion, from 0.29 % to about 0.34 % inside a partition and from 1.50 % to about 1.75 % at the top, inside the shares of 0.5 % and 2.5 %. The register files keep their 1.2 mW each in the analysis. The sign-off configurations of the 1 GHz grade run the workload at 1.000 ns, so their power and drop are those of that grade.
+
+Reset lengths at both periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum reset length stays 40 ns, four ``reg_clk`` periods, for both resets (see Minimum reset length). That is 34 core cycles at 1.176 ns and 40 at 1.000 ns, against a deepest core pipeline of 14 cycles, so it clears every pipeline at both periods. The register handshake is counted in ``reg_clk`` periods and does not change.
+
+Sign-off of both grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level has one layout, and both grades' configurations read the same databases, netlists and partition views. The constraints take the core period from ``CORE_PERIOD_PS``, which each configuration's modes set (1176 for the 850 MHz configurations, 1000 for the 1 GHz ones) and which the flow takes from make. The crossings' bound is one core period of the grade, and the partition's port budgets are chosen by the period (see Budgets at 1.000 ns). A partition view holds the partition's arcs only, which do not depend on the period, so one set of views serves both grades. Hold at FF does not depend on the period either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Partition
+     - Top, base revision
+     - Top, ECO revision
+   * - 850 MHz (1.176 ns)
+     - ``cmb_part``
+     - ``cmb_top``
+     - ``cmb_top_eco``
+   * - 1 GHz (1.000 ns)
+     - ``cmb_part_1000``
+     - ``cmb_top_1000``
+     - ``cmb_top_eco_1000``
+
+A top's levels check and its drop analysis read the run of its own grade's partition, so the 1 GHz tops name the ``cmb_part_1000`` run as the partition's report. Once the layout is closed at 1.000 ns, ``make signoff`` builds every level once and then runs, in this order, ``cmb_part``, ``cmb_part_1000``, ``cmb_top``, ``cmb_top_eco``, ``cmb_top_1000`` and ``cmb_top_eco_1000``, then the project's scripts on both revisions, with flat timing at each grade's period. The record holds each configuration's figures under its own name. The grade is signed off when all six configurations give SIGNOFF PASS and the scripts pass at both periods. Until then ``make signoff`` runs the configurations of the 850 MHz grade alone.
+
 Floorplan
 ---------
 
@@ -888,7 +989,7 @@ The south edge carries 1,080 signal pins: 512 ``row_data``, 512 ``sum_data`` and
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are the specification's limits. The partition's are derived from them.
+The top's budgets are the specification's limits. The partition's are derived from them, and those of the 1 GHz grade from the arrivals measured at its pins (section Budgets at 1.000 ns).
 
 .. list-table::
    :header-rows: 1
