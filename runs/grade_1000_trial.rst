@@ -428,11 +428,11 @@ The top misses at one place, a scan link in functional mode. Chain 26 hops from 
 
 It closes by a setup repair after detailed placement, by a bound on the legalizer's displacement, or by a chain order that does not cross the die between two neighbouring flops of a chain.
 
-The merge loop is logic. Synthesis at 1.000 ns built its worst path from 25 cells, 24 of them SLVT, where the 1.176 ns netlist takes 36 cells and 959.5 ps of cell delay (``u_merge.loser1[0]`` to ``u_merge.leaf[59]``). After 61.0 ps of clock to output, its cells and wires take 810.8 ps, of which wires take 9.5 ps, against about 870 ps that the budget for 1.000 ns leaves them (Darter-CMB architecture, Speed grade of 1 GHz). At this stage the plain loop keeps 50.9 ps, while the 1.176 ns builds lost the loop 19 to 28 ps to clock skew at their final stage (`merge_loop.rst <merge_loop.rst>`_). The exits of the loop into ``u_pass``, ``u_pop`` and ``u_core_regs`` start at the same ``u_merge.leaf[0]`` and share its cone, so they close with it. The restructuring planned in the architecture's section The merge loop, or a tree that bounds the skew between the loop's registers, is what leaves the loop a margin for routing.
+The merge loop is logic. Synthesis at 1.000 ns built its worst path from 25 cells, 24 of them SLVT, where the 1.176 ns netlist takes 36 cells and 959.5 ps of cell delay (``u_merge.loser1[0]`` to ``u_merge.leaf[59]``). After 61.0 ps of clock to output, its cells and wires take 810.8 ps, of which wires take 9.5 ps, against about 870 ps that the budget for 1.000 ns leaves them (the specification, section Budgets at 1.000 ns). At this stage the plain loop keeps 50.9 ps, while the 1.176 ns builds lost the loop 19 to 28 ps to clock skew at their final stage (`merge_loop.rst <merge_loop.rst>`_). The exits of the loop into ``u_pass``, ``u_pop`` and ``u_core_regs`` start at the same ``u_merge.leaf[0]`` and share its cone, so they close with it. The restructured merge of the specification (section Merge at 1.000 ns), or a tree that bounds the skew between the loop's registers, is what leaves the loop a margin for routing.
 
 The rest of the west region meets by 53 to 83 ps. The path from the key store into the merge heads lost 196 ps, more than the 176 ps of the period, because its launching flop ``u_key_store.expert[3].used[3]`` is an RVT SDFHx1 driving eight loads and takes 118.4 ps from clock to output, where the worst such path of top-11 started at ``u_key_store.expert[3].used[4]`` with 96.5 ps. Eleven of the 17 cells on the path, the flop included, are RVT, so sizing that flop and the cells behind it has room. The crossing from ``reg_clk`` to ``clk`` keeps 118.9 ps under its bound of 1.000 ns through the mask compare of ``u_pass``, with 12 of its 18 cells RVT.
 
-``row_valid`` crosses the die through four SLVT buffers (BUFx6f) and reaches ``u_part7`` at 748.7 ps, within 1.3 ps of the partition's budget of 750 ps, on ideal clocks and estimated wires. Top-11 reached the same pin at 911.9 ps through six buffers against a budget of 700 ps, so repair at 1.000 ns made this fan-out faster by 163 ps. The margin of +74.2 ps is what the partition's own input path leaves. Routing and the two clock trees will take from it, and the fan-out must be designed for 1.000 ns as the architecture's budget asks. ``row_data`` goes through one port buffer per bit and keeps 290 ps.
+``row_valid`` crosses the die through four SLVT buffers (BUFx6f) and reaches ``u_part7`` at 748.7 ps, within 1.3 ps of the partition's budget of 750 ps, on ideal clocks and estimated wires. Top-11 reached the same pin at 911.9 ps through six buffers against a budget of 700 ps, so repair at 1.000 ns made this fan-out faster by 163 ps. The margin of +74.2 ps is what the partition's own input path leaves. Routing and the two clock trees will take from it, and the fan-out must be designed for 1.000 ns as the specification's budget asks. ``row_data`` goes through one port buffer per bit and keeps 290 ps.
 
 The spine keeps about 260 ps. Its worst path runs from the pop command register ``u_pop.command_valid`` through an inverter, an AND gate and four buffers, five of the six RVT, with about 100 ps of wire over 326 um east and 100 um north. The sum outputs and credits launch from registers beside their pins. ``credit_return`` keeps 124.9 ps of the 325 ps that its budget of 640 ps leaves after the clock edge.
 
@@ -452,4 +452,49 @@ Synthesis at 1.000 ns made other choices, so a few paths lost more than the 176 
 Not run
 -------
 
-These runs stop at detailed placement. No clock tree was built and nothing was routed or extracted, so every figure is on ideal clocks and on wires estimated from the placement, with the register files' typical views. Hold was taken only at SS on ideal clocks, and the fast corner, scan shift mode, flat timing across the hierarchy, the sign-off command and equivalence were not run. The top's placed cell count lies below the band of the planned count, as top-11's did at this stage, because the tree and hold buffers come later. The partition views of part-10 carry no tree delay. The comparison at 1.176 ns used views written from part-9's detailed placement into ``build/grade_1000/ref_1176``, not the signed-off views. The partition's tree and routing stages still give ``scan_en`` an input delay of 470.4 ps, which is 40 % of 1.176 ns, where 40 % of 1.000 ns is 400 ps, so those stages must take it from the period before the grade reaches them.
+These runs stop at detailed placement. No clock tree was built and nothing was routed or extracted, so every figure is on ideal clocks and on wires estimated from the placement, with the register files' typical views. Hold was taken only at SS on ideal clocks, and the fast corner, scan shift mode, flat timing across the hierarchy, the sign-off command and equivalence were not run. The top's placed cell count lies below the band of the planned count, as top-11's did at this stage, because the tree and hold buffers come later. The partition views of part-10 carry no tree delay. The comparison at 1.176 ns used views written from part-9's detailed placement into ``build/grade_1000/ref_1176``, not the signed-off views. The partition's tree and routing stages gave ``scan_en`` a fixed input delay of 470.4 ps, 40 % of 1.176 ns. Commit ``3602d96`` made them take it from the period, before the grade reaches them.
+
+The routed layouts at 1.000 ns
+------------------------------
+
+The sign-off command timed the routed databases of release 1.2 (part-9 and top-11, unchanged) with the 1 GHz configurations, checks ``sdc``, ``constrained``, ``exceptions`` and ``slack`` only, each with its own output folder. The same checks of the 850 MHz configurations on the same databases gave the signed-off figures again (partition +47.4 ps and +6.7 ps, top +79.0 ps and +11.7 ps), so the constraints that take the period from ``CORE_PERIOD_PS`` time the 850 MHz grade as before.
+
+.. code-block:: text
+
+   cmb_part_1000  FAIL  slack  35 of 36 items passed
+     fail setup/func/SS: -0.12861 ns, g_accumulator[2].u_accumulator.u_level1.small_aligned_q[13]
+       to g_accumulator[2].u_accumulator.u_level1.sum[28]; 795 of 4323 endpoints miss, by 67.21 ns in all
+   cmb_top_1000   FAIL  slack  34 of 36 items passed
+     fail setup/func/SS: -0.097047 ns, u_merge.loser1[0] to u_merge.next[21]; 556 of 7153 endpoints miss, by 30.42 ns in all
+     fail min_period/func/SS: -0.13564 ns, u_part0/clk; 8 of 8 endpoints miss
+
+Hold does not change with the period (+6.7 ps and +11.7 ps at FF). The partition's view carries the minimum period of part-9's own worst path, so every 1 GHz top fails on the partitions' clock pins until the partition is closed at 1.000 ns. Flat timing of both routed levels at 1.000 ns (``flow/flat_timing.tcl`` with ``CORE_PERIOD_PS=1000``, functional mode at SS) gives +1.2 ps across the boundary on ``row_valid`` to ``u_part7``'s row clock gate, where it gives +177.2 ps at 1.176 ns. The arrivals it reports at the partitions' pins, from each partition's mean clock arrival, set the partition's port budgets of the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Measured on top-11 (SS)
+     - Budget at 850 MHz
+     - Budget at 1 GHz
+   * - ``row_valid``
+     - 724.9 ps (``u_part7``)
+     - 700 ps
+     - 750 ps
+   * - ``row_data``
+     - 761.9 ps (``u_part7``), hold buffers included
+     - 600 ps
+     - 780 ps
+   * - ``sum_data`` (time from the pin to the port, with its 470 ps)
+     - 608.2 ps (``u_part4``)
+     - 550 ps
+     - 630 ps
+   * - commands
+     - 185.9 ps (``u_part5``)
+     - 250 ps
+     - 250 ps
+   * - ``part_rst_n``
+     - 160.2 ps (``u_part3``)
+     - 300 ps
+     - 300 ps
+
