@@ -1,6 +1,6 @@
 --- a/tests/bench/cmb_tb.sv
 +++ b/tests/bench/cmb_tb.sv
-@@ -142,7 +142,12 @@
+@@ -144,7 +144,12 @@
    int credits [8];
    int round_robin;
    int ended_seen;
@@ -13,7 +13,7 @@
    int gap_percent;
    bit garbage_in_reset;
    bit window_armed;
-@@ -168,6 +173,8 @@
+@@ -170,6 +175,8 @@
    int ready_low_since;
    int ready_low_beats;
    int ready_low_most;
@@ -22,9 +22,9 @@
  
    // pass plan
    int plan_first;
-@@ -215,6 +222,22 @@
-   bit write_applied;
-   int write_id;
+@@ -221,6 +228,22 @@
+   int write_margin_least;
+   int stream_waits;
  
 +  // pops of each pass, and the special cases that the runs must reach
 +  int first_pop_at [PASSES];
@@ -45,7 +45,7 @@
    // open segment and expected beats
    int segment_count;
    logic [11:0] segment_token;
-@@ -504,6 +527,7 @@
+@@ -510,6 +533,7 @@
      write_applied = 1'b0;
      segment_count = 0;
      segment_record = NO_RECORD;
@@ -53,7 +53,7 @@
    endfunction
  
    function automatic logic [13:0] key_of(int expert);
-@@ -511,7 +535,6 @@
+@@ -517,7 +541,6 @@
      index = key_head[expert];
      case (stream[expert])
        STREAM_ROWS: return {2'b00, key_token[expert][index]};
@@ -61,10 +61,10 @@
        default: return key_count[expert] > 0 ? {2'b10, key_token[expert][index]} : {2'b11, 12'd0};
      endcase
    endfunction
-@@ -743,6 +766,23 @@
-     popped = 8'h00;
-     pass_end = 1'b0;
-     winner = winner_of(active_mask);
+@@ -760,6 +783,23 @@
+     if (winner < 0 && active_mask != 8'h00 && int'(model_pass) < plan_passes) begin
+       stream_waits++;
+     end
 +    if (winner >= 0 && stream[winner] == STREAM_ROWS) begin
 +      for (int other = 0; other < 8; other++) begin
 +        if (active_mask[other] && stream[other] == STREAM_DONE) begin
@@ -85,7 +85,7 @@
      if (winner >= 0 && stream[winner] == STREAM_ROWS && ready) begin
        index = key_head[winner];
        token = key_token[winner][index];
-@@ -756,6 +796,16 @@
+@@ -773,6 +813,16 @@
            end
          end
        end
@@ -102,7 +102,7 @@
        if (segment_count > 0 && segment_token != token) begin
          miss($sformatf("bench model: token %0d popped inside the segment of token %0d", token, segment_token));
        end
-@@ -772,18 +822,20 @@
+@@ -789,18 +839,20 @@
        popped[winner] = 1'b1;
        key_head[winner] = (index + 1) % 16;
        key_count[winner]--;
@@ -133,7 +133,7 @@
          end
        end
      end else if (winner >= 0 && stream[winner] == STREAM_DONE) begin
-@@ -812,11 +864,13 @@
+@@ -829,11 +881,13 @@
          error_flags[ERROR_AHEAD] = 1'b1;
          error_experts[expert] = 1'b1;
          owed[expert] += int'(sent_on_credit[slot]);
@@ -147,7 +147,7 @@
          index = (key_head[expert] + key_count[expert]) % 16;
          key_token[expert][index] = sent_token[slot];
          key_last[expert][index] = sent_last[slot];
-@@ -832,6 +886,10 @@
+@@ -849,6 +903,10 @@
  
      // pass end, and the pending mask of the pass that starts
      if (pass_end) begin
@@ -158,7 +158,7 @@
        model_pass++;
        rows_last = rows_current;
        rows_current = 0;
-@@ -877,6 +935,7 @@
+@@ -897,6 +955,7 @@
      model_on = 1'b1;
      model_first = edge_index;
      ended_seen = 0;
@@ -166,7 +166,7 @@
      pass_first_credit = -1;
      pass_waiting = 1'b0;
      expected.delete();
-@@ -1060,7 +1119,7 @@
+@@ -1098,7 +1157,7 @@
      if (!beat.no_credit && credits[expert] == 0) begin
        return 1'b0;
      end
@@ -175,7 +175,7 @@
        return 1'b0;
      end
      if (beat.after_done && !(model_pass >= beat.pass || (model_pass + 16'd1 == beat.pass && stream[expert] == STREAM_DONE))) begin
-@@ -1138,6 +1197,14 @@
+@@ -1176,6 +1235,14 @@
      if (window_armed && !core_in_reset && now - reset_high_edge <= FIRST_CREDIT_CYCLE) begin
        offer_window_beat(now, 1 + now - reset_high_edge);
        window_armed = now - reset_high_edge < FIRST_CREDIT_CYCLE;
@@ -190,7 +190,7 @@
      end else if (!(gap_percent > 0 && random_below(100) < gap_percent)) begin
        for (int offset = 0; offset < 8; offset++) begin
          if (chosen < 0 && sendable((round_robin + offset) % 8, now)) begin
-@@ -1191,6 +1258,7 @@
+@@ -1229,6 +1296,7 @@
      bit ready;
      case (ready_mode)
        1: ready = 1'b0;
@@ -198,7 +198,7 @@
        2: ready = ready_driven[(now - 1) % HISTORY] ? random_below(100) >= ready_low_percent : random_below(100) < 30;
        default: ready = 1'b1;
      endcase
-@@ -1229,6 +1297,7 @@
+@@ -1267,6 +1335,7 @@
      end
      send(now);
      drive_ready(now);
@@ -206,19 +206,19 @@
    endtask
  
    always @(posedge clk) begin
-@@ -1622,6 +1691,11 @@
-     if (latency_most != SUM_LATENCY || latency_least != SUM_LATENCY) begin
+@@ -1661,6 +1730,11 @@
        miss($sformatf("latency from %0d to %0d cycles, expected %0d", latency_least, latency_most, SUM_LATENCY));
      end
-+
+ 
 +    // every pass holds at least 14 + A rows, with A the experts of the pass after it, so none waits
 +    if (pass_overhead_most != 0) begin
 +      miss($sformatf("a pass took %0d cycles more than its rows", pass_overhead_most));
 +    end
-     if (test_name == "workload") begin
-       $display("FIGURE pass_overhead_cycles %0d", pass_overhead_most);
-       $display("FIGURE latency_cycles %0d", latency_most);
-@@ -1633,13 +1707,13 @@
++
+     // The pops, and so the trace, are the same at any clock ratio only while every stream has a head when it
+     // must, which the sender's rows and the mask writes that they wait for decide.
+     if (stream_waits != 0) begin
+@@ -1679,13 +1753,13 @@
      for (int index = 0; index < TRACE_WORDS; index++) begin
        trace_file[index] = '0;
      end
@@ -234,7 +234,7 @@
      end
      trace_compare = trace_count > 0;
    endfunction
-@@ -1815,7 +1889,7 @@
+@@ -1861,7 +1935,7 @@
      reg_expect(REG_ERROR, 32'h0000_0204);
      reg_write_to(REG_ERROR, 32'h0000_ffff);
  
@@ -243,7 +243,7 @@
      plan[0].push_back(make_beat(1, 20, 1'b0));
      wait_cycles(30);
      beat = make_beat(3, 9, 1'b0);
-@@ -1849,7 +1923,95 @@
+@@ -1895,7 +1969,95 @@
      check_credits_home("after the errors");
      reg_expect(REG_ERROR, 32'd0);
      reg_expect(REG_PASS, 32'd4);
@@ -340,7 +340,7 @@
    endtask
  
    task automatic run_masks();
-@@ -1857,6 +2019,9 @@
+@@ -1903,6 +2065,9 @@
      logic [7:0] unlisted [5] = '{8'h1c, 8'h20, 8'h40, 8'h80, 8'hfc};
      int experts [$];
      int tokens [$];
@@ -350,7 +350,7 @@
  
      // every register, and writes that are ignored
      check_registers_after_reset();
-@@ -1914,12 +2079,136 @@
+@@ -1960,12 +2125,143 @@
      mask_write(10, 8'h81);
      reg_expect(REG_MASK_ACTIVE, 32'h0001_0081);
      reg_expect(REG_MASK_NEXT, 32'h000a_0081);
@@ -366,6 +366,13 @@
 +        delay--;
 +      end else if (outcome == 2) begin
 +        delay++;
++      end else if (outcome == 1 && outcomes[1] > 1 && outcomes[0] == 0) begin
++
++        // At a whole ratio of the two clocks every trial at one delay meets the same phase, so once the write
++        // has met the last pop twice the delay moves on towards the outcome not yet seen.
++        delay++;
++      end else if (outcome == 1 && outcomes[1] > 1 && delay > 0) begin
++        delay--;
 +      end
 +    end
 +    if (outcomes[1] == 0) begin
@@ -487,7 +494,7 @@
  
      add_pass(8'hff, 40, 8, 100, 3, 0);
  
-@@ -1933,7 +2222,7 @@
+@@ -1979,7 +2275,7 @@
      tokens = '{1, 3, 9, 9, 12, 12, 15, 20, 30, 30};
      add_rows(8'hff, experts, tokens);
  
@@ -496,7 +503,7 @@
      experts = '{0, 1, 2, 3, 4, 5, 7, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 1, 2, 3, 4, 5, 7};
      tokens = '{2, 3, 3, 3, 3, 3, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 20, 20, 20, 20, 20, 20};
      add_rows(8'hff, experts, tokens);
-@@ -1967,32 +2256,103 @@
+@@ -2013,32 +2309,103 @@
      add_rows(8'h07, experts, tokens);
      add_pass(8'hff, 30, 8, 4000, 2, 0);
  
@@ -609,7 +616,7 @@
  
      // one row per expert and pass, and rows of pass p + 2 sent after the sum_end of p while throttled
      experts = '{0, 1, 2, 3};
-@@ -2000,17 +2360,18 @@
+@@ -2046,17 +2413,18 @@
      repeat (4) begin
        add_rows(8'h0f, experts, tokens);
      end
@@ -630,7 +637,7 @@
      ready_mode = 0;
      wait_drained(2000, "passes of one row");
  
-@@ -2023,10 +2384,48 @@
+@@ -2069,10 +2437,48 @@
      wait_cycles(40);
      ready_mode = 0;
      wait_drained(2000, "a pass throttled in its middle");
@@ -681,7 +688,7 @@
    endtask
  
    // traffic that runs until a reset stops it
-@@ -2314,7 +2713,12 @@
+@@ -2364,7 +2770,12 @@
      session = 0;
      round_robin = 0;
      ended_seen = 0;
@@ -694,7 +701,7 @@
      gap_percent = 0;
      garbage_in_reset = 1'b0;
      window_armed = 1'b0;
-@@ -2326,6 +2730,17 @@
+@@ -2376,6 +2787,17 @@
      ready_low_since = -1;
      ready_low_beats = 0;
      ready_low_most = 0;
@@ -712,7 +719,7 @@
      plan_first = 0;
      plan_passes = 0;
      traffic_id = 0;
-@@ -2388,6 +2803,9 @@
+@@ -2442,6 +2864,9 @@
        plan_prime[pass] = 1'b0;
        plan_after_reset[pass] = 1'b0;
        plan_rows[pass] = 0;
