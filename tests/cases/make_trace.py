@@ -6,6 +6,7 @@ make_trace_eco.py takes the plain tree, the build and the comparison of the two 
 
 import json
 import pathlib
+import shutil
 import subprocess
 import sys
 
@@ -71,11 +72,13 @@ def apply_patch(patch, folder):
         sys.exit(f"{patch} does not apply to {folder}:\n{result.stdout}{result.stderr}")
 
 
+# A folder left by an earlier run may no longer be a registered worktree, so it is deleted in any case.
 def plain_tree(scratch):
-    tree = scratch / "plain"
+    tree = scratch.resolve() / "plain"
     scratch.mkdir(parents=True, exist_ok=True)
     if tree.exists():
-        git("worktree", "remove", "--force", str(tree))
+        subprocess.run(["git", "worktree", "remove", "--force", str(tree)], cwd=ROOT, capture_output=True)
+        shutil.rmtree(tree, ignore_errors=True)
     git("worktree", "prune")
     git("worktree", "add", "--detach", str(tree), SETTLED)
     merge = tree / "rtl" / "top" / "cmb_merge.sv"
