@@ -24,13 +24,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Port budgets of each grade in ps, from the partitions' mean clock arrival. Those of 1 GHz cover the arrivals
-# that flat timing measured at the partitions' pins on the routed top.
-set port_budgets {
-  1176 {part_rst_n 300 command 250 row_valid 700 row_data 600 sum_data 550}
-  1000 {part_rst_n 300 command 250 row_valid 750 row_data 780 sum_data 630}
-}
-set budget [dict get $port_budgets $core_period]
+# Port budgets in ps from the partitions' mean clock arrival, the same at both grades. They cover the arrivals
+# that flat timing measured at the partitions' pins on the routed top, hold buffers included.
+set budget {part_rst_n 300 command 250 row_valid 750 row_data 780 sum_data 630}
 
 # reset from a top register
 set_input_delay {*}$outside -max [dict get $budget part_rst_n] [get_ports part_rst_n]

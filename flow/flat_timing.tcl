@@ -141,21 +141,20 @@ foreach instance $partitions {
   interface "spine to command, $instance" [concat [registers_before $command_pins] [registers_after $command_pins]]
 }
 
-# Arrivals at the partitions' pins against the partition's port budgets of this grade, both counted from each
-# partition's mean clock arrival. An output's figure is the time that the top takes from the pin to its port,
-# with the port's own budget. These are reported and not judged, since the boundary slack above judges the paths.
-proc partition_budgets {} {
-  set source [open constraints/cmb_part.func.sdc]
-  set command ""
+# Arrivals at the partitions' pins against the partition's port budgets, both counted from each partition's
+# mean clock arrival. An output's figure is the time that the top takes from the pin to its port, with the
+# port's own budget. A partition signed off on budgets that the top does not keep would hide a miss.
+set part_sdc [expr {[info exists env(FLAT_PART_SDC)] ? $env(FLAT_PART_SDC) : "constraints/cmb_part.func.sdc"}]
+
+proc partition_budgets {file} {
+  set source [open $file]
+  set budgets ""
   foreach line [split [read $source] \n] {
-    if {$command eq "" && ![string match "set port_budgets *" $line]} continue
-    append command $line \n
-    if {[info complete $command]} break
+    if {[regexp {^set budget \{(.*)\}$} $line -> budgets]} break
   }
   close $source
-  if {$command eq ""} { error "constraints/cmb_part.func.sdc sets no port_budgets" }
-  set port_budgets [lindex $command 2]
-  dict get $port_budgets $::env(CORE_PERIOD_PS)
+  if {$budgets eq ""} { error "$file sets no port budgets" }
+  return $budgets
 }
 
 proc partition_pins_of {instance patterns} {
@@ -180,7 +179,7 @@ proc pin_times {pins} {
 }
 
 if {$mode eq "func" && $corner eq "SS"} {
-  set budget [partition_budgets]
+  set budget [partition_budgets $part_sdc]
   set setup_uncertainty 35.0
   foreach {group patterns} {part_rst_n part_rst_n command {wr_gate* wr_valid wr_slot* rd_valid rd_slot* rd_close}
                             row_valid row_valid row_data row_data* sum_data sum_data*} {
@@ -202,8 +201,8 @@ if {$mode eq "func" && $corner eq "SS"} {
     }
     if {$worst ne ""} {
       lassign $worst figure instance
-      puts [format "note  %s %s  partition budget %s: %.1f ps measured on %s, budget %s ps" $mode $corner $group \
-        $figure $instance [dict get $budget $group]]
+      judge [expr {$figure <= [dict get $budget $group]}] [format "partition budget %s: %.1f ps measured on %s, budget %s ps" \
+        $group $figure $instance [dict get $budget $group]]
     }
   }
 }

@@ -28,22 +28,22 @@ name = ["wr_gate", "wr_valid", "wr_slot", "rd_valid", "rd_slot", "rd_close"]
 modes = ["func"]
 input_ns = [0.0, 0.25]
 
-# row beats from the top's south ports, row_valid fanned out across the die
+# Row beats from the top's south ports, row_valid fanned out across the die, and sums to the same ports. The
+# budgets cover the arrivals that flat timing measured at the partitions' pins on the routed top.
 [[timing.port]]
 name = ["row_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["row_data"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.78]
 
-# sums to the top's south ports
 [[timing.port]]
 name = ["sum_data"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.63]
 
 # scan ports in both modes, and every port in shift
 [[timing.port]]
