@@ -162,3 +162,7 @@ flat-timing-cases:
 	! cmp -s $(FLAT_OUT)/cmb_top.v $(CHECK_OUT)/cases/sum_clock.v
 	! $(call flat_run,$(CHECK_OUT)/cases/sum_clock.v,func,SS,$(CHECK_OUT)/cases/sum_clock.log)
 	grep -m1 '^FAIL  func SS  sum output' $(CHECK_OUT)/cases/sum_clock.log
+	sed -f tests/cases/flat_timing_short_budget.sed constraints/cmb_part.func.sdc > $(CHECK_OUT)/cases/short_budget.sdc
+	! cmp -s constraints/cmb_part.func.sdc $(CHECK_OUT)/cases/short_budget.sdc
+	! FLAT_PART_SDC=$(CHECK_OUT)/cases/short_budget.sdc $(call flat_run,$(FLAT_OUT)/cmb_top.v,func,SS,$(CHECK_OUT)/cases/short_budget.log)
+	grep -m1 '^FAIL  func SS  partition budget row_valid' $(CHECK_OUT)/cases/short_budget.log
