@@ -20,7 +20,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 850 MHz
+     - core clock, 850 MHz, or 1 GHz in the 1 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -270,6 +270,8 @@ Outcomes where requests meet
      - the flag stays set
    * - a ``MASK_NEXT`` write in the cycle in which a pending mask is loaded
      - the earlier pending mask is loaded, and the written one becomes pending
+   * - a ``MASK_NEXT`` write that reaches the core in the cycle in which pass ``n`` ends (its last marker retires), while no pending mask loads in that cycle
+     - judged as if the core were already between passes in pass ``n + 1``. A write for pass ``n + 1`` is loaded at the end of that cycle. A write for pass ``n`` or an earlier pass is discarded and sets ``MASK_LATE``. A write for a later pass becomes pending
    * - a ``MASK_NEXT`` write for the current pass while the core is between passes, in a cycle in which no row pops
      - loaded at the end of the cycle in which it reaches the core
    * - a ``MASK_NEXT`` write for the current pass in or after the cycle of its first pop, or for an earlier pass

@@ -105,6 +105,8 @@ The active-expert mask belongs to a pass. A write of ``MASK_NEXT`` sets a pendin
 
 A pending mask that names the current pass is therefore not loaded in the cycle in which the first row of that pass pops, nor later. It stays pending without effect and sets no flag until a later write replaces it, or until the pass number comes round to it again 65,536 passes later. This happens only to a write that arrives in the cycle in which another pending mask loads, because any other write for the current pass is loaded or discarded as it arrives.
 
+A write that reaches the core in a cycle of either kind above, while no pending mask loads in it, is judged by the same rules and loads at the end of that cycle. At a pass end it is judged against the pass that then starts, so a write for the pass that ends is late.
+
 A mask is loaded with no lost merge cycle: the first pop of the new pass can come in the cycle after the pass end, under the new mask. While the core is between passes a new write for the current pass replaces the active mask again, so a pass that was set to ``0x00`` can be given its real mask later. With an all-zero active mask nothing pops, the pass does not advance and the core stays idle.
 
 A ``MASK_NEXT`` write that names a pass that has already begun (the current pass once a row of it has popped, or an earlier pass in 16-bit modular order) is discarded when it reaches the core and sets the ``MASK_LATE`` error flag. A mask that is already pending stays pending. A pass counts as begun from the end of the cycle in which its first row pops, so a write for it that reaches the core in that cycle is discarded. A pass number ``p`` is earlier than the current pass ``n`` when ``(p - n) mod 65536`` is 32,768 or more. A pending mask for a later pass waits. A second write before the first has loaded replaces it. A pass for which no mask is written keeps the active mask of the pass before. The mask after reset is ``0x00``, with the current pass 0.
@@ -229,7 +231,7 @@ Clocks and resets
      - Period
      - Use
    * - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz), 1.000 ns in the 1 GHz grade
      - core, both levels
    * - ``reg_clk``
      - 10 ns
@@ -384,7 +386,11 @@ The ECO revision keeps these as they are in the base revision: the partitions an
 Speed grade of 1 GHz
 --------------------
 
-The block has a second speed grade at 1 GHz, a core clock of 1.000 ns, in both revisions. Each level keeps one layout, which is closed at 1.000 ns and timed at both periods by sign-off configurations of its own. The grade is cycle-exact. The port trace of the sustained workload is the one committed for each revision, the latency from a token's last pop to its sum beat stays 13 cycles, the pass overhead stays 8 cycles in the base revision and 0 in the ECO revision, and no path gains a cycle. Every other section of this document holds unchanged at 1 GHz, where one row a cycle is 32 G elements/s. The one change of the design is the merge, whose loser tree holds 945 to 960 ps of logic in its loop on the synthesized netlist, where about 870 ps remain at 1.000 ns for logic and wires after clock to output, setup and 20 ps of skew.
+The block has a second speed grade at 1 GHz, a core clock of 1.000 ns, in both revisions. Each level keeps one layout, which is closed at 1.000 ns and timed at both periods by sign-off configurations of its own. The grade is cycle-exact. The port trace of the sustained workload is the one committed for each revision, the latency from a token's last pop to its sum beat stays 13 cycles, the pass overhead stays 8 cycles in the base revision and 0 in the ECO revision, and no path gains a cycle. Every other section of this document holds unchanged at 1 GHz, where one row a cycle is 32 G elements/s.
+
+At 1.000 ns a path between registers has 860 ps for logic and wires (1000 ps less 35 ps of uncertainty, about 60 ps of clock to output, 25 ps of setup and 20 ps of skew). The loser tree's loop holds 945 to 960 ps of logic on the netlist synthesized for 1.176 ns. Synthesized for 1.000 ns it holds 25 cells and 801 ps (trial top-12), and keeps +50.9 ps on ideal clocks after placement, but the routed layouts at 1.176 ns lost 19 to 28 ps of the loop to skew and wires at their last stage, which leaves about 20 to 30 ps for a tree, routing and hold repair at FF. The merge is therefore restructured as below, so that the loop keeps several hundred ps for wires. The loser tree synthesized for 1.000 ns stays the fallback. The restructured merge is the one planned change of the RTL. The partition's RTL changes only if threshold voltages alone cannot close its adders (section Budgets at 1.000 ns).
+
+The new merge changes the RTL after the freeze of section RTL freeze and keeps every function, but its state differs from the loser tree's, so no equivalence check can compare the two. Its equality is shown by the committed port traces of both revisions, every run of the testbench at both periods, and the assertions of the merge below. The freeze then stands at the commit of the new merge.
 
 Merge at 1.000 ns
 ~~~~~~~~~~~~~~~~~
@@ -460,6 +466,10 @@ These signals are formed from registers alone.
      - ``active[e]`` and ``go`` and (``ready`` or ``state[e]`` is marker)
    * - ``pass_end``
      - an active stream is in the marker state and every other active stream is done
+   * - ``end_mask``, ``end_mask_valid``
+     - the pending mask if it names the pass after the current one, else a ``MASK_NEXT`` write that reaches the core in this cycle and names that pass
+   * - ``now_mask``, ``now_mask_valid``
+     - while the core is between passes, the pending mask if it names the current pass, else a write that reaches the core in this cycle and names the current pass
    * - ``active_next``
      - ``end_mask`` if ``pass_end`` and ``end_mask_valid``, else ``now_mask`` if ``now_mask_valid`` and not (``go`` and ``ready``), else ``active``
 
@@ -669,7 +679,7 @@ In the example of back-to-back pops below, expert 3 holds tokens 4, 6 and 9 and 
      - 5 (token 7)
      - stay key 9 before leave key of 5
 
-Review case DR-10 is a pass end. Pass 0 runs under ``0xFB`` and ``0xFF`` is pending for pass 1. Expert 2, inactive, has stored a row of pass 1 with token 9. The other seven end pass 0 with heads of pass 1 of tokens 1 to 6 (experts 0, 1, 3, 4, 5, 6 and 7 with 1, 2, 3, 4, 5, 6 and 6), and no other stored row is below token 9. Expert 7's marker is the last to retire, in cycle ``c``.
+Review case DR-10 is a pass end. Pass 0 runs under ``0xFB`` and ``0xFF`` is pending for pass 1. Expert 2, inactive, has stored a row of pass 1 with token 9. The other seven end pass 0 with heads of pass 1 of tokens 1 to 6 (experts 0, 1, 3, 4, 5, 6 and 7 with 1, 2, 3, 4, 5, 6 and 6), and no other stored row is at or below token 9. Expert 7's marker is the last to retire, in cycle ``c``.
 
 .. list-table:: Pass end of review case DR-10
    :header-rows: 1
@@ -727,12 +737,12 @@ The loop's composition below counts gate stages between registers. The estimates
      - 10
      - 220 to 340 ps
      - below 570 ps
-   * - input stage's checks to ``precedes``, not a loop: the checks and ``store`` (about 10 stages), expert decode and its fan-out (3), choice of the stored row's comparison and presence (2), key order rules (4), select (1)
-     - 20
-     - 370 to 590 ps
-     - 450 ps from ``store`` at the merge, with the checks before it not in the trial
+   * - input stage's checks to ``precedes``, not a loop: the checks and ``store`` (up to 19 cells, 860 ps in trial top-12), the choice between the candidates with and without the stored row (1), select (1)
+     - about 21
+     - the checks, and 40 to 60 ps after ``store``
+     - 450 ps from ``store`` with the stored row's choice placed before the key order rules. The plan above moves it last, which no trial has yet built
 
-The loop itself holds 5 gate stages by hand and about 300 ps in the trial, and the loop through eligibility about 500 ps, where the loser tree's loop holds 29 to 33 cells and 945 to 960 ps. Of the 870 ps for logic and wires at 1.000 ns, the loop leaves more than 600 ps to wires and the loop through eligibility about 450 ps. The tightest path into the merge is not a loop but the stored row's, with about 650 to 700 ps from clock to setup including the input stage's checks, which leaves about 250 ps to the wires inside the west region. To keep it there, the comparisons of the stored row are formed from the input stage's token register whatever ``store`` is, and the write enters the candidates only as a choice of comparison outputs and presence bits. The trial gives 5,880 cells with 305 flip-flops for the new merge and 5,940 with 481 for the loser tree, so the top keeps its size.
+The loop itself holds 5 gate stages by hand and about 300 ps in the trial, and the loop through eligibility about 500 ps, where the loser tree's loop holds 29 to 33 cells and 945 to 960 ps. Of the 860 ps for logic and wires at 1.000 ns, the loop leaves about 645 ps to wires and the loop through eligibility about 445 ps. The tightest path into the merge is not a loop but the stored row's. The input stage decides to store or drop a beat late, because its checks (free entry, order, pass, reset window) take up to 860 ps from their registers in the trial at 1.000 ns (``u_input.expert`` to ``u_input.ends``, 19 cells), so that decision must not pass through any comparison. The stored row's expert is therefore decoded from the registered sideband (``row_expert`` of the input register), and its comparisons with every head and next key are formed from the registered token whatever the checks decide. Each pair bit's candidates are formed twice, once as if the row is stored and once as if it is not, and ``store`` chooses between them in one gate just before the pair bit's select. Between ``store`` and a pair bit there are then two gate stages, about 50 ps, so the checks may settle as late as about 800 ps after the clock and still leave room for the wires to the merge. The trial gives 5,880 cells with 305 flip-flops for the new merge and 5,940 with 481 for the loser tree, so the top keeps its size.
 
 ECO revision at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,6 +772,30 @@ The ECO revision keeps its function: a marker retires in the cycle it reaches a 
      - ``0x434D0002``
 
 The ECO's pass end is the pop of the last row, and its stream is known from registers: the only active stream in the rows state, with ``row_end`` at its head. The pass therefore ends in the cycle in which that stream pops, which needs ``go`` and ``ready``. Its leave key is then the rows key of its following row, the key of every other pop, so the candidates need no comparison that the base lacks. Every stay key of that cycle is the rows key of the oldest row, as at a base pass end, and the ECO revision therefore takes its comparisons of the following heads at every pass end in the same way. A stream whose ``row_end`` row pops while the pass goes on leaves with the marker key ``{0, 1, 0}`` and is done from the next cycle. For that one cycle its pair bits hold the marker's order, which differs from its done key's only against other done keys. Those bits never decide a winner, because a done stream never wins within a pass, and the next cycle or a pass end forms them again. This is the one exception to the checks above.
+
+In the ECO revision a pop and a pass end share a cycle. The pass control is that of today's ECO revision and gives the pass end priority over the pop: after that cycle the core is between passes, ``PASS`` has advanced, ``rows_current`` starts again at 0 and ``PASS_ROWS`` takes ``rows_current + 1``. A ``MASK_NEXT`` write in that cycle is judged as the interface description states for the cycle of a pass's last pop.
+
+A metal-only patch can join only nets that the base netlist keeps. The base synthesis therefore keeps by name every net that the patch joins, as it keeps registers, and a check of the base netlist must find each of them before the base is signed off:
+
+.. list-table:: Base nets that the ECO joins
+   :header-rows: 1
+
+   * - Net
+     - Definition
+   * - ``pass_end``
+     - as in Terms formed from registers, driven at its root so that the patch can replace its driver
+   * - ``leave_marker[e]``
+     - the head of stream ``e`` carries ``row_end``
+   * - ``go``, ``ready``
+     - as in Terms formed from registers, and the registered ``sum_ready``
+   * - ``offers_row[e]``
+     - stream ``e`` is active, in the rows state and holds a row (``head_valid[e]``)
+   * - ``last_row[e]``
+     - ``leave_marker[e]``, and no other active stream is in the rows state
+   * - ``rows_next``
+     - ``rows_current + 1``, the pass control's incrementer
+   * - the read data of ``ID``
+     - the register port's constant for ``ID``, bit by bit
 
 The patch, estimated gate by gate from the spare types, holds about 40 gates and no flip-flop.
 
@@ -850,7 +884,7 @@ Every budget below is at SS with 5 % derates and the setup uncertainty of 35 ps,
      - Trial placement (part-10, top-12)
      - What closes it
    * - merge loop
-     - about 870 ps of logic and wire after 60 ps of clock to output, 25 ps of setup and 20 ps of skew
+     - 860 ps of logic and wire: 1000 ps less 35 ps of uncertainty, 60 ps of clock to output, 25 ps of setup and 20 ps of skew
      - -97.0 ps, the loser tree (556 of 7,153 endpoints miss, all in and around the merge)
      - +50.9 ps on ideal clocks, 25 cells of which 24 SLVT. The routed builds at 1.176 ns lost 19 to 28 ps of the loop to skew and wires
      - the merge of section Merge at 1.000 ns, whose loop holds 5 gate stages (about 300 ps in a trial synthesis) and whose loop through eligibility about 500 ps
@@ -900,7 +934,7 @@ Every budget below is at SS with 5 % derates and the setup uncertainty of 35 ps,
      - not timed
      - the partition closed at 1.000 ns
 
-The partition's budgets of 1 GHz cover the arrivals that flat timing measured at its pins on top-11, which are longer than the 850 MHz budgets (700, 600 and 550 ps) because the top's hold buffers for the fast corner lie on these nets and ``row_valid`` crosses the die. The 850 MHz grade keeps its own budgets, since its flat timing across the boundary passes with +177.2 ps. Flat timing reports these arrivals against the budgets of the grade at every run.
+The partition's budgets cover the arrivals that flat timing measured at its pins on top-11, and they are the same at both grades, because both grades time one layout. The budgets of release 1.2 (700, 600 and 550 ps) lay below these arrivals, because the top's hold buffers for the fast corner lie on these nets and ``row_valid`` crosses the die. That release is still met across the boundary, since flat timing gives +177.2 ps there at 1.176 ns. Flat timing now judges every measured arrival against its budget at SS in functional mode, so a budget that the top does not keep fails the run.
 
 Threshold voltages. The share of SLVT cells stays under the specification's 32 % at each level. SLVT goes first to the cones that miss: at the top the merge's pair-bit selects and comparators and the key store's outputs into the merge, in the partition the second cycle of each adder level (the significand addition, the one-bit normalization with rounding, and the cancellation's shift) and the multiplier's product reduction. Repair after the tree puts every cell with room to spare back to LVT or RVT. At 1.176 ns that repair took the partition from about 12 % to 5.6 % SLVT. The trial at 1.000 ns starts at 17.3 % in the partition and 10.6 % at the top before the tree, so the grade is planned at no more than 25 % in the partition and 15 % at the top, which leaves at least 7 points of the limit for hold repair and ECO cells. More SLVT cells need more hold repair at FF, and the trial's hold at SS fell from +21.4 to +15.8 ps in the partition.
 
@@ -917,7 +951,7 @@ The minimum reset length stays 40 ns, four ``reg_clk`` periods, for both resets 
 Sign-off of both grades
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level has one layout, and both grades' configurations read the same databases, netlists and partition views. The constraints take the core period from ``CORE_PERIOD_PS``, which each configuration's modes set (1176 for the 850 MHz configurations, 1000 for the 1 GHz ones) and which the flow takes from make. The crossings' bound is one core period of the grade, and the partition's port budgets are chosen by the period (see Budgets at 1.000 ns). A partition view holds the partition's arcs only, which do not depend on the period, so one set of views serves both grades. Hold at FF does not depend on the period either.
+Each level has one layout, and both grades' configurations read the same databases, netlists and partition views. The constraints take the core period from ``CORE_PERIOD_PS``, which each configuration's modes set (1176 for the 850 MHz configurations, 1000 for the 1 GHz ones) and which the flow takes from make. The crossings' bound is one core period of the grade. The partition's port budgets are the same at both grades (see Budgets at 1.000 ns), and inside the partition the 1 GHz grade leaves its paths 176 ps less. A partition view holds the partition's arcs only, which do not depend on the period, so one set of views serves both grades. Hold at FF does not depend on the period either.
 
 .. list-table::
    :header-rows: 1
@@ -935,7 +969,7 @@ Each level has one layout, and both grades' configurations read the same databas
      - ``cmb_top_1000``
      - ``cmb_top_eco_1000``
 
-A top's levels check and its drop analysis read the run of its own grade's partition, so the 1 GHz tops name the ``cmb_part_1000`` run as the partition's report. Once the layout is closed at 1.000 ns, ``make signoff`` builds every level once and then runs, in this order, ``cmb_part``, ``cmb_part_1000``, ``cmb_top``, ``cmb_top_eco``, ``cmb_top_1000`` and ``cmb_top_eco_1000``, then the project's scripts on both revisions, with flat timing at each grade's period. The record holds each configuration's figures under its own name. The grade is signed off when all six configurations give SIGNOFF PASS and the scripts pass at both periods. Until then ``make signoff`` runs the configurations of the 850 MHz grade alone.
+A top's levels check and its drop analysis read the run of its own grade's partition, so the 1 GHz tops name the ``cmb_part_1000`` run as the partition's report. ``make signoff`` builds every level once and then runs, in this order, ``cmb_part``, ``cmb_part_1000``, ``cmb_top``, ``cmb_top_eco``, ``cmb_top_1000`` and ``cmb_top_eco_1000``, then the project's scripts on both revisions at each grade's period. The record holds each configuration's figures under its own name, and it reports each grade's verdict apart. A grade is signed off when its three configurations give SIGNOFF PASS and the scripts pass at its period. Every miss of the 1 GHz grade stands in the list of open items with its figure until the grade is closed.
 
 Floorplan
 ---------
@@ -989,7 +1023,7 @@ The south edge carries 1,080 signal pins: 512 ``row_data``, 512 ``sum_data`` and
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are the specification's limits. The partition's are derived from them, and those of the 1 GHz grade from the arrivals measured at its pins (section Budgets at 1.000 ns).
+The top's budgets are the specification's limits. The partition's cover the arrivals that flat timing measures at its pins on the routed top (section Budgets at 1.000 ns), and serve both grades.
 
 .. list-table::
    :header-rows: 1
@@ -998,11 +1032,11 @@ The top's budgets are the specification's limits. The partition's are derived fr
      - Source or sink
      - Budget
    * - ``row_data``
-     - top input delay 530 ps and about 70 ps of wire and buffer
-     - input 0.60 ns
+     - top input delay 530 ps, a port buffer, hold buffers for FF and the wire, 761.9 ps measured
+     - input 0.78 ns
    * - ``row_valid``
-     - top input delay 530 ps and a buffer tree across the die
-     - input 0.70 ns
+     - top input delay 530 ps and a buffer tree across the die, 724.9 ps measured
+     - input 0.75 ns
    * - ``wr_gate``, ``wr_valid``, ``wr_slot``, ``rd_valid``, ``rd_slot``, ``rd_close``
      - a spine register above the partition in the north band
      - input 0.25 ns
@@ -1010,8 +1044,8 @@ The top's budgets are the specification's limits. The partition's are derived fr
      - a top register
      - input 0.30 ns
    * - ``sum_data``
-     - top output delay 470 ps and about 80 ps of wire
-     - output 0.55 ns
+     - top output delay 470 ps, hold buffers and the wire, 608.2 ps measured
+     - output 0.63 ns
 
 The broadcast from the west region to the farthest partition runs about 380 um in one cycle, from the pop command register to the spine registers. With repeaters on M5 and M6 this takes about 350 ps at SS, which leaves more than half the period.
 
@@ -1030,7 +1064,7 @@ Static IR drop is shared out between the levels: 0.5 % inside a partition and 2.
 Spare cells
 ~~~~~~~~~~~
 
-The base top carries spare cells, so that the ECO revision, or a later fix, can be made in metal and vias alone and share every base layer mask with the base revision. The spares are an ECO reserve and serve no function of the base revision. The partitions carry none (see the integration notes). Every spare gate is an SLVT gate of a type that the ECO's patch uses, or a ``BUFx4f`` for a later fix that needs drive, and every spare flip-flop is the design's own scan flip-flop ``SDFHx1_ASAP7_75t_R``. They stand in clusters.
+The base top carries spare cells, so that the ECO revision, or a later fix, can be made in metal and vias alone and share every base layer mask with the base revision. The spares are an ECO reserve and serve no function of the base revision. The partitions carry none (see the integration notes). Every spare gate is an SLVT gate of a type that the ECO's patch uses, or a ``BUFx4f`` for a later fix that needs drive, and every spare flip-flop is the design's own scan flip-flop ``SDFHx1_ASAP7_75t_R``. They stand in clusters. This section describes the spares of the base of release 1.2. The base that is closed at 1.000 ns replaces the loop cluster with the stream cluster of section ECO revision at 1.000 ns, and carries 441 spare cells.
 
 .. list-table::
    :header-rows: 1
