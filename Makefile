@@ -273,30 +273,43 @@ pin-table-cases: $(TOP_OUT)/final/cmb_top.odb $(PART_OUT)/final/cmb_part.odb
 	cat $(HANDOFF_CHECK)/cases/moved_pin.txt
 	grep -q '^PIN TABLE FAIL' $(HANDOFF_CHECK)/cases/moved_pin.txt
 
-# Sign-off rebuilds what is missing or out of date at every level, runs the command on each level and then the
-# project's own scripts. Only SIGNOFF PASS at every level counts, so an open verdict fails here too.
+# Sign-off rebuilds what is missing or out of date at every level, runs the command on each configuration of
+# both grades and then the project's own scripts. Only SIGNOFF PASS counts, so an open verdict fails here too,
+# and each grade gets its own verdict. The 1 GHz tops read the 1 GHz partition run, so it comes before them.
 # The partition's gate-level simulations compile in several GB each, so its run takes fewer cores than the
 # top's, whose DRC windows are most of its time.
 SIGNOFF_OUT := build/signoff
 PART_SIGNOFF_CORES ?= 4
 TOP_SIGNOFF_CORES ?= 12
 
-# $(call signoff_level,LEVEL,CORES) adds LEVEL to $$failed unless its run ends in SIGNOFF PASS
+# $(call signoff_level,CONFIGURATION,CORES,VARIABLE) adds CONFIGURATION to $$VARIABLE unless it ends in SIGNOFF PASS
 signoff_level = signoff run signoff/$(1).toml --record -j $(2) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log; \
-  tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS' || failed="$$failed $(1)"
+  tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS' || $(3)="$$$(3) $(1)"
 
 # The ECO revision is judged as a level of its own, and the project's scripts run on both revisions of the top,
-# the ECO's with its own chains and its own sign-off parasitics.
+# the ECO's with its own chains and its own sign-off parasitics. At 1 GHz only flat timing depends on the period.
 ECO_SCRIPTS = TOP_OUT=$(ECO_OUT) CHECK_OUT=build/checks_eco SIGNOFF_RUN_cmb_top=$(SIGNOFF_OUT)/cmb_top_eco
+FLAT_1000 = CORE_PERIOD_PS=1000 SIGNOFF_RUN_cmb_part=$(SIGNOFF_OUT)/cmb_part_1000
+FLAT_1000_BASE = $(FLAT_1000) CHECK_OUT=build/checks_1000 SIGNOFF_RUN_cmb_top=$(SIGNOFF_OUT)/cmb_top_1000
+FLAT_1000_ECO = $(FLAT_1000) TOP_OUT=$(ECO_OUT) CHECK_OUT=build/checks_eco_1000 SIGNOFF_RUN_cmb_top=$(SIGNOFF_OUT)/cmb_top_eco_1000
 
 .PHONY: signoff
 signoff:
 	$(MAKE) part-final part-views top-final top-eco-final top-eco-synth eco-bench-src
 	mkdir -p $(SIGNOFF_OUT)
-	@failed=""; $(call signoff_level,cmb_part,$(PART_SIGNOFF_CORES)); $(call signoff_level,cmb_top,$(TOP_SIGNOFF_CORES)); \
-	$(call signoff_level,cmb_top_eco,$(TOP_SIGNOFF_CORES)); \
+	@failed=""; failed_1000=""; \
+	$(call signoff_level,cmb_part,$(PART_SIGNOFF_CORES),failed); \
+	$(call signoff_level,cmb_part_1000,$(PART_SIGNOFF_CORES),failed_1000); \
+	$(call signoff_level,cmb_top,$(TOP_SIGNOFF_CORES),failed); \
+	$(call signoff_level,cmb_top_eco,$(TOP_SIGNOFF_CORES),failed); \
+	$(call signoff_level,cmb_top_1000,$(TOP_SIGNOFF_CORES),failed_1000); \
+	$(call signoff_level,cmb_top_eco_1000,$(TOP_SIGNOFF_CORES),failed_1000); \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed scripts"; \
 	$(MAKE) --no-print-directory signoff-scripts $(ECO_SCRIPTS) || failed="$$failed eco-scripts"; \
 	$(MAKE) --no-print-directory top-eco-cells || failed="$$failed eco-cells"; \
 	$(MAKE) --no-print-directory eco-proof || failed="$$failed eco-proof"; \
-	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; echo "signed off at every level"
+	$(MAKE) --no-print-directory flat-timing $(FLAT_1000_BASE) || failed_1000="$$failed_1000 flat-timing"; \
+	$(MAKE) --no-print-directory flat-timing $(FLAT_1000_ECO) || failed_1000="$$failed_1000 eco-flat-timing"; \
+	if [ -n "$$failed" ]; then echo "850 MHz grade not signed off:$$failed"; else echo "850 MHz grade signed off at every level"; fi; \
+	if [ -n "$$failed_1000" ]; then echo "1 GHz grade not signed off:$$failed_1000"; else echo "1 GHz grade signed off at every level"; fi; \
+	test -z "$$failed$$failed_1000"
