@@ -73,3 +73,8 @@ Not checked
 -----------
 
 The trace covers the sustained workload alone: seven passes on the masks ``0xff``, ``0xef`` and ``0xfe``, with no throttling and no errors. Where the two merges are known to act differently, the workload reaches little. The restructured merge rebuilds its tree after a mask load that leaves the mask unchanged and the plain one does not, and the workload's only such load is the ``0x00`` write before its first pass, before any row pops. The plain tree was not run on throttled traffic, error drops or the resets, where the restructured merge is held only to the testbench's own model of the specification.
+
+Later format
+------------
+
+For the 1 GHz grade the trace was written again from this plain tree, now by ``tests/cases/make_trace.py`` itself, with every record after the first mask load counted from that load (run record Trace at both core periods). The records above are those of the earlier format, in which every record counted from the core's reset release. The new file holds the same 1,448 records with 290 cycles taken off every record after the 16 initial credits, and every figure of the table above still holds except the cycle of the last record, which is now 1,479 counted from the load.
