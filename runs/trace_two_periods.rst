@@ -68,4 +68,4 @@ Results
 Not checked
 -----------
 
-The trace no longer fixes how many cycles the first pop follows the mask write that allows it, because that count is the origin. The model holds it only to the window of the write's transfer. Phases of ``reg_clk`` were run locally and are not part of sign-off. Coverage, mutants and gate-level simulation were not run again with the new testbench, and neither was ``make eco-faults``.
+The trace no longer fixes how many cycles the first pop follows the mask write that allows it, because that count is the origin. The model holds it only to the window of the write's transfer. Phases of ``reg_clk`` were run locally and are not part of sign-off. Coverage, mutants and gate-level simulation were not run again with the new testbench, and neither was ``make eco-faults``. Of its faults, only the two that the ``masks`` run alone catches were tried, and both still fail that run at both periods.
