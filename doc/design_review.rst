@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification, covered by the reference model and by the ECO revision's testbench run named for it, which passed. The spare cells of the base top, which let the ECO revision be made in metal alone, were reviewed in the same way against the requirements, the specification and the plan, and their findings are the rows from R16 on.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification, covered by the reference model and by the ECO revision's testbench run named for it, which passed. The spare cells of the base top, which let the ECO revision be made in metal alone, were reviewed in the same way against the requirements, the specification and the plan, and their findings are the rows from R16 on. The 1 GHz grade was reviewed twice. The plan of the grade gave the rows R24 to R27, fixed before the grade's specification was written. That specification was then reviewed against the requirements alone by working cases through it, which gave the rows from R28 on. A row of the grade that names a run not yet made stays open until the grade's layout and merge exist.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,88 @@ The plan was reviewed before design work against the requirements alone, by work
      - None. They are the thinner reserve for later fixes that the plan asks for, and they are named as the ECO reserve wherever cells are counted.
      - the targets script, which counts the spares apart from the top's own cells
      - passed: top-11
+
+   * - R24
+     - The trace counted core cycles from the core's reset release, while the workload's first pop waits for two mask writes through the 10 ns register port. A write takes about 34 core cycles at 1.176 ns and 40 at 1.000 ns, so every record after the 16 initial credits came about seven cycles later at 1 GHz and the trace run failed there.
+     - high
+     - The trace counts from the first cycle in which the testbench's model has a non-zero mask in its merge, and the initial credits from the reset release, told apart by a flag bit of the record. The workload fails if the merge ever waits on an empty stream. Both references were written again from the plain loser tree and its ECO at 1.176 and 1.000 ns, which gave byte-identical records (1,448 and 1,440).
+     - ``trace`` of both revisions at both periods (``make trace-periods``), and ``make trace-cases``: a sum beat one cycle late fails the trace run at both periods
+     - passed
+   * - R25
+     - A merge that keeps its comparisons across a pass end, or drops the loser tree's rebuild in the cycle of a mask load, a write into an empty stream or a pass end, pops token 9 of expert 2 before token 1 in the case of section Merge at 1.000 ns (pass 0 under ``0xFB``, expert 2 holding a row of pass 1). A rebuild over several cycles raises the pass overhead above 8 and 0.
+     - high
+     - The pair bits cover all eight streams whatever the mask, the stay keys of a pass end are the rows keys of the oldest rows, and a row stored into an empty stream is compared in its store cycle (section Merge at 1.000 ns).
+     - ``masks``, ``passes``, ``random`` and ``trace`` at both periods, with the directed pass end of this case
+     - open: the restructured merge is not built yet. The rules were compared with the present merge cycle by cycle on every testbench run by a model that is not kept
+   * - R26
+     - The levels check finds the partition's run by the macro's name, so a 1 GHz top would read the 850 MHz partition run and pass while the 1 GHz partition misses by 128.6 ps, and its drop would take the partitions' power at 850 MHz.
+     - medium
+     - The 1 GHz tops name the ``cmb_part_1000`` run as the partition's report, and ``make signoff`` runs it before them.
+     - the levels check of ``cmb_top_1000`` and ``cmb_top_eco_1000`` in ``make signoff``
+     - open: configured, not yet run
+   * - R27
+     - ``row_valid`` arrives at ``u_part7`` 724.9 ps after the partitions' mean clock arrival on top-11, so at 1.000 ns flat timing keeps +1.2 ps across the boundary, against +177.2 ps at 1.176 ns.
+     - medium
+     - The partition's port budgets are taken from the arrivals that flat timing measures at its pins, and flat timing judges every arrival against its budget. ``row_valid``'s buffer tree is built for 1.000 ns without an added cycle.
+     - flat timing of ``row_valid`` at SS at 1.000 ns in ``make signoff``, with its margin in the runs
+     - open: +1.2 ps on top-11 at 1.000 ns (``runs/grade_1000_trial.rst``)
+   * - R28
+     - The input stage decides late whether it stores a beat. Its checks take up to 860 ps in the trial at 1.000 ns, so a stored row whose comparisons wait for ``store`` needs about 1,050 to 1,130 ps, against 945 ps.
+     - medium
+     - The stored row's expert comes from the registered sideband and its comparisons from the registered token. Each pair bit's candidates are formed with and without the stored row, and ``store`` chooses between them in one gate just before the pair select.
+     - the path classes of the restructured merge at 1.000 ns (class into the merge), then the slack of ``cmb_top_1000``
+     - open: the restructured merge is not built yet
+   * - R29
+     - The partition's budgets of 850 MHz (700, 600 and 550 ps) lay below the arrivals at its pins on the shared layout (724.9, 761.9 and 608.2 ps), so the partition was signed off on inputs earlier than the top gives it.
+     - medium
+     - One set of budgets (750, 780 and 630 ps) for both grades, and flat timing fails when an arrival exceeds its budget. A copy of the budgets with ``row_valid`` at 700 ps fails it.
+     - the partition's timing in the sign-off run of ``cmb_part`` at 1.176 ns, flat timing (``make flat-timing``, ``make flat-timing-cases``)
+     - passed: ``cmb_part`` signed off on the new budgets, and flat timing passes at 1.176 ns with every arrival within its budget
+   * - R30
+     - The loop's budget read 870 ps, but 1000 - 35 - 60 - 25 - 20 ps leaves 860 ps.
+     - low
+     - 860 ps, with its derivation, and the margins that follow from it.
+     - none needed
+     - fixed
+   * - R31
+     - The reason given for the new merge was the loser tree's 945 to 960 ps of logic, which is the netlist of 1.176 ns. Synthesized for 1.000 ns the loser tree keeps +50.9 ps after placement.
+     - low
+     - The specification gives the figure at 1.000 ns and the reason, about 20 to 30 ps left after the skew and wires of routing, and keeps the loser tree synthesized for 1.000 ns as the fallback.
+     - the grade's routed layout
+     - open
+   * - R32
+     - The section said that the merge is the only change, while the partition's adders may change and the new merge changes the RTL after its freeze, with state that no equivalence check can compare with the loser tree's.
+     - low
+     - The merge is the one planned RTL change, the partition's change is a fallback, and the new merge's equality is shown by both traces, every testbench run and the merge's assertions. The freeze moves to the commit of the new merge.
+     - ``trace`` of both revisions at both periods and the testbench on the new RTL
+     - open: the restructured merge is not built yet
+   * - R33
+     - The metal-only ECO joins base nets such as ``go``, ``offers_row`` and the last-row terms that synthesis may fold away, which leaves the patch no pins to join.
+     - medium
+     - The specification lists every base net that the ECO joins, the base synthesis keeps them by name, and a check of the base netlist must find each.
+     - the check of the base netlist, then the ECO's frozen and goal checks
+     - open: the check comes with the new base
+   * - R34
+     - In the ECO revision a pop and a pass end share a cycle, and the specification did not say which wins in the pass control. If the pop won, a mask write for the next pass in the following cycle would be taken as late.
+     - low
+     - The pass end has priority over the pop, as in today's ECO revision: the core is between passes after that cycle, ``rows_current`` starts again and ``PASS_ROWS`` takes ``rows_current + 1``.
+     - ``passes`` and ``masks`` of the ECO revision at both periods
+     - passed on the present ECO RTL
+   * - R35
+     - ``end_mask`` and ``now_mask`` were not defined, and the mask rules did not say what a write that reaches the core in a base pass-end cycle does when no pending mask loads.
+     - low
+     - Both terms are defined, and the mask rules and the interface description say that such a write is judged against the pass that then starts.
+     - ``masks`` with a write in the base revision's pass-end cycle, at both periods
+     - see the ``masks`` row of the tests
+   * - R36
+     - ``make signoff`` ran the 850 MHz configurations only, so the 1 GHz misses were neither run nor listed.
+     - medium
+     - ``make signoff`` runs all six configurations and gives each grade its verdict, and every 1 GHz miss stands in the list of open items with its figure.
+     - ``make signoff``
+     - open: not yet run in this form
+   * - R37
+     - Sections that the grade depends on still described the 850 MHz design only: the spare cells (the loop cluster, 436 cells), the clock table and the interface's clock, and the example's "below token 9".
+     - low
+     - The spare section points to the stream cluster of the new base (441 cells), both periods are given, and the example reads "at or below token 9".
+     - the targets script's spare count on the new base
+     - open for the count, fixed in the documents
