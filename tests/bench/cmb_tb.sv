@@ -220,6 +220,13 @@ module cmb_tb;
   int pending_arrival;
   int write_margin_least;
   int stream_waits;
+  int write_loaded_at;
+  int pass_end_at [PASSES];
+
+  // review case DR-10
+  bit dr10_reached;
+  int dr10_end;
+  int dr10_order [$];
 
   // open segment and expected beats
   int segment_count;
@@ -252,6 +259,8 @@ module cmb_tb;
   int t_ack [TRANSFERS];
   int t_start [TRANSFERS];
   int t_done [TRANSFERS];
+  int t_launch [TRANSFERS];
+  realtime t_issue_time [TRANSFERS];
   bit t_reset_seen [TRANSFERS];
   bit t_after_reset [TRANSFERS];
   bit t_bound [TRANSFERS];
@@ -698,6 +707,63 @@ module cmb_tb;
     sums_expected++;
   endfunction
 
+  // Review case DR-10: pass 0 ends under 0xfb with 0xff pending for pass 1 and expert 7 ending it. The other
+  // experts hold heads of pass 1 with tokens 1 to 6, and expert 2, out of pass 0, holds token 9.
+  function automatic bit dr10_state(int ending);
+    int heads [8] = '{1, 2, 9, 3, 4, 5, 6, 6};
+    if (model_pass != 16'd0 || active_mask != 8'hfb || ending != 7
+        || !pending_valid || pending_pass != 16'd1 || pending_mask != 8'hff) begin
+      return 1'b0;
+    end
+    for (int expert = 0; expert < 8; expert++) begin
+      if (key_count[expert] == 0 || key_token[expert][key_head[expert]] != 12'(heads[expert])) begin
+        return 1'b0;
+      end
+      for (int entry = 1; entry < key_count[expert]; entry++) begin
+        if (key_token[expert][(key_head[expert] + entry) % 16] <= 12'd9) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // the first eight pop credits after the DR-10 pass end, as the ports show them
+  function automatic void dr10_pops(int step, logic [7:0] lines);
+    int order [8] = '{0, 1, 3, 4, 5, 6, 7, 2};
+    string seen_text;
+    string expected_text;
+    bit wrong;
+    if (dr10_order.size() >= 8) begin
+      return;
+    end
+    for (int expert = 0; expert < 8; expert++) begin
+      if (lines[expert]) begin
+        dr10_order.push_back(expert);
+      end
+    end
+    if (dr10_order.size() < 8 && step < dr10_end + 40) begin
+      return;
+    end
+    wrong = dr10_order.size() < 8;
+    seen_text = "";
+    expected_text = "";
+    for (int index = 0; index < 8; index++) begin
+      expected_text = {expected_text, $sformatf(" %0d", order[index])};
+      if (index < dr10_order.size()) begin
+        seen_text = {seen_text, $sformatf(" %0d", dr10_order[index])};
+        wrong |= dr10_order[index] != order[index];
+      end
+    end
+    if (wrong) begin
+      miss($sformatf("DR-10: the heads of pass 1 popped from experts%s, expected%s (token 1 first, token 9 of expert 2 last)",
+                     seen_text, expected_text));
+    end
+    while (dr10_order.size() < 8) begin
+      dr10_order.push_back(-1);
+    end
+  endfunction
+
   // one core cycle, run a cycle late so that the credits it caused are already seen
   function automatic void model_step(int step);
     int winner;
@@ -737,6 +803,7 @@ module cmb_tb;
           && (pops_with(active_mask, ready) | owed_returns(step, pops_with(active_mask, ready))) != seen) begin
         arrive_mask_write(t_wdata[write_id][7:0], t_wdata[write_id][31:16]);
         write_applied = 1'b1;
+        write_loaded_at = step - 1;
       end
     end
 
@@ -819,6 +886,9 @@ module cmb_tb;
       miss($sformatf("credit_return 0x%02h in cycle %0d, expected 0x%02h (pops 0x%02h, owed credits 0x%02h)",
                      seen, step + 1, popped | returns, popped, returns));
     end
+    if (dr10_reached && step > dr10_end) begin
+      dr10_pops(step, seen & ~returns);
+    end
 
     // input stage, for the beat at the ports in the cycle before
     if (step - 1 >= model_first + FIRST_TAKEN_CYCLE && sent_valid[slot]) begin
@@ -849,6 +919,11 @@ module cmb_tb;
 
     // pass end, and the pending mask of the pass that starts
     if (pass_end) begin
+      pass_end_at[pass_slot(int'(model_pass))] = step;
+      if (!dr10_reached && dr10_state(winner)) begin
+        dr10_reached = 1'b1;
+        dr10_end = step;
+      end
       model_pass++;
       rows_last = rows_current;
       rows_current = 0;
@@ -1379,6 +1454,7 @@ module cmb_tb;
       reg_active = 1'b1;
       t_start[id] = now;
       t_issue[id] = int'(cycle);
+      t_issue_time[id] = $realtime;
       t_reset_seen[id] = !rst_n || $realtime < core_release_time + 4.0 * reg_period_ns;
       t_after_reset[id] = reg_release_edge >= 0 && now <= reg_release_edge + 2;
       reg_req = 1'b1;
@@ -1394,7 +1470,11 @@ module cmb_tb;
   // reg_ack stays low while reg_rst_n is low and until its synchronizer releases.
   // It is judged as the requester sees it, at the rising edge, since the reset
   // pin may fall between the falling-edge sample and that edge.
+  // the edge that samples a new request, from which its crossing to the core is counted
   always @(posedge reg_clk) begin
+    if (reg_active && t_launch[reg_current] < 0) begin
+      t_launch[reg_current] = int'(cycle);
+    end
     if (reg_judged && reg_ack && !reg_rst_n) begin
       miss($sformatf("reg_ack high at reg_clk edge %0d, the edge %0d after reg_rst_n fell", reg_cycle + 1, int'(reg_cycle) + 1 - reg_fall_edge));
     end else if (reg_judged && reg_ack && int'(reg_cycle) + 1 <= reg_release_edge + 1) begin
@@ -1437,6 +1517,7 @@ module cmb_tb;
     t_status[id] = TRANSFER_WAITING;
     t_checked[id] = checked;
     t_done[id] = -1;
+    t_launch[id] = -1;
     t_issue[id] = 0;
     t_ack[id] = 0;
     t_reset_seen[id] = 1'b0;
@@ -1580,6 +1661,21 @@ module cmb_tb;
                      key_count[3], key_count[4], key_count[5], key_count[6], key_count[7]));
     end
     wait_cycles(4);
+  endtask
+
+  task automatic wait_stored(input int rows, input string what);
+    int stored;
+    for (int waited = 0; waited < 400; waited++) begin
+      stored = 0;
+      for (int expert = 0; expert < 8; expert++) begin
+        stored += key_count[expert];
+      end
+      if (stored == rows) begin
+        return;
+      end
+      @(posedge clk);
+    end
+    miss($sformatf("%s: %0d rows stored, expected %0d", what, stored, rows));
   endtask
 
   task automatic check_credits_home(input string what);
@@ -1928,18 +2024,16 @@ module cmb_tb;
     reg_expect(REG_MASK_NEXT, 32'h0007_01a5);
     reg_expect(REG_MASK_ACTIVE, 32'h0001_0000);
 
-    // a new mask every pass, with expert 2 out of pass 0 and sending its pass 1 and 2 rows a pass ahead
+    // a new mask every pass, with expert 2 out of pass 0 and sending its pass 1 row a pass ahead
     experts = '{0, 1, 3, 4, 5, 6, 7, 0, 1, 3, 4, 5, 6, 7, 0, 7};
     tokens = '{1, 2, 3, 4, 5, 6, 7, 10, 10, 10, 10, 11, 11, 11, 12, 12};
     add_rows(masks[0], experts, tokens);
     experts = '{0, 1, 3, 4, 5, 6, 7, 2, 0, 1, 3, 4, 5, 6, 7};
-    tokens = '{1, 1, 2, 3, 4, 5, 6, 9, 20, 20, 20, 21, 21, 22, 22};
+    tokens = '{1, 2, 3, 4, 5, 6, 6, 9, 20, 20, 20, 21, 21, 22, 22};
     add_rows(masks[1], experts, tokens);
     for (int pass = 2; pass < 10; pass++) begin
       add_pass(masks[pass] == 8'h00 ? 8'h99 : masks[pass], 16, 4, pass == 2 ? 5 : random_below(50), 3, 0);
       plan_zero_first[pass_slot(pass)] = masks[pass] == 8'h00;
-    end
-    for (int pass = 0; pass < 10; pass++) begin
       plan_write[pass_slot(pass)] = 1'b1;
     end
 
@@ -1947,8 +2041,27 @@ module cmb_tb;
     mask_write(0, masks[0]);
     reg_expect(REG_MASK_ACTIVE, {15'd0, 1'b1, 8'd0, masks[0]});
     reg_expect(REG_MASK_NEXT, {16'd0, 8'd0, masks[0]});
+
+    // Review case DR-10. The rows of passes 0 and 1 are stored while sum_ready is low, so that pass 0 ends
+    // with every head of pass 1 in place, expert 2's token 9 among them, and the mask of pass 1 pending.
+    mask_write(1, masks[1]);
+    reg_expect(REG_MASK_NEXT, {16'd1, 7'd0, 1'b1, masks[1]});
+    mask_ready[pass_slot(0)] = 1'b1;
+    mask_ready[pass_slot(1)] = 1'b1;
+    ready_mode = 1;
     start_traffic();
+    wait_stored(plan_rows[pass_slot(0)] + plan_rows[pass_slot(1)], "rows of passes 0 and 1");
+    ready_mode = 0;
     wait_drained(8000, "mask passes");
+    if (!dr10_reached) begin
+      miss("masks: the pass end of review case DR-10 was not reached");
+    end else if (dr10_order.size() < 8) begin
+      miss("masks: the pops after the pass end of review case DR-10 were not all seen");
+    end else if (dr10_order[7] == 2) begin
+      $display("masks: review case DR-10 reached at the pass end of cycle %0d, heads of pass 1 popped from experts %0d %0d %0d %0d %0d %0d %0d %0d",
+               dr10_end, dr10_order[0], dr10_order[1], dr10_order[2], dr10_order[3], dr10_order[4], dr10_order[5],
+               dr10_order[6], dr10_order[7]);
+    end
 
     // late writes leave the active mask alone
     reg_expect(REG_PASS, 32'd10);
@@ -1960,7 +2073,147 @@ module cmb_tb;
     mask_write(10, 8'h81);
     reg_expect(REG_MASK_ACTIVE, 32'h0001_0081);
     reg_expect(REG_MASK_NEXT, 32'h000a_0081);
+    masks_at_pass_end();
     check_credits_home("masks");
+  endtask
+
+  // A write for pass n + 1 is moved across the pass end of pass n, with no mask pending, until one reaches the
+  // core in the pass-end cycle. Its arrival is counted from the reg_clk edge that launches it, and sum_ready
+  // rises a set number of cycles from that edge, so each trial places the pass end exactly. A write that
+  // misses the pass end measures its arrival, and the first one that loads there must do so exactly that many
+  // cycles after its launch. The first trials miss by two cycles or more, where the pass-end rules play no
+  // part, so a write in the pass-end cycle that loads a cycle late cannot pass for a later arrival. A write
+  // for pass n is then placed in the pass-end cycle as well.
+  task automatic masks_at_pass_end();
+    int arrival;
+    int clear_misses;
+    int distance;
+    int launch;
+    int ended;
+    int loaded;
+    int delay;
+    bit landed;
+
+    reg_write_to(REG_ERROR, 32'h0000_000f);
+    arrival = -1;
+    clear_misses = 0;
+    landed = 1'b0;
+    delay = -2;
+    for (int trial = 0; trial < 8 && !landed; trial++) begin
+      mask_at_pass_end(1, delay, launch, ended, loaded);
+      distance = ended - launch;
+      if (loaded > ended) begin
+        if (arrival >= 0 && loaded - launch != arrival) begin
+          miss($sformatf("a MASK_NEXT write with the pass end %0d cycles after its launch reached the core after %0d cycles, earlier ones after %0d",
+                         distance, loaded - launch, arrival));
+        end
+        arrival = arrival < 0 ? loaded - launch : arrival;
+        clear_misses += int'(distance <= arrival - 2);
+        delay++;
+      end else if (arrival < 0 || clear_misses == 0) begin
+        miss($sformatf("a MASK_NEXT write loaded at a pass end %0d cycles after its launch before any had missed one by two cycles",
+                       distance));
+        break;
+      end else if (distance != arrival) begin
+        miss($sformatf("a MASK_NEXT write loaded at a pass end %0d cycles after its launch, though writes reach the core after %0d",
+                       distance, arrival));
+        break;
+      end else begin
+        landed = 1'b1;
+      end
+    end
+    if (!landed) begin
+      miss("no MASK_NEXT write for the next pass loaded in the pass-end cycle in which it reached the core");
+      return;
+    end
+
+    // a write for pass n in the pass-end cycle is late
+    mask_at_pass_end(0, delay, launch, ended, loaded);
+    if (ended - launch != arrival) begin
+      miss($sformatf("the MASK_NEXT write for the ending pass met the pass end %0d cycles after its launch, not %0d",
+                     ended - launch, arrival));
+    end
+    $display("masks: MASK_NEXT writes reach the core %0d cycles after their launch, and writes for the next and the ending pass reached it in a pass-end cycle",
+             arrival);
+  endtask
+
+  // Pass n runs on expert 0 alone with no mask pending, and its row and those of pass n + 1 on experts 1 and 2
+  // are stored while sum_ready is low. Pass n + 1 waits under the mask of pass n, which holds no row of it,
+  // while under 0x06 expert 2's token 1 pops at once. A write of 0x06 for pass n + named is issued, and
+  // sum_ready rises delay cycles after the edge that launches it. With named 1 the first pop of pass n + 1
+  // shows the cycle in which the write loaded, at the pass end or after it. With named 0 the write is late,
+  // and a second one lets pass n + 1 run.
+  task automatic mask_at_pass_end(input int named, input int delay, output int launch, output int ended, output int loaded);
+    beat_t beat;
+    logic [31:0] rdata;
+    realtime edge_time;
+    int status;
+    int pass;
+    int id;
+    int experts [3] = '{0, 1, 2};
+    int tokens [3] = '{1, 2, 1};
+    int passes [3] = '{0, 1, 1};
+    pass = int'(model_pass);
+    ready_mode = 1;
+    clear_plan();
+    start_traffic();
+    mask_write(pass, 8'h01);
+    foreach (experts[index]) begin
+      beat = make_beat(pass + passes[index], tokens[index], 1'b1);
+      beat.any_pass = 1'b1;
+      plan[experts[index]].push_back(beat);
+    end
+    wait_stored(3, "rows around a pass end");
+    if (pending_valid || active_mask != 8'h01) begin
+      miss($sformatf("bench: mask 0x%02h with a mask pending %0d before the write at a pass end", active_mask, pending_valid));
+    end
+
+    // the request is launched at the reg_clk edge half a period after its issue
+    id = transfer_count % TRANSFERS;
+    write_loaded_at = -1;
+    fork
+      transfer(1'b1, REG_MASK_NEXT, {16'(pass + named), 8'd0, 8'h06}, 1'b1, rdata, status, 1'b1);
+      begin
+        do begin
+          @(posedge clk);
+        end while (!(reg_active && reg_current == id));
+        edge_time = $realtime;
+        #(0.1);
+        launch = int'(cycle) + int'($floor((t_issue_time[id] + reg_period_ns / 2.0 - edge_time) / period_ns));
+        while (int'(cycle) < launch + delay) begin
+          @(posedge clk);
+          #(0.1);
+        end
+        ready_mode = 0;
+      end
+    join
+    if (t_launch[id] != launch) begin
+      miss($sformatf("bench: MASK_NEXT write launched in cycle %0d, expected in cycle %0d", t_launch[id], launch));
+    end
+    while (int'(model_pass) == pass) begin
+      @(posedge clk);
+    end
+    ended = pass_end_at[pass_slot(pass)];
+
+    if (named == 0) begin
+      wait_cycles(4);
+      if (!error_flags[ERROR_MASK_LATE]) begin
+        miss("bench: a MASK_NEXT write for the ending pass was not judged late");
+      end
+      reg_expect(REG_ERROR, 32'h0000_0008);
+      reg_expect(REG_MASK_ACTIVE, 32'h0001_0001);
+      reg_write_to(REG_ERROR, 32'h0000_0008);
+      write_loaded_at = -1;
+      mask_write(pass + 1, 8'h06);
+    end
+    wait_drained(1000, "passes after a mask write at a pass end");
+    loaded = named == 0 ? -1 : write_loaded_at;
+    if (named == 1 && loaded < ended) begin
+      miss($sformatf("bench: the MASK_NEXT write for pass %0d was not seen to load", pass + 1));
+    end
+    reg_expect(REG_ERROR, 32'd0);
+    reg_expect(REG_MASK_NEXT, {16'(pass + 1), 8'd0, 8'h06});
+    reg_expect(REG_MASK_ACTIVE, 32'h0001_0006);
   endtask
 
   task automatic run_passes();
@@ -2387,6 +2640,9 @@ module cmb_tb;
     pending_arrival = 0;
     write_margin_least = 1000000;
     stream_waits = 0;
+    write_loaded_at = -1;
+    dr10_reached = 1'b0;
+    dr10_end = 0;
     transfer_count = 0;
     reg_active = 1'b0;
     reg_current = 0;
@@ -2442,6 +2698,7 @@ module cmb_tb;
       plan_prime[pass] = 1'b0;
       plan_after_reset[pass] = 1'b0;
       plan_rows[pass] = 0;
+      pass_end_at[pass] = -1;
     end
     model_reset();
     if (test_name == "trace") begin
