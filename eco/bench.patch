@@ -22,9 +22,9 @@
  
    // pass plan
    int plan_first;
-@@ -221,6 +228,22 @@
-   int write_margin_least;
-   int stream_waits;
+@@ -228,6 +235,22 @@
+   int dr10_end;
+   int dr10_order [$];
  
 +  // pops of each pass, and the special cases that the runs must reach
 +  int first_pop_at [PASSES];
@@ -45,7 +45,7 @@
    // open segment and expected beats
    int segment_count;
    logic [11:0] segment_token;
-@@ -510,6 +533,7 @@
+@@ -519,6 +542,7 @@
      write_applied = 1'b0;
      segment_count = 0;
      segment_record = NO_RECORD;
@@ -53,7 +53,7 @@
    endfunction
  
    function automatic logic [13:0] key_of(int expert);
-@@ -517,7 +541,6 @@
+@@ -526,7 +550,6 @@
      index = key_head[expert];
      case (stream[expert])
        STREAM_ROWS: return {2'b00, key_token[expert][index]};
@@ -61,7 +61,7 @@
        default: return key_count[expert] > 0 ? {2'b10, key_token[expert][index]} : {2'b11, 12'd0};
      endcase
    endfunction
-@@ -760,6 +783,23 @@
+@@ -827,6 +850,23 @@
      if (winner < 0 && active_mask != 8'h00 && int'(model_pass) < plan_passes) begin
        stream_waits++;
      end
@@ -85,7 +85,7 @@
      if (winner >= 0 && stream[winner] == STREAM_ROWS && ready) begin
        index = key_head[winner];
        token = key_token[winner][index];
-@@ -773,6 +813,16 @@
+@@ -840,6 +880,16 @@
            end
          end
        end
@@ -102,7 +102,7 @@
        if (segment_count > 0 && segment_token != token) begin
          miss($sformatf("bench model: token %0d popped inside the segment of token %0d", token, segment_token));
        end
-@@ -789,18 +839,20 @@
+@@ -856,18 +906,20 @@
        popped[winner] = 1'b1;
        key_head[winner] = (index + 1) % 16;
        key_count[winner]--;
@@ -133,7 +133,7 @@
          end
        end
      end else if (winner >= 0 && stream[winner] == STREAM_DONE) begin
-@@ -829,11 +881,13 @@
+@@ -899,11 +951,13 @@
          error_flags[ERROR_AHEAD] = 1'b1;
          error_experts[expert] = 1'b1;
          owed[expert] += int'(sent_on_credit[slot]);
@@ -147,7 +147,7 @@
          index = (key_head[expert] + key_count[expert]) % 16;
          key_token[expert][index] = sent_token[slot];
          key_last[expert][index] = sent_last[slot];
-@@ -849,6 +903,10 @@
+@@ -919,6 +973,10 @@
  
      // pass end, and the pending mask of the pass that starts
      if (pass_end) begin
@@ -155,10 +155,10 @@
 +        orders_of_three[100 * finish_order[0] + 10 * finish_order[1] + finish_order[2]] = 1'b1;
 +      end
 +      finish_order.delete();
-       model_pass++;
-       rows_last = rows_current;
-       rows_current = 0;
-@@ -897,6 +955,7 @@
+       pass_end_at[pass_slot(int'(model_pass))] = step;
+       if (!dr10_reached && dr10_state(winner)) begin
+         dr10_reached = 1'b1;
+@@ -972,6 +1030,7 @@
      model_on = 1'b1;
      model_first = edge_index;
      ended_seen = 0;
@@ -166,7 +166,7 @@
      pass_first_credit = -1;
      pass_waiting = 1'b0;
      expected.delete();
-@@ -1098,7 +1157,7 @@
+@@ -1173,7 +1232,7 @@
      if (!beat.no_credit && credits[expert] == 0) begin
        return 1'b0;
      end
@@ -175,7 +175,7 @@
        return 1'b0;
      end
      if (beat.after_done && !(model_pass >= beat.pass || (model_pass + 16'd1 == beat.pass && stream[expert] == STREAM_DONE))) begin
-@@ -1176,6 +1235,14 @@
+@@ -1251,6 +1310,14 @@
      if (window_armed && !core_in_reset && now - reset_high_edge <= FIRST_CREDIT_CYCLE) begin
        offer_window_beat(now, 1 + now - reset_high_edge);
        window_armed = now - reset_high_edge < FIRST_CREDIT_CYCLE;
@@ -190,7 +190,7 @@
      end else if (!(gap_percent > 0 && random_below(100) < gap_percent)) begin
        for (int offset = 0; offset < 8; offset++) begin
          if (chosen < 0 && sendable((round_robin + offset) % 8, now)) begin
-@@ -1229,6 +1296,7 @@
+@@ -1304,6 +1371,7 @@
      bit ready;
      case (ready_mode)
        1: ready = 1'b0;
@@ -198,7 +198,7 @@
        2: ready = ready_driven[(now - 1) % HISTORY] ? random_below(100) >= ready_low_percent : random_below(100) < 30;
        default: ready = 1'b1;
      endcase
-@@ -1267,6 +1335,7 @@
+@@ -1342,6 +1410,7 @@
      end
      send(now);
      drive_ready(now);
@@ -206,7 +206,7 @@
    endtask
  
    always @(posedge clk) begin
-@@ -1661,6 +1730,11 @@
+@@ -1757,6 +1826,11 @@
        miss($sformatf("latency from %0d to %0d cycles, expected %0d", latency_least, latency_most, SUM_LATENCY));
      end
  
@@ -218,7 +218,7 @@
      // The pops, and so the trace, are the same at any clock ratio only while every stream has a head when it
      // must, which the sender's rows and the mask writes that they wait for decide.
      if (stream_waits != 0) begin
-@@ -1679,13 +1753,13 @@
+@@ -1775,13 +1849,13 @@
      for (int index = 0; index < TRACE_WORDS; index++) begin
        trace_file[index] = '0;
      end
@@ -234,7 +234,7 @@
      end
      trace_compare = trace_count > 0;
    endfunction
-@@ -1861,7 +1935,7 @@
+@@ -1957,7 +2031,7 @@
      reg_expect(REG_ERROR, 32'h0000_0204);
      reg_write_to(REG_ERROR, 32'h0000_ffff);
  
@@ -243,7 +243,7 @@
      plan[0].push_back(make_beat(1, 20, 1'b0));
      wait_cycles(30);
      beat = make_beat(3, 9, 1'b0);
-@@ -1895,7 +1969,95 @@
+@@ -1991,7 +2065,95 @@
      check_credits_home("after the errors");
      reg_expect(REG_ERROR, 32'd0);
      reg_expect(REG_PASS, 32'd4);
@@ -340,7 +340,7 @@
    endtask
  
    task automatic run_masks();
-@@ -1903,6 +2065,9 @@
+@@ -1999,6 +2161,9 @@
      logic [7:0] unlisted [5] = '{8'h1c, 8'h20, 8'h40, 8'h80, 8'hfc};
      int experts [$];
      int tokens [$];
@@ -350,10 +350,10 @@
  
      // every register, and writes that are ignored
      check_registers_after_reset();
-@@ -1960,12 +2125,143 @@
-     mask_write(10, 8'h81);
+@@ -2074,7 +2239,133 @@
      reg_expect(REG_MASK_ACTIVE, 32'h0001_0081);
      reg_expect(REG_MASK_NEXT, 32'h000a_0081);
+     masks_at_pass_end();
 +
 +    // A second write for pass n + 1 is moved across the last pop of pass n until every outcome is seen:
 +    // arriving before it (a), in its cycle (b) and with the first pop of pass n + 1 or later (c).
@@ -483,6 +483,8 @@
 +    wait_drained(1000, "passes after a mask write at a pass end");
    endtask
  
+   // A write for pass n + 1 is moved across the pass end of pass n, with no mask pending, until one reaches the
+@@ -2219,6 +2510,11 @@
    task automatic run_passes();
      int experts [$];
      int tokens [$];
@@ -494,7 +496,7 @@
  
      add_pass(8'hff, 40, 8, 100, 3, 0);
  
-@@ -1979,7 +2275,7 @@
+@@ -2232,7 +2528,7 @@
      tokens = '{1, 3, 9, 9, 12, 12, 15, 20, 30, 30};
      add_rows(8'hff, experts, tokens);
  
@@ -503,7 +505,7 @@
      experts = '{0, 1, 2, 3, 4, 5, 7, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 1, 2, 3, 4, 5, 7};
      tokens = '{2, 3, 3, 3, 3, 3, 3, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 20, 20, 20, 20, 20, 20};
      add_rows(8'hff, experts, tokens);
-@@ -2013,32 +2309,103 @@
+@@ -2266,32 +2562,103 @@
      add_rows(8'h07, experts, tokens);
      add_pass(8'hff, 30, 8, 4000, 2, 0);
  
@@ -616,7 +618,7 @@
  
      // one row per expert and pass, and rows of pass p + 2 sent after the sum_end of p while throttled
      experts = '{0, 1, 2, 3};
-@@ -2046,17 +2413,18 @@
+@@ -2299,17 +2666,18 @@
      repeat (4) begin
        add_rows(8'h0f, experts, tokens);
      end
@@ -637,7 +639,7 @@
      ready_mode = 0;
      wait_drained(2000, "passes of one row");
  
-@@ -2069,10 +2437,48 @@
+@@ -2322,10 +2690,48 @@
      wait_cycles(40);
      ready_mode = 0;
      wait_drained(2000, "a pass throttled in its middle");
@@ -688,7 +690,7 @@
    endtask
  
    // traffic that runs until a reset stops it
-@@ -2364,7 +2770,12 @@
+@@ -2617,7 +3023,12 @@
      session = 0;
      round_robin = 0;
      ended_seen = 0;
@@ -701,7 +703,7 @@
      gap_percent = 0;
      garbage_in_reset = 1'b0;
      window_armed = 1'b0;
-@@ -2376,6 +2787,17 @@
+@@ -2629,6 +3040,17 @@
      ready_low_since = -1;
      ready_low_beats = 0;
      ready_low_most = 0;
@@ -719,10 +721,10 @@
      plan_first = 0;
      plan_passes = 0;
      traffic_id = 0;
-@@ -2442,6 +2864,9 @@
-       plan_prime[pass] = 1'b0;
+@@ -2699,6 +3121,9 @@
        plan_after_reset[pass] = 1'b0;
        plan_rows[pass] = 0;
+       pass_end_at[pass] = -1;
 +      first_pop_at[pass] = -1;
 +      last_pop_at[pass] = -1;
 +      pass_experts[pass] = 0;
