@@ -56,3 +56,29 @@ trace-cases:
 	  test "$$verdict" = "BENCH FAIL" && grep -q '^MISS cycle [0-9]*: trace: ' $$log || failed="$$failed $$period"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "the late sum beat was not caught as a trace miss at:$$failed ns"; exit 1; fi
+
+# The masks run must catch a merge that keeps the pass's classes at the pass end of review case R25, one that
+# does not rebuild there, and pass control that judges a write in the pass-end cycle against the ending pass.
+# Each must show a miss, though the merge's own assertion may stop the run before its last line.
+MASKS_CASES := $(TRACE_OUT)/masks_cases
+MASKS_CASE_NAMES := classes_kept no_rebuild pass_end_write
+masks_file_classes_kept := top/cmb_merge.sv
+masks_file_no_rebuild := top/cmb_merge.sv
+masks_file_pass_end_write := top/cmb_pass.sv
+
+.PHONY: masks-cases
+$(MASKS_CASES)/%/obj/bench: tests/cases/masks_%.sed tests/bench/cmb_tb.sv tests/bench/cmb_tb_pkg.sv
+	rm -rf $(MASKS_CASES)/$* && mkdir -p $(MASKS_CASES)/$*
+	cp -r rtl $(MASKS_CASES)/$*/rtl
+	sed -i -f $< $(MASKS_CASES)/$*/rtl/$(masks_file_$*)
+	! cmp -s rtl/$(masks_file_$*) $(MASKS_CASES)/$*/rtl/$(masks_file_$*)
+	$(call trace_bench,$(MASKS_CASES)/$*/rtl,tests/bench,$(@D))
+
+masks-cases: $(foreach case,$(MASKS_CASE_NAMES),$(MASKS_CASES)/$(case)/obj/bench)
+	@failed=""; for case in $(MASKS_CASE_NAMES); do for period in $(TRACE_PERIODS); do \
+	  log=$(MASKS_CASES)/$$case/masks_$$period.log; \
+	  $(MASKS_CASES)/$$case/obj/bench +test=masks +period_ns=$$period > $$log 2>&1; \
+	  verdict=$(call trace_verdict,$$log); echo "$$case at $$period ns: $$verdict"; grep -m1 '^MISS' $$log; \
+	  test "$$verdict" != "BENCH PASS" && grep -q '^MISS' $$log || failed="$$failed $$case/$$period"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "bad inputs that the masks run did not catch:$$failed"; exit 1; fi
