@@ -162,8 +162,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - A merge that keeps its comparisons across a pass end, or drops the loser tree's rebuild in the cycle of a mask load, a write into an empty stream or a pass end, pops token 9 of expert 2 before token 1 in the case of section Merge at 1.000 ns (pass 0 under ``0xFB``, expert 2 holding a row of pass 1). A rebuild over several cycles raises the pass overhead above 8 and 0.
      - high
      - The pair bits cover all eight streams whatever the mask, the stay keys of a pass end are the rows keys of the oldest rows, and a row stored into an empty stream is compared in its store cycle (section Merge at 1.000 ns).
-     - ``masks``, ``passes``, ``random`` and ``trace`` at both periods, with the directed pass end of this case
-     - open: the restructured merge is not built yet. The rules were compared with the present merge cycle by cycle on every testbench run by a model that is not kept
+     - ``masks`` (this pass end, reached exactly, with the heads of pass 1 checked to pop from experts 0, 1, 3, 4, 5, 6, 7 and 2), ``passes``, ``random`` and ``trace``, at both periods. ``make masks-cases``: a merge that keeps the classes at this pass end, and one that does not rebuild there, fail ``masks`` at both periods
+     - passed on the present merge in both revisions at both periods. Open for the restructured merge, which is not built yet. Its rules were compared with the present merge cycle by cycle on every testbench run by a model that is not kept
    * - R26
      - The levels check finds the partition's run by the macro's name, so a 1 GHz top would read the 850 MHz partition run and pass while the 1 GHz partition misses by 128.6 ps, and its drop would take the partitions' power at 850 MHz.
      - medium
@@ -222,8 +222,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - ``end_mask`` and ``now_mask`` were not defined, and the mask rules did not say what a write that reaches the core in a base pass-end cycle does when no pending mask loads.
      - low
      - Both terms are defined, and the mask rules and the interface description say that such a write is judged against the pass that then starts.
-     - ``masks`` with a write in the base revision's pass-end cycle, at both periods
-     - see the ``masks`` row of the tests
+     - ``masks``: a sweep places writes for the next and the ending pass in the pass-end cycle with no mask pending, in both revisions at both periods. ``make masks-cases``: pass control that judges such a write against the ending pass fails it
+     - passed
    * - R36
      - ``make signoff`` ran the 850 MHz configurations only, so the 1 GHz misses were neither run nor listed.
      - medium

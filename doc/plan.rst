@@ -679,9 +679,9 @@ In the example of back-to-back pops below, expert 3 holds tokens 4, 6 and 9 and 
      - 5 (token 7)
      - stay key 9 before leave key of 5
 
-Review case DR-10 is a pass end. Pass 0 runs under ``0xFB`` and ``0xFF`` is pending for pass 1. Expert 2, inactive, has stored a row of pass 1 with token 9. The other seven end pass 0 with heads of pass 1 of tokens 1 to 6 (experts 0, 1, 3, 4, 5, 6 and 7 with 1, 2, 3, 4, 5, 6 and 6), and no other stored row is at or below token 9. Expert 7's marker is the last to retire, in cycle ``c``.
+Review case R25 is a pass end. Pass 0 runs under ``0xFB`` and ``0xFF`` is pending for pass 1. Expert 2, inactive, has stored a row of pass 1 with token 9. The other seven end pass 0 with heads of pass 1 of tokens 1 to 6 (experts 0, 1, 3, 4, 5, 6 and 7 with 1, 2, 3, 4, 5, 6 and 6), and no other stored row is at or below token 9. Expert 7's marker is the last to retire, in cycle ``c``.
 
-.. list-table:: Pass end of review case DR-10
+.. list-table:: Pass end of review case R25
    :header-rows: 1
 
    * - Cycle

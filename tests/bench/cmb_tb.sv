@@ -223,7 +223,7 @@ module cmb_tb;
   int write_loaded_at;
   int pass_end_at [PASSES];
 
-  // review case DR-10
+  // review case R25
   bit dr10_reached;
   int dr10_end;
   int dr10_order [$];
@@ -707,7 +707,7 @@ module cmb_tb;
     sums_expected++;
   endfunction
 
-  // Review case DR-10: pass 0 ends under 0xfb with 0xff pending for pass 1 and expert 7 ending it. The other
+  // Review case R25: pass 0 ends under 0xfb with 0xff pending for pass 1 and expert 7 ending it. The other
   // experts hold heads of pass 1 with tokens 1 to 6, and expert 2, out of pass 0, holds token 9.
   function automatic bit dr10_state(int ending);
     int heads [8] = '{1, 2, 9, 3, 4, 5, 6, 6};
@@ -728,7 +728,7 @@ module cmb_tb;
     return 1'b1;
   endfunction
 
-  // the first eight pop credits after the DR-10 pass end, as the ports show them
+  // the first eight pop credits after the R25 pass end, as the ports show them
   function automatic void dr10_pops(int step, logic [7:0] lines);
     int order [8] = '{0, 1, 3, 4, 5, 6, 7, 2};
     string seen_text;
@@ -756,7 +756,7 @@ module cmb_tb;
       end
     end
     if (wrong) begin
-      miss($sformatf("DR-10: the heads of pass 1 popped from experts%s, expected%s (token 1 first, token 9 of expert 2 last)",
+      miss($sformatf("R25: the heads of pass 1 popped from experts%s, expected%s (token 1 first, token 9 of expert 2 last)",
                      seen_text, expected_text));
     end
     while (dr10_order.size() < 8) begin
@@ -2042,7 +2042,7 @@ module cmb_tb;
     reg_expect(REG_MASK_ACTIVE, {15'd0, 1'b1, 8'd0, masks[0]});
     reg_expect(REG_MASK_NEXT, {16'd0, 8'd0, masks[0]});
 
-    // Review case DR-10. The rows of passes 0 and 1 are stored while sum_ready is low, so that pass 0 ends
+    // Review case R25. The rows of passes 0 and 1 are stored while sum_ready is low, so that pass 0 ends
     // with every head of pass 1 in place, expert 2's token 9 among them, and the mask of pass 1 pending.
     mask_write(1, masks[1]);
     reg_expect(REG_MASK_NEXT, {16'd1, 7'd0, 1'b1, masks[1]});
@@ -2054,11 +2054,11 @@ module cmb_tb;
     ready_mode = 0;
     wait_drained(8000, "mask passes");
     if (!dr10_reached) begin
-      miss("masks: the pass end of review case DR-10 was not reached");
+      miss("masks: the pass end of review case R25 was not reached");
     end else if (dr10_order.size() < 8) begin
-      miss("masks: the pops after the pass end of review case DR-10 were not all seen");
+      miss("masks: the pops after the pass end of review case R25 were not all seen");
     end else if (dr10_order[7] == 2) begin
-      $display("masks: review case DR-10 reached at the pass end of cycle %0d, heads of pass 1 popped from experts %0d %0d %0d %0d %0d %0d %0d %0d",
+      $display("masks: review case R25 reached at the pass end of cycle %0d, heads of pass 1 popped from experts %0d %0d %0d %0d %0d %0d %0d %0d",
                dr10_end, dr10_order[0], dr10_order[1], dr10_order[2], dr10_order[3], dr10_order[4], dr10_order[5],
                dr10_order[6], dr10_order[7]);
     end
