@@ -10,32 +10,67 @@ failures=()
 out=build/ci
 mkdir -p "$out"
 
-check() {
-  local name=$1
-  shift
+verdict() {
+  local name=$1 status=$2 seconds=$3
   local log="$out/$name.log"
-  local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
+  if [ "$status" = PASS ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL $name ($seconds s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    /'
   fi
+}
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    verdict "$name" PASS $((SECONDS - start))
+  else
+    verdict "$name" FAIL $((SECONDS - start))
+  fi
+}
+
+# background checks write their status to a file, which settle reads once all have ended
+start() {
+  local name=$1
+  shift
+  rm -f "$out/$name.status"
+  (
+    begin=$SECONDS
+    if "$@" >"$out/$name.log" 2>&1; then status=PASS; else status=FAIL; fi
+    echo "$status $((SECONDS - begin))" >"$out/$name.status"
+  ) &
+}
+
+settle() {
+  local name status seconds
+  wait
+  for name in "$@"; do
+    status=FAIL
+    seconds=0
+    [ -f "$out/$name.status" ] && read -r status seconds <"$out/$name.status"
+    verdict "$name" "$status" "$seconds"
+  done
 }
 
 # reference model
 check model_tests python3 -m pytest -q tests/model
 
-# specification checks of the sources and the testbench
-check bench signoff run signoff/cmb_top.toml --only lock,design,bench --out build/signoff_ci/bench
+# Sources and testbench of every configuration of both grades, side by side. The ECO revision's configurations
+# read patched copies of the RTL and the testbench, made first.
+check eco_sources make eco-rtl eco-bench-src
+configs=(cmb_top cmb_top_eco cmb_part cmb_top_1000 cmb_top_eco_1000 cmb_part_1000)
+for config in "${configs[@]}"; do
+  start "bench_$config" signoff run "signoff/$config.toml" --only lock,design,bench --out "build/signoff_ci/bench_$config"
+done
+settle "${configs[@]/#/bench_}"
 check mutants signoff run signoff/cmb_top.toml --only mutants --out build/signoff_ci/mutants
 check coverage signoff run signoff/cmb_top.toml --only coverage --out build/signoff_ci/coverage
-
-# the ECO revision's testbench on the patched copies of the RTL and the testbench
-check eco_bench bash -c "make eco-rtl eco-bench-src && signoff run signoff/cmb_top_eco.toml --only lock,design,bench --out build/signoff_ci/eco_bench"
 
 # partition through global placement, its equivalence and floorplan targets
 check part_place make part-gpl
