@@ -416,3 +416,49 @@ The same clone was then brought to commit ``f6c5b24``, which records the figures
 
 They took 10, 12 and 22 minutes, beside DRC draws on the same machine.
 ``make handoff`` then built the hand-off of the partition and both revisions of the top in the same clone in 20 minutes. Each plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of all three), and the pin tables of the integration notes matched both top revisions (``PIN TABLE PASS``).
+
+The 850 MHz grade after the testbench of both periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench now counts the trace from the first pass's mask load, carries new references, reaches the pass end of review case R25 and sweeps mask writes into a pass-end cycle, and the partition's port budgets became 750, 780 and 630 ps for ``row_valid``, ``row_data`` and ``sum_data``. The databases of part-9, top-11 and top-eco-4 did not change. The checks that these touch ran again on them, each with its own ``--out``, at commit ``1f021de``, whose testbench differs from that of ``35c240e`` only in the name of the review case in three messages:
+
+.. code-block:: text
+
+   cmb_part      whole run, --record       SIGNOFF PASS cmb_part: 28 passed
+   cmb_top       lock,design,bench,gatesim,coverage,mutants   6 passed
+                 bench,placement,goals     3 passed (goals need the die area of placement)
+   cmb_top_eco   lock,design,bench,gatesim,coverage,mutants,placement,frozen,goals   9 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cmb_part``
+     - ``cmb_top``
+     - ``cmb_top_eco``
+   * - bench runs, pass overhead, latency
+     - 12 of 12, 8, 13
+     - 12 of 12, 8, 13
+     - 12 of 12, 0, 13
+   * - gate-level simulation
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+   * - lines and branches covered
+     - 98.7 %, 98.4 %
+     - 99.7 %, 99.2 %
+     - 98.7 %, 98.8 %
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20 (survivor 95, the listed miss)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - goals
+     - passed
+     - passed (die 58,360 um2)
+     - passed, 0 cells added or moved
+   * - setup at SS, hold at FF
+     - +47.4 ps, +6.7 ps on the new budgets
+     - not run again (+79.0 ps, +11.7 ps with the constraints of ``CORE_PERIOD_PS``, checks slack, sdc, constrained and exceptions)
+     - not run again
+
+No figure moved. The partition's whole run on the new budgets is its sign-off run of record. The sign-off of the tops at 850 MHz stays that of release 1.2, whose constraints the new form gives unchanged: the slack, sdc, constrained and exceptions checks of ``cmb_top`` on top-11 with the constraints that read ``CORE_PERIOD_PS`` gave +79.0 ps and +11.7 ps again, and the partition views written with the new budgets are byte-identical to release 1.2's.
