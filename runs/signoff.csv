@@ -13,6 +13,20 @@ cmb_part,setup_slack_ns,0.047393
 cmb_part,synth_cells,15141
 cmb_part,timed_endpoints,10891
 cmb_part,wire_length_um,66372.1
+cmb_part_1000,bench_latency_cycles,13
+cmb_part_1000,bench_pass_overhead_cycles,8
+cmb_part_1000,cell_area_um2,2206.65
+cmb_part_1000,core_area_um2,5341.3
+cmb_part_1000,die_area_um2,5532.24
+cmb_part_1000,excepted_endpoints,0
+cmb_part_1000,exceptions,1
+cmb_part_1000,hold_slack_ns,0.006736
+cmb_part_1000,period_ns,1
+cmb_part_1000,power_mw,17.5904
+cmb_part_1000,setup_slack_ns,-0.128607
+cmb_part_1000,synth_cells,15141
+cmb_part_1000,timed_endpoints,10891
+cmb_part_1000,wire_length_um,66372.1
 cmb_top,bench_latency_cycles,13
 cmb_top,bench_pass_overhead_cycles,8
 cmb_top,cell_area_um2,2518.14
