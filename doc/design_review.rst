@@ -168,8 +168,8 @@ The plan was reviewed before design work against the requirements alone, by work
      - The levels check finds the partition's run by the macro's name, so a 1 GHz top would read the 850 MHz partition run and pass while the 1 GHz partition misses by 128.6 ps, and its drop would take the partitions' power at 850 MHz.
      - medium
      - The 1 GHz tops name the ``cmb_part_1000`` run as the partition's report, and ``make signoff`` runs it before them.
-     - the levels check of ``cmb_top_1000`` and ``cmb_top_eco_1000`` in ``make signoff``
-     - open: configured, not yet run
+     - the levels check of ``cmb_top_1000`` and ``cmb_top_eco_1000``, and their drop analysis
+     - passed: both tops' levels check read the ``cmb_part_1000`` run (open on its slack) and their drop took its 17.59 mW a partition, on the layouts of release 1.2
    * - R27
      - ``row_valid`` arrives at ``u_part7`` 724.9 ps after the partitions' mean clock arrival on top-11, so at 1.000 ns flat timing keeps +1.2 ps across the boundary, against +177.2 ps at 1.176 ns.
      - medium
@@ -229,7 +229,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - medium
      - ``make signoff`` runs all six configurations and gives each grade its verdict, and every 1 GHz miss stands in the list of open items with its figure.
      - ``make signoff``
-     - open: not yet run in this form
+     - open: not yet run in this form. Each 1 GHz configuration ran on its own, and every miss stands in ``signoff/pending``
    * - R37
      - Sections that the grade depends on still described the 850 MHz design only: the spare cells (the loop cluster, 436 cells), the clock table and the interface's clock, and the example's "below token 9".
      - low

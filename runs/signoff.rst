@@ -462,3 +462,49 @@ The testbench now counts the trace from the first pass's mask load, carries new 
      - not run again
 
 No figure moved. The partition's whole run on the new budgets is its sign-off run of record. The sign-off of the tops at 850 MHz stays that of release 1.2, whose constraints the new form gives unchanged: the slack, sdc, constrained and exceptions checks of ``cmb_top`` on top-11 with the constraints that read ``CORE_PERIOD_PS`` gave +79.0 ps and +11.7 ps again, and the partition views written with the new budgets are byte-identical to release 1.2's.
+
+The 1 GHz configurations on the layouts of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three configurations of the 1 GHz grade ran on the unchanged databases of part-9, top-11 and top-eco-4 at commit ``9c04672``, the partition as a whole run with ``--record`` and then both tops with every check but ``drc``, each with its own ``--out`` under ``build/signoff``. The tops' DRC was left out because they read the same GDS as the 850 MHz runs, whose DRC passed. The misses are the slack of the layouts closed at 1.176 ns, and the tops' levels check, which finds the ``cmb_part_1000`` run open. All of them stand in ``signoff/pending``, so the partition's verdict is open.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cmb_part_1000 (not signed off): 27 passed; open: slack
+   SIGNOFF PARTIAL cmb_top_1000 (not signed off): 26 passed; open: slack, levels; not run: drc
+   SIGNOFF PARTIAL cmb_top_eco_1000 (not signed off): 27 passed; open: slack, levels; not run: drc
+   fail setup/func/SS: -0.12861 ns, g_accumulator[2].u_accumulator.u_level1.small_aligned_q[13] to ...sum[28]; 795 of 4323 endpoints miss
+   fail setup/func/SS: -0.097047 ns, u_merge.loser1[0] to u_merge.next[21]; 556 of 7153 endpoints miss
+   fail setup/func/SS: -0.10534 ns, u_merge.loser1[0] to u_merge.state[5]; 554 of 7145 endpoints miss
+   fail min_period/func/SS: -0.13564 ns, u_part0/clk; 8 of 8 endpoints miss
+   fail cmb_part: build/signoff/cmb_part_1000/report.json says OPEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cmb_part_1000``
+     - ``cmb_top_1000``
+     - ``cmb_top_eco_1000``
+   * - setup at SS, hold at FF
+     - -128.6 ps, +6.7 ps
+     - -97.0 ps, +11.7 ps
+     - -105.3 ps, +11.7 ps
+   * - power on the workload at 1.000 ns
+     - 17.59 mW (15.45 mW at 850 MHz)
+     - 145.9 mW
+     - 145.9 mW
+   * - static drop, worst rail
+     - 0.342 % (0.29 %)
+     - 1.71 % (1.50 %)
+     - 1.74 % (1.53 %)
+   * - bench, pass overhead, latency
+     - 12 of 12, 8, 13
+     - 12 of 12, 8, 13
+     - 12 of 12, 0, 13
+   * - lines and branches covered, mutants
+     - 98.7 %, 98.4 %, 30 of 30 and 19 of 20
+     - 99.7 %, 99.2 %, 30 of 30 and 20 of 20
+     - 98.7 %, 98.8 %, 30 of 30 and 20 of 20
+
+Gate-level simulation, equivalence, the RTL comparison, crossings, the grid, routing, LVS, the clocks, electrical limits, the constraints checks and the goals passed in all three. The power and drop at 1 GHz match the specification's estimates (section Power and IR drop at 1 GHz: about 18 mW, 0.34 % and 1.75 %).
