@@ -29,3 +29,8 @@ macro_mw.fakeregfile_128x64 = 1.2
 [[goal]]
 figure = "die_area_um2"
 max = 5533
+
+# power on the testbench's workload at 1.000 ns, after the register files' clocks are gated
+[[goal]]
+figure = "power_mw"
+max = 15.0

@@ -91,3 +91,8 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 58361
+
+# power on the testbench's workload at 1.176 ns, after the register files' clocks are gated
+[[goal]]
+figure = "power_mw"
+max = 110

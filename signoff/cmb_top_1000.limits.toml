@@ -93,3 +93,8 @@ max = 13
 [[goal]]
 figure = "die_area_um2"
 max = 58361
+
+# power on the testbench's workload at 1.000 ns, after the register files' clocks are gated
+[[goal]]
+figure = "power_mw"
+max = 125
