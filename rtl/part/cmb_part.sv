@@ -158,6 +158,7 @@ module cmb_part
   // product storage, two columns per macro
   cmb_sram_128x64 u_sram0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_valid_q),
     .wr_addr (write_slot_q),
     .wr_data ({4'd0, product_q[1], 4'd0, product_q[0]}),
@@ -168,6 +169,7 @@ module cmb_part
 
   cmb_sram_128x64 u_sram1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write_valid_q),
     .wr_addr (write_slot_q),
     .wr_data ({4'd0, product_q[3], 4'd0, product_q[2]}),
