@@ -1,0 +1,1 @@
+s/\\u_merge\.precedes\[/\\u_merge.order[/
