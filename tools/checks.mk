@@ -17,18 +17,20 @@ simulation_files = printf '%s\n' $(CHECK_CELL_MODELS) tests/scan/cells.sv sim/fa
 
 # the layout tool's sessions here stay within four threads
 check-netlists flat-timing flat-timing-cases: THREADS = 4
+merge-paths merge-paths-cases: THREADS = 2
 
 .PHONY: signoff-scripts signoff-script-cases check-netlists scan-shift reset-xcheck check-targets flat-timing \
-  scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases
+  scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases merge-paths merge-paths-cases
 
 # Each script runs even when one before it fails, so that one call gives every figure.
 signoff-scripts:
-	@failed=""; for target in scan-shift reset-xcheck check-targets flat-timing; do \
+	@failed=""; for target in scan-shift reset-xcheck check-targets flat-timing merge-paths; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff scripts failed:$$failed"; exit 1; fi; echo "signoff scripts passed"
 
 signoff-script-cases:
-	@failed=""; for target in scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases; do \
+	@failed=""; for target in scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases \
+	  merge-paths-cases; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "cases that did not fail as written:$$failed"; exit 1; fi; echo "every case failed as written"
 
@@ -166,3 +168,41 @@ flat-timing-cases:
 	! cmp -s constraints/cmb_part.func.sdc $(CHECK_OUT)/cases/short_budget.sdc
 	! FLAT_PART_SDC=$(CHECK_OUT)/cases/short_budget.sdc $(call flat_run,$(FLAT_OUT)/cmb_top.v,func,SS,$(CHECK_OUT)/cases/short_budget.log)
 	grep -m1 '^FAIL  func SS  partition budget row_valid' $(CHECK_OUT)/cases/short_budget.log
+
+# merge path classes on the routed top, with sign-off's parasitics
+MERGE_NETLIST = $(TOP_OUT)/final/cmb_top.v
+MERGE_SPEF = $(SIGNOFF_RUN_cmb_top)/parasitics/SS.spef
+
+# laypnr times the inputs of a gate that share a net as switching together, where sign-off's timer takes them one at
+# a time, so the session turns that off before the script. Left on, the worst path of top-14 at 1.000 ns reads
+# +66.1 ps against sign-off's +73.3 ps.
+MERGE_RUN = $(CHECK_OUT)/merge_paths.run.tcl
+merge_run = printf 'set_joint_inputs 0\nsource flow/merge_paths.tcl\n' > $(MERGE_RUN)
+
+# $(call merge_paths,NETLIST,REPORT) logs beside the report
+merge_paths = MERGE_NETLIST=$(1) MERGE_SPEF=$(MERGE_SPEF) MERGE_PART_LIB=$(VIEW_OUT)/cmb_part_SS.lib MERGE_REPORT=$(2) \
+  timeout 600 $(LAYOUT) -log $(basename $(2)).log $(MERGE_RUN) > /dev/null
+
+merge-paths:
+	@$(call needs,$(MERGE_NETLIST),final netlist of the top)
+	@$(call needs,$(MERGE_SPEF),sign-off parasitics of the top)
+	@$(call needs,$(VIEW_OUT)/cmb_part_SS.lib,SS timing view of the partition)
+	@test $(MERGE_SPEF) -nt $(MERGE_NETLIST) || { echo "$(MERGE_SPEF) is older than $(MERGE_NETLIST)"; exit 1; }
+	mkdir -p $(CHECK_OUT)
+	$(merge_run)
+	@$(call merge_paths,$(MERGE_NETLIST),$(CHECK_OUT)/merge_paths.txt); status=$$?; \
+	  cat $(CHECK_OUT)/merge_paths.txt; grep -E '^(FAIL|MERGE PATHS)' $(CHECK_OUT)/merge_paths.log; \
+	  [ $$status -eq 0 ] && grep -q '^MERGE PATHS PASS' $(CHECK_OUT)/merge_paths.log
+
+# a netlist whose pair-order registers lost their name, and a period that the merge cannot meet
+merge-paths-cases:
+	@$(call needs,$(MERGE_NETLIST),final netlist of the top)
+	@$(call needs,$(MERGE_SPEF),sign-off parasitics of the top)
+	mkdir -p $(CHECK_OUT)/cases
+	$(merge_run)
+	sed -f tests/cases/merge_paths_renamed_pair_bits.sed $(MERGE_NETLIST) > $(CHECK_OUT)/cases/renamed_pair_bits.v
+	! cmp -s $(MERGE_NETLIST) $(CHECK_OUT)/cases/renamed_pair_bits.v
+	! $(call merge_paths,$(CHECK_OUT)/cases/renamed_pair_bits.v,$(CHECK_OUT)/cases/renamed_pair_bits.txt)
+	grep -m1 '^FAIL  no register matches u_merge.precedes' $(CHECK_OUT)/cases/renamed_pair_bits.log
+	! CORE_PERIOD_PS=800 $(call merge_paths,$(MERGE_NETLIST),$(CHECK_OUT)/cases/short_period.txt)
+	grep -m1 '^FAIL  .*: slack -' $(CHECK_OUT)/cases/short_period.log
