@@ -228,11 +228,34 @@ On sign-off's extracted wires of top-14, timed at SS with the 5 % derates and pr
    * - loop through eligibility: ``state``, ``active``, ``head_valid``, ``ready`` to the stream registers
      - +189.8 ps
    * - ``precedes`` to the key store's read pointers and the stream registers
-     - +236.0 ps
+     - +236.1 ps
    * - ``head`` and ``next`` to ``precedes``
      - +73.3 ps
    * - input stage to ``precedes`` (the stored row)
-     - +95.9 ps
+     - +95.8 ps
+
+These figures come from ``make merge-paths`` (``flow/merge_paths.tcl``). It times each class, named by its registers, on the final netlist of top-14 with the SS parasitics of sign-off's runs ``cmb_top_1000`` and ``cmb_top`` of release 2.0, the functional constraints at the grade's period and propagated clocks, and fails on a negative slack, a class without a path or a name that finds no register. The first timing of these paths was made in OpenSTA and gave +236.0 ps and +95.9 ps on the third and fifth rows. The layout tool's timer reads them 0.1 ps apart, and the table now holds its figures. That timer must take the inputs of a gate that share a net one at a time, as sign-off does, and the target sets it so. Timed with those inputs switching together, the same top reads +66.1 ps on its worst path and +362.2 ps on the loop. The top's worst setup slack in the script equals sign-off's at both periods (+73.3 ps and +249.3 ps), and so does that of the ECO revision top-eco-6 (+57.2 ps and +233.2 ps). At 1.000 ns and 1.176 ns it prints:
+
+.. code-block:: text
+
+   class                                                slack cells  startpoint                               endpoint
+   loop                                                +373.4     7  u_merge.precedes[51]$_DFF_P_/QN          u_merge.precedes[53]$_DFF_P_/D
+   loop through eligibility                            +189.8    19  u_merge.state[11]$_SDFFE_PP0P_/QN        u_merge.next_valid[1]$_SDFF_PP0_/D
+   precedes to read pointers and stream registers      +236.1    11  u_merge.precedes[34]$_DFF_P_/QN          u_key_store.expert[4].read_pointer[3]$_SDFFE_PP0P_/D
+   head and next to precedes                            +73.3    15  u_merge.next[68]$_DFFE_PP_/QN            u_merge.precedes[53]$_DFF_P_/D
+   input stage to precedes                              +95.8    17  u_input.token[2]$_DFF_P_/QN              u_merge.precedes[60]$_DFF_P_/D
+
+   period 1000 ps, worst setup slack of the top +73.3 ps
+
+   loop                                                +549.4     7  u_merge.precedes[51]$_DFF_P_/QN          u_merge.precedes[53]$_DFF_P_/D
+   loop through eligibility                            +365.8    19  u_merge.state[11]$_SDFFE_PP0P_/QN        u_merge.next_valid[1]$_SDFF_PP0_/D
+   precedes to read pointers and stream registers      +412.1    11  u_merge.precedes[34]$_DFF_P_/QN          u_key_store.expert[4].read_pointer[3]$_SDFFE_PP0P_/D
+   head and next to precedes                           +249.3    15  u_merge.next[68]$_DFFE_PP_/QN            u_merge.precedes[53]$_DFF_P_/D
+   input stage to precedes                             +271.8    17  u_input.token[2]$_DFF_P_/QN              u_merge.precedes[60]$_DFF_P_/D
+
+   period 1176 ps, worst setup slack of the top +249.3 ps
+
+Each path has the same end points at both periods, so the classes shift by the 176 ps between the grades. ``make merge-paths-cases`` fails as it must on a copy of the netlist whose ``precedes`` registers are renamed (``FAIL  no register matches u_merge.precedes*``) and at a period of 800 ps (``FAIL  loop through eligibility: slack -10.2 ps``).
 
 Top-14 gives up 1.8 ps of top-13's sign-off slack and about 2,300 cells, of which about 1,000 are the merge's logic and most of the rest hold buffers.
 
