@@ -143,6 +143,7 @@ include flow/top/picture.mk
 include tests/trace.mk
 include tests/extra/extra.mk
 include tests/formal/formal.mk
+include tests/formal/sram_gate.mk
 
 # Hand-off views of both levels and of both revisions of the top: database with its DEF, GDS, abstract, timing
 # views at SS, TT and FF with their SPEF, netlist, and a plain SDC of each mode. The partition's views come from
