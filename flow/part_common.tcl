@@ -99,3 +99,31 @@ proc report_utilization {} {
   puts $channel $line
   close $channel
 }
+
+# drivers of the register files' inputs, clock pins aside, to show that repair left them alone
+proc register_file_drivers {block} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] in {wclk rclk}} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { lappend drivers "[$inst getName]/[[$iterm getMTerm] getName] [[$driver getInst] getName]" }
+      }
+    }
+  }
+  return $drivers
+}
+
+proc check_register_file_drivers {drivers_before} {
+  set changed 0
+  foreach before $drivers_before after [register_file_drivers [ord::get_db_block]] {
+    if {$before ne $after} {
+      puts "register file input repaired: $before, now $after"
+      incr changed
+    }
+  }
+  if {$changed > 0} { error "repair changed the drivers of $changed register file inputs" }
+  puts "register file inputs kept their drivers: [llength $drivers_before]"
+}

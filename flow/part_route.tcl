@@ -18,11 +18,13 @@ report_stage global_route
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {0.4 * $env(CORE_PERIOD_PS)}] [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set drivers_before [register_file_drivers [ord::get_db_block]]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+check_register_file_drivers $drivers_before
 global_route -congestion_report_file $out/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_repaired

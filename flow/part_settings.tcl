@@ -34,6 +34,10 @@ set placed_utilization {0.47 0.52}
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 
+# Each register file gate drives a 25 fF clock pin. An ICGx1 took 140 ps there at SS, which put the register
+# files behind the registers, and the largest gate takes about 27 ps.
+set register_file_gate ICGx8DC_ASAP7_75t_SL
+
 # The builder made every level 1 to 4 ps faster under a BUFx16f root than under a BUFx24, 8 to 12 ps in all in
 # trials, and a sink cluster diameter of 60 um took another 5 ps off. The skew limit is that of the 1.000 ns
 # budget.
