@@ -295,8 +295,28 @@ def rows(netlist):
     # Pass end: every load of the base's net moves to one of two copies of the patch's pass end. The first takes
     # the loads whose logic reaches only the merge's pair bits and stream states, which hold the worst paths at
     # 1.000 ns, and the second takes the rest (the repair buffers, the pass control and the other merge loads).
-    driver = netlist.kept("pass_end")
-    loads = sorted(netlist.loads["pass_end"])
+    # Synthesis may put buffers or a pair of inverters between the pass end's last gate and the kept net, and
+    # give the merge its loads before them, so the loads are those of the last gate's own net.
+    netlist.kept("pass_end")
+    root = "pass_end"
+    inverted = False
+    while True:
+        cell = netlist.driver[root][0]
+        master = netlist.cells[cell][0]
+        inputs = list(netlist.inputs(cell).values())
+        if is_buffer(netlist, cell):
+            root = inputs[0]
+        elif len(inputs) == 1 and master.startswith("INV"):
+            root = inputs[0]
+            inverted = not inverted
+        else:
+            break
+        if root not in netlist.driver:
+            raise Failure(f"the pass end's net {root} has no driver")
+    if inverted:
+        raise Failure(f"the pass end's last gate {netlist.driver[root][0]} gives its complement")
+    driver = netlist.driver[root]
+    loads = sorted(netlist.loads[root])
     for cell, pin in loads:
         reached = set().union(*(netlist.fanout_registers(output) for output in netlist.outputs(cell)))
         names = {register.split("[")[0] for register in reached}
