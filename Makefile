@@ -336,6 +336,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-proof || failed="$$failed eco-proof"; \
 	$(MAKE) --no-print-directory flat-timing $(FLAT_1000_BASE) || failed_1000="$$failed_1000 flat-timing"; \
 	$(MAKE) --no-print-directory flat-timing $(FLAT_1000_ECO) || failed_1000="$$failed_1000 eco-flat-timing"; \
+	$(MAKE) --no-print-directory merge-paths $(FLAT_1000_BASE) || failed_1000="$$failed_1000 merge-paths"; \
+	$(MAKE) --no-print-directory merge-paths $(FLAT_1000_ECO) || failed_1000="$$failed_1000 eco-merge-paths"; \
 	if [ -n "$$failed" ]; then echo "850 MHz grade not signed off:$$failed"; else echo "850 MHz grade signed off at every level"; fi; \
 	if [ -n "$$failed_1000" ]; then echo "1 GHz grade not signed off:$$failed_1000"; else echo "1 GHz grade signed off at every level"; fi; \
 	test -z "$$failed$$failed_1000"

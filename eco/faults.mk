@@ -1,8 +1,9 @@
-# faults in the ECO RTL, each on its own copy
-ECO_FAULTS_DIR := build/eco_faults
+# faults in the ECO RTL, each on its own copy, run by the ECO configuration of one grade
+ECO_FAULT_CONFIG ?= cmb_top_eco
+ECO_FAULTS_DIR := build/eco_faults/$(ECO_FAULT_CONFIG)
 ECO_FAULTS := $(patsubst tests/cases/eco_fault_%.sed,%,$(sort $(wildcard tests/cases/eco_fault_*.sed)))
 ECO_FAULT_RESULTS := $(foreach fault,unfaulted $(ECO_FAULTS),$(ECO_FAULTS_DIR)/$(fault)/runs.tsv)
-ECO_FAULT_INPUTS := $(ECO_RTL_STAMP) $(ECO_TESTS_STAMP) designs/cmb_top_eco.json signoff/cmb_top_eco.toml eco/faults.mk
+ECO_FAULT_INPUTS := $(ECO_RTL_STAMP) $(ECO_TESTS_STAMP) designs/$(ECO_FAULT_CONFIG).json signoff/$(ECO_FAULT_CONFIG).toml eco/faults.mk
 
 # file that each fault changes, the merge unless named here
 ECO_FAULT_FILE_pending_mask_loads_with_pop := top/cmb_pass.sv
@@ -19,10 +20,10 @@ eco_fault_file = $(or $(ECO_FAULT_FILE_$(1)),top/cmb_merge.sv)
 define eco_fault_bench
 	sed -i '/^ *assert property/d' $$(find $(1)/rtl -name '*.sv')
 	! grep -rq 'assert property' $(1)/rtl
-	sed 's|build/eco/src/rtl/|$(1)/rtl/|' designs/cmb_top_eco.json > $(1)/design.json
+	sed 's|build/eco/src/rtl/|$(1)/rtl/|' designs/$(ECO_FAULT_CONFIG).json > $(1)/design.json
 	! grep -q 'build/eco/src/rtl/' $(1)/design.json
-	sed 's|^design = .*|design = "$(1)/design.json"|' signoff/cmb_top_eco.toml > $(1)/cmb_top_eco.toml
-	signoff run $(1)/cmb_top_eco.toml --only bench --out $(1)/signoff -j 2 > $(1)/signoff.log 2>&1; \
+	sed 's|^design = .*|design = "$(1)/design.json"|' signoff/$(ECO_FAULT_CONFIG).toml > $(1)/$(ECO_FAULT_CONFIG).toml
+	signoff run $(1)/$(ECO_FAULT_CONFIG).toml --only bench --out $(1)/signoff -j 2 > $(1)/signoff.log 2>&1; \
 	  test $$? -le 1 || { tail -5 $(1)/signoff.log; exit 1; }
 	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
 	  print("\n".join(item["name"][4:] + "\t" + item["status"] for item in items if item["name"].startswith("run/")))' \
@@ -48,7 +49,8 @@ $(ECO_FAULTS_DIR)/%/runs.tsv: tests/cases/eco_fault_%.sed $(ECO_FAULT_INPUTS)
 	$(call eco_fault_bench,$(@D))
 
 # Every run must pass without a fault and must run to its verdict with each. A fault that no run fails is a miss.
-# Each copy takes about two minutes on two cores, so two at a time (make -j2 eco-faults) is enough.
+# Each copy takes about two minutes on two cores, so two at a time (make -j2 eco-faults) is enough. The 1 GHz
+# grade is run with ECO_FAULT_CONFIG=cmb_top_eco_1000.
 eco-faults: $(ECO_FAULT_RESULTS)
 	@printf 'fault\truns\tfailed\tfailing runs\terrors\n' > $(ECO_FAULTS_DIR)/summary.tsv; bad=0; \
 	for fault in unfaulted $(ECO_FAULTS); do \
@@ -63,4 +65,4 @@ eco-faults: $(ECO_FAULT_RESULTS)
 	  if [ $$fault = unfaulted ] && [ $$failed -ne 0 ]; then echo "unfaulted: a run fails without a fault"; bad=1; fi; \
 	  if [ $$fault != unfaulted ] && [ $$failed -eq 0 ]; then echo "$$fault: no run fails"; bad=1; fi; \
 	done; \
-	echo "summary in $(ECO_FAULTS_DIR)/summary.tsv"; exit $$bad
+	echo "$(ECO_FAULT_CONFIG): summary in $(ECO_FAULTS_DIR)/summary.tsv"; exit $$bad
