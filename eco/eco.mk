@@ -54,7 +54,8 @@ ECO_CONNECTION_LIBS = $(foreach lib,$(LIBS_SS) $(MACRO_LIB_TT) $(PART_VIEW_SS),-
 eco-connections: $(ECO_FINAL)/cmb_top.v
 	python3 eco/connections.py $< $(ECO_CONNECTION_LIBS) -o eco/connections.tsv
 
-# A top with two registers named u_merge.state[4] must stop the generator rather than let it pick one.
+# A top with two registers named u_merge.state[4] must stop the generator rather than let it pick one, and so
+# must a kept pass_end that holds the complement of the pass end.
 eco-connections-cases: $(ECO_FINAL)/cmb_top.v
 	mkdir -p $(ECO_BUILD)/cases
 	sed -f tests/cases/eco_connections_twin_register.sed $< > $(ECO_BUILD)/cases/twin_register.v
@@ -62,6 +63,11 @@ eco-connections-cases: $(ECO_FINAL)/cmb_top.v
 	! python3 eco/connections.py $(ECO_BUILD)/cases/twin_register.v $(ECO_CONNECTION_LIBS) \
 	  -o $(ECO_BUILD)/cases/twin_register.tsv > $(ECO_BUILD)/cases/twin_register.log 2>&1
 	grep -m1 '2 registers are named u_merge.state\[4\]' $(ECO_BUILD)/cases/twin_register.log
+	sed -f tests/cases/eco_connections_inverted_pass_end.sed $< > $(ECO_BUILD)/cases/inverted_pass_end.v
+	test $$(grep -c case_inverter $(ECO_BUILD)/cases/inverted_pass_end.v) -eq 1
+	! python3 eco/connections.py $(ECO_BUILD)/cases/inverted_pass_end.v $(ECO_CONNECTION_LIBS) \
+	  -o $(ECO_BUILD)/cases/inverted_pass_end.tsv > $(ECO_BUILD)/cases/inverted_pass_end.log 2>&1
+	grep -m1 'gives its complement' $(ECO_BUILD)/cases/inverted_pass_end.log
 
 eco-netlist: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patch_netlist.py
