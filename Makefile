@@ -143,6 +143,7 @@ include flow/top/picture.mk
 include tests/trace.mk
 include tests/extra/extra.mk
 include tests/formal/formal.mk
+include tests/power/power.mk
 include tests/formal/sram_gate.mk
 
 # Hand-off views of both levels and of both revisions of the top: database with its DEF, GDS, abstract, timing

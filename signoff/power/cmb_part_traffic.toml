@@ -1,0 +1,9 @@
+# Traffic window of the testbench's workload on the base RTL at 1.176 ns, as make power-window measures it:
+# from the rising edge that raises rd_valid at the partitions (462.757 ns) to the edge that takes the last sum
+# beat (2200.885 ns). The window opens a quarter period before the first edge and closes three quarters of a
+# period after the last, so that it holds exactly 1479 cycles and no clock edge lies on a bound.
+include = "signoff/cmb_part.toml"
+
+[power]
+from_ns = 462.463
+to_ns = 2201.767
