@@ -67,22 +67,26 @@ power-window-cases: power-window-measured
 	! $(MAKE) --no-print-directory power-window-compare POWER_COMPARED=$(POWER_WINDOW_CASE)
 	@echo "the early window was refused"
 
-# Breakdown of a partition's run, each with a table edited as its case says; every one must stop the script with
-# the message that names its fault.
+# Breakdown of a partition's run, each case with one file edited as its sed script says; every one must stop the
+# script with the message that names its fault.
 POWER_RUNS ?= build/signoff
 POWER_CASES := $(POWER_OUT)/cases
-POWER_CASE_NAMES := truncated_table lost_rows renamed_instance
+POWER_CASE_NAMES := truncated_table lost_rows renamed_instance netlist_lost_cell
 power_case_says_truncated_table := cannot be parsed
 power_case_says_lost_rows := the breakdown sums to
 power_case_says_renamed_instance := fall in no unit
+power_case_says_netlist_lost_cell := are not in
+power_case_file = $(if $(filter netlist_%,$(1)),layout/final.v,power/instances.tsv)
 
-# $(call power_case,NAME) runs the breakdown on the partition's table edited by tests/cases/power_NAME.sed
+# $(call power_case,NAME) runs the breakdown on the partition's run with the file edited by tests/cases/power_NAME.sed
 define power_case
-	rm -rf $(POWER_CASES)/$(1) && mkdir -p $(POWER_CASES)/$(1)/power
+	rm -rf $(POWER_CASES)/$(1) && mkdir -p $(POWER_CASES)/$(1)/power $(POWER_CASES)/$(1)/layout
 	cp $(POWER_RUNS)/cmb_part/report.json $(POWER_CASES)/$(1)/
-	sed -f tests/cases/power_$(1).sed $(POWER_RUNS)/cmb_part/power/instances.tsv > $(POWER_CASES)/$(1)/power/instances.tsv
-	! cmp -s $(POWER_RUNS)/cmb_part/power/instances.tsv $(POWER_CASES)/$(1)/power/instances.tsv
-	! python3 scripts/power_breakdown $(POWER_CASES)/$(1) > $(POWER_CASES)/$(1).log 2>&1
+	cp $(POWER_RUNS)/cmb_part/power/instances.tsv $(POWER_CASES)/$(1)/power/
+	cp $(POWER_RUNS)/cmb_part/layout/final.v $(POWER_CASES)/$(1)/layout/
+	sed -i -f tests/cases/power_$(1).sed $(POWER_CASES)/$(1)/$(call power_case_file,$(1))
+	! cmp -s $(POWER_RUNS)/cmb_part/$(call power_case_file,$(1)) $(POWER_CASES)/$(1)/$(call power_case_file,$(1))
+	! python3 scripts/power_breakdown $(POWER_CASES)/$(1) --feeds > $(POWER_CASES)/$(1).log 2>&1
 	grep -m1 '^power_breakdown: .*$(power_case_says_$(1))' $(POWER_CASES)/$(1).log
 
 endef
@@ -90,7 +94,7 @@ endef
 power-cases:
 	@test -f $(POWER_RUNS)/cmb_part/power/instances.tsv || { echo "no partition run in $(POWER_RUNS)/cmb_part"; exit 1; }
 	$(foreach case,$(POWER_CASE_NAMES),$(call power_case,$(case)))
-	@echo "all $(words $(POWER_CASE_NAMES)) bad tables were refused"
+	@echo "all $(words $(POWER_CASE_NAMES)) bad runs were refused"
 
 # Whole-workload runs come from POWER_RUNS, traffic runs are made here one at a time. A top's traffic figure counts
 # its own cells over the window and each partition at its partition's traffic run, because the top's run counts
@@ -110,9 +114,9 @@ $(POWER_TRAFFIC)/%_traffic/report.json: signoff/power/%_traffic.toml
 # breakdown of one configuration, whole workload and traffic
 define power_record_lines
 	echo "== $(1), whole workload"; \
-	python3 scripts/power_breakdown $(POWER_RUNS)/$(1); echo; \
+	python3 scripts/power_breakdown $(POWER_RUNS)/$(1) --feeds; echo; \
 	echo "== $(1), traffic"; \
-	python3 scripts/power_breakdown $(POWER_TRAFFIC)/$(1)_traffic \
+	python3 scripts/power_breakdown $(POWER_TRAFFIC)/$(1)_traffic --feeds \
 	  $(if $(power_partition_$(1)),--partitions $(POWER_TRAFFIC)/$(power_partition_$(1))_traffic); echo;
 endef
 
