@@ -17,20 +17,21 @@ simulation_files = printf '%s\n' $(CHECK_CELL_MODELS) tests/scan/cells.sv sim/fa
 
 # the layout tool's sessions here stay within four threads
 check-netlists flat-timing flat-timing-cases: THREADS = 4
-merge-paths merge-paths-cases: THREADS = 2
+merge-paths merge-paths-cases register-file-timing register-file-timing-cases: THREADS = 2
 
 .PHONY: signoff-scripts signoff-script-cases check-netlists scan-shift reset-xcheck check-targets flat-timing \
-  scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases merge-paths merge-paths-cases
+  scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases merge-paths merge-paths-cases \
+  register-file-timing register-file-timing-cases
 
 # Each script runs even when one before it fails, so that one call gives every figure.
 signoff-scripts:
-	@failed=""; for target in scan-shift reset-xcheck check-targets flat-timing merge-paths; do \
+	@failed=""; for target in scan-shift reset-xcheck check-targets flat-timing merge-paths register-file-timing; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "signoff scripts failed:$$failed"; exit 1; fi; echo "signoff scripts passed"
 
 signoff-script-cases:
 	@failed=""; for target in scan-shift-cases reset-xcheck-cases check-targets-cases flat-timing-cases \
-	  merge-paths-cases; do \
+	  merge-paths-cases register-file-timing-cases; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "cases that did not fail as written:$$failed"; exit 1; fi; echo "every case failed as written"
 
@@ -206,3 +207,29 @@ merge-paths-cases:
 	grep -m1 '^FAIL  no register matches u_merge.precedes' $(CHECK_OUT)/cases/renamed_pair_bits.log
 	! CORE_PERIOD_PS=800 $(call merge_paths,$(MERGE_NETLIST),$(CHECK_OUT)/cases/short_period.txt)
 	grep -m1 '^FAIL  .*: slack -' $(CHECK_OUT)/cases/short_period.log
+
+# the register files' clocking on sign-off's parasitics of the partition, one corner a session
+RF_DATABASE := $(PART_OUT)/final/cmb_part.odb
+RF_SPEF_DIR = $(SIGNOFF_RUN_cmb_part)/parasitics
+
+# $(call register_file_timing,CORNER,LOG)
+register_file_timing = RF_CORNER=$(1) RF_DATABASE=$(RF_DATABASE) RF_SPEF=$(RF_SPEF_DIR)/$(1).spef \
+  timeout 600 $(LAYOUT) -log $(2) flow/register_file_timing.tcl > /dev/null
+
+register-file-timing:
+	@$(call needs,$(RF_DATABASE),final partition database)
+	@for corner in FF SS; do $(call needs,$(RF_SPEF_DIR)/$$corner.spef,sign-off $$corner parasitics of the partition); \
+	  test $(RF_SPEF_DIR)/$$corner.spef -nt $(RF_DATABASE) || { echo "$(RF_SPEF_DIR)/$$corner.spef is older than $(RF_DATABASE)"; exit 1; }; done
+	mkdir -p $(CHECK_OUT)
+	@failed=0; for corner in FF SS; do \
+	  $(call register_file_timing,$$corner,$(CHECK_OUT)/register_files.$$corner.log); status=$$?; \
+	  grep -E '^(ok|FAIL|FF:|SS:|REGISTER FILES)' $(CHECK_OUT)/register_files.$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "^REGISTER FILES PASS $$corner" $(CHECK_OUT)/register_files.$$corner.log || failed=1; \
+	done; exit $$failed
+
+# a period at which the enables miss their gates' early edge
+register-file-timing-cases:
+	@$(call needs,$(RF_DATABASE),final partition database)
+	mkdir -p $(CHECK_OUT)/cases
+	! CORE_PERIOD_PS=300 $(call register_file_timing,SS,$(CHECK_OUT)/cases/register_files_short_period.log)
+	grep -m1 '^FAIL  SS: enable setup at the gates -' $(CHECK_OUT)/cases/register_files_short_period.log
