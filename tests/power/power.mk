@@ -120,10 +120,15 @@ define power_record_lines
 	  $(if $(power_partition_$(1)),--partitions $(POWER_TRAFFIC)/$(power_partition_$(1))_traffic); echo;
 endef
 
-.NOTPARALLEL: power-record
-power-record: power-window $(foreach config,$(POWER_CONFIGURATIONS),$(POWER_TRAFFIC)/$(config)_traffic/report.json)
+# the whole-workload runs are looked for before any traffic run starts
+.PHONY: power-whole-runs
+power-whole-runs:
 	@$(foreach config,$(POWER_CONFIGURATIONS),test -f $(POWER_RUNS)/$(config)/report.json || \
 	  { echo "no whole-workload run in $(POWER_RUNS)/$(config)"; exit 1; };)
+
+.NOTPARALLEL: power-record
+power-record: power-whole-runs power-window \
+  $(foreach config,$(POWER_CONFIGURATIONS),$(POWER_TRAFFIC)/$(config)_traffic/report.json)
 	@set -e; { echo "enables of partition 0's register files, in cycles"; cat $(POWER_WINDOW)/configs/duty.tsv; echo; \
 	  $(foreach config,$(POWER_CONFIGURATIONS),$(call power_record_lines,$(config))) } > $(POWER_RECORD).part
 	mv $(POWER_RECORD).part $(POWER_RECORD)
