@@ -99,12 +99,12 @@ The testbench's own line agrees with the first edge (``workload: first pop 290 c
 The partitions' figure in a top
 -------------------------------
 
-The top's power check counts each of the eight partitions at the ``power_mw`` of the partition run that its configuration names (``[[macro]] report``), which is always the whole-workload run. The top's traffic run therefore gives its own cells over the window but its partitions over the whole workload (``each cmb_part counts with the 15.6 mW of its own run``), and its ``power_mw`` is not a traffic figure. The top's traffic figure in this record is its own cells over its window plus eight times the partition's traffic figure at the same period, which ``scripts/power_breakdown --partitions`` computes after checking the top run's own total. The ECO revision's partitions are counted at the base revision's partition runs in both of its figures, because the partition's configurations run the base testbench. Their traffic window is 46 cycles longer than the ECO's, with the same rows, so the ECO's traffic figure for the partitions is an estimate.
+The top's power check counts each of the eight partitions at the ``power_mw`` of the partition run that its configuration names (``[[macro]] report``), which is always the whole-workload run. The top's traffic run therefore gives its own cells over the window but its partitions over the whole workload (``each cmb_part counts with the 15.6 mW of its own run``), and its ``power_mw`` is not a traffic figure. The top's traffic figure in this record is its own cells over its window plus eight times the partition's traffic figure at the same period, which ``scripts/power_breakdown --partitions`` computes after checking the top run's own total. The ECO revision's partitions are counted at the base revision's partition runs in both of its figures, because the partition's configurations run the base testbench. Their traffic window is 46 cycles longer than the ECO's, with the same rows, so both figures of the ECO revision's partitions are estimates.
 
 Summary
 -------
 
-In every table, "whole" is the ``make release`` run of release 2.0 at ``b73b3e2`` of the configuration named, and "traffic" is the power run of that configuration's traffic window at the same commit (``signoff/power/NAME_traffic.toml``). A top's traffic column counts each partition at the partition's traffic run of the same period. The register files' figure of a top is its eight partitions.
+In every table, "whole" is the ``make release`` run of release 2.0 at ``b73b3e2`` of the configuration named, and "traffic" is the power run of that configuration's traffic window at the same commit (``signoff/power/NAME_traffic.toml``). A top's traffic column counts each partition at the partition's traffic run of the same period. The macros are the two register files of a partition and the eight partitions of a top.
 
 .. list-table:: power_mw, mW
    :header-rows: 1
@@ -113,8 +113,8 @@ In every table, "whole" is the ``make release`` run of release 2.0 at ``b73b3e2`
      - Goal
      - Whole workload
      - Traffic
-     - Register files, whole
-     - Register files, traffic
+     - Macros, whole
+     - Macros, traffic
    * - cmb_part
      - 13.3
      - 15.597
@@ -152,7 +152,7 @@ In every table, "whole" is the ``make release`` run of release 2.0 at ``b73b3e2`
      - 142.087
      - 152.878
 
-Over the whole workload the partition is 2.3 mW above its goal at 1.176 ns and 2.8 mW at 1.000 ns, and the register files alone are 11.82 and 13.43 mW. In traffic the partition draws more, 16.65 mW, since its registers and logic see a row in most cycles, while the register files draw the same. The top's own cells are 3.77 mW over the whole workload at 1.176 ns and 4.26 mW in traffic, so the top's goals follow the partition's.
+Over the whole workload the partition is 2.3 mW above its goal at 1.176 ns and 2.8 mW at 1.000 ns, and the register files alone are 11.82 and 13.43 mW. In traffic the partition draws more, 16.65 mW at 1.176 ns and 19.11 mW at 1.000 ns, since its registers and logic see a row in most cycles, while the register files draw the same. The top's own cells are 3.77 mW over the whole workload at 1.176 ns and 4.26 mW in traffic, so the top's goals follow the partition's.
 
 Where the power goes
 --------------------
@@ -804,7 +804,7 @@ The drop is that of the whole-workload runs (``make release`` of release 2.0 at 
 After the change
 ----------------
 
-The figures after the register files' clocks are gated are to be measured on the layouts of the change with ``make power-record``: the whole-workload runs of ``make signoff`` and the traffic runs of the same configurations and windows. ``make power-window`` must still pass on the changed RTL.
+The figures after the register files' clocks are gated are to be measured on the layouts of the change with ``make power-record``: the whole-workload runs of ``make signoff`` and the traffic runs of the same configurations and windows. ``make power-window`` already passes on the RTL of commit ``5772d60``, so the windows hold for the change.
 
 .. list-table:: power_mw, mW
    :header-rows: 1
