@@ -242,7 +242,7 @@ module cmb_merge_miter
 
   // invariants for the induction
   // Both merges are held to the key order of their own registers, and their
-  // stream registers to each other. These are asserted, never assumed.
+  // stream registers to each other.
   localparam int KEY_W = TOKEN_W + 3;
   localparam logic [1:0] ROWS = 2'd0;
   localparam logic [1:0] MARKER = 2'd1;
@@ -296,54 +296,114 @@ module cmb_merge_miter
     sibling_pair = {winner[2], !winner[1]};
   end
 
+  // invariant groups
+  logic reset_holds;
+  logic streams_hold;
+  logic leaves_hold;
+  logic losers_hold;
+  logic pairs_hold;
+  logic outputs_hold;
+
   always_comb begin
+    reset_holds = 1'b1;
+    streams_hold = 1'b1;
+    leaves_hold = 1'b1;
+    losers_hold = 1'b1;
+    pairs_hold = 1'b1;
+    outputs_hold = 1'b1;
+
     if (started && !rst_n) begin
-      reset_state: assert (count == '0 && tree_active == '0 && merge_active == '0 && u_tree.state == '0 && u_merge.state == '0
-                           && u_merge.head_valid == '0 && u_merge.next_valid == '0 && u_tree.rebuild);
+      reset_holds = count == '0 && tree_active == '0 && merge_active == '0 && u_tree.state == '0 && u_merge.state == '0
+                    && u_merge.head_valid == '0 && u_merge.next_valid == '0 && u_tree.rebuild;
     end
 
     if (rst_n) begin
-      reset_order: assert (started);
-      between_rows: assert (!between || !(|tree_finished_state));
-      pass_open: assert (tree_active == '0 || (tree_active & ~tree_done) != '0);
-      finished_state: assert (finished == tree_finished_state);
-      tree_ready: assert (u_tree.ready == u_merge.ready);
-      tree_state: assert (u_tree.state == u_merge.state);
-      tree_leaves: assert (u_tree.leaf == tree_leaf);
-      merge_valid: assert (u_merge.head_valid == holds_one && u_merge.next_valid == holds_two);
-      merge_pairs: assert (&pair_ordered);
-      tree_hot: assert (u_tree.winner_hot == EXPERTS'(1) << winner);
+      reset_holds = started;
+
+      streams_hold = (!between || !(|tree_finished_state))
+                     && (tree_active == '0 || (tree_active & ~tree_done) != '0)
+                     && finished == tree_finished_state
+                     && tree_active == merge_active
+                     && u_tree.ready == u_merge.ready
+                     && u_tree.state == u_merge.state
+                     && u_merge.head_valid == holds_one
+                     && u_merge.next_valid == holds_two
+                     && u_tree.winner_hot == EXPERTS'(1) << winner;
       for (int e = 0; e < EXPERTS; e++) begin
-        assert (count[e] <= (ENTRY_W + 1)'(KEY_DEPTH));
-        assert (u_tree.state[e] != 2'd3);
-        assert (!tree_finished_state[e] || tree_active[e]);
-        if (holds_one[e]) begin
-          assert (u_tree.head[e] == u_merge.head[e]);
-        end
-        if (holds_two[e]) begin
-          assert (u_tree.next[e] == u_merge.next[e]);
-        end
+        streams_hold = streams_hold
+                       && count[e] <= (ENTRY_W + 1)'(KEY_DEPTH)
+                       && u_tree.state[e] != 2'd3
+                       && (!tree_finished_state[e] || tree_active[e])
+                       && (!holds_one[e] || u_tree.head[e] == u_merge.head[e])
+                       && (!holds_two[e] || u_tree.next[e] == u_merge.next[e]);
       end
+
+      leaves_hold = u_tree.leaf == tree_leaf;
+      pairs_hold = &pair_ordered;
 
       // each stored loser lost its match in the last tournament
       if (!u_tree.rebuild) begin
         for (int i = 0; i < 4; i++) begin
           if (i == winner_pair) begin
-            assert (u_tree.loser1[i] == u_tree.leaf[winner ^ 3'd1] && u_tree.loser1_index[i] == !winner[0]);
+            losers_hold = losers_hold && u_tree.loser1[i] == u_tree.leaf[winner ^ 3'd1]
+                          && u_tree.loser1_index[i] == !winner[0];
           end else begin
-            assert (u_tree.loser1[i] == u_tree.worst1[i] && u_tree.loser1_index[i] == u_tree.worst1_index[i]);
+            losers_hold = losers_hold && u_tree.loser1[i] == u_tree.worst1[i]
+                          && u_tree.loser1_index[i] == u_tree.worst1_index[i];
           end
         end
         for (int i = 0; i < 2; i++) begin
           if (i == winner[2]) begin
-            assert (u_tree.loser2[i] == u_tree.best1[sibling_pair]
-                    && u_tree.loser2_index[i] == {!winner[1], u_tree.best1_index[sibling_pair]});
+            losers_hold = losers_hold && u_tree.loser2[i] == u_tree.best1[sibling_pair]
+                          && u_tree.loser2_index[i] == {!winner[1], u_tree.best1_index[sibling_pair]};
           end else begin
-            assert (u_tree.loser2[i] == u_tree.worst2[i] && u_tree.loser2_index[i] == u_tree.worst2_index[i]);
+            losers_hold = losers_hold && u_tree.loser2[i] == u_tree.worst2[i]
+                          && u_tree.loser2_index[i] == u_tree.worst2_index[i];
           end
         end
-        path_loser3: assert (u_tree.loser3 == u_tree.best2[!winner[2]]
-                             && u_tree.loser3_index == {!winner[2], u_tree.best2_index[!winner[2]]});
+        losers_hold = losers_hold && u_tree.loser3 == u_tree.best2[!winner[2]]
+                      && u_tree.loser3_index == {!winner[2], u_tree.best2_index[!winner[2]]};
+      end
+
+      outputs_hold = merge_pop == tree_pop && merge_pass_end == tree_pass_end && merge_finished == tree_finished
+                     && (!popped || (merge_pop_expert == tree_pop_expert && merge_pop_token == tree_pop_token
+                                     && merge_pop_end == tree_pop_end && merge_pop_close == tree_pop_close
+                                     && merge_pop_last == tree_pop_last));
+    end
+  end
+
+  // Each group is proved in a task of its own, from all groups and the outputs
+  // of the cycle before (held_before). One induction over every group at once
+  // got no answer from the solvers.
+  logic state_holds;
+  logic held_before = 1'b1;
+
+  assign state_holds = reset_holds && streams_hold && leaves_hold && losers_hold && pairs_hold;
+
+  always_ff @(posedge clk) begin
+    held_before <= state_holds && outputs_hold;
+  end
+
+  always_comb begin
+    reset_invariant: assert (reset_holds);
+    stream_invariant: assert (streams_hold);
+    leaf_invariant: assert (leaves_hold);
+    loser_invariant: assert (losers_hold);
+`ifdef MERGE_HELD_BEFORE
+    held_assumed: assume (held_before);
+`endif
+`ifdef MERGE_HELD_NOW
+    state_assumed: assume (state_holds);
+`endif
+  end
+
+  // one check for each pair of streams, so that the pairs can be proved in parts
+  for (genvar e = 0; e < EXPERTS; e++) begin : first
+    for (genvar f = e + 1; f < EXPERTS; f++) begin : second
+      always_comb begin
+        if (rst_n) begin
+          pair_invariant: assert (pair_ordered[e][f]);
+        end
       end
     end
   end

@@ -5,18 +5,14 @@ FORMAL_TIE := $(FORMAL_OUT)/tie
 MERGE_TREE_COMMIT := f2b45bb
 MERGE_RTL_DIR := rtl/top
 MERGE_PROOF := tests/formal/merge_proof.sby
-MERGE_PROOF_TASK := bounded
-FORMAL_TOKEN_W := 4
 
 .PHONY: merge-proof merge-proof-cases merge-proof-sources
 
 # The loser tree is taken from history under a module name of its own and never enters rtl/. The copies carry
-# their assertions in the reader's form, the key store loads its entries from clk with the write as enable, and
-# tokens are FORMAL_TOKEN_W bits wide.
+# their assertions in the reader's form, and the key store loads its entries from clk with the write as enable.
 merge-proof-sources:
 	rm -rf $(FORMAL_SRC) && mkdir -p $(FORMAL_SRC)
-	sed 's/localparam int TOKEN_W = 12;/localparam int TOKEN_W = $(FORMAL_TOKEN_W);/' rtl/cmb_pkg.sv > $(FORMAL_SRC)/cmb_pkg.sv
-	grep -q 'TOKEN_W = $(FORMAL_TOKEN_W);' $(FORMAL_SRC)/cmb_pkg.sv
+	cp rtl/cmb_pkg.sv $(FORMAL_SRC)/
 	git show $(MERGE_TREE_COMMIT):rtl/top/cmb_merge.sv | sed -f tests/formal/assertions.sed \
 	  | sed 's/^module cmb_merge$$/module cmb_merge_tree/' > $(FORMAL_SRC)/cmb_merge_tree.sv
 	grep -q '^module cmb_merge_tree$$' $(FORMAL_SRC)/cmb_merge_tree.sv
@@ -28,15 +24,22 @@ merge-proof-sources:
 	cp $(MERGE_RTL_DIR)/cmb_merge_compare.sv $(FORMAL_SRC)/
 	! grep -q -e '|->' -e '|=>' -e '$$onehot' $(FORMAL_SRC)/*.sv
 
-# The bound must first be seen to reach two pass ends with a mask change between them. Only a PASS in sby's
-# status passes, and a run that fails, times out or stays undecided fails the target.
+# induction tasks, run side by side on MERGE_PROOF_JOBS processes
+MERGE_INDUCTION := step_reset step_streams step_leaves step_losers step_pairs_0 step_pairs_1 step_pairs_2 \
+  step_pairs_3 step_pairs_4 step_pairs_5 step_pairs_6 implied_outputs implied_rtl
+MERGE_PROOF_JOBS := 3
+
+# The cover must first reach two pass ends with a mask change between them. Every task of the induction must then
+# end with PASS in its status, and a task that fails, times out, stays undecided or leaves no status fails the target.
 merge-proof: merge-proof-sources
 	sby -f -d $(FORMAL_OUT)/reach $(MERGE_PROOF) reach > $(FORMAL_OUT)/reach.log 2>&1; \
 	  grep -e 'summary' -e 'DONE' $(FORMAL_OUT)/reach.log; \
 	  grep -q '^PASS' $(FORMAL_OUT)/reach/status
-	sby -f -d $(FORMAL_OUT)/$(MERGE_PROOF_TASK) $(MERGE_PROOF) $(MERGE_PROOF_TASK) > $(FORMAL_OUT)/$(MERGE_PROOF_TASK).log 2>&1; \
-	  grep -e 'summary' -e 'DONE' $(FORMAL_OUT)/$(MERGE_PROOF_TASK).log; \
-	  grep -q '^PASS' $(FORMAL_OUT)/$(MERGE_PROOF_TASK)/status
+	rm -rf $(FORMAL_OUT)/induction*
+	sby -f -j $(MERGE_PROOF_JOBS) --prefix $(FORMAL_OUT)/induction $(MERGE_PROOF) $(MERGE_INDUCTION) \
+	  > $(FORMAL_OUT)/induction.log 2>&1; \
+	  grep -e 'Elapsed clock' -e 'DONE' $(FORMAL_OUT)/induction.log; \
+	  for task in $(MERGE_INDUCTION); do grep -q '^PASS' $(FORMAL_OUT)/induction_$$task/status || exit 1; done
 
 # A merge that gives a tie to the higher expert must fail the comparison with a counterexample. Every line of the
 # case must apply, so the count of changed lines is checked.
