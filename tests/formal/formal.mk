@@ -41,8 +41,11 @@ merge-proof: merge-proof-sources
 	  grep -e 'Elapsed clock' -e 'DONE' $(FORMAL_OUT)/induction.log; \
 	  for task in $(MERGE_INDUCTION); do grep -q '^PASS' $(FORMAL_OUT)/induction_$$task/status || exit 1; done
 
-# A merge that gives a tie to the higher expert must fail the comparison with a counterexample. Every line of the
-# case must apply, so the count of changed lines is checked.
+# A merge that gives a tie to the higher expert must fail the comparison with a counterexample, and the induction
+# step of every pairs task must fail on it. Every line of the case must apply, so the count of changed lines is
+# checked.
+MERGE_TIE_STEPS := tie_pairs_0 tie_pairs_1 tie_pairs_2 tie_pairs_3 tie_pairs_4 tie_pairs_5 tie_pairs_6
+
 merge-proof-cases: merge-proof-sources
 	rm -rf $(FORMAL_TIE) && mkdir -p $(FORMAL_TIE)
 	sed -f tests/cases/merge_tie_higher_expert.sed $(MERGE_RTL_DIR)/cmb_merge.sv > $(FORMAL_TIE)/tie.sv
@@ -51,3 +54,8 @@ merge-proof-cases: merge-proof-sources
 	sby -f -d $(FORMAL_TIE)/run $(MERGE_PROOF) tie > $(FORMAL_TIE)/run.log 2>&1; \
 	  grep -e 'summary' -e 'DONE' $(FORMAL_TIE)/run.log; \
 	  grep -q '^FAIL' $(FORMAL_TIE)/run/status && ls $(FORMAL_TIE)/run/engine_0/trace.vcd
+	sby -f -j $(MERGE_PROOF_JOBS) --prefix $(FORMAL_TIE)/induction $(MERGE_PROOF) $(MERGE_TIE_STEPS) \
+	  > $(FORMAL_TIE)/induction.log 2>&1; \
+	  grep -e 'failed in' -e 'DONE' $(FORMAL_TIE)/induction.log; \
+	  for task in $(MERGE_TIE_STEPS); do grep -q '^UNKNOWN' $(FORMAL_TIE)/induction_$$task/status \
+	    && test -f $(FORMAL_TIE)/induction_$$task/engine_0/trace_induct.vcd || exit 1; done
