@@ -390,7 +390,7 @@ The block has a second speed grade at 1 GHz, a core clock of 1.000 ns, in both r
 
 At 1.000 ns a path between registers has 860 ps for logic and wires (1000 ps less 35 ps of uncertainty, about 60 ps of clock to output, 25 ps of setup and 20 ps of skew). The loser tree's loop holds 945 to 960 ps of logic on the netlist synthesized for 1.176 ns. Synthesized for 1.000 ns it holds 25 cells and 801 ps (trial top-12), and keeps +50.9 ps on ideal clocks after placement, but the routed layouts at 1.176 ns lost 19 to 28 ps of the loop to skew and wires at their last stage, which leaves about 20 to 30 ps for a tree, routing and hold repair at FF. Timed by sign-off at 1.000 ns, the routed top-11 misses by 97.0 ps on the loop. The merge is therefore restructured as below, so that the loop keeps several hundred ps for wires, and the restructured merge is the one change of the RTL for the grade (section RTL freeze). The partition's RTL was held in reserve in case threshold voltages alone could not close its adders (section Budgets at 1.000 ns). They did, on part-12, and the partition's RTL is unchanged.
 
-The new merge changes the RTL after the freeze and keeps every function. Its registers do not correspond to the loser tree's, so a check that pairs registers cannot compare the two. A sequential comparison can: a miter of both merges on one key store, with the input rules of this document as assumptions, compares their outputs in every cycle, to a bound of 7 cycles (section Merge at 1.000 ns, Comparison with the loser tree). Section RTL freeze gives the results on which the new merge's equality rests and the commit at which the freeze now stands.
+The new merge changes the RTL after the freeze and keeps every function. Its registers do not correspond to the loser tree's, so a check that pairs registers cannot compare the two. A sequential comparison can: a miter of both merges on one key store, with the input rules of this document as assumptions, compares their outputs in every cycle, and an induction shows them equal in every cycle of every run (section Merge at 1.000 ns, Comparison with the loser tree). Section RTL freeze gives the results on which the new merge's equality rests and the commit at which the freeze now stands.
 
 Merge at 1.000 ns
 ~~~~~~~~~~~~~~~~~
@@ -750,36 +750,9 @@ A sequential comparison checks ``cmb_merge`` against the loser tree that it repl
    * - ``end_mask_valid``, ``end_mask`` and ``now_mask`` may take any value in any cycle, since the merge reads ``end_mask`` only at a pass end.
      - Masks
 
-A reset of two cycles clears every register that either merge or the key store resets, and the pair bits load the expert order in the second cycle, so a longer reset gives the same state. The comparison runs on 4-bit tokens. Both merges use a token only in comparisons with other tokens and as a copy to ``pop_token``, and a token held by a register without a stored row never decides an output. A renaming of the stored tokens that keeps their order and keeps 0 therefore changes no output other than ``pop_token``, which it renames alike. A run of ``N`` cycles stores at most ``N - 2`` rows, so 4 bits cover any run of up to 17 cycles. The key store's entries load from ``clk`` with the write as enable in place of their clock gate, and the assertions of the RTL are read as the equivalent Boolean implications.
+A reset of two cycles clears every register that either merge or the key store resets, and the pair bits load the expert order in the second cycle, so a longer reset gives the same state. The miter is at full size, with 12-bit tokens and 16 key entries for each expert. The key store's entries load from ``clk`` with the write as enable in place of their clock gate, and the assertions of the RTL are read as the equivalent Boolean implications.
 
-The bound covers the smallest run with two whole passes, both end markers and a mask change, which takes 7 cycles:
-
-.. list-table:: Smallest run of two passes
-   :header-rows: 1
-
-   * - Cycle
-     - Inputs
-     - Merge
-   * - 0, 1
-     - core reset
-     -
-   * - 2
-     - ``now_mask`` ``0x01`` loads, a row of expert 0 with ``row_end`` is stored, ``sum_ready`` high
-     -
-   * - 3
-     - a row of expert 1 with ``row_end`` is stored
-     - expert 0 pops its row of pass 0
-   * - 4
-     - ``end_mask`` ``0x02``
-     - expert 0's marker retires, pass 0 ends and ``0x02`` loads
-   * - 5
-     -
-     - expert 1 pops its row of pass 1
-   * - 6
-     -
-     - expert 1's marker retires and pass 1 ends
-
-The comparison also asserts invariants for an induction: the loser tree's leaves and stored losers against the keys of its registers, the pair bits against the same keys, and the stream registers of the two merges against each other. They hold in the bounded run, but the induction did not close within 20 minutes, so the bounded check stands for the comparison. It ran on the merge of commit ``66f685d``.
+The equality is proved by induction. The miter asserts invariants in five groups: the reset state, the stream registers of the two merges against each other and against the key store's counts, the loser tree's leaves against the keys of its registers, its stored losers against the tournament that chose the last winner, and the pair bits against the order of the same keys, with the lower expert first on equal keys. One induction over all groups got no answer within 20 minutes, so each group is proved by a 1-induction of its own from every group and the compared outputs of the cycle before, which a register of the miter carries, and two further tasks show that the groups imply equal outputs and the RTL's own assertions. Together they form one induction on the conjunction of the groups. The tests README (section Comparison with the loser tree) gives the groups in full and the argument by which the tasks combine, which no single run checks.
 
 .. list-table:: Runs of the comparison
    :header-rows: 1
@@ -793,24 +766,19 @@ The comparison also asserts invariants for an induction: the loser tree's leaves
      - cover of two pass ends with a mask change between them, depth 7
      - smtbmc with z3
      - reached in cycle 6
-     - 9 s
+     - 10 s
    * - ``make merge-proof``
-     - bounded, depth 7 (cycles 0 to 6)
-     - abc ``bmc3``
-     - PASS
-     - 4 min 12 s
-   * - ``make merge-proof MERGE_PROOF_TASK=prove``
-     - induction
-     - abc ``pdr``
-     - undecided at the 20-minute limit, so the target fails
-     - 20 min
+     - induction, 13 tasks at depth 1
+     - smtbmc with z3
+     - PASS in every task
+     - about 5 min on three processes
    * - ``make merge-proof-cases``
-     - a copy of the merge that gives every tie to the higher expert, depth 7
-     - abc ``bmc3``
-     - FAIL at cycle 4, as required: ``pop``, ``pop_expert`` and ``pop_end`` differ
-     - 15 s
+     - a copy of the merge that gives every tie to the higher expert: bounded to depth 7, and the induction steps of the pair bits
+     - abc ``bmc3``, smtbmc with z3
+     - FAIL at cycle 4 in the bounded run, as required (``pop``, ``pop_expert`` and ``pop_end`` differ), and every pairs step fails
+     - 43 s
 
-A bounded run to depth 8 did not finish within 20 minutes. The ECO revision's merge is not compared.
+The proof covers the merge of commit ``66f685d``, which the RTL still holds. The ECO revision's merge is not compared.
 
 The loop's composition below counts gate stages between registers. The estimates take ASAP7 SLVT and LVT cells at SS with their fan-out: 15 to 25 ps a NAND2, NOR2 or AOI stage, 50 to 60 ps from clock to output and 20 to 30 ps of setup. The last column is a trial synthesis of the merge alone on SLVT cells at SS, with ideal clocks and no wires, from clock to output to setup. The same trial gives the loser tree's loop 952 ps plus setup, which matches the 945 to 960 ps of the synthesized netlist.
 
@@ -1152,6 +1120,65 @@ Each level has one layout, and both grades' configurations read the same databas
 
 A top's levels check and its drop analysis read the run of its own grade's partition, so the 1 GHz tops name the ``cmb_part_1000`` run as the partition's report. ``make signoff`` builds every level once and then runs, in this order, ``cmb_part``, ``cmb_part_1000``, ``cmb_top``, ``cmb_top_eco``, ``cmb_top_1000`` and ``cmb_top_eco_1000``, then the project's scripts on both revisions at each grade's period. The record holds each configuration's figures under its own name, and it reports each grade's verdict apart. A grade is signed off when its three configurations give SIGNOFF PASS and the scripts pass at its period. Every miss of the 1 GHz grade stands in the list of open items with its figure until the grade is closed. On part-12 and top-14 the slack and electrical checks of ``cmb_part_1000`` and ``cmb_top_1000``, and the top's clocks check, pass (section Budgets at 1.000 ns), and part-12 also passes ``cmb_part``'s at 1.176 ns with +192.8 ps of setup. The whole runs of the grade in ``make signoff`` have not been made on these layouts. The top's levels check waits for the whole ``cmb_part_1000`` run, and the ECO revision's slack for the ECO made on the new merge.
 
+Register-file clock gating
+--------------------------
+
+Each register file is clocked only in the cycles in which it is used. The register file's Liberty charges 1.345 pJ on every rising and every falling edge of ``wclk`` and of ``rclk``, whatever ``wen_in`` and ``ren_in`` hold, and until release 2.0 both pins were driven by the free-running core clock. The two register files then took 11.82 mW of a partition's 15.60 mW at 1.176 ns on the sustained workload, and the eight partitions 97 % of the block (run record Power of release 2.0). The wrapper ``cmb_sram_128x64`` therefore clocks the write port through a clock gate enabled by ``wr_en`` and the read port through one enabled by ``rd_en``. Both are ``cmb_clock_gate`` wrappers whose test enable is ``scan_en``, so both clocks run in shift.
+
+Function
+~~~~~~~~
+
+Gating removes only edges that change nothing. The register file writes an entry only at an edge with ``wen_in`` set, and loads its read data only at an edge with ``ren_in`` set, holding it otherwise. Both enables come from registers of the partition (``write_valid_q`` and ``read_valid_q``), which the gate's latch holds through the high phase of the clock. The partition samples read data only in the cycle after an enabled read, and no read and write of one address share an edge. The gated wrapper is therefore equal to the plain one at its outputs in every cycle, and no port of the partition changes in any cycle. This is proved by induction on the register file's simulation model (``make sram-gate-proof``), and a wrapper that gates the read clock with the write enable fails the same comparison (``make sram-gate-proof-cases``).
+
+Clocking
+~~~~~~~~
+
+The register files' clock pins hung on a branch of their own from the clock root in release 2.0, a ``BUFx12f`` under the last M5 supply strap west of the register files, built before the tree. That branch clocks the register files ahead of the registers, and the lead covers part of the register file's 50 ps input hold. The four gates take the place of the register files' pins on that branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Loads
+   * - clock root
+     - ``BUFx16f_ASAP7_75t_SL``
+     - the register tree and the register files' branch
+   * - register files' branch (``register_file_clock_buffer``)
+     - ``BUFx12f_ASAP7_75t_SL``
+     - the four gates' ``CLK`` pins
+   * - gates (``u_sram0.u_write_gate`` and so on)
+     - ``ICGx8DC_ASAP7_75t_SL``, beside the register file's clock pins
+     - one ``wclk`` or ``rclk`` pin of 25 fF each
+
+The tree stage takes the four gates' clock pins off the clock net while the tree is built and joins them to the branch afterwards. It stops unless it finds exactly four gates, each driving one register-file clock pin. The gate is the largest of the kit's clock gates, because a gate of size 1 took 140 ps at SS to drive the register file's pin and clocked the register files after the registers, which made repair pad their inputs (run record of part-13). The tree and route stages stop if repair changes the driver of any of the register files' 144 driven inputs, so their hold at FF must be met by the early clock alone. Each enable must reach its gate's latch before the early edge, which costs its path the branch's lead, about 100 ps, out of several hundred ps of slack. The final stage reports both (``final.register_files.txt``).
+
+Targets
+~~~~~~~
+
+The power goals are sign-off's ``power_mw`` over the whole sustained workload, the measure of release 2.0. The traffic power, over the power check's window from the first pop to the last sum beat, is measured beside each goal, because the workload's reset and the cycles before the first pop are a large share of the cycles in which the enables are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release 2.0
+     - Goal
+   * - ``cmb_part`` (1.176 ns)
+     - 15.60 mW
+     - 13.3 mW
+   * - ``cmb_part_1000`` (1.000 ns)
+     - 17.76 mW
+     - 15.0 mW
+   * - ``cmb_top``, ``cmb_top_eco`` (1.176 ns)
+     - 128.5, 128.6 mW
+     - 110 mW
+   * - ``cmb_top_1000``, ``cmb_top_eco_1000`` (1.000 ns)
+     - 146.5, 146.5 mW
+     - 125 mW
+
+The top counts each partition at its own sign-off run, so the top's goals follow the partition's. The function, the cycles, the outlines, the port budgets, the routing layers, the IR shares, the SLVT share and the register files' 1.2 mW in the drop analysis are unchanged. The top's RTL and the ECO revision's patch do not change, and both tops are built again on the new partition's views.
+
 Floorplan
 ---------
 
@@ -1307,9 +1334,17 @@ The 1 GHz grade changed the RTL once more after the freeze, in the merge. Pass c
 * the committed port traces of both revisions (1,448 and 1,440 records), matched at 1.176 ns and 1.000 ns,
 * all twelve runs of the locked testbench at both periods, in which the sustained workload gives a pass overhead of 8 cycles and a latency of 13,
 * the merge's assertions, which hold in every one of those runs,
-* the bounded comparison with the loser tree of commit ``f2b45bb`` (``make merge-proof``), which passes to depth 7 with abc ``bmc3``. Its induction stays undecided, and a copy of the merge that gives ties to the higher expert fails it at cycle 4.
+* the formal comparison with the loser tree of commit ``f2b45bb`` (``make merge-proof``), proved by induction at full size, which a copy of the merge that gives ties to the higher expert fails at cycle 4.
 
-The RTL freeze therefore stands at ``66f685d``, the last change under ``rtl/``. The partition's RTL has not changed since ``99fc3ba``. The layouts of the grade were built on the frozen RTL as runs part-12 and top-14, and the ECO revision's RTL patch is made on the new merge. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+The layouts of the grade were built on the RTL of ``66f685d`` as runs part-12 and top-14, the layouts of release 2.0, and the ECO revision's RTL patch is made on the new merge.
+
+Release 2.1 changed the partition's RTL once more, for power (section Register-file clock gating). The power record of release 2.0 shows that the two register files take three quarters of a partition's power on their free-running clock pins, so commit ``5772d60`` gates each register file's write and read clocks with their enables in the wrapper ``cmb_sram_128x64``, and passes ``scan_en`` to it as the gates' test enable. No other module changed, and the top's RTL and the ECO revision's patch are untouched. The change alters no function or cycle:
+
+* all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions, with both committed port traces unchanged,
+* the gated wrapper is proved equal to the plain one at every output in every cycle by induction (``make sram-gate-proof``), and a wrapper that gates the read clock with the write enable fails it,
+* the placed and routed netlists of the partition are proved equal to the new RTL, and the scan shift testbench flushes every chain of the new netlists.
+
+The RTL freeze therefore stands at ``5772d60``, the last change under ``rtl/``. The layouts of release 2.1 were built on it as runs part-13, top-15 and top-eco-7. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------

@@ -264,4 +264,4 @@ On the pair-order merge the ECO revision's pass end is formed from registers (``
 Not checked on the pair-order merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The merge's paths were timed by a script outside the project and only on top-14. Top-13's were not. Only the slack, electrical and clocks checks of ``cmb_top_1000`` were run, and the whole sign-off runs of both grades, with the 850 MHz timing of the new merge, wait for ``make signoff``. Hold on the loop at FF was not taken apart from the design's +11.1 ps. The formal comparison with the loser tree is bounded at 7 cycles, because its induction did not close.
+The merge's paths were first timed by a script outside the project and only on top-14, and top-13's were not. ``make merge-paths`` (``flow/merge_paths.tcl``) now gives them on every routed top, and its figures for top-14 are those of the table above. Only the slack, electrical and clocks checks of ``cmb_top_1000`` were run here, and the whole sign-off runs of both grades followed in ``make signoff`` of release 2.0. Hold on the loop at FF was not taken apart from the design's +11.1 ps. The formal comparison with the loser tree was bounded at 7 cycles in release 2.0, because its induction did not close, and is proved by induction since release 2.1 (tests README, section Comparison with the loser tree).
