@@ -5,7 +5,7 @@ POWER_PERIODS := 1.176 1.0
 POWER_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 POWER_CONFIGURATIONS := cmb_part cmb_part_1000 cmb_top cmb_top_1000 cmb_top_eco cmb_top_eco_1000
 
-.PHONY: power-window power-window-configs power-window-cases power-cases power-record
+.PHONY: power-window power-window-configs power-window-cases power-cases power-record power-gate-edges power-gate-edges-cases
 
 # testbench $(2) with the probe on the RTL in $(1), built into $(3)
 define power_bench
@@ -133,3 +133,23 @@ power-record: power-whole-runs power-window \
 	  $(foreach config,$(POWER_CONFIGURATIONS),$(call power_record_lines,$(config))) } > $(POWER_RECORD).part
 	mv $(POWER_RECORD).part $(POWER_RECORD)
 	@echo "power record in $(POWER_RECORD)"
+
+# Each port of the register file is clocked exactly in the cycles in which its enable is set.
+# $(call power_edges,LOGS) fails on a run without its counts or with more edges than enabled cycles
+power_edges = awk '/^POWER WORKLOAD/ { runs++; if ($$6 != $$10 || $$8 != $$12) { bad++; print FILENAME ": " $$0 } } \
+  END { if (runs != $(words $(1)) || bad) { print "register file clock edges do not follow their enables"; exit 1 } \
+  print runs " runs: every register file clock edge comes with its enable" }' $(1)
+
+power-gate-edges: power-window-measured
+	@$(call power_edges,$(wildcard $(POWER_WINDOW)/logs/*.workload_*.log))
+
+# A wrapper whose write gate is held open by its test enable must fail.
+POWER_OPEN_GATE := $(POWER_WINDOW)/open_gate
+power-gate-edges-cases:
+	rm -rf $(POWER_OPEN_GATE) && mkdir -p $(POWER_OPEN_GATE)
+	cp -r rtl $(POWER_OPEN_GATE)/rtl
+	sed -i -f tests/cases/power_write_gate_open.sed $(POWER_OPEN_GATE)/rtl/cmb_sram_128x64.sv
+	test $$(diff rtl/cmb_sram_128x64.sv $(POWER_OPEN_GATE)/rtl/cmb_sram_128x64.sv | grep -c '^>') -eq 1
+	$(call power_bench,$(POWER_OPEN_GATE)/rtl,tests/bench,$(POWER_OPEN_GATE)/bench)
+	$(POWER_OPEN_GATE)/bench/bench +test=workload +period_ns=1.176 > $(POWER_OPEN_GATE)/workload.log 2>&1
+	! $(call power_edges,$(POWER_OPEN_GATE)/workload.log)
