@@ -11,7 +11,8 @@ ci:
 model:
 	bash model/run_models.sh
 
-# kit
+# kit, from the flow scripts' installation that the environment names
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
