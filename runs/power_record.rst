@@ -1,7 +1,7 @@
 Power of release 2.0, whole workload and traffic
 ================================================
 
-Release 2.0 (commit ``b73b3e2``, part-12, top-14 and top-eco-6) is signed off at both grades, but its power is above the specification's goals at every level: 15.60 mW against 13.3 mW for a partition at 1.176 ns, and 128.5 mW against 110 mW for the block. This record gives where that power goes, over the testbench's whole workload, on which the goals are set, and over its traffic alone, from the first pop to the last sum beat. The figures after the register files' clocks are gated are to be measured with the same script, windows and make target, and go into the last section.
+Release 2.0 (commit ``b73b3e2``, part-12, top-14 and top-eco-6) is signed off at both grades, but its power is above the specification's goals at every level: 15.60 mW against 13.3 mW for a partition at 1.176 ns, and 128.5 mW against 110 mW for the block. This record gives where that power goes, over the testbench's whole workload, on which the goals are set, and over its traffic alone, from the first pop to the last sum beat. The figures after the register files' clocks are gated (release 2.1) were measured with the same script, windows and make target, and are in the last section.
 
 Cause
 -----
@@ -804,7 +804,7 @@ The drop is that of the whole-workload runs (``make release`` of release 2.0 at 
 After the change
 ----------------
 
-The figures after the register files' clocks are gated are to be measured on the layouts of the change with ``make power-record``: the whole-workload runs of ``make signoff`` and the traffic runs of the same configurations and windows. ``make power-window`` already passes on the RTL of commit ``5772d60``, so the windows hold for the change.
+The figures after the register files' clocks are gated come from the layouts of release 2.1 (part-13, top-15, top-eco-7): "whole" is each configuration's run in ``make signoff`` from a fresh clone at ``bff92d6``, and "traffic" the power run of the same traffic window on those layouts (``make power-record`` with the runs of that clone, build/power/release21). ``make power-window`` passes on the RTL of commit ``5772d60``, so the windows of release 2.0 hold, and the enables are high in the same cycles as before: 1,421 of 2,010 cycles over the workload at 1.176 ns, and in traffic 1,293 (write) and 1,421 (read) of 1,479. Each register file port now sees a clock edge in exactly those cycles (``make power-gate-edges``).
 
 .. list-table:: power_mw, mW
    :header-rows: 1
@@ -815,56 +815,62 @@ The figures after the register files' clocks are gated are to be measured on the
      - After, whole
      - Release 2.0, traffic
      - After, traffic
-     - After, register files
-     - After, ir_drop_pct
+     - After, macros (whole)
+     - After, ir_drop_pct (whole)
    * - cmb_part
      - 13.3
      - 15.597
-     - to be measured
+     - 12.923
      - 16.653
-     - to be measured
-     - to be measured
-     - to be measured
+     - 15.914
+     - 9.143
+     - 0.199
    * - cmb_part_1000
      - 15.0
      - 17.761
-     - to be measured
+     - 14.402
      - 19.110
-     - to be measured
-     - to be measured
-     - to be measured
+     - 18.240
+     - 10.070
+     - 0.219
    * - cmb_top
      - 110
      - 128.548
-     - to be measured
+     - 107.541
      - 137.481
-     - to be measured
-     - to be measured
-     - to be measured
+     - 132.019
+     - 103.386
+     - 1.184
    * - cmb_top_1000
      - 125
      - 146.455
-     - to be measured
+     - 120.028
      - 157.878
-     - to be measured
-     - to be measured
-     - to be measured
+     - 151.454
+     - 115.216
+     - 1.345
    * - cmb_top_eco
      - 110
      - 128.584
-     - to be measured
+     - 107.582
      - 137.540
-     - to be measured
-     - to be measured
-     - to be measured
+     - 132.087
+     - 103.386
+     - 1.211
    * - cmb_top_eco_1000
      - 125
      - 146.494
-     - to be measured
+     - 120.071
      - 157.947
-     - to be measured
-     - to be measured
-     - to be measured
+     - 151.531
+     - 115.216
+     - 1.372
+
+Every configuration meets its goal in sign-off's own run, with 0.38 mW to spare a partition at 1.176 ns and 0.60 mW at 1.000 ns, and 2.5 and 5.0 mW for the block. Over the whole workload the gating saves 2.67 mW a partition at 1.176 ns (17 %) and 3.36 mW at 1.000 ns (19 %), all of it on the register files' clock pins (11.820 to 9.143 mW, and 13.432 to 10.070 mW), while the clock tree, with the four new gates, rose from 0.699 to 0.762 mW. In traffic the saving is 0.74 mW (4.4 %) and 0.87 mW (4.6 %), because the read enable is high in 96 % of the traffic cycles and the write enable in 87 %. Gating removes only the edges of cycles without a read or write, and most of those fall in the reset and before the first pop.
+
+The partition's other power was read for a further cause, and none was changed. The registers and other logic (1.38 and 1.60 mW at 1.176 ns over the workload) sit behind the gates of their stages, which the enables of the row and the read path already open only with a row, and the numbered logic that feeds the accumulators takes 1.11 mW, most of it in traffic, where the adders do work. The write and read slot registers load in every cycle, but they are 14 bits and draw 0.036 mW with the commands. With the goals met, no other RTL changed after the freeze.
+
+The static drop fell with the power at both levels: 0.199 % and 0.219 % in the partition (0.274 % and 0.322 % before), and 1.184 % and 1.345 % at the top (1.336 % and 1.521 % before), within the shares of 0.5 % and 2.5 %.
 
 Not covered
 -----------
