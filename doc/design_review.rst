@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification, covered by the reference model and by the ECO revision's testbench run named for it, which passed. The spare cells of the base top, which let the ECO revision be made in metal alone, were reviewed in the same way against the requirements, the specification and the plan, and their findings are the rows from R16 on. The 1 GHz grade was reviewed twice. The plan of the grade gave the rows R24 to R27, fixed before the grade's specification was written. That specification was then reviewed against the requirements alone by working cases through it, which gave the rows from R28 on. A row of the grade that names a run not yet made stays open until the grade's layout and merge exist.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each finding below was fixed in the specification, and each names the testbench run (``+test=NAME`` of the top-level testbench) or the flow run that covers it. A second reading of the plan added the cases R9 to R12. The status column says whether the covering test or run has been run and passed on the current RTL and layout. The specification of the ECO revision was reviewed the same way against the requirements alone, and its findings are the rows from R13 on. Each is fixed in the specification, covered by the reference model and by the ECO revision's testbench run named for it, which passed. The spare cells of the base top, which let the ECO revision be made in metal alone, were reviewed in the same way against the requirements, the specification and the plan, and their findings are the rows from R16 on. The 1 GHz grade was reviewed twice. The plan of the grade gave the rows R24 to R27, fixed before the grade's specification was written. That specification was then reviewed against the requirements alone by working cases through it, which gave the rows from R28 on. A row of the grade that names a run not yet made stays open until the grade's layout and merge exist. The power recovery of release 2.1, which gates the register files' clocks, was reviewed against the requirements and the power record of release 2.0 in the same way, and gave the rows R38 to R40.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - high
      - The pair bits cover all eight streams whatever the mask, the stay keys of a pass end are the rows keys of the oldest rows, and a row stored into an empty stream is compared in its store cycle (section Merge at 1.000 ns).
      - ``masks`` (this pass end, reached exactly, with the heads of pass 1 checked to pop from experts 0, 1, 3, 4, 5, 6, 7 and 2), ``passes``, ``random`` and ``trace``, at both periods. ``make masks-cases``: a merge that keeps the classes at this pass end, and one that does not rebuild there, fail ``masks`` at both periods
-     - passed on the restructured merge (commit ``66f685d``) in the base revision at both periods, with both bad merges of ``make masks-cases`` rewritten for it. The comparison with the loser tree (``make merge-proof``) is bounded at 7 cycles
+     - passed on the restructured merge (commit ``66f685d``) in the base revision at both periods, with both bad merges of ``make masks-cases`` rewritten for it. The comparison with the loser tree (``make merge-proof``) is proved by induction since release 2.1
    * - R26
      - The levels check finds the partition's run by the macro's name, so a 1 GHz top would read the 850 MHz partition run and pass while the 1 GHz partition misses by 128.6 ps, and its drop would take the partitions' power at 850 MHz.
      - medium
@@ -205,7 +205,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - low
      - The merge is the one planned RTL change, the partition's change is a fallback, and the new merge's equality is shown by both traces, every testbench run and the merge's assertions. The freeze moves to the commit of the new merge.
      - ``trace`` of both revisions at both periods and the testbench on the new RTL
-     - passed: every run of the testbench at both periods on the new RTL (commit ``66f685d``), both traces unchanged. The freeze stands at that commit. A bounded comparison with the loser tree was added later (``make merge-proof``)
+     - passed: every run of the testbench at both periods on the new RTL (commit ``66f685d``), both traces unchanged. The freeze stands at that commit. A formal comparison with the loser tree was added later (``make merge-proof``), bounded at 7 cycles in release 2.0 and proved by induction in release 2.1. The freeze moved to ``5772d60`` in release 2.1, for the register files' clock gates (R38)
    * - R33
      - The metal-only ECO joins base nets such as ``go``, ``offers_row`` and the last-row terms that synthesis may fold away, which leaves the patch no pins to join.
      - medium
@@ -236,3 +236,21 @@ The plan was reviewed before design work against the requirements alone, by work
      - The spare section points to the stream cluster of the new base (441 cells), both periods are given, and the example reads "at or below token 9".
      - the targets script's spare count on the new base
      - passed: 441 spare cells on top-14
+   * - R38
+     - With a clock gate in front of each register file, the tree stage finds no register-file clock pin on the clock net and stops. Left as ordinary sinks of the tree, the gates clock the register files a gate delay after the registers, their FF hold margin of about 25 ps goes, and repair pads their 144 driven inputs.
+     - medium to high
+     - The four gates take the register files' place on the branch of their own from the root, built before the tree, and the tree stage moves the gates' clock pins, not the register files', onto it. Each enable's setup to its gate is checked against the early edge, and the register files' input hold at FF must be met without repair.
+     - the partition's tree and route stages, which stop if repair changes the driver of a register-file input, ``make register-file-timing`` on sign-off's parasitics, and sign-off's slack check at both periods
+     - passed on part-13: the first run with gates of size 1 clocked the register files after the registers and was stopped with 11 inputs repaired; with ``ICGx8DC`` gates no input was repaired, input hold at FF is +19.7 ps (part-12 +24.6 ps) and the enables keep +612.1 ps at the early edge (run record of part-13)
+   * - R39
+     - The power goals are measured over the whole workload, 5.2 % of which is the core reset and 290 cycles of which lie before the first pop. Most of the cycles in which the enables are low fall there, so a goal met over the workload says little about traffic.
+     - medium
+     - The goals stay on the whole workload, the measure of release 2.0, and the traffic power, over the power check's window from the first pop to the last sum beat, is measured before and after the change and reported beside each goal.
+     - sign-off's power figure of each configuration and a power run over the traffic window, in the power record
+     - passed: the power record gives both figures of every configuration before and after
+   * - R40
+     - The breakdown of the partition's power counted the register files' 0.26 mW of leakage twice, under the register files and under leakage, so its parts did not add up to the total.
+     - low
+     - The breakdown counts the register files' leakage once, under the register files.
+     - none needed, and ``scripts/power_breakdown`` stops where its parts miss the total
+     - passed

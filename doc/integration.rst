@@ -545,59 +545,61 @@ The kit's register file has a typical view only. Its delays at SS and FF are the
 Figures
 -------
 
-The figures come from partition run part-12, top run top-14 and the ECO revision's run top-eco-6, the layouts in the hand-off, and their whole sign-off runs in a fresh clone (``make signoff``, then the ECO revision's two configurations). All of them will change when a level is rebuilt. Each cell gives the 1 GHz figure first and the 850 MHz one after it where the period changes it.
+The figures come from partition run part-13, top run top-15 and the ECO revision's run top-eco-7, the layouts in the hand-off of release 2.1, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt. Each cell gives the 1 GHz figure first and the 850 MHz one after it where the period changes it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``cmb_part`` (part-12)
-     - ``cmb_top`` (top-14)
-     - ``cmb_top`` ECO (top-eco-6)
+     - ``cmb_part`` (part-13)
+     - ``cmb_top`` (top-15)
+     - ``cmb_top`` ECO (top-eco-7)
    * - sign-off verdict, both grades
      - pass
      - pass
      - pass
    * - setup, functional mode, SS
-     - +16.8 ps, +192.8 ps (estimate)
-     - +73.3 ps, +249.3 ps (estimate)
-     - +57.2 ps, +233.2 ps (estimate)
+     - +16.1 ps, +192.1 ps (estimate)
+     - +103.9 ps, +279.9 ps (estimate)
+     - +101.6 ps, +277.6 ps (estimate)
    * - hold, FF
-     - +7.1 ps (estimate)
-     - +11.1 ps (estimate)
-     - +11.2 ps (estimate)
+     - +3.25 ps (estimate)
+     - +11.5 ps (estimate)
+     - +11.5 ps (estimate)
    * - setup, scan shift, SS
-     - +5,560.7 ps
-     - +122.0 ps, +298.0 ps (a crossing bounded by one core period)
-     - +121.4 ps, +297.4 ps
+     - +5,546.4 ps
+     - +213.9 ps, +389.9 ps (a crossing bounded by one core period)
+     - +213.4 ps, +389.4 ps
    * - mean clock arrival at the registers, SS
-     - 142.0 ps
-     - 355.2 ps
-     - 355.3 ps
+     - 147.3 ps
+     - 411.7 ps
+     - 411.7 ps
    * - power on the sustained workload
-     - 17.76 mW, 15.60 mW (estimate)
-     - 146.5 mW, 128.5 mW, partitions included (estimate)
-     - 146.5 mW, 128.6 mW, partitions included (estimate)
+     - 14.40 mW, 12.92 mW (estimate)
+     - 120.0 mW, 107.5 mW, partitions included (estimate)
+     - 120.1 mW, 107.6 mW, partitions included (estimate)
    * - static IR drop, VDD and VSS
-     - 0.30 % and 0.32 %, 0.26 % and 0.27 % (estimate)
-     - 1.52 % and 1.46 %, 1.34 % and 1.28 % (estimate)
-     - 1.52 % and 1.49 %, 1.34 % and 1.31 % (estimate)
+     - 0.22 % and 0.22 %, 0.20 % and 0.20 % (estimate)
+     - 1.24 % and 1.35 %, 1.11 % and 1.18 % (estimate)
+     - 1.24 % and 1.37 %, 1.11 % and 1.21 % (estimate)
    * - flat timing across the partition boundary
-     - setup +69.9 ps and +245.9 ps at SS, hold +32.0 ps at FF
+     - setup +86.9 ps and +262.9 ps at SS, hold +34.7 ps at FF
      - (both levels together)
-     - setup +69.6 ps and +245.6 ps at SS, hold +31.7 ps at FF
+     - the same
    * - arrivals at the partition's pins against its budgets
-     - ``row_valid`` 735.5 of 750 ps, ``row_data`` 703.4 of 780 ps, ``sum_data`` 535.9 of 630 ps
+     - ``row_valid`` 704.8 of 750 ps, ``row_data`` 759.2 of 780 ps, ``sum_data`` 542.3 of 630 ps
      - (both levels together)
-     - ``row_valid`` 735.8 ps, ``row_data`` 703.7 ps, ``sum_data`` 536.2 ps
+     - the same
    * - interface registers against the partitions' leaf arrival
-     - -7.9 to +6.2 ps at SS, -8.7 to -1.2 ps at FF, within the 15 ps budget
+     - -0.5 to +12.4 ps at SS, -14.8 to -6.2 ps at FF, within the 15 ps budget
      - (both levels together)
-     - -7.8 to +6.2 ps at SS, -8.7 to -1.2 ps at FF
+     - the same
    * - spare cells, the ECO reserve
      - none
      - 441, all tied
      - 441, 67 of them used by the ECO
+
+Each register file's write and read clocks are gated by its enables inside the partition since release 2.1, and the gates' test enable is ``scan_en``, so both clocks run in scan shift. Nothing changes at the partition's or the top's ports. The register files are not on the scan chains.
 
 Revisions
 ---------

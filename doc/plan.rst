@@ -1118,7 +1118,7 @@ Each level has one layout, and both grades' configurations read the same databas
      - ``cmb_top_1000``
      - ``cmb_top_eco_1000``
 
-A top's levels check and its drop analysis read the run of its own grade's partition, so the 1 GHz tops name the ``cmb_part_1000`` run as the partition's report. ``make signoff`` builds every level once and then runs, in this order, ``cmb_part``, ``cmb_part_1000``, ``cmb_top``, ``cmb_top_eco``, ``cmb_top_1000`` and ``cmb_top_eco_1000``, then the project's scripts on both revisions at each grade's period. The record holds each configuration's figures under its own name, and it reports each grade's verdict apart. A grade is signed off when its three configurations give SIGNOFF PASS and the scripts pass at its period. Every miss of the 1 GHz grade stands in the list of open items with its figure until the grade is closed. On part-12 and top-14 the slack and electrical checks of ``cmb_part_1000`` and ``cmb_top_1000``, and the top's clocks check, pass (section Budgets at 1.000 ns), and part-12 also passes ``cmb_part``'s at 1.176 ns with +192.8 ps of setup. The whole runs of the grade in ``make signoff`` have not been made on these layouts. The top's levels check waits for the whole ``cmb_part_1000`` run, and the ECO revision's slack for the ECO made on the new merge.
+A top's levels check and its drop analysis read the run of its own grade's partition, so the 1 GHz tops name the ``cmb_part_1000`` run as the partition's report. ``make signoff`` builds every level once and then runs, in this order, ``cmb_part``, ``cmb_part_1000``, ``cmb_top``, ``cmb_top_eco``, ``cmb_top_1000`` and ``cmb_top_eco_1000``, then the project's scripts on both revisions at each grade's period. The record holds each configuration's figures under its own name, and it reports each grade's verdict apart. A grade is signed off when its three configurations give SIGNOFF PASS and the scripts pass at its period. Every miss of the 1 GHz grade stands in the list of open items with its figure until the grade is closed. Both grades were signed off this way on the layouts of release 2.0 (part-12, top-14, top-eco-6) and of release 2.1 (part-13, top-15, top-eco-7), each time in ``make signoff`` from a fresh clone.
 
 Register-file clock gating
 --------------------------
@@ -1262,7 +1262,7 @@ The broadcast from the west region to the farthest partition runs about 380 um i
 Clock budget
 ~~~~~~~~~~~~
 
-The partition tree has at most 150 ps of insertion at SS. The tree of part-12, closed at 1.000 ns, has five levels below a ``BUFx16f`` root with a sink cluster diameter of 60 um and a skew limit of 20 ps. Its mean clock arrival at the registers is 142.0 ps at SS (136.8 to 145.5 ps) and 92.7 ps at FF, by sign-off's measure on sign-off's parasitics, where part-11's six levels gave 154.3 ps. The top's port registers and spine registers are clocked at the partitions' leaf arrival within 15 ps, by buffers added on the top's leaf nets after its tree is built, because the port registers of one interface sit at both levels.
+The partition tree has at most 150 ps of insertion at SS. The tree of part-12, closed at 1.000 ns, has five levels below a ``BUFx16f`` root with a sink cluster diameter of 60 um and a skew limit of 20 ps. Its mean clock arrival at the registers is 142.0 ps at SS (136.8 to 145.5 ps) and 92.7 ps at FF, by sign-off's measure on sign-off's parasitics, where part-11's six levels gave 154.3 ps. Part-13, with the register files' gates on their own branch (section Register-file clock gating), gives 147.3 ps at SS and 95.8 ps at FF with the same settings. The top's port registers and spine registers are clocked at the partitions' leaf arrival within 15 ps, by buffers added on the top's leaf nets after its tree is built, because the port registers of one interface sit at both levels.
 
 The budget holds at SS and at FF. The top's trimmed leaf nets slow down 10 to 16 ps more than the partitions' trees from FF to SS, so once the wires are extracted each leaf net of the interface is set to the middle of its offsets at the two corners, by resizing its trim buffer or adding one. Its registers then lie about as far before the partitions' registers at FF as after them at SS. On top-14 at 1.000 ns, built against part-12's views, sign-off's clocks check of ``cmb_top_1000``, which holds the spread of the port registers to this window, passes in all 16 items.
 

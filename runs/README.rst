@@ -270,6 +270,46 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0 (incremental route)
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `part-13, first run <cmb_part_gated_clocks.rst>`_
+     - tree stage with the register files' clock gates of size 1 on their branch, stopped by the check of the register files' inputs
+     - not timed
+     - not timed
+     - 11 register-file inputs repaired
+     - not routed
+     - not routed
+     - 40.176 x 137.7 um, 5,532 um2
+   * - `part-13 <cmb_part_gated_clocks.rst>`_
+     - GDS at 1.000 ns with the register files' clocks gated on their branch by ICGx8DC gates, whole sign-off at both periods
+     - +16.1 ps (sign-off at 1.000 ns, SS), +192.1 ps at 1.176 ns
+     - 0
+     - +3.25 ps (sign-off, FF), +19.7 ps at the register files' inputs
+     - 0
+     - 0
+     - 40.176 x 137.7 um, 5,532 um2
+   * - `top-15 <top_release21.rst>`_
+     - GDS at 1.000 ns on part-13's views, whole sign-off at both periods
+     - +103.9 ps (sign-off at 1.000 ns, SS), +279.9 ps at 1.176 ns
+     - 0
+     - +11.5 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-7, first run <top_release21.rst>`_
+     - ECO stage on top-15 with the connection table of top-14, stopped on a repair buffer that top-15 does not have
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-7 <top_release21.rst>`_
+     - metal-only ECO stage on top-15's spares with the connection table written again from top-15, GDS and whole sign-off at both periods
+     - +101.6 ps (sign-off at 1.000 ns, SS), +277.6 ps at 1.176 ns
+     - 0
+     - +11.5 ps (sign-off, FF)
+     - 0 (incremental route)
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -288,3 +328,5 @@ Run top-10 is top-9's flow with the routed stage's interface trim aimed at the m
 Run top-11 is top-10's flow with a stage that places the spare cells of the ECO reserve after the first global placement, and top-eco-4 is the ECO revision made on those spares in metal alone (`spares.rst <spares.rst>`_, with the picture `cmb_top_eco_spares.png <cmb_top_eco_spares.png>`_). They are the layouts of the sign-off in ``make signoff`` from a fresh clone at commit ``9f90535``, with part-9 (`signoff.rst <signoff.rst>`_). The README's picture was top-11's until release 2.0.
 
 Runs part-12 and top-14 are the layouts of release 2.0, closed at 1.000 ns and signed off at both periods, and top-eco-6 is the ECO revision made on top-14's spares in metal alone. Its first mapping, top-eco-5, took its pass end from the base's slow ``last_row`` nets and missed 1.000 ns by 160.2 ps (`top_eco_1000.rst <top_eco_1000.rst>`_, with the picture `cmb_top_eco_spares.png <cmb_top_eco_spares.png>`_). A clean build folder gives these three layouts again exactly, as ``make signoff`` in a fresh clone showed (`signoff.rst <signoff.rst>`_). The README's picture is now top-14's (``make top-cells-picture``), with the merge region at the centre of the west region, the key store north of it and the input stage south.
+
+Runs part-13, top-15 and top-eco-7 are the layouts of release 2.1, in which each register file's clocks are gated by its enables (`cmb_part_gated_clocks.rst <cmb_part_gated_clocks.rst>`_ and `top_release21.rst <top_release21.rst>`_). The power they give, against release 2.0, is in `power_record.rst <power_record.rst>`_, and their whole sign-off runs in ``make signoff`` from a fresh clone are recorded in `signoff.rst <signoff.rst>`_.
