@@ -162,3 +162,8 @@ The draws above were made on the layouts of release 1.2, and none of them reads 
    row  0 ..####..###.###..##..###..##..###..###.
 
 The windows are 10.0 um columns of the partition's 40.176 um and 9.79 um of the top's 381.888 um, in rows of 9.84 um and 9.55 um. The partition's 17 unchecked windows are (column, row) (0,0) (4,1) (4,3) (4,5) (0,7) (2,7) (4,7) (4,8) (4,9) (4,10) (0,11) (4,11) (4,12) (0,13) (1,13) (3,13) (4,13), most of them in the east column over the register files. The top's 398 unchecked windows lie over the partitions, whose own layout the partition's draws check, and in the channels between them. Every column of the west region (columns 0 to 3) holds only a few unchecked windows, mostly in column 0 at the die's edge. The ECO revision's GDS differs from the base in M2 to M7 and V1 to V6 alone, and its default draws in both ECO runs passed; no further draw was made on it.
+
+Release 2.1
+-----------
+
+On part-13 and top-15 the same draws were made again in the clone of the release's sign-off: the default draw of each whole run, seeds 1 to 3 of the partition and 1 and 2 of the top. Every draw passed with no judged marker (10,203 to 10,735 stock markers in the partition's draws, 68,893 to 71,361 in the top's, not judged). ``scripts/drc_windows`` places them on 50 of the partition's 70 windows and 226 of the top's 624. The partition's unchecked windows are again mostly in the east column over the register files and in the south and north rows: (0,0) (1,0) (2,0) (3,0) (4,0) (0,2) (0,7) (4,7) (4,8) (4,9) (0,10) (4,10) (4,11) (0,12) (4,12) (0,13) (1,13) (2,13) (3,13) (4,13). The ECO revision's GDS differs from the base only in M2 to M7 and V1 to V6, and its default draw passed in both of its whole runs.

@@ -704,3 +704,136 @@ Hand-off and landing checks
 ``make handoff`` built the hand-off of the partition and of both revisions of the top in the same clone, after the ECO revision was rebuilt: one set of views a level, and an SDC of each mode for each grade. Every plain SDC read in a fresh timing session with the same slack as the committed SDC (``HANDOFF SDC PASS`` for both modes of both grades at all three levels, 12 checks), and the pin tables of the integration notes matched both top revisions (``PIN TABLE PASS``).
 
 The landing checks (``.ci/run``, ``make ci``) passed in a fresh clone at commit ``accada4`` with an empty home folder: 15 passed, 0 failed.
+
+Sign-off of release 2.1
+-----------------------
+
+Release 2.1 gates the register files' clocks (specification, section Register-file clock gating) on the layouts of part-13, top-15 and top-eco-7. ``make signoff`` ran in a fresh clone at commit ``bff92d6`` with an empty ``build/``, from 10:08 to 12:34 (146 minutes). It built the partition, its views, the top and the ECO revision from synthesis at six threads, and their DEF files are byte for byte those of the working tree. It then made the six runs with ``--record``, one at a time, four cores for a partition run and eight for a top run, and the project's scripts on both revisions at both periods.
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_part_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cmb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cmb_top_1000: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS cmb_top_eco_1000: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SCAN SHIFT PASS 3 chains / SCAN SHIFT PASS 28 chains       (both revisions)
+   RESET XCHECK PASS 209 samples / RESET XCHECK PASS 814 samples
+   TARGETS PASS
+   FLAT TIMING PASS func SS, func FF, shift SS, shift FF       (base and ECO at 1.176 ns and 1.000 ns)
+   MERGE PATHS PASS                                            (base and ECO at 1.176 ns and 1.000 ns)
+   PASS  0 cells added or moved, within the limit of 250
+   Verdict: EQUIVALENT (exit 0)                                  (ECO proof)
+   850 MHz grade signed off at every level
+   1 GHz grade signed off at every level
+
+Every power goal passed in the runs' goals check. The scripts of that commit did not yet hold ``make register-file-timing`` (commit ``ddd8569``). It ran afterwards on the clone's partition and sign-off parasitics and passed at FF and SS (run record of part-13), as did ``make power-gate-edges`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cmb_part``
+     - ``cmb_part_1000``
+     - ``cmb_top``
+     - ``cmb_top_1000``
+     - ``cmb_top_eco``
+     - ``cmb_top_eco_1000``
+   * - setup at SS, functional mode
+     - +192.1 ps
+     - +16.1 ps
+     - +279.9 ps
+     - +103.9 ps
+     - +277.6 ps
+     - +101.6 ps
+   * - hold at FF
+     - +3.25 ps
+     - +3.25 ps
+     - +11.5 ps
+     - +11.5 ps
+     - +11.5 ps
+     - +11.5 ps
+   * - setup at SS, scan shift mode
+     - +5,546.4 ps
+     - +5,546.4 ps
+     - +389.9 ps
+     - +213.9 ps
+     - +389.4 ps
+     - +213.4 ps
+   * - power on the workload (goal)
+     - 12.92 mW (13.3)
+     - 14.40 mW (15.0)
+     - 107.54 mW (110)
+     - 120.03 mW (125)
+     - 107.58 mW (110)
+     - 120.07 mW (125)
+   * - static drop, worst rail
+     - 0.199 %
+     - 0.219 %
+     - 1.184 %
+     - 1.345 %
+     - 1.211 %
+     - 1.372 %
+   * - clock insertion and skew at SS
+     - 147.3 ps, 11.0 ps
+     - the same
+     - 411.7 ps, 56.7 ps
+     - the same
+     - 411.7 ps, 56.7 ps
+     - the same
+   * - lines and branches covered
+     - 98.7 %, 98.4 %
+     - the same
+     - 99.7 %, 99.1 %
+     - the same
+     - 98.8 %, 98.7 %
+     - the same
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - the same
+     - 30 of 30, 20 of 20
+     - the same
+     - 30 of 30, 20 of 20
+     - the same
+   * - DRC in the default draw
+     - 0 judged, 10,723 stock markers
+     - the same
+     - 0 judged, 70,945 stock markers
+     - the same
+     - 0 judged, 71,434 stock markers
+     - the same
+
+The partition's worst setup and hold paths are its ``row_data`` inputs, which the port budgets set. The partition's two mutant survivors are ``row_valid_q`` without its reset, the listed miss of earlier releases, and the test enable of ``u_sram0``'s write gate held at 1, which no port can show and which ``make power-gate-edges`` catches (tests README, section Known weaknesses). The top's runs count the extra testbench of the AHEAD rule, which catches its two survivors of the locked testbench. The top's mean clock arrival at SS is 56.5 ps later than on top-14 and its skew 27 ps wider by sign-off's measure, while the interface registers stay within their 15 ps of the partitions' leaf arrival and setup improved by 30.6 ps at both periods. That rise was not taken apart.
+
+Flat timing and the merge's path classes on sign-off's parasitics, with every partition arrival within its budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.176 ns
+     - 1.000 ns
+   * - setup across the boundary at SS, ``row_data`` into ``u_part1``
+     - +262.9 ps
+     - +86.9 ps
+   * - hold across the boundary at FF
+     - +34.7 ps
+     - +34.7 ps
+   * - arrivals at the partition's pins (budget)
+     - ``row_valid`` 704.8 ps (750), ``row_data`` 759.2 ps (780), ``sum_data`` 542.3 ps (630), commands 203.4 ps (250), ``part_rst_n`` 150.5 ps (300)
+     - the same arrivals
+   * - interface registers against the partitions' mean leaf arrival (budget 15 ps)
+     - -0.5 to +12.4 ps at SS, -14.8 to -6.2 ps at FF
+     - the same
+   * - merge loop, base and ECO revision
+     - +553.8 and +552.0 ps
+     - +377.8 and +376.0 ps
+   * - merge's worst class, base and ECO revision
+     - +347.2 ps (stored row) and +309.3 ps (``head`` and ``next``)
+     - +171.2 ps and +133.3 ps
+
+Release runs
+~~~~~~~~~~~~
+
+``make release`` then ran in the same clone from 12:35 to 14:30, one configuration at a time with its own folder, against the figures that ``make signoff`` had recorded. It gave SIGNOFF PASS on all six: ``cmb_part`` and ``cmb_part_1000`` with 29 checks passed, ``cmb_top`` and ``cmb_top_1000`` with 30, ``cmb_top_eco`` and ``cmb_top_eco_1000`` with 31. A release run counts the locked testbench alone, so the top's mutant run there catches 29 of 30 and 19 of 20. ``make handoff`` ran beside it in the same clone (38 minutes) and built the views of every level and the SDC of each mode for each grade, with all 12 SDC checks and both pin-table checks passing. The traffic power runs and the further DRC draws ran on the same layouts afterwards (power record, DRC draw record).
