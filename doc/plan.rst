@@ -1133,7 +1133,7 @@ Gating removes only edges that change nothing. The register file writes an entry
 Clocking
 ~~~~~~~~
 
-The register files' clock pins hung on a branch of their own from the clock root in release 2.0, a ``BUFx12f`` under the last M5 supply strap west of the register files, built before the tree. That branch clocks the register files ahead of the registers, and the lead covers part of the register file's 50 ps input hold. The four gates take the place of the register files' pins on that branch:
+The register files' clock pins hung on a branch of their own from the clock root in release 2.0, a ``BUFx12f`` under the last M5 supply strap west of the register files, built before the tree. That branch clocks the register files ahead of the registers, and the earlier edge covers part of the register file's 50 ps input hold. The four gates take the place of the register files' pins on that branch:
 
 .. list-table::
    :header-rows: 1
