@@ -126,6 +126,7 @@ module cmb_tb;
   logic reset_at_edge;
   logic reg_reset_at_edge;
   realtime core_release_time;
+  int core_release_edge;
 
   // core reset tracking
   bit core_in_reset;
@@ -1412,6 +1413,11 @@ module cmb_tb;
           end
         end else begin
           limit = t_reset_seen[id] || t_after_reset[id] ? 10 : 6;
+          // an access held through a core reset is answered within 6 cycles once the release has
+          // crossed, which is at most 3 reg_clk cycles after rst_n rises
+          if (t_reset_seen[id] && core_release_edge + 8 - t_start[id] > limit) begin
+            limit = core_release_edge + 8 - t_start[id];
+          end
           if (now - t_start[id] > limit) begin
             miss($sformatf("core register 0x%02h answered %0d reg_clk cycles after its request", t_address[id], now - t_start[id]));
           end
@@ -1495,6 +1501,7 @@ module cmb_tb;
 
   always @(posedge rst_n) begin
     core_release_time = $realtime;
+    core_release_edge = int'(reg_cycle) + 1;
   end
 
   always @(negedge reg_clk) begin
