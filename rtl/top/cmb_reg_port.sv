@@ -67,6 +67,9 @@ module cmb_reg_port
   logic request_clk;
 
   assign start = reg_req && !busy && !ack;
+
+  // A core register access that meets a core reset waits unanswered until
+  // core_up rises, and is then sent like any other.
   assign send = start && core_register && core_up;
 
   cmb_clock_gate u_request_gate (
@@ -103,7 +106,7 @@ module cmb_reg_port
       end else if (send) begin
         busy <= 1'b1;
         request_toggle <= !request_toggle;
-      end else if (start) begin
+      end else if (start && !core_register) begin
         ack <= 1'b1;
         rdata <= reg_write ? '0 : local_value;
       end
