@@ -1,7 +1,7 @@
 Darter-CMB interface
 ====================
 
-This is what is seen at the ports and registers of ``cmb_top``. Behaviour behind it is in the specification (doc/plan.rst). Cycles are ``clk`` cycles unless ``reg_clk`` is named. A signal is sampled at the rising edge that ends the cycle in which it is shown. Two revisions ship. The ECO revision differs from the base revision only as the section ECO revision states, and every other section describes the base revision.
+This is what is seen at the ports and registers of ``cmb_top``. Behaviour behind it is in the specification. Cycles are ``clk`` cycles unless ``reg_clk`` is named. A signal is sampled at the rising edge that ends the cycle in which it is shown. Two revisions ship. The ECO revision differs from the base revision only as the section ECO revision states, and every other section describes the base revision.
 
 Ports
 -----
@@ -146,7 +146,7 @@ Ports
      - 32
      - ``reg_clk``
      - north
-     - read data, valid while ``reg_ack`` is high, 0 otherwise
+     - read data while ``reg_ack`` answers a read, 0 otherwise
    * - ``scan_en``
      - in
      - 1
@@ -183,21 +183,23 @@ Rules that the sender must keep:
 Credits
 -------
 
-``credit_return[e]`` is high for exactly one cycle per returned credit. It is high in cycle ``c + 1`` when a row of expert ``e`` popped in cycle ``c``. It is also high for owed credits (of beats dropped by the ``AHEAD`` and ``ORDER`` rules), each in a cycle that follows a cycle with no pop of ``e``. After a core reset all eight lines are high together for ``KEY_DEPTH`` cycles, cycles 3 to ``KEY_DEPTH + 2`` when the cycle that begins at the first edge sampling ``rst_n`` high is cycle 0. These are owed credits, so a pop credit inside the window pushes one of them to a later cycle. While the core is in reset every line is low. The owed credit of a beat dropped at the ports in cycle ``w`` comes in cycle ``w + 3`` at the earliest.
+``credit_return[e]`` is high for exactly one cycle per returned credit. It is high in cycle ``c + 1`` when a row of expert ``e`` popped in cycle ``c``. It is also high for owed credits (of beats dropped by the ``AHEAD`` and ``ORDER`` rules). An owed credit can be returned only in a cycle that follows a cycle with no pop of ``e``, and for a beat dropped at the ports in cycle ``w`` not before cycle ``w + 3``. Each owed credit comes in the first cycle that this rule allows, one a cycle on its line. Pops of different experts return credits on their own lines in the same cycle.
 
-When a pop credit and an owed credit of one expert fall in the same cycle, the pop credit is returned and the owed credit waits for the next cycle without a pop. Pops of different experts return credits on their own lines in the same cycle.
+In a core reset, counting the first rising edge of ``clk`` that samples ``rst_n`` low as edge 1, every line is low from edge 3 until the release. After a core reset all eight lines are high together for ``KEY_DEPTH`` cycles, cycles 3 to ``KEY_DEPTH + 2`` when the cycle that begins at the first edge sampling ``rst_n`` high is cycle 0. These are owed credits, so a pop credit inside the window pushes one of them to a later cycle.
 
 Sum output
 ----------
 
-A sum beat is shown for exactly one cycle with ``sum_valid`` high. There is no backpressure on it. ``sum_data``, ``sum_token`` and ``sum_end`` hold the values of the last beat while ``sum_valid`` is low, and are 0 after a core reset. The beat for a token whose last row popped in cycle ``c`` is shown in cycle ``c + 13``. Beats leave in pop order, at most one a cycle.
+A sum beat is shown for exactly one cycle with ``sum_valid`` high. There is no backpressure on it. ``sum_data``, ``sum_token`` and ``sum_end`` hold the values of the last beat while ``sum_valid`` is low. The beat for a token whose last row popped in cycle ``c`` is shown in cycle ``c + 13``. Beats leave in pop order, at most one a cycle.
+
+In a core reset, with the edges counted as in "Credits", ``sum_valid`` is low from edge 3 and ``sum_data``, ``sum_token`` and ``sum_end`` are 0 from edge 4, until the release.
 
 ``sum_ready`` is registered once before it acts. If it is low in cycle ``c`` and stays low, at most 13 beats follow, in cycles ``c + 1`` to ``c + 13``. End markers retire whatever ``sum_ready`` is, so a pass can end while the output is throttled.
 
 Register port
 -------------
 
-A transfer starts at a rising edge of ``reg_clk`` at which ``reg_req`` is high and the port is idle. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one cycle. At the edge that samples it, the requester drops ``reg_req`` or presents its next request, and the port is idle again from that edge. A register of the port itself answers in the cycle after the request. A core register answers within 6 ``reg_clk`` cycles.
+A transfer starts at a rising edge of ``reg_clk`` at which ``reg_req`` is high and the port is idle. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly one cycle. At the edge that samples it, the requester drops ``reg_req`` or presents its next request, and the port is idle again from that edge. A register of the port itself answers in the cycle after the request. Outside a core reset, a core register answers within 6 ``reg_clk`` cycles. The outcome table below gives the answer to an access that meets a reset.
 
 Registers
 ~~~~~~~~~
@@ -228,7 +230,7 @@ Registers
      - read, write
      - 7:0 mask, 8 pending (read only), 31:16 pass
      - 0
-     - pending mask and the pass it is for. A write sets pending. Pending clears when the mask is loaded or discarded.
+     - pending mask and the pass it is for. Bits 7:0 and 31:16 hold the last write that was not discarded. A write that is neither discarded nor loaded at once sets pending, which clears when that mask loads or a later write loads at once.
    * - ``0x0C``
      - ``MASK_ACTIVE``
      - read
@@ -273,7 +275,7 @@ Outcomes where requests meet
    * - a ``MASK_NEXT`` write that reaches the core in the cycle in which pass ``n`` ends (its last marker retires), while no pending mask loads in that cycle
      - judged as if the core were already between passes in pass ``n + 1``. A write for pass ``n + 1`` is loaded at the end of that cycle. A write for pass ``n`` or an earlier pass is discarded and sets ``MASK_LATE``. A write for a later pass becomes pending
    * - a ``MASK_NEXT`` write for the current pass while the core is between passes, in a cycle in which no row pops
-     - loaded at the end of the cycle in which it reaches the core
+     - loaded at the end of the cycle in which it reaches the core. It also replaces a pending mask for a later pass, which is dropped, and the later pass then runs under this mask unless its own mask is written again
    * - a ``MASK_NEXT`` write for the current pass in or after the cycle of its first pop, or for an earlier pass
      - discarded on arrival, ``MASK_LATE`` set, the active mask and any pending mask unchanged
    * - a ``MASK_NEXT`` write for a later pass while another is pending
@@ -283,19 +285,21 @@ Outcomes where requests meet
    * - a pending mask for the current pass when the first row of that pass pops
      - not loaded in that cycle or later. It stays pending without effect and sets no flag until a later write replaces it, or until ``PASS`` comes round to its pass again
    * - a pop credit and an owed credit of one expert in one cycle
-     - the pop credit is returned, the owed credit waits for a cycle that follows no pop of that expert
+     - the pop credit is returned, and the owed credit comes in the first later cycle that follows a cycle with no pop of that expert
    * - a slot freed by a pop and reused by a beat sent on its credit
      - the new beat's products are written after the old read, so each read returns its own row
    * - a beat of an expert in the cycle in which its previous row pops
      - the beat is checked against the free entries and ``row_end`` rows before that pop
    * - a beat with ``row_valid`` high while the core is in reset, or in cycle 0 or 1 after it (counted as for the credits)
      - ignored: it is not stored, sets no flag and returns no credit
-   * - a core register access while the core is in reset
-     - acknowledged, a read returns 0, a write is discarded
+   * - a core register access that starts while the core is in reset, or before the core's release has reached the ``reg_clk`` domain
+     - not acknowledged until the release reaches the ``reg_clk`` domain, at most 3 ``reg_clk`` cycles after ``rst_n`` rises, and then answered within 6 ``reg_clk`` cycles (usually 5 to 7 cycles after ``rst_n`` rose). A write takes effect and a read returns the register's value (``MASK_ACTIVE`` reads ``0x00010000`` just after a core reset)
+   * - a core register transfer that the port has already sent to the core when ``rst_n`` falls
+     - acknowledged, a read returns 0. A write was taken while the core was running and is lost with the rest of the core state
    * - a transfer in flight when ``reg_rst_n`` falls
      - abandoned without ``reg_ack``, a write that has reached the core stays applied
    * - a request in the first ``reg_clk`` cycle after a reset ends
-     - served normally for ``ID`` and ``CONFIG``; a core register returns 0 until the core's release reaches the ``reg_clk`` domain, at most 3 ``reg_clk`` cycles after ``rst_n`` rises, and is served normally after that
+     - after a register port reset, no transfer starts before the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises. A request to ``ID``, ``CONFIG`` or an unlisted address is then answered in the second cycle after it, and a core register one cycle later than it would be otherwise. A core reset leaves ``ID``, ``CONFIG`` and unlisted addresses answered as usual, during the reset and after it, and a core register access waits for the release as in the case above
    * - ``MASK_NEXT`` written for pass 0 after a core reset
      - loaded while the core is between passes, so the first pass can start
 

@@ -135,7 +135,7 @@ The models needed these rules, which the first issue of the specification and th
    * - a row pops while the initial credits are being returned, so its pop credit falls in a cycle in which ``credit_return[e]`` already carries an initial credit
      - no row pops until the last initial credit has been returned. The interface description, section "Credits", fixes the initial pulses to ``KEY_DEPTH`` consecutive cycles, and a pop within them needs only a mask written soon after reset, because the first pop can come four cycles after the first initial credit.
    * - an owed credit is due while the initial credits are being returned
-     - the owed credit waits until the initial credits are out. The specification's section "Errors" returns it in any cycle that follows no pop.
+     - the owed credit waits until the initial credits are out. The specification's section "Errors" returns it in the first cycle that follows no pop.
    * - a ``MASK_NEXT`` write for a pass that has begun reaches the core while the mask of the next pass is pending
      - the late write is discarded as it arrives and the pending mask stays. Read as written (a second write replaces the pending one, and a pending mask for a begun pass is discarded), the next pass's mask is lost and that pass runs under the old mask.
    * - when the host may write a pass's mask

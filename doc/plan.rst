@@ -3,7 +3,7 @@ Darter-CMB specification
 
 Darter-CMB is the expert-output combine unit of the MoE inference accelerator. It takes the output rows of eight local experts, merges them in ascending token order, scales every element by the gate weight of its row and sums the rows that share a token. One sum beat leaves for each token. The accelerator holds 32 copies, one for each group of eight experts.
 
-The block is built in ASAP7 for 850 MHz as a top level (``cmb_top``) with eight identical hardened partitions (``cmb_part``, instances ``u_part0`` to ``u_part7``). Each partition owns four of the 32 BF16 columns of a row and holds two 128x64 register-file macros. The ports and registers are defined in the interface description (doc/interface.rst). This document fixes the behaviour that the reference model (``model/``) and the testbench follow, and the floorplan and clocking that the layout follows. Two revisions ship. The ECO revision, which has no end markers, differs from the base revision only as the section ECO revision states, and every other section describes the base revision.
+The block is built in ASAP7 for 850 MHz as a top level (``cmb_top``) with eight identical hardened partitions (``cmb_part``, instances ``u_part0`` to ``u_part7``). Each partition owns four of the 32 BF16 columns of a row and holds two 128x64 register-file macros. The ports and registers are defined in the interface description. This document fixes the behaviour that the reference model (``model/``) and the testbench follow, and the floorplan and clocking that the layout follows. Two revisions ship. The ECO revision, which has no end markers, differs from the base revision only as the section ECO revision states, and every other section describes the base revision.
 
 Levels and sizes
 ----------------
@@ -142,7 +142,7 @@ The input stage checks every beat with ``row_valid`` high in this order. The fir
      - stored
      - returned one cycle after the row pops
 
-The order check restarts after every stored ``row_end`` beat, so tokens may wrap from 4095 to 0 between passes. A dropped beat that was sent on a credit adds one to a per-expert count of owed credits at the end of its check cycle. An owed credit is returned on ``credit_return[e]`` in a cycle in which no row of that expert popped in the cycle before, so a pop credit and an owed credit never share a pulse. The owed credit of a beat dropped at the ports in cycle ``w`` is returned in cycle ``w + 3`` at the earliest. For an inactive expert the AHEAD rule takes its stream as being in the rows state. Every error also sets the expert's bit in ``ERROR``. A dropped ``row_end`` beat leaves its expert's pass without an end, and the merge then waits at that pass until the core is reset.
+The order check restarts after every stored ``row_end`` beat, so tokens may wrap from 4095 to 0 between passes. A dropped beat that was sent on a credit adds one to a per-expert count of owed credits at the end of its check cycle. An owed credit is returned on ``credit_return[e]`` in a cycle in which no row of that expert popped in the cycle before, so a pop credit and an owed credit never share a pulse. The owed credit of a beat dropped at the ports in cycle ``w`` can be returned from cycle ``w + 3`` on. Each owed credit is returned in the first cycle that these rules allow, one a cycle on its line. For an inactive expert the AHEAD rule takes its stream as being in the rows state. Every error also sets the expert's bit in ``ERROR``. A dropped ``row_end`` beat leaves its expert's pass without an end, and the merge then waits at that pass until the core is reset.
 
 Throttle
 ~~~~~~~~
@@ -244,7 +244,7 @@ The two clocks are asynchronous. Every crossing goes through the synchronizer wr
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running. A core register access while the core is in reset, or while the core's reset is still seen in the ``reg_clk`` domain, is acknowledged at once: a read returns 0 and a write is discarded.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. A core register access that starts while the core is in reset, or before the core's release has reached the ``reg_clk`` domain, is not acknowledged. It waits until the release arrives there, at most 3 ``reg_clk`` cycles after ``rst_n`` rises, and is then served and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. A transfer already sent to the core when ``rst_n`` falls is acknowledged with read data 0, and its write is lost with the rest of the core state.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
