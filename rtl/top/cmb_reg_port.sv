@@ -68,8 +68,8 @@ module cmb_reg_port
 
   assign start = reg_req && !busy && !ack;
 
-  // A core register access that meets a core reset waits unanswered until
-  // core_up rises, and is then sent like any other.
+  // A core register access that starts while core_up is low waits unanswered
+  // until core_up rises, and is then sent like any other.
   assign send = start && core_register && core_up;
 
   cmb_clock_gate u_request_gate (
