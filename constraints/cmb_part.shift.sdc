@@ -18,8 +18,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port at 40 % of the shift period, scan_en included so that its switch between shift and capture is timed
+# every port at 40 % of the shift period
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan_en is timed too, so that its switch between shift and capture is checked. It reaches the partition through
+# the top's buffer tree after the block's own 40 % at its port, so its budget is half the period.
+set scan_enable_budget 5000
+set_input_delay {*}$outside -max $scan_enable_budget [get_ports scan_en]

@@ -8,9 +8,6 @@ set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Shift mode holds every flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -56,6 +53,19 @@ set_input_delay {*}$register -max 4000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# scan enable
+# scan_en is timed like the other ports, so that its switch between shift and capture is checked at every flop and
+# clock gate. The tester switches it against the shift clock of each chain, so the registers of each clock take it
+# against their own clock. The paths that pair its delay on one clock with registers on the other are not paths
+# of the tester's, so those two pairs alone are cut.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core -max 4000 $scan_enable
+set_input_delay {*}$core -min 0 $scan_enable
+set_input_delay {*}$register -max 4000 $scan_enable -add_delay
+set_input_delay {*}$register -min 0 $scan_enable -add_delay
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
 
 # scan chains, the last on reg_clk
 set register_chain [expr {[llength [get_ports scan_in*]] - 1}]

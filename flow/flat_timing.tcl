@@ -33,7 +33,9 @@ link_design -hier cmb_top
 read_spef $env(FLAT_TOP_SPEF)
 foreach instance $partitions { read_spef -path $instance $env(FLAT_PART_SPEF) }
 set ::clock_tree_built 1
-read_sdc constraints/cmb_top.$mode.sdc
+set top_sdc constraints/cmb_top.$mode.sdc
+if {$mode eq "shift" && [info exists env(FLAT_TOP_SHIFT_SDC)]} { set top_sdc $env(FLAT_TOP_SHIFT_SDC) }
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 
 set failures 0
@@ -204,6 +206,69 @@ if {$mode eq "func" && $corner eq "SS"} {
       judge [expr {$figure <= [dict get $budget $group]}] [format "partition budget %s: %.1f ps measured on %s, budget %s ps" \
         $group $figure $instance [dict get $budget $group]]
     }
+  }
+}
+
+# In scan shift the pairs of scan_en's delay on one clock with the other clock's registers are cut. Every other
+# path between the clocks must keep its bound, and each cut must take paths that are there without it. The cuts
+# are taken away here, so this comes after every other check of the cut paths.
+if {$mode eq "shift"} {
+  set port [get_ports scan_en]
+  foreach {from to} {clk reg_clk reg_clk clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set loose [lmap end $ends { if {[$end is_path_delay]} continue; get_full_name [get_property $end endpoint] }]
+    judge [expr {[llength $ends] && ![llength $loose]}] [format "crossing %s to %s: %d of %d ends bounded%s" $from $to \
+      [expr {[llength $ends] - [llength $loose]}] [llength $ends] [expr {[llength $loose] ? ", first loose end [lindex $loose 0]" : ""}]]
+  }
+  foreach {from to} {clk reg_clk reg_clk clk} {
+    unset_path_exceptions -from [get_clocks $from] -through $port -to [get_clocks $to]
+    set cut [find_timing_paths -from [get_clocks $from] -through $port -to [get_clocks $to] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    judge [expr {[llength $cut] > 0}] [format "scan_en cut from %s to %s takes %d ends" $from $to [llength $cut]]
+  }
+}
+
+# scan_en at the partitions' pins against the partition's shift budget, from its mean clock arrival. The
+# partitions' registers are on clk alone, so the port's delay against reg_clk is taken off for these figures.
+set part_shift_sdc [expr {[info exists env(FLAT_PART_SHIFT_SDC)] ? $env(FLAT_PART_SHIFT_SDC) : "constraints/cmb_part.shift.sdc"}]
+
+proc scan_enable_budget {file} {
+  set source [open $file]
+  set budget ""
+  foreach line [split [read $source] \n] {
+    if {[regexp {^set scan_enable_budget ([0-9.]+)$} $line -> budget]} break
+  }
+  close $source
+  if {$budget eq ""} { error "$file sets no scan_en budget" }
+  return $budget
+}
+
+if {$mode eq "shift"} {
+  unset_input_delay -clock reg_clk [get_ports scan_en]
+  set latest_allowed [scan_enable_budget $part_shift_sdc]
+  set latest ""
+  set earliest ""
+  foreach instance $partitions {
+    set means [lmap pin [clock_pins [get_pins $instance/*/CLK]] { arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+    set pin [get_pins $instance/scan_en]
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+        judge 0 "partition budget scan_en: no arrival at $instance/scan_en"
+        continue
+      }
+      if {$latest eq "" || $late - $mean > [lindex $latest 0]} { set latest [list [expr {$late - $mean}] $instance] }
+      if {$earliest eq "" || $early - $mean < [lindex $earliest 0]} { set earliest [list [expr {$early - $mean}] $instance] }
+    }
+  }
+  if {$latest ne "" && $earliest ne ""} {
+    judge [expr {[lindex $latest 0] <= $latest_allowed}] [format \
+      "partition budget scan_en, latest: %.1f ps after the partition's mean clock arrival on %s, budget %.0f ps" \
+      {*}$latest $latest_allowed]
+    judge [expr {[lindex $earliest 0] >= 0}] [format \
+      "partition budget scan_en, earliest: %+.1f ps from the partition's mean clock arrival on %s, budget 0 ps" \
+      {*}$earliest]
   }
 }
 

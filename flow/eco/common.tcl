@@ -9,7 +9,7 @@ proc read_timing_setup {database} {
   set ::clock_tree_built 1
   read_sdc $::env(TOP_SDC)
   # scan links are timed with the functional paths, as in the base flow's repairs
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   set_propagated_clock [all_clocks]
   set_wire_values
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

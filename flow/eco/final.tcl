@@ -36,7 +36,7 @@ report_checks -through $pins -path_delay max -corner SS -format full_clock_expan
 report_checks -through $pins -path_delay min -corner FF -format full_clock_expanded -digits 1 >> $report
 set summary [format "functional: patch setup %.1f ps at SS, patch hold %.1f ps at FF, merge loop %.1f ps" \
   [patch_slack $names max SS] [patch_slack $names min FF] [loop_slack]]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 report_checks -through $pins -path_delay min -corner FF -digits 1 >> $report
 append summary [format "\nwith scan links: patch setup %.1f ps at SS, patch hold %.1f ps at FF" \
   [patch_slack $names max SS] [patch_slack $names min FF]]

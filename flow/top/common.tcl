@@ -35,6 +35,17 @@ proc report_stage {name} {
   puts "$name: wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold [format %.1f [sta::worst_slack -min]]"
 }
 
+# Repairs time the scan links with the functional paths. scan_en leaves its case analysis and takes the scan
+# ports' share of the period against the core clock, as in the shift mode, so that its buffer tree is repaired
+# for setup and hold too. Its paths into the register port keep the crossings' bound of one core period.
+proc free_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set core [at_mean_arrival clk]
+  set_input_delay {*}$core -max [expr {0.4 * $::env(CORE_PERIOD_PS)}] $port
+  set_input_delay {*}$core -min 0 $port
+}
+
 # Both corners for the tree and its repairs: setup at the slow one, hold at both.
 proc read_corner_libraries {} {
   foreach lef $::env(LEF_FILES) { read_lef $lef }

@@ -3,7 +3,7 @@ source flow/top/common.tcl
 read_corner_libraries
 read_db $out/detail_place.odb
 read_sdc $env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -20,7 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/top/interface.tcl

@@ -4,7 +4,7 @@ read_corner_libraries
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_sdc $env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers

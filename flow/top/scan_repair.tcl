@@ -12,7 +12,7 @@ source flow/top/scan_chains.tcl
 estimate_parasitics -placement
 
 # Scan paths are repaired along with the functional ones, and scan_en gets its buffer tree.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # size and buffer for slew, load and long wires
 repair_design
