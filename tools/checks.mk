@@ -169,6 +169,14 @@ flat-timing-cases:
 	! cmp -s constraints/cmb_part.func.sdc $(CHECK_OUT)/cases/short_budget.sdc
 	! FLAT_PART_SDC=$(CHECK_OUT)/cases/short_budget.sdc $(call flat_run,$(FLAT_OUT)/cmb_top.v,func,SS,$(CHECK_OUT)/cases/short_budget.log)
 	grep -m1 '^FAIL  func SS  partition budget row_valid' $(CHECK_OUT)/cases/short_budget.log
+	sed -f tests/cases/flat_timing_short_scan_enable.sed constraints/cmb_part.shift.sdc > $(CHECK_OUT)/cases/short_scan_enable.sdc
+	! cmp -s constraints/cmb_part.shift.sdc $(CHECK_OUT)/cases/short_scan_enable.sdc
+	! FLAT_PART_SHIFT_SDC=$(CHECK_OUT)/cases/short_scan_enable.sdc $(call flat_run,$(FLAT_OUT)/cmb_top.v,shift,SS,$(CHECK_OUT)/cases/short_scan_enable.log)
+	grep -m1 '^FAIL  shift SS  partition budget scan_en, latest' $(CHECK_OUT)/cases/short_scan_enable.log
+	sed -f tests/cases/flat_timing_blanket_cut.sed constraints/cmb_top.shift.sdc > $(CHECK_OUT)/cases/blanket_cut.sdc
+	! cmp -s constraints/cmb_top.shift.sdc $(CHECK_OUT)/cases/blanket_cut.sdc
+	! FLAT_TOP_SHIFT_SDC=$(CHECK_OUT)/cases/blanket_cut.sdc $(call flat_run,$(FLAT_OUT)/cmb_top.v,shift,SS,$(CHECK_OUT)/cases/blanket_cut.log)
+	grep -m1 '^FAIL  shift SS  crossing clk to reg_clk' $(CHECK_OUT)/cases/blanket_cut.log
 
 # merge path classes on the routed top, with sign-off's parasitics
 MERGE_NETLIST = $(TOP_OUT)/final/cmb_top.v
