@@ -483,8 +483,11 @@ The constraints of each mode are written for the hand-off from the project's own
    * - ``rst_n``, ``reg_rst_n``
      - none
      - asynchronous, no input delay
+   * - ``scan_en``
+     - ``clk``, and ``reg_clk`` for the register port's chain
+     - held at 0 in functional mode, input delay 4 ns in scan shift
 
-Every input is taken as driven by ``BUFx2_ASAP7_75t_R``. In scan shift every port has 4 ns of the 10 ns period. Paths between ``clk`` and ``reg_clk``, and from each reset pin to its first synchronizer stage, are bounded to one core period with their hold check removed, because each of them ends in a synchronizer. ``check_setup`` reports the reset ports, which have no input delay, with the first stages of their synchronizers. In scan shift it also reports the functional data inputs of the registers, which ``scan_en`` holds off.
+Every input is taken as driven by ``BUFx2_ASAP7_75t_R``. In scan shift every port has 4 ns of the 10 ns period. ``scan_en`` is timed in scan shift, so that its switch between shift and capture is checked at every scan flop and clock gate. It must change within 4 ns of the rising edge of the shift clock of each chain, ``clk`` for chains 0 to 26 and ``reg_clk`` for chain 27, and the constraints cut the paths that pair its delay on one clock with registers of the other. Paths between ``clk`` and ``reg_clk``, and from each reset pin to its first synchronizer stage, are bounded to one core period with their hold check removed, because each of them ends in a synchronizer. ``check_setup`` reports the reset ports, which have no input delay, with the first stages of their synchronizers.
 
 ``make handoff-check`` reads each hand-off SDC in a fresh ``sta`` session with only the level's hand-off netlist and SPEF and the kit's Liberty, the partition's views added at the top. ``read_sdc`` must give no message, ``check_setup`` must report what it reports for the project's own constraints on the same netlist, and the worst setup and hold slack over the three corners must agree within 1 ps.
 

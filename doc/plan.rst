@@ -244,7 +244,7 @@ The two clocks are asynchronous. Every crossing goes through the synchronizer wr
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. A core register access that starts while the core is in reset, or before the core's release has reached the ``reg_clk`` domain, is not acknowledged. It waits until the release arrives there, at most 3 ``reg_clk`` cycles after ``rst_n`` rises, and is then served and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. A transfer already sent to the core when ``rst_n`` falls is acknowledged with read data 0, and its write is lost with the rest of the core state.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. A core register access that starts while the port sees the core in reset is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. An access that the port sent before it saw the reset, which can be one that started up to three ``reg_clk`` cycles after ``rst_n`` fell, is acknowledged as usual if the core answered it in time, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -1256,6 +1256,11 @@ The top's budgets are the specification's limits. The partition's cover the arri
    * - ``sum_data``
      - top output delay 470 ps, hold buffers and the wire, 608.2 ps measured
      - output 0.63 ns
+   * - ``scan_en``, in scan shift
+     - top input delay 4 ns (40 % of the shift period) and a buffer tree to every scan flop and clock gate of the block, 4337.7 ps measured on top-16
+     - input 5 ns
+
+In scan shift the partition takes every port at 40 % of the 10 ns period but ``scan_en``, which reaches it through the top's buffer tree after the block's own 40 % at its port, so the partition's budget for it is half the period. Its earliest arrival must not come before the partition's mean clock arrival, the minimum delay of 0 that the partition's shift constraints assume. Flat timing judges both in scan shift at SS and FF.
 
 The broadcast from the west region to the farthest partition runs about 380 um in one cycle, from the pop command register to the spine registers. With repeaters on M5 and M6 this takes about 350 ps at SS, which leaves more than half the period.
 
