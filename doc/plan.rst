@@ -1349,7 +1349,15 @@ Release 2.1 changed the partition's RTL once more, for power (section Register-f
 * the gated wrapper is proved equal to the plain one at every output in every cycle by induction (``make sram-gate-proof``), and a wrapper that gates the read clock with the write enable fails it,
 * the placed and routed netlists of the partition are proved equal to the new RTL, and the scan shift testbench flushes every chain of the new netlists.
 
-The RTL freeze therefore stands at ``5772d60``, the last change under ``rtl/``. The layouts of release 2.1 were built on it as runs part-13, top-15 and top-eco-7. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+The layouts of release 2.1 were built on ``5772d60`` as runs part-13, top-15 and top-eco-7.
+
+Release 2.2 changed the top's RTL once, in the register port (section Core reset). Until then a core register access that started while the port saw the core in reset was answered at once, with read data 0 and its write dropped, because the branch for the port's own registers took every access that was not sent. Commit ``f968d8d`` keeps that branch to the port's own and unlisted addresses, so such an access waits and is sent once the port sees the release, and commit ``f2e114d`` corrects the comment above it. Nothing changes outside a core reset:
+
+* all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions, and both committed port traces are unchanged (``make trace-periods``),
+* the extra testbench of the register port (``tests/extra/cmb_reg_reset_tb.sv``) passes on the new RTL, and the RTL before the change fails it,
+* sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
+
+The RTL freeze therefore stands at ``f2e114d``, the last change under ``rtl/``. The layouts of release 2.2 were built on it as runs part-13 (the partition, unchanged), top-16 and top-eco-8. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------
