@@ -11,6 +11,13 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters its own domain only through a two-flop synchronizer (u_core_reset_sync, u_port_reset_sync)"
 
+# Scan shift times scan_en rather than holding it, so the reset pins' paths into their synchronizers are there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift each reset pin still enters its own domain only through its two-flop synchronizer (u_core_reset_sync, u_port_reset_sync), reached through the first stage's functional input once scan_en is low"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.stage2"]
