@@ -39,12 +39,12 @@ proc resize_driver {pins} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   if {![string match clock_trim* [$inst getName]]} { return 0 }
   set first [[$inst getMaster] getName]
-  set best $first
-  set best_offset [leaf_offset $pins]
+  set best ""
   foreach cell $::clock_trim_cells {
     $inst swapMaster [[ord::get_db] findMaster $cell]
+    if {![slew_kept $cell $pins]} continue
     set offset [leaf_offset $pins]
-    if {abs($offset) < abs($best_offset)} {
+    if {$best eq "" || abs($offset) < abs($best_offset)} {
       set best $cell
       set best_offset $offset
     }

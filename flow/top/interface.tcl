@@ -69,6 +69,17 @@ proc refresh_wires {} {
   if {![info exists ::extracted]} { estimate_parasitics -placement }
 }
 
+# worst slew at the loads of the net that drives the first pin
+proc load_slew {pins} {
+  set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+  tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $net -filter "direction == input"] { get_property $pin slew_max }]
+}
+
+# whether a trim cell keeps the slew limit at the loads of the pins' net, the largest cell always
+proc slew_kept {cell pins} {
+  expr {$cell eq [lindex $::clock_trim_cells 0] || [load_slew $pins] <= $::clock_trim_max_slew}
+}
+
 # Buffers go in front of the pins, each new one ahead of the last, until the mean arrival that the measure
 # gives is within the tolerance of the aim. Each new buffer takes the cell of the list that brings the arrival
 # closest to the aim, because one fixed cell steps by up to 40 ps. A buffer that brings it no closer is taken out.
@@ -84,6 +95,7 @@ proc delay_pins {pins aim measure} {
     foreach cell $::clock_trim_cells {
       $inst swapMaster [[ord::get_db] findMaster $cell]
       refresh_wires
+      if {![slew_kept $cell $loads]} continue
       set time [$measure $pins]
       if {$best eq "" || abs($time - $aim) < abs($best_time - $aim)} {
         set best $cell

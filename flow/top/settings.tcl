@@ -79,6 +79,11 @@ set clock_trim_cells {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_S
   BUFx2_ASAP7_75t_SL}
 set clock_trim_tolerance 7.0
 
+# A small trim cell in front of a whole group of registers slows their clock edge past sign-off's 60 ps at TT
+# (BUFx3 in front of 32 registers gave 62 ps). Trim cells are held to this slew at their loads at SS, the
+# largest of the list excepted, which is always taken when no other cell keeps it.
+set clock_trim_max_slew 65.0
+
 # The routed clock reaches the partitions' pins about 18 ps later than the placement estimate puts it, while
 # the interface registers' leaf nets are short and barely move, so they aim that much past the leaf arrival.
 set clock_route_allowance 18.0
