@@ -105,4 +105,6 @@ For each interface the clock arrival at every port register is taken midway betw
 
 Every register of the top must be within 15 ps of the mean arrival of the interface's partition registers (specification, Clock budget). A spine register feeds the command registers of one partition only, so each partition's command interface is judged on its own. Judged against the mean of all partitions' command registers, the spine registers of top-7 lay -18.6 to +0.6 ps from it at FF, while against their own partitions they lie -13.1 to -1.6 ps. Every register of the interface, at either level, must be within 5 % of the core period (58.8 ps) of the interface's mean, which is the sign-off window for registers on port paths in ASAP7. The spread from the earliest to the latest register and the signed range of the top's registers against the partitions' mean are printed as well.
 
+In scan shift, at both corners, ``scan_en``'s arrival at every partition's pin is judged against the partition's shift constraints, counted from that partition's mean clock arrival. The latest must come within the budget that ``constraints/cmb_part.shift.sdc`` sets as ``scan_enable_budget`` (5 ns), and the earliest at 0 or later, since the partition assumes a minimum delay of 0. Only the delay against ``clk`` counts there, because the partitions' registers are on ``clk`` alone. The shift constraints cut the two pairs of ``scan_en``'s delay on one clock with registers of the other, so the same run checks that every other path end between ``clk`` and ``reg_clk`` keeps its ``set_max_delay`` bound, and that each cut, taken away, leaves paths through ``scan_en`` on its pair. These two stand in for sign-off's constrained and exceptions items that the pending list names.
+
 Not covered: paths inside one level, which sign-off times, and crosstalk. With estimated parasitics the figures are estimates.
