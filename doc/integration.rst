@@ -548,53 +548,57 @@ The kit's register file has a typical view only. Its delays at SS and FF are the
 Figures
 -------
 
-The figures come from partition run part-13, top run top-15 and the ECO revision's run top-eco-7, the layouts in the hand-off of release 2.1, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt. Each cell gives the 1 GHz figure first and the 850 MHz one after it where the period changes it.
+The figures come from partition run part-13, top run top-16 and the ECO revision's run top-eco-8, the layouts in the hand-off of release 2.2, and their whole sign-off runs in ``make signoff`` from a fresh clone. All of them will change when a level is rebuilt. Each cell gives the 1 GHz figure first and the 850 MHz one after it where the period changes it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``cmb_part`` (part-13)
-     - ``cmb_top`` (top-15)
-     - ``cmb_top`` ECO (top-eco-7)
+     - ``cmb_top`` (top-16)
+     - ``cmb_top`` ECO (top-eco-8)
    * - sign-off verdict, both grades
      - pass
-     - pass
-     - pass
+     - open on two faults of the sign-off command (README, Open items)
+     - open on the same two faults
    * - setup, functional mode, SS
      - +16.1 ps, +192.1 ps (estimate)
-     - +103.9 ps, +279.9 ps (estimate)
-     - +101.6 ps, +277.6 ps (estimate)
+     - +120.0 ps, +296.0 ps (estimate)
+     - +107.1 ps, +283.1 ps (estimate)
    * - hold, FF
      - +3.25 ps (estimate)
-     - +11.5 ps (estimate)
-     - +11.5 ps (estimate)
+     - +12.7 ps (estimate)
+     - +12.5 ps (estimate)
    * - setup, scan shift, SS
-     - +5,546.4 ps
-     - +213.9 ps, +389.9 ps (a crossing bounded by one core period)
-     - +213.4 ps, +389.4 ps
+     - +4,546.4 ps, with ``scan_en`` at 5 ns
+     - +182.8 ps, +358.8 ps (a crossing bounded by one core period)
+     - +181.4 ps, +357.4 ps
    * - mean clock arrival at the registers, SS
      - 147.3 ps
-     - 411.7 ps
-     - 411.7 ps
+     - 361.4 ps
+     - 361.4 ps
    * - power on the sustained workload
      - 14.40 mW, 12.92 mW (estimate)
-     - 120.0 mW, 107.5 mW, partitions included (estimate)
-     - 120.1 mW, 107.6 mW, partitions included (estimate)
+     - 119.7 mW, 107.3 mW, partitions included (estimate)
+     - 119.7 mW, 107.3 mW, partitions included (estimate)
    * - static IR drop, VDD and VSS
      - 0.22 % and 0.22 %, 0.20 % and 0.20 % (estimate)
-     - 1.24 % and 1.35 %, 1.11 % and 1.18 % (estimate)
-     - 1.24 % and 1.37 %, 1.11 % and 1.21 % (estimate)
+     - 1.24 % and 1.28 %, 1.11 % and 1.13 % (estimate)
+     - 1.24 % and 1.31 %, 1.11 % and 1.16 % (estimate)
    * - flat timing across the partition boundary
-     - setup +86.9 ps and +262.9 ps at SS, hold +34.7 ps at FF
+     - setup +97.3 ps and +273.3 ps at SS, hold +34.8 ps at FF
      - (both levels together)
-     - the same
+     - setup +97.1 ps and +273.1 ps, hold +34.4 ps
    * - arrivals at the partition's pins against its budgets
-     - ``row_valid`` 704.8 of 750 ps, ``row_data`` 759.2 of 780 ps, ``sum_data`` 542.3 of 630 ps
+     - ``row_valid`` 695.7 of 750 ps, ``row_data`` 724.1 of 780 ps, ``sum_data`` 591.8 of 630 ps
      - (both levels together)
-     - the same
+     - the same within 0.2 ps
+   * - ``scan_en`` at the partition's pin in scan shift, against its 5 ns
+     - 4,328.0 ps at the latest (SS), +71.9 ps after the clock at the earliest (FF)
+     - (both levels together)
+     - 4,328.1 ps and +71.5 ps
    * - interface registers against the partitions' leaf arrival
-     - -0.5 to +12.4 ps at SS, -14.8 to -6.2 ps at FF, within the 15 ps budget
+     - -10.0 to +6.7 ps at SS, -12.6 to +5.0 ps at FF, within the 15 ps budget
      - (both levels together)
      - the same
    * - spare cells, the ECO reserve

@@ -310,6 +310,46 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0 (incremental route)
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `top-16, first run <top_release22.rst>`_
+     - GDS at 1.000 ns on the register port's fix, with ``scan_en`` freed in the repair stages without an input delay
+     - +35.0 ps (flow, SS)
+     - 0
+     - +11.5 ps (flow)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-16, send-again trial <top_release22.rst>`_
+     - GDS at 1.000 ns on a port that sends again a transfer caught in flight, withdrawn after the locked testbench of the ECO revision failed two runs
+     - +85.9 ps (flow, SS)
+     - 0
+     - +9.9 ps (flow)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-16, second run <top_release22.rst>`_
+     - GDS at 1.000 ns with ``scan_en`` at 40 % of the core period in the repair stages, sign-off of ``cmb_top`` failed on the clock slew at TT (61.1 ps) and on the reset crossings in shift
+     - +273.5 ps (sign-off at 1.176 ns, SS)
+     - 0
+     - +11.6 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-16 <top_release22.rst>`_
+     - GDS at 1.000 ns with the clock trim cells held to 65 ps at their loads, whole sign-off at both periods
+     - +120.0 ps (sign-off at 1.000 ns, SS), +296.0 ps at 1.176 ns
+     - 0
+     - +12.7 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-8 <top_release22.rst>`_
+     - metal-only ECO stage on top-16's spares with the connection table written again from top-16, GDS and whole sign-off at both periods
+     - +107.1 ps (sign-off at 1.000 ns, SS), +283.1 ps at 1.176 ns
+     - 0
+     - +12.5 ps (sign-off, FF)
+     - 0 (incremental route)
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -330,3 +370,5 @@ Run top-11 is top-10's flow with a stage that places the spare cells of the ECO 
 Runs part-12 and top-14 are the layouts of release 2.0, closed at 1.000 ns and signed off at both periods, and top-eco-6 is the ECO revision made on top-14's spares in metal alone. Its first mapping, top-eco-5, took its pass end from the base's slow ``last_row`` nets and missed 1.000 ns by 160.2 ps (`top_eco_1000.rst <top_eco_1000.rst>`_, with the picture `cmb_top_eco_spares.png <cmb_top_eco_spares.png>`_). A clean build folder gives these three layouts again exactly, as ``make signoff`` in a fresh clone showed (`signoff.rst <signoff.rst>`_). The README's picture is now top-14's (``make top-cells-picture``), with the merge region at the centre of the west region, the key store north of it and the input stage south.
 
 Runs part-13, top-15 and top-eco-7 are the layouts of release 2.1, in which each register file's clocks are gated by its enables (`cmb_part_gated_clocks.rst <cmb_part_gated_clocks.rst>`_ and `top_release21.rst <top_release21.rst>`_). The power they give, against release 2.0, is in `power_record.rst <power_record.rst>`_, and their whole sign-off runs in ``make signoff`` from a fresh clone are recorded in `signoff.rst <signoff.rst>`_.
+
+Runs part-13, top-16 and top-eco-8 are the layouts of release 2.2, with the register port's reset fix and ``scan_en`` timed in scan shift (`top_release22.rst <top_release22.rst>`_). Part-13 is rebuilt from the same sources with the same figures. Their whole sign-off runs in ``make signoff`` from a fresh clone are recorded in `signoff.rst <signoff.rst>`_.

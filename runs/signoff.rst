@@ -837,3 +837,112 @@ Release runs
 ~~~~~~~~~~~~
 
 ``make release`` then ran in the same clone from 12:35 to 14:30, one configuration at a time with its own folder, against the figures that ``make signoff`` had recorded. It gave SIGNOFF PASS on all six: ``cmb_part`` and ``cmb_part_1000`` with 29 checks passed, ``cmb_top`` and ``cmb_top_1000`` with 30, ``cmb_top_eco`` and ``cmb_top_eco_1000`` with 31. A release run counts the locked testbench alone, so the top's mutant run there catches 29 of 30 and 19 of 20. ``make handoff`` ran beside it in the same clone (38 minutes) and built the views of every level and the SDC of each mode for each grade, with all 12 SDC checks and both pin-table checks passing. The traffic power runs and the further DRC draws ran on the same layouts afterwards (power record, DRC draw record).
+
+Sign-off of release 2.2
+-----------------------
+
+Release 2.2 fixes the register port's answer to a core register access that meets a core reset and times ``scan_en`` in scan shift (run record of top-16 and top-eco-8), on the layouts of part-13, top-16 and top-eco-8. ``make signoff`` ran in a fresh clone at commit ``0f416dd`` with an empty ``build/``, from 01:27 to 04:23 (176 minutes). It built the partition, its views, the top and the ECO revision from synthesis at six threads, and their DEF files are byte for byte those of the working tree. It then made the six runs with ``--record``, one at a time, four cores for a partition run and twelve for a top run, and the project's scripts on both revisions at both periods.
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cmb_part_1000: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN cmb_top (not signed off): 27 passed; open: constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN cmb_top_eco (not signed off): 28 passed; open: constrained, exceptions; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN cmb_top_1000 (not signed off): 27 passed; open: constrained, exceptions; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN cmb_top_eco_1000 (not signed off): 28 passed; open: constrained, exceptions; not applicable: antenna, rebuilt, faults, record
+   SCAN SHIFT PASS 3 chains / SCAN SHIFT PASS 28 chains       (both revisions)
+   RESET XCHECK PASS 209 samples / RESET XCHECK PASS 814 samples
+   TARGETS PASS
+   FLAT TIMING PASS func SS, func FF, shift SS, shift FF       (base and ECO at 1.176 ns and 1.000 ns)
+   MERGE PATHS PASS                                            (base and ECO at 1.176 ns and 1.000 ns)
+   REGISTER FILES PASS FF, SS
+   PASS  0 cells added or moved, within the limit of 250
+   Verdict: EQUIVALENT (exit 0)                                  (ECO proof)
+   850 MHz grade not signed off: cmb_top cmb_top_eco
+   1 GHz grade not signed off: cmb_top_1000 cmb_top_eco_1000
+
+The top's two open items are faults of the command on the two cuts of ``scan_en``'s cross-clock pairs, listed with ``tool:`` in ``signoff/pending`` (README, Open items). Nothing else failed in any run. An earlier ``make signoff`` at commit ``5c279e5`` was stopped after ``cmb_top`` failed its clocks check on a trim buffer and its crossings check on the reset pins in shift (run record of top-16 and top-eco-8). ``make release`` was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cmb_part``
+     - ``cmb_part_1000``
+     - ``cmb_top``
+     - ``cmb_top_1000``
+     - ``cmb_top_eco``
+     - ``cmb_top_eco_1000``
+   * - setup at SS, functional mode
+     - +192.1 ps
+     - +16.1 ps
+     - +296.0 ps
+     - +120.0 ps
+     - +283.1 ps
+     - +107.1 ps
+   * - hold at FF
+     - +3.25 ps
+     - +3.25 ps
+     - +12.7 ps
+     - +12.7 ps
+     - +12.5 ps
+     - +12.5 ps
+   * - setup at SS, scan shift mode
+     - +4,546.4 ps
+     - +4,546.4 ps
+     - +358.8 ps
+     - +182.8 ps
+     - +357.4 ps
+     - +181.4 ps
+   * - power on the workload (goal)
+     - 12.92 mW (13.3)
+     - 14.40 mW (15.0)
+     - 107.26 mW (110)
+     - 119.71 mW (125)
+     - 107.30 mW (110)
+     - 119.75 mW (125)
+   * - static drop, worst rail
+     - 0.199 %
+     - 0.219 %
+     - 1.129 %
+     - 1.281 %
+     - 1.156 %
+     - 1.309 %
+   * - clock insertion and worst clock-pin slew at TT
+     - 147.3 ps, 25.3 ps
+     - the same
+     - 361.4 ps, 45.9 ps
+     - the same
+     - 361.4 ps, 45.9 ps
+     - the same
+   * - lines and branches covered
+     - 98.7 %, 98.4 %
+     - the same
+     - 99.7 %, 99.1 %
+     - the same
+     - 98.8 %, 98.7 %
+     - the same
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - the same
+     - 30 of 30, 20 of 20
+     - the same
+     - 30 of 30, 20 of 20
+     - the same
+   * - DRC in the default draw
+     - 0 judged
+     - the same
+     - 0 judged
+     - the same
+     - 0 judged
+     - the same
+   * - open items
+     - none
+     - none
+     - constrained, exceptions (tool)
+     - the same
+     - the same
+     - the same
+
+The partition's two mutant survivors are those of release 2.1 (tests README, section Known weaknesses), and the top's runs count the extra testbenches, which catch the top's two survivors of the locked testbench. Flat timing on sign-off's parasitics gives +273.3 ps at 1.176 ns and +97.3 ps at 1.000 ns across the partition boundary at SS and +34.8 ps of hold at FF, every partition arrival within its budget (``row_valid`` 695.7 of 750 ps, ``row_data`` 724.1 of 780 ps, ``sum_data`` 591.8 of 630 ps), ``scan_en`` at the partitions between +71.9 ps and 4,328.0 ps after their clock against 0 to 5 ns, and the interface registers -10.0 to +6.7 ps at SS and -12.6 to +5.0 ps at FF from the partitions' leaf arrival. The merge's loop keeps +366.8 ps at 1.000 ns and its worst class (input stage to ``precedes``) +124.3 ps. The register files' input hold at FF is +19.7 ps with no buffer on any driven input.
