@@ -862,7 +862,7 @@ Release 2.2 fixes the register port's answer to a core register access that meet
    850 MHz grade not signed off: cmb_top cmb_top_eco
    1 GHz grade not signed off: cmb_top_1000 cmb_top_eco_1000
 
-The top's two open items are faults of the command on the two cuts of ``scan_en``'s cross-clock pairs, listed with ``tool:`` in ``signoff/pending`` (README, Open items). Nothing else failed in any run. An earlier ``make signoff`` at commit ``5c279e5`` was stopped after ``cmb_top`` failed its clocks check on a trim buffer and its crossings check on the reset pins in shift (run record of top-16 and top-eco-8). ``make release`` was not run. In the same clone the release run of ``cmb_part`` alone gave ``SIGNOFF PASS cmb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+The top's two open items are faults of the command on the two cuts of ``scan_en``'s cross-clock pairs, listed with ``tool:`` in ``signoff/pending`` (README, Open items). Nothing else failed in any run. An earlier ``make signoff`` at commit ``5c279e5`` was stopped after ``cmb_top`` failed its clocks check on a trim buffer and its crossings check on the reset pins in shift (run record of top-16 and top-eco-8). ``make release`` was not run. In the same clone the release runs of the partition alone gave ``SIGNOFF PASS cmb_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` and the same for ``cmb_part_1000``.
 
 .. list-table::
    :header-rows: 1
