@@ -872,6 +872,66 @@ The partition's other power was read for a further cause, and none was changed. 
 
 The static drop fell with the power at both levels: 0.199 % and 0.219 % in the partition (0.274 % and 0.322 % before), and 1.184 % and 1.345 % at the top (1.336 % and 1.521 % before), within the shares of 0.5 % and 2.5 %.
 
+Release 2.2
+-----------
+
+Release 2.2 keeps part-13 and lays out the top again as top-16 and its ECO revision as top-eco-8, on the RTL of commit ``f2e114d``, whose register port holds a core register access that meets a core reset. "Whole" is each configuration's run in ``make signoff`` from a fresh clone at ``0f416dd``, and "traffic" the power run of the same traffic window on those layouts (``make power-record POWER_RUNS=build/signoff POWER_TRAFFIC=build/power/release22`` in that clone). ``make power-window`` passed there, before the traffic runs, so the windows of release 2.0 still hold on the new RTL, and the enables are high in the same cycles as in release 2.1. Each traffic run ended SIGNOFF PARTIAL with its power check passed.
+
+.. list-table:: power_mw, mW
+   :header-rows: 1
+
+   * - Configuration
+     - Goal
+     - Release 2.1, whole
+     - Release 2.2, whole
+     - Release 2.1, traffic
+     - Release 2.2, traffic
+     - Release 2.2, ir_drop_pct (whole)
+   * - cmb_part
+     - 13.3
+     - 12.923
+     - 12.923
+     - 15.914
+     - 15.914
+     - 0.199
+   * - cmb_part_1000
+     - 15.0
+     - 14.402
+     - 14.402
+     - 18.240
+     - 18.240
+     - 0.219
+   * - cmb_top
+     - 110
+     - 107.541
+     - 107.265
+     - 132.019
+     - 131.714
+     - 1.129
+   * - cmb_top_1000
+     - 125
+     - 120.028
+     - 119.707
+     - 151.454
+     - 151.094
+     - 1.281
+   * - cmb_top_eco
+     - 110
+     - 107.582
+     - 107.303
+     - 132.087
+     - 131.777
+     - 1.156
+   * - cmb_top_eco_1000
+     - 125
+     - 120.071
+     - 119.748
+     - 151.531
+     - 151.167
+     - 1.309
+
+The partition's figures are those of release 2.1 to the last digit, as its layout is the same. The top's own cells draw 0.28 to 0.36 mW less than on top-15 over both spans (4.40 against 4.71 mW in traffic at 1.176 ns, from 131.714 - 8 x 15.914), and the partitions' share is unchanged. Every configuration meets its goal in sign-off's own run, with 2.7 mW to spare for the block at 1.176 ns and 5.3 mW at 1.000 ns.
+
 Not covered
 -----------
 
