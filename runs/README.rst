@@ -371,4 +371,4 @@ Runs part-12 and top-14 are the layouts of release 2.0, closed at 1.000 ns and s
 
 Runs part-13, top-15 and top-eco-7 are the layouts of release 2.1, in which each register file's clocks are gated by its enables (`cmb_part_gated_clocks.rst <cmb_part_gated_clocks.rst>`_ and `top_release21.rst <top_release21.rst>`_). The power they give, against release 2.0, is in `power_record.rst <power_record.rst>`_, and their whole sign-off runs in ``make signoff`` from a fresh clone are recorded in `signoff.rst <signoff.rst>`_.
 
-Runs part-13, top-16 and top-eco-8 are the layouts of release 2.2, with the register port's reset fix and ``scan_en`` timed in scan shift (`top_release22.rst <top_release22.rst>`_). Part-13 is rebuilt from the same sources with the same figures. Their whole sign-off runs in ``make signoff`` from a fresh clone are recorded in `signoff.rst <signoff.rst>`_.
+Runs part-13, top-16 and top-eco-8 are the layouts of release 2.2, with the register port's reset fix and ``scan_en`` timed in scan shift (`top_release22.rst <top_release22.rst>`_). Part-13 is rebuilt from the same sources with the same figures. Their whole sign-off runs in ``make signoff`` from a fresh clone, and the ``make release`` that followed in that clone, are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_.
