@@ -167,3 +167,30 @@ Release 2.1
 -----------
 
 On part-13 and top-15 the same draws were made again in the clone of the release's sign-off: the default draw of each whole run, seeds 1 to 3 of the partition and 1 and 2 of the top. Every draw passed with no judged marker (10,203 to 10,735 stock markers in the partition's draws, 68,893 to 71,361 in the top's, not judged). ``scripts/drc_windows`` places them on 50 of the partition's 70 windows and 226 of the top's 624. The partition's unchecked windows are again mostly in the east column over the register files and in the south and north rows: (0,0) (1,0) (2,0) (3,0) (4,0) (0,2) (0,7) (4,7) (4,8) (4,9) (0,10) (4,10) (4,11) (0,12) (4,12) (0,13) (1,13) (2,13) (3,13) (4,13). The ECO revision's GDS differs from the base only in M2 to M7 and V1 to V6, and its default draw passed in both of its whole runs.
+
+Release 2.2
+-----------
+
+The partition is part-13 again, rebuilt with a DEF equal to release 2.1's, so its draws of release 2.1 stand. On top-16 the deck ran in the default draw of each whole run of ``make signoff`` from a fresh clone at ``0f416dd`` and, on the same GDS in that clone, in seeds 1 to 5 of ``signoff run signoff/cmb_top.toml --only drc --seed N --out build/drc_top16_sN``. Every draw passed with no judged marker (68,079 to 71,092 stock markers, not judged). ``scripts/drc_windows`` places the six draws on 313 of the top's 624 windows:
+
+.. code-block:: text
+
+   top-16, 6 draws, 313 of 624 windows reached; north row first, '#' reached, '.' unchecked
+   row 15 #.#....###.##.##.#.########.##..##.###.
+   row 14 .#################################..##.
+   row 13 #####..#..##.###..###.##..###......#..#
+   row 12 ###.##..##..###.#....#..#.#.##.##..#...
+   row 11 .###..###......#.......#..#..........#.
+   row 10 #####..#.##.........##..#..#...#.##....
+   row  9 ####.#.#.....#.....#.#.#...######.#....
+   row  8 ####.#.#..#...##.##...########....#...#
+   row  7 ####....#..##......##....#.#..#....#.#.
+   row  6 #####..#.###..#..########.#.##.#.#....#
+   row  5 .#######...######.#..#.##.###.#......#.
+   row  4 ####...#.....##.#..##.#.#..#....#.##...
+   row  3 ###.#..#.....###.###.#.###...##..##.#..
+   row  2 #####..#.#........#....#.....##........
+   row  1 #.#..##....#.#.##.#.#.#.#....##..##...#
+   row  0 #.####..###.###..###.###..###.###..###.
+
+Of the 311 unchecked windows, 10 lie in the west region's columns 0 to 3: (1,0) (1,1) (3,1) (3,3) (0,5) (0,11) (3,12) (0,14) (1,15) (3,15). The rest lie over the partitions, in the channels between them, in the north rows (18 in rows 14 and 15) and in the south row (13). The ECO revision top-eco-8 differs from the base only in M2 to M7 and V1 to V6, and its default draw passed in both of its whole runs; no further draw was made on it.
