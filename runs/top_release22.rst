@@ -32,7 +32,7 @@ Both modes of the top held ``scan_en`` by case analysis, and the repair stages f
 
 The partition's shift constraints took ``scan_en`` at 40 % of the period like its other ports, but the top's tree comes after the block's own 40 % at its port. Flat timing on the flow's parasitics measured the latest arrival at 4372.4 ps after the partition's mean clock arrival, over that 4 ns. The partition's shift budget for ``scan_en`` is now half the period (5 ns), and flat timing judges the latest and earliest arrival at every partition in shift at SS and FF. A budget of 40 % must fail that check (``make flat-timing-cases``).
 
-``scan_en`` also reaches the 79 registers and the clock gate of the register port's chain on ``reg_clk``. Three forms of the constraint were tried on top-16, the last two with sign-off's constraint checks and the first in OpenSTA on the flow's parasitics:
+``scan_en`` also reaches the 79 registers and the clock gate of the register port's chain on ``reg_clk``. Four forms of the constraint were tried on top-16, the second and third with sign-off's constraint checks, the first in OpenSTA on the flow's parasitics and the fourth in OpenSTA on sign-off's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +45,10 @@ The partition's shift constraints took ``scan_en`` at 40 % of the period like it
      - sdc fails (``set_max_delay: 10 (at most 1.176)``), and exceptions reports the bound as matching no path
    * - delay against each chain's own clock, the two cross-clock pairs through ``scan_en`` cut
      - timing passes. constrained reports the cut pairs as crossings without a bound, and exceptions reports both cuts as matching no path
+   * - one shift clock on both clock pins, so that no path in shift crosses between clocks
+     - hold fails at FF (a probe session in OpenSTA on both netlists of top-16 with sign-off's parasitics, outside the flow and not committed): ``reg_rdata[6]`` at -188.9 ps, its register clocked at 39 ps against the one clock's mean arrival of about 270 ps at the partitions' registers, and the first stage of the synchronizer that takes the register port's reset to the core, ``u_port_reset_to_core.stage1/D``, at -181.7 ps, since the ``reg_clk`` tree is much shorter than the core's
 
-The third form is the one that the tester keeps, and it is committed. The locked limits bound every ``set_max_delay`` to 1.176 ns and allow no pending row but the command's own faults, so the two refusals stand as ``tool:`` rows in ``signoff/pending``. Flat timing stands in for both: every other path between the clocks keeps its bound (34 ends from ``clk`` to ``reg_clk`` and 135 back), and each cut takes paths that are there without it (79 and 19,862 ends). A blanket cut from ``clk`` to ``reg_clk`` must fail that check.
+The third form is the one that the tester keeps, and it is committed. The fourth would also tell the tester to drive ``clk`` and ``reg_clk`` in phase through shift, where the specification has ``reg_clk`` asynchronous to the core, and it was not laid out. The locked limits bound every ``set_max_delay`` to 1.176 ns and allow no pending row but the command's own faults, so the two refusals stand as ``tool:`` rows in ``signoff/pending``. Flat timing stands in for both: every other path between the clocks keeps its bound (34 ends from ``clk`` to ``reg_clk`` and 135 back), and each cut takes paths that are there without it (79 and 19,862 ends). A blanket cut from ``clk`` to ``reg_clk`` must fail that check.
 
 Clock trim and the reset crossings in shift
 -------------------------------------------
