@@ -5,6 +5,14 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # resets
+# The register port sees the core's reset through its synchronizers two to three reg_clk edges after rst_n falls,
+# so the pin itself also stops the start of a core register transfer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reg_port.request_toggle", "u_reg_port.u_request_gate.u_icg"]
+reason = "rst_n reaches only the register port's request toggle and request gate, so an access that starts at an edge that meets its fall is either sent before the fall or held until the release, both outcomes of the specification's section Core reset; the extra testbench of the register port checks starts on both sides of the fall"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]

@@ -5,6 +5,7 @@ module cmb_reg_port
   input  logic        rst_n,
   input  logic        port_reset_pin_n,
   input  logic        core_up,
+  input  logic        core_reset_pin_n,
   input  logic        scan_en,
 
   input  logic        reg_req,
@@ -59,18 +60,27 @@ module cmb_reg_port
   );
 
   // request fields stay still from the toggle to the acknowledge
-  logic busy;
+  logic answered_toggle;
   logic ack;
   logic [31:0] rdata;
   logic start;
+  logic core_ready;
   logic send;
   logic request_clk;
 
-  assign start = reg_req && !busy && !ack;
+  // The ECO revision reads the idle port in metal, so synthesis keeps it by name.
+  (* keep *) logic idle;
 
-  // A core register access that starts while core_up is low waits unanswered
-  // until core_up rises, and is then sent like any other.
-  assign send = start && core_register && core_up;
+  assign idle = request_toggle == answered_toggle;
+  assign start = reg_req && idle && !ack;
+
+  // core_up falls two to three edges after rst_n, so the pin itself also
+  // stops new core transfers. A core register access that starts while
+  // core_ready is low waits unanswered until it rises, and is then sent.
+  // Only the request toggle and the request gate see the pin, and either
+  // outcome at an edge that meets its fall is a legal one.
+  assign core_ready = core_up && core_reset_pin_n;
+  assign send = start && core_register && core_ready;
 
   cmb_clock_gate u_request_gate (
     .clk         (reg_clk),
@@ -87,24 +97,22 @@ module cmb_reg_port
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       ack <= 1'b0;
       rdata <= '0;
       request_toggle <= 1'b0;
+      answered_toggle <= 1'b0;
     end else begin
       ack <= 1'b0;
       rdata <= '0;
-      if (busy) begin
+      if (!idle) begin
         if (!core_up) begin
-          busy <= 1'b0;
           ack <= 1'b1;
         end else if (acknowledge_seen == request_toggle) begin
-          busy <= 1'b0;
           ack <= 1'b1;
           rdata <= request_write ? '0 : core_rdata;
+          answered_toggle <= request_toggle;
         end
       end else if (send) begin
-        busy <= 1'b1;
         request_toggle <= !request_toggle;
       end else if (start && !core_register) begin
         ack <= 1'b1;
@@ -112,6 +120,7 @@ module cmb_reg_port
       end
       if (!core_up) begin
         request_toggle <= 1'b0;
+        answered_toggle <= 1'b0;
       end
     end
   end

@@ -287,6 +287,7 @@ module cmb_top
     .rst_n              (port_rst_n),
     .port_reset_pin_n   (reg_rst_n),
     .core_up            (core_up),
+    .core_reset_pin_n   (rst_n),
     .scan_en            (scan_en),
     .reg_req            (reg_req),
     .reg_write          (reg_write),

@@ -217,6 +217,8 @@ module cmb_tb;
   bit write_open;
   bit write_applied;
   int write_id;
+  bit held_write_arrived;
+  bit pending_stale;
   int model_cycle;
   int pending_arrival;
   int write_margin_least;
@@ -263,6 +265,8 @@ module cmb_tb;
   int t_launch [TRANSFERS];
   realtime t_issue_time [TRANSFERS];
   bit t_reset_seen [TRANSFERS];
+  bit t_held [TRANSFERS];
+  realtime t_launch_time [TRANSFERS];
   bit t_after_reset [TRANSFERS];
   bit t_bound [TRANSFERS];
   int t_session [TRANSFERS];
@@ -581,6 +585,7 @@ module cmb_tb;
   // a mask write as it reaches the core
   function automatic void arrive_mask_write(logic [7:0] mask, logic [15:0] pass);
     logic [15:0] distance;
+    pending_stale = 1'b0;
     distance = pass - model_pass;
     if ((distance == 16'd0 && !between) || distance[15]) begin
       error_flags[ERROR_MASK_LATE] = 1'b1;
@@ -653,7 +658,7 @@ module cmb_tb;
   function automatic void core_event(event_t item);
     int id;
     id = int'(item.id);
-    if (t_address[id] == REG_ERROR && t_write[id] && item.kind == EVENT_ACKED && !t_reset_seen[id]) begin
+    if (t_address[id] == REG_ERROR && t_write[id] && item.kind == EVENT_ACKED && (!t_reset_seen[id] || t_held[id])) begin
       error_flags = error_flags & ~t_wdata[id][3:0];
       error_experts = error_experts & ~t_wdata[id][15:8];
     end
@@ -667,11 +672,18 @@ module cmb_tb;
         write_id = id;
       end
       EVENT_ACKED: begin
-        if (id == write_id && write_open && !t_reset_seen[id]) begin
+        if (id == write_id && write_open && (!t_reset_seen[id] || t_held[id])) begin
           if (!write_applied) begin
             arrive_mask_write(t_wdata[id][7:0], t_wdata[id][31:16]);
           end
           write_open = 1'b0;
+
+          // A write that started while rst_n was low is held by the port and reaches the core after the
+          // release, so the traffic that follows meets its mask.
+          if (t_held[id]) begin
+            held_write_arrived = 1'b1;
+            pending_stale = pending_valid;
+          end
         end
       end
       EVENT_APPLIED: begin
@@ -954,6 +966,8 @@ module cmb_tb;
     model_reset();
     core_events.delete();
     session++;
+    held_write_arrived = 1'b0;
+    pending_stale = 1'b0;
 
     // rows not yet sent belong to the traffic that the reset ended
     for (int expert = 0; expert < 8; expert++) begin
@@ -977,6 +991,9 @@ module cmb_tb;
     pass_waiting = 1'b0;
     expected.delete();
     core_events.delete();
+    if (reg_active && t_held[reg_current] && t_done[reg_current] < 0 && t_write[reg_current] && t_address[reg_current] == REG_MASK_NEXT) begin
+      core_events.push_back('{id: 32'(reg_current), kind: EVENT_ISSUED, cycle: 32'(edge_index)});
+    end
     if (!origin_set) begin
       trace_origin = edge_index;
       origin_set = 1'b1;
@@ -1412,6 +1429,11 @@ module cmb_tb;
             miss($sformatf("read of the unlisted address 0x%02h returned 0x%08h", t_address[id], reg_rdata));
           end
         end else begin
+          // no port accepts a transfer while the logic behind it is in reset
+          if (t_held[id] && !(core_release_time > t_launch_time[id] && $realtime > core_release_time + 2.0 * reg_period_ns)) begin
+            miss($sformatf("core register 0x%02h: a transfer that started while rst_n was low was acknowledged before the core's release reached the register port",
+                           t_address[id]));
+          end
           limit = t_reset_seen[id] || t_after_reset[id] ? 10 : 6;
           // an access held through a core reset is answered within 6 cycles once the release has
           // crossed, which is at most 3 reg_clk cycles after rst_n rises
@@ -1480,6 +1502,8 @@ module cmb_tb;
   always @(posedge reg_clk) begin
     if (reg_active && t_launch[reg_current] < 0) begin
       t_launch[reg_current] = int'(cycle);
+      t_launch_time[reg_current] = $realtime;
+      t_held[reg_current] = !rst_n;
     end
     if (reg_judged && reg_ack && !reg_rst_n) begin
       miss($sformatf("reg_ack high at reg_clk edge %0d, the edge %0d after reg_rst_n fell", reg_cycle + 1, int'(reg_cycle) + 1 - reg_fall_edge));
@@ -1528,6 +1552,7 @@ module cmb_tb;
     t_issue[id] = 0;
     t_ack[id] = 0;
     t_reset_seen[id] = 1'b0;
+    t_held[id] = 1'b0;
     reg_jobs.push_back(id);
     do begin
       @(posedge reg_clk);
@@ -1610,7 +1635,7 @@ module cmb_tb;
       end else if (!plan_write[pass_slot(pass)] && !plan_zero_first[pass_slot(pass)]) begin
         mask_ready[pass_slot(pass)] = 1'b1;
         pass++;
-      end else if (!(int'(model_pass) >= pass - 1 && !pending_valid && !write_open && rst_n)) begin
+      end else if (!(int'(model_pass) >= pass - 1 && (!pending_valid || pending_stale) && !write_open && rst_n)) begin
         @(posedge clk);
       end else if (plan_zero_first[pass_slot(pass)]) begin
 
@@ -1622,6 +1647,9 @@ module cmb_tb;
         wait_cycles(8);
         while (!(int'(model_pass) == pass && between && active_mask == 8'h00
                  && (!plan_prime[pass_slot(pass)] || sender_idle > 8)) && session == start_session) begin
+          if (held_write_arrived && int'(model_pass) == pass && between && active_mask != 8'h00 && !write_open) begin
+            mask_write(pass, 8'h00);
+          end
           @(posedge clk);
         end
         if (!plan_after_reset[pass_slot(pass)]) begin
@@ -1734,8 +1762,8 @@ module cmb_tb;
   task automatic check_registers_after_reset();
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_CONFIG, {8'd0, 8'd32, 4'd0, 4'd8, 3'd0, 5'(kd)});
-    reg_expect(REG_MASK_NEXT, 32'd0);
-    reg_expect(REG_MASK_ACTIVE, 32'h0001_0000);
+    reg_expect(REG_MASK_NEXT, held_write_arrived ? model_register(REG_MASK_NEXT) : 32'd0);
+    reg_expect(REG_MASK_ACTIVE, held_write_arrived ? model_register(REG_MASK_ACTIVE) : 32'h0001_0000);
     reg_expect(REG_PASS, 32'd0);
     reg_expect(REG_PASS_ROWS, 32'd0);
     reg_expect(REG_ERROR, 32'd0);
@@ -2399,7 +2427,9 @@ module cmb_tb;
         reg_expect(REG_ID, ID_VALUE);
       end
       begin
-        @(posedge rst_n);
+        // The release is timed rather than waited on, because the simulator hides the fall of rst_n from the
+        // design's asynchronous resets while a forked process waits on rst_n.
+        #(40.0);
         beats_before = beats_seen;
         expected_before = sums_expected;
         returned_before = credits_returned;
@@ -2410,7 +2440,7 @@ module cmb_tb;
     garbage_in_reset = 1'b0;
     clear_plan();
     reg_read_from(REG_MASK_ACTIVE, value);
-    if (value != 32'd0 && value != 32'h0001_0000) begin
+    if (value != 32'd0 && value != 32'h0001_0000 && !(held_write_arrived && value == model_register(REG_MASK_ACTIVE))) begin
       miss($sformatf("MASK_ACTIVE read 0x%08h in the first reg_clk cycle after the core reset", value));
     end
 
