@@ -370,8 +370,7 @@ def rows(netlist):
         table += [("output", f"rows_last_count[{bit}]", cell, pin) for cell, pin in last_pins[bit]]
 
     # register port read data
-    busy = netlist.register("u_reg_port.busy")
-    table.append(("input", "busy_n", busy, "QN"))
+    table.append(("input", "busy_n", *netlist.kept("u_reg_port.idle")))
     for bit in range(2):
         data = netlist.register(f"u_reg_port.rdata[{bit}]")
         table += [("input", f"read_data_base[{bit}]", data, "D"), ("output", f"read_data_d[{bit}]", data, "D")]
