@@ -21,6 +21,13 @@ reason = "each reset pin enters its own domain only through a two-flop synchroni
 
 # Scan shift times scan_en rather than holding it, so the reset pins' paths into their synchronizers are there too.
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reg_port.request_toggle", "u_reg_port.u_request_gate.u_icg"]
+modes = ["shift"]
+reason = "in scan shift rst_n still reaches only the register port's request toggle and request gate beyond its synchronizer, as in the functional mode"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
