@@ -1,1 +1,1 @@
-s/^  assign send = start \&\& core_register \&\& core_up;$/  assign send = start \&\& core_register;/
+s/^  assign send = start \&\& core_register \&\& core_ready;$/  assign send = start \&\& core_register;/

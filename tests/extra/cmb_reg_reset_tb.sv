@@ -6,7 +6,8 @@ module cmb_reg_reset_tb;
 
   localparam int LOCAL_LATENCY = 1;
   localparam int CORE_LATENCY = 6;
-  localparam int RELEASE_CROSSING = 3;
+  localparam int RELEASE_FIRST = 5;
+  localparam int RELEASE_LAST = 7;
   localparam int FALL_CROSSING = 3;
   localparam int TRANSFER_LIMIT = 40;
   localparam logic [7:0] REG_UNLISTED = 8'h20;
@@ -84,12 +85,12 @@ module cmb_reg_reset_tb;
   int fall_cycle;
   realtime fall_time;
 
-  // after_fall delays, in ns after rst_n falls
-  real delays [7] = '{0.0, 2.0, 5.0, 10.0, 15.0, 20.0, 25.0};
+  // after_fall lengths of the reset in ns, which also move the release against reg_clk
+  real lengths [4] = '{40.0, 53.0, 66.0, 70.0};
 
-  // outcome counts, in_flight ones indexed by write
-  int held;
-  int lost;
+  // outcome counts indexed by write
+  int held [2];
+  int release_answers [RELEASE_LAST + 1];
   int served [2];
   int caught [2];
   int read_offset;
@@ -98,6 +99,8 @@ module cmb_reg_reset_tb;
   // open transfer
   bit open;
   bit open_core;
+  bit open_started;
+  bit open_in_reset;
   logic [7:0] open_address;
   int start_cycle;
   int answered_cycle;
@@ -123,6 +126,14 @@ module cmb_reg_reset_tb;
     release_cycle = reg_cycle + 1;
   end
 
+  // start edge of the open transfer and the rst_n that it samples
+  always @(posedge reg_clk) begin
+    if (open && !open_started) begin
+      open_started = 1'b1;
+      open_in_reset = !rst_n;
+    end
+  end
+
   // outputs outside an answer
 
   always @(negedge reg_clk) begin
@@ -136,21 +147,19 @@ module cmb_reg_reset_tb;
     end
   end
 
-  // A core register reg_ack while rst_n is low can only answer a transfer that the port sent before it saw
-  // the reset. With the fall in the cycle that edge F ends, core_up is low by edge F + 2 and the port raises
-  // reg_ack by edge F + 3, so the requester samples it by edge F + 4. A request first sampled at edge F + 3 or
-  // later must wait for the release. The check follows both signals, because rst_n can rise or fall between
-  // two edges of reg_clk.
+  // A core register reg_ack while rst_n is low can only answer a transfer whose start edge sampled rst_n high.
+  // The port answers it once core_up falls, 2 or 3 edges after rst_n, so reg_ack rises by edge F + 3 when edge F
+  // is the first after the fall, which is the last edge within 4 periods of the fall. The check follows both
+  // signals, because rst_n can fall while reg_ack is high.
   always @(reg_ack or rst_n) begin
     if (reg_ack && !rst_n && open && open_core) begin
       answered_in_reset = 1'b1;
-      if (start_cycle >= fall_cycle + FALL_CROSSING) begin
-        miss($sformatf("access to 0x%02h requested in cycle %0d, after the port saw the reset of cycle %0d, acknowledged while rst_n is low",
+      if (open_started && open_in_reset) begin
+        miss($sformatf("access to 0x%02h started at edge %0d, which sampled rst_n low (first edge after the fall %0d), acknowledged while rst_n is low",
                        open_address, start_cycle, fall_cycle));
-      end
-      if (reg_cycle + 1 > fall_cycle + FALL_CROSSING + 1) begin
-        miss($sformatf("access to 0x%02h acknowledged while rst_n is low in cycle %0d, raised later than %0d edges after the fall in cycle %0d",
-                       open_address, reg_cycle + 1, FALL_CROSSING, fall_cycle));
+      end else if ($realtime > fall_time + (FALL_CROSSING + 1) * reg_period_ns) begin
+        miss($sformatf("access to 0x%02h acknowledged while rst_n is low at %0.3f ns, later than edge %0d, %0d edges after the first edge after the fall",
+                       open_address, $realtime, fall_cycle + FALL_CROSSING, FALL_CROSSING));
       end
     end
   end
@@ -169,6 +178,7 @@ module cmb_reg_reset_tb;
                             output logic [31:0] rdata);
     int start;
     int answered;
+    int first;
     int limit;
     reg_req = 1'b1;
     reg_write = write;
@@ -177,6 +187,8 @@ module cmb_reg_reset_tb;
     start = reg_cycle + 1;
     start_cycle = start;
     answered_in_reset = 1'b0;
+    open_started = 1'b0;
+    open_in_reset = 1'b0;
     open = 1'b1;
     open_core = is_core_register(address);
     open_address = address;
@@ -195,17 +207,20 @@ module cmb_reg_reset_tb;
       miss($sformatf("%s of 0x%02h not answered within %0d reg_clk cycles",
                      write ? "write" : "read", address, TRANSFER_LIMIT));
     end else begin
-      if (is_core_register(address)) begin
+      first = start;
+      limit = start + LOCAL_LATENCY;
+      if (is_core_register(address) && open_in_reset) begin
+        first = release_cycle + RELEASE_FIRST;
+        limit = release_cycle + RELEASE_LAST;
+      end else if (is_core_register(address)) begin
         limit = start + CORE_LATENCY;
-        if (release_cycle + RELEASE_CROSSING + CORE_LATENCY > limit) begin
-          limit = release_cycle + RELEASE_CROSSING + CORE_LATENCY;
+        if (release_cycle + RELEASE_LAST > limit) begin
+          limit = release_cycle + RELEASE_LAST;
         end
-      end else begin
-        limit = start + LOCAL_LATENCY;
       end
-      if (answered > limit) begin
-        miss($sformatf("%s of 0x%02h requested in cycle %0d answered in cycle %0d, after cycle %0d (rst_n rose in cycle %0d)",
-                       write ? "write" : "read", address, start, answered, limit, release_cycle));
+      if (!(open_in_reset && answered_in_reset) && (answered < first || answered > limit)) begin
+        miss($sformatf("%s of 0x%02h requested in cycle %0d answered in cycle %0d, outside cycles %0d to %0d (rst_n rose in cycle %0d)",
+                       write ? "write" : "read", address, start, answered, first, limit, release_cycle));
       end
       if (write && reg_rdata != 32'd0) begin
         miss($sformatf("reg_rdata is 0x%08h with the reg_ack of a write to 0x%02h", reg_rdata, address));
@@ -355,33 +370,72 @@ module cmb_reg_reset_tb;
     reg_expect(REG_ERROR, 32'd0, {what, ", ERROR after the release"});
   endtask
 
-  // A write presented after rst_n falls is held and served after the release, unless the port sent it in the
-  // cycles before it saw the reset. It is then answered while rst_n is low and lost.
-  task automatic after_fall_case(input real phase, input real delay_ns, input logic [7:0] mask);
+  // A MASK_NEXT write or a MASK_ACTIVE read that starts at edge 1, 2 or 3 after rst_n falls, counting the first
+  // edge after the fall as 1. For edges 2 and 3 it is shown 0.201 ns after the edge before. For edge 1 it is
+  // shown either 0.2 ns after the fall or 0.201 ns after the edge before the fall, and then held through the fall.
+  task automatic after_fall_case(input real phase, input real length_ns, input int form, input bit write,
+                                 input logic [7:0] mask);
     logic [31:0] rdata;
+    int start_edge;
+    string access;
+    string shown;
     string what;
-    what = $sformatf("write %0.0f ns after rst_n fell %0.3f ns after a reg_clk edge", delay_ns, phase);
-    run_core(mask);
-    core_reset(phase, 80.0);
-    if (delay_ns > 0.0) begin
-      #(delay_ns);
+    start_edge = form == 0 ? 1 : form;
+    access = "MASK_ACTIVE read";
+    if (write) begin
+      access = "MASK_NEXT write";
     end
-    reg_access(1'b1, REG_MASK_NEXT, EVERY_EXPERT, rdata);
-
-    if (answered_in_reset) begin
-      lost++;
-      $display("after fall case: %s, lost, answered in cycle %0d counting the cycle of the fall as 0",
-               what, answered_cycle - fall_cycle);
-      if (delay_ns >= 25.0) begin
-        miss($sformatf("%s answered while rst_n is low, where it must be held", what));
-      end
-      wait_release();
-      check_reset_state(what);
+    if (form == 0) begin
+      shown = "shown before the fall";
+    end else if (form == 1) begin
+      shown = "shown after the fall";
     end else begin
-      held++;
-      $display("after fall case: %s, held, answered in cycle %0d counting the cycle in which rst_n rose as 0",
-               what, answered_cycle - release_cycle);
+      shown = $sformatf("shown after edge %0d", start_edge - 1);
+    end
+    what = $sformatf("%s starting at edge %0d after rst_n fell %0.3f ns after a reg_clk edge (%s), rst_n low %0.0f ns",
+                     access, start_edge, phase, shown, length_ns);
+    run_core(mask);
+
+    fork
+      core_reset(phase, length_ns);
+      begin
+        @(posedge reg_clk);
+        if (form == 0) begin
+          #(0.201);
+        end else if (form == 1) begin
+          #(phase + 0.200);
+        end else begin
+          repeat (form - 1) begin
+            @(posedge reg_clk);
+          end
+          #(0.201);
+        end
+        reg_access(write, write ? REG_MASK_NEXT : REG_MASK_ACTIVE, write ? EVERY_EXPERT : 32'd0, rdata);
+      end
+    join
+
+    if (start_cycle - fall_cycle + 1 != start_edge || !open_in_reset) begin
+      miss($sformatf("%s started at edge %0d after the fall", what, start_cycle - fall_cycle + 1));
+    end
+    if (answered_in_reset) begin
+      $display("after fall case: %s, answered while rst_n was low", what);
+    end else begin
+      held[write]++;
+      if (answered_cycle - release_cycle inside {[RELEASE_FIRST : RELEASE_LAST]}) begin
+        release_answers[answered_cycle - release_cycle]++;
+      end
+      $display("after fall case: %s, answered in cycle %0d counting the cycle in which rst_n rose as 0", what,
+               answered_cycle - release_cycle);
+    end
+
+    wait_release();
+    if (write) begin
       check_write_applied(what);
+    end else begin
+      if (rdata != MASK_ACTIVE_RESET) begin
+        miss($sformatf("%s returned 0x%08h, expected 0x%08h", what, rdata, MASK_ACTIVE_RESET));
+      end
+      check_reset_state(what);
     end
   endtask
 
@@ -462,10 +516,10 @@ module cmb_reg_reset_tb;
 
   task automatic report_outcomes();
     if (test_name == "after_fall") begin
-      $display("after fall writes: %0d held and served after the release, %0d answered in the reset and lost",
-               held, lost);
-      if (held == 0 || lost == 0) begin
-        miss("the writes after the fall did not reach both outcomes");
+      $display("after fall: %0d writes and %0d reads held through the reset", held[1], held[0]);
+      for (int cycle = RELEASE_FIRST; cycle <= RELEASE_LAST; cycle++) begin
+        $display("  %0d answered in cycle %0d counting the cycle in which rst_n rose as 0", release_answers[cycle],
+                 cycle);
       end
     end
     if (test_name == "in_flight") begin
@@ -491,10 +545,10 @@ module cmb_reg_reset_tb;
         "first_write": first_write_case(phases[index], mask);
         "first_read": first_read_case(phases[index], mask);
         "after_fall": begin
-          for (int trial = 0; trial < $size(delays); trial++) begin
-            after_fall_case(phases[index], delays[trial], mask);
-            repeat (3) begin
-              @(negedge reg_clk);
+          foreach (lengths[i]) begin
+            for (int form = 0; form < 4; form++) begin
+              after_fall_case(phases[index], lengths[i], form, 1'b1, mask);
+              after_fall_case(phases[index], lengths[i], form, 1'b0, mask);
             end
           end
         end
@@ -575,13 +629,15 @@ module cmb_reg_reset_tb;
     release_cycle = -100;
     fall_cycle = -100;
     fall_time = 0.0;
-    held = 0;
-    lost = 0;
+    held = '{0, 0};
+    release_answers = '{default: 0};
     served = '{0, 0};
     caught = '{0, 0};
     open = 1'b0;
     open_core = 1'b0;
     open_address = '0;
+    open_started = 1'b0;
+    open_in_reset = 1'b0;
     start_cycle = 0;
     read_offset = 0;
     read_by_port = 1'b0;
@@ -600,7 +656,7 @@ module cmb_reg_reset_tb;
   initial begin
     real limit_ns;
     if (!$value$plusargs("watchdog_ns=%f", limit_ns)) begin
-      limit_ns = 100000.0;
+      limit_ns = 400000.0;
     end
     #(limit_ns);
     miss($sformatf("watchdog: the run did not finish within %0.0f ns", limit_ns));

@@ -17,11 +17,13 @@ extra_file_end_pop := top/cmb_input.sv
 extra_run_end_pop := end_pop
 
 # each case of the reset testbench names the runs that must catch it
-EXTRA_RESET_CASES := immediate_ack send_in_reset
+EXTRA_RESET_CASES := immediate_ack send_in_reset pin_view
 extra_file_immediate_ack := top/cmb_reg_port.sv
 extra_runs_immediate_ack := $(EXTRA_RESET_RUNS)
 extra_file_send_in_reset := top/cmb_reg_port.sv
-extra_runs_send_in_reset := $(EXTRA_RESET_RUNS)
+extra_runs_send_in_reset := after_fall
+extra_file_pin_view := top/cmb_reg_port.sv
+extra_runs_pin_view := after_fall
 
 .PHONY: extra-bench extra-bench-cases
 
