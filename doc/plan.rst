@@ -239,12 +239,12 @@ Clocks and resets
 
 The two clocks are asynchronous. Every crossing goes through the synchronizer wrapper ``cmb_sync``, either as a toggle handshake or as a bus that is held stable while a synchronized toggle qualifies it. Each crossing path is bounded by ``set_max_delay`` of one core period. In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every register is a scan flip-flop, and every clock gate is the wrapper ``cmb_clock_gate``, whose test enable is ``scan_en``.
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asynchronous at the pin. Each is synchronized in its own domain by two flip-flops and then acts synchronously, because the kit's scan flip-flops have no asynchronous reset. Each is also synchronized into the other domain, so that each side of the register handshake knows when the other is in reset. The core reset reaches the partitions through ``part_rst_n``, driven by a top register one cycle after the top's own synchronized reset.
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asynchronous at the pin. Each is synchronized in its own domain by two flip-flops and then acts synchronously, because the kit's scan flip-flops have no asynchronous reset. Each is also synchronized into the other domain, so that each side of the register handshake knows when the other is in reset. Each pin also acts at once in one place, where the synchronized reset would come too late. ``reg_rst_n`` holds ``reg_ack`` and ``reg_rdata`` low, and ``rst_n`` stops the register port from starting a core register transfer (section Core reset). The core reset reaches the partitions through ``part_rst_n``, driven by a top register one cycle after the top's own synchronized reset.
 
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. A core register access that starts while the port sees the core in reset is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. An access that the port sent before it saw the reset, which can be one that started up to three ``reg_clk`` cycles after ``rst_n`` fell, is acknowledged as usual if the core answered it in time, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset through the synchronizers two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. It starts no core register transfer from the fall itself, because the ``rst_n`` pin also gates the port's request toggle and request clock gate. A core register access that starts at a ``reg_clk`` edge after the fall is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. An access that started before the fall is acknowledged as usual if the core answered it before the port sees the reset, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state. The pin reaches only the request toggle and the request gate, through paths bounded to one core period. A fall less than that path's delay before a ``reg_clk`` edge at which an access starts therefore leaves that access either sent, as one that started before the fall, or held until the release, and each is a legal outcome.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -1357,7 +1357,15 @@ Release 2.2 changed the top's RTL once, in the register port (section Core reset
 * the extra testbench of the register port (``tests/extra/cmb_reg_reset_tb.sv``) passes on the new RTL, and the RTL before the change fails it,
 * sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
 
-The RTL freeze therefore stands at ``f2e114d``, the last change under ``rtl/``. The layouts of release 2.2 were built on it as runs part-13 (the partition, unchanged), top-16 and top-eco-8. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+The layouts of release 2.2 were built on commit ``f2e114d`` as runs part-13 (the partition, unchanged), top-16 and top-eco-8.
+
+Release 2.3 changed the register port again (section Core reset). It saw a core reset only through its synchronizers, two to three ``reg_clk`` edges after ``rst_n`` fell, and sent a core register access that started in those edges to a core already in reset, which the port then acknowledged with read data 0 and its write lost. Commit ``cebda74`` lets the ``rst_n`` pin stop the start of such a transfer at once, and keeps the port's busy state as the difference of its request and answer toggles, so that the pin reaches only the request toggle and the request gate. Nothing changes outside a core reset:
+
+* all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions, with the testbench's model of a transfer that starts while ``rst_n`` is low,
+* the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its runs that start an access after the fall,
+* sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
+
+The RTL freeze therefore stands at ``cebda74``, the last change under ``rtl/``. The layouts of release 2.3 were built on it as runs part-13 (the partition, unchanged), top-17 and top-eco-9. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------
