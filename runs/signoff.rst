@@ -862,7 +862,7 @@ Release 2.2 fixes the register port's answer to a core register access that meet
    850 MHz grade not signed off: cmb_top cmb_top_eco
    1 GHz grade not signed off: cmb_top_1000 cmb_top_eco_1000
 
-The top's two open items are faults of the command on the two cuts of ``scan_en``'s cross-clock pairs, listed with ``tool:`` in ``signoff/pending`` (README, Open items). Nothing else failed in any run. An earlier ``make signoff`` at commit ``5c279e5`` was stopped after ``cmb_top`` failed its clocks check on a trim buffer and its crossings check on the reset pins in shift (run record of top-16 and top-eco-8). ``make release`` then ran in the same clone, from 05:41 to 08:04 (143 minutes), one configuration at a time in a folder of its own, four cores for a partition and twelve for a top:
+The top's two open items are the two cuts of ``scan_en``'s cross-clock pairs in scan shift, which miss the command's rule that every crossing keeps a bound. They were then listed with ``tool:`` in ``signoff/pending``, and release 2.3 lists them as the design's misses (README, Open items). Nothing else failed in any run. An earlier ``make signoff`` at commit ``5c279e5`` was stopped after ``cmb_top`` failed its clocks check on a trim buffer and its crossings check on the reset pins in shift (run record of top-16 and top-eco-8). ``make release`` then ran in the same clone, from 05:41 to 08:04 (143 minutes), one configuration at a time in a folder of its own, four cores for a partition and twelve for a top:
 
 .. code-block:: text
 
@@ -880,7 +880,7 @@ The top's two open items are faults of the command on the two cuts of ``scan_en`
    FAIL  constrained  18 of 19 items passed, 500 s
            fail crossings/shift: clk to reg_clk: no bound on the paths to spare_u_reg_port0_12/SE, u_core_reset_to_port.stage1$_DFF_P_/SE and 77 more; reg_clk to clk: no bound on the paths to spare_merge00_12/SE, spare_merge01_12/SE and 2940 more [open: tool: ...]
 
-The release bars admit no open item, so the two ``tool:`` items that ``make signoff`` left open fail every top configuration there, and nothing else fails. Each release run's check record passed (16 to 18 items), so its main figures lie within 2 % of those that ``make signoff`` recorded; ``cmb_top`` gave the same setup slack (+296.0 ps), hold slack (+12.7 ps) and power (107.26 mW). The two items fail with the same ends and the same lines as in ``make signoff``, on the same version of the command (1.6d).
+The release bars admit no open item, so the two items of ``scan_en`` that ``make signoff`` left open fail every top configuration there, and nothing else fails. Each release run's check record passed (16 to 18 items), so its main figures lie within 2 % of those that ``make signoff`` recorded; ``cmb_top`` gave the same setup slack (+296.0 ps), hold slack (+12.7 ps) and power (107.26 mW). The two items fail with the same ends and the same lines as in ``make signoff``, on the same version of the command (1.6d).
 
 .. list-table::
    :header-rows: 1

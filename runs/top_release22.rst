@@ -48,7 +48,7 @@ The partition's shift constraints took ``scan_en`` at 40 % of the period like it
    * - one shift clock on both clock pins, so that no path in shift crosses between clocks
      - hold fails at FF (a probe session in OpenSTA on both netlists of top-16 with sign-off's parasitics, outside the flow and not committed): ``reg_rdata[6]`` at -188.9 ps, its register clocked at 39 ps against the one clock's mean arrival of about 270 ps at the partitions' registers, and the first stage of the synchronizer that takes the register port's reset to the core, ``u_port_reset_to_core.stage1/D``, at -181.7 ps, since the ``reg_clk`` tree is much shorter than the core's
 
-The third form is the one that the tester keeps, and it is committed. The fourth would also tell the tester to drive ``clk`` and ``reg_clk`` in phase through shift, where the specification has ``reg_clk`` asynchronous to the core, and it was not laid out. The locked limits bound every ``set_max_delay`` to 1.176 ns and allow no pending row but the command's own faults, so the two refusals stand as ``tool:`` rows in ``signoff/pending``. Flat timing stands in for both: every other path between the clocks keeps its bound (34 ends from ``clk`` to ``reg_clk`` and 135 back), and each cut takes paths that are there without it (79 and 19,862 ends). A blanket cut from ``clk`` to ``reg_clk`` must fail that check.
+The third form is committed. It binds the tester too, since ``scan_en`` must then change 0 to 4 ns after a rising edge of ``clk`` and 0 to 4 ns after one of ``reg_clk``, and no moment meets both unless the two shift clocks rise within 4 ns of each other. The fourth would tie the two clocks in the same way, in phase through shift where the specification has ``reg_clk`` asynchronous to the core, and it was not laid out. The locked limits bound every ``set_max_delay`` to 1.176 ns, so no form above meets the crossing rule, which takes a full false path for a crossing without a bound. The two refusals are therefore misses of the committed constraints, not faults of the command. They stood as ``tool:`` rows in ``signoff/pending`` in this release, although the locked pending list admits a row of any key, and release 2.3 lists them under their own keys with their figures. Flat timing stands in for both: every other path between the clocks keeps its bound (34 ends from ``clk`` to ``reg_clk`` and 135 back), and each cut takes paths that are there without it (79 and 19,862 ends). A blanket cut from ``clk`` to ``reg_clk`` must fail that check.
 
 Clock trim and the reset crossings in shift
 -------------------------------------------
@@ -69,12 +69,12 @@ With ``scan_en`` held at 1 in shift, the reset pins' paths into their synchroniz
    trim by arrival alone:   final: wns  96.7 tns 0.0 hold 11.6   merge loop setup 229.5 ps at SS
    trim held to 65 ps:      final: wns 113.8 tns 0.0 hold 13.1   merge loop setup 116.1 ps at SS
 
-That run gave +273.5 ps of setup at SS and +11.6 ps of hold at FF at 1.176 ns, 107.37 mW and 1.109 % of drop, with the two ``tool:`` items open and nothing else failing.
+That run gave +273.5 ps of setup at SS and +11.6 ps of hold at FF at 1.176 ns, 107.37 mW and 1.109 % of drop, with the two items of ``scan_en`` open and nothing else failing.
 
 Sign-off
 --------
 
-All four configurations of the top ran whole in ``make signoff`` from a fresh clone and stand OPEN on the two ``tool:`` items alone (sign-off record, section Sign-off of release 2.2). Against release 2.1, the base revision has 16.1 ps more setup at 1.176 ns and the ECO revision 5.5 ps more, and both about 1 ps more hold. The mean clock arrival by sign-off's measure fell from 411.7 to 361.4 ps, since the tree stage adds 63 trim buffers where it added 91.
+All four configurations of the top ran whole in ``make signoff`` from a fresh clone and stand OPEN on the two items of ``scan_en`` alone (sign-off record, section Sign-off of release 2.2). Against release 2.1, the base revision has 16.1 ps more setup at 1.176 ns and the ECO revision 5.5 ps more, and both about 1 ps more hold. The mean clock arrival by sign-off's measure fell from 411.7 to 361.4 ps, since the tree stage adds 63 trim buffers where it added 91.
 
 .. list-table::
    :header-rows: 1
