@@ -350,6 +350,22 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0 (incremental route)
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `top-17 <top_release23.rst>`_
+     - GDS at 1.000 ns on the register port that ``rst_n`` stops at its fall, whole sign-off at both periods
+     - +44.6 ps (sign-off at 1.000 ns, SS), +220.6 ps at 1.176 ns
+     - 0
+     - +10.9 ps (sign-off, FF)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-9 <top_release23.rst>`_
+     - metal-only ECO stage on top-17's spares with the connection table written again from top-17, GDS and whole sign-off at both periods
+     - +42.1 ps (sign-off at 1.000 ns, SS), +218.1 ps at 1.176 ns
+     - 0
+     - +11.1 ps (sign-off, FF)
+     - 0 (incremental route)
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -372,3 +388,5 @@ Runs part-12 and top-14 are the layouts of release 2.0, closed at 1.000 ns and s
 Runs part-13, top-15 and top-eco-7 are the layouts of release 2.1, in which each register file's clocks are gated by its enables (`cmb_part_gated_clocks.rst <cmb_part_gated_clocks.rst>`_ and `top_release21.rst <top_release21.rst>`_). The power they give, against release 2.0, is in `power_record.rst <power_record.rst>`_, and their whole sign-off runs in ``make signoff`` from a fresh clone are recorded in `signoff.rst <signoff.rst>`_.
 
 Runs part-13, top-16 and top-eco-8 are the layouts of release 2.2, with the register port's reset fix and ``scan_en`` timed in scan shift (`top_release22.rst <top_release22.rst>`_). Part-13 is rebuilt from the same sources with the same figures. Their whole sign-off runs in ``make signoff`` from a fresh clone, and the ``make release`` that followed in that clone, are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_.
+
+Runs part-13, top-17 and top-eco-9 are the layouts of release 2.3, in which the ``rst_n`` pin stops the register port from starting a core register transfer (`top_release23.rst <top_release23.rst>`_). Their whole sign-off runs and the ``make release`` that followed are recorded in `signoff.rst <signoff.rst>`_.
