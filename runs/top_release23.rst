@@ -62,7 +62,7 @@ The constraints of release 2.2 stand. The sign-off check constrained measures th
 Sign-off
 --------
 
-The six sign-off runs gave SIGNOFF PASS on both partition configurations and SIGNOFF OPEN on the four top configurations, on the two items of ``scan_en`` alone (sign-off record, section Sign-off of release 2.3). The top keeps every bar with less setup margin than top-16, since the merge's class from ``head`` and ``next`` to ``precedes`` lost about 80 ps in the tree stage.
+The six sign-off runs gave SIGNOFF PASS on both partition configurations and SIGNOFF OPEN on the four top configurations, on the two items of ``scan_en`` alone (sign-off record, section Sign-off of release 2.3). The top keeps every bar with less setup margin than top-16, since the merge's worst class, now from ``head`` and ``next`` to ``precedes``, keeps 44.7 ps at 1.000 ns where top-16's worst kept 124.3 ps. The flow lost most of it in the tree stage (+86.9 ps after detailed placement, +20.4 ps after the tree).
 
 .. list-table::
    :header-rows: 1
