@@ -932,6 +932,66 @@ Release 2.2 keeps part-13 and lays out the top again as top-16 and its ECO revis
 
 The partition's figures are those of release 2.1 to the last digit, as its layout is the same. The top's own cells draw 0.28 to 0.36 mW less than on top-15 over both spans (4.40 against 4.71 mW in traffic at 1.176 ns, from 131.714 - 8 x 15.914), and the partitions' share is unchanged. Every configuration meets its goal in sign-off's own run, with 2.7 mW to spare for the block at 1.176 ns and 5.3 mW at 1.000 ns.
 
+Release 2.3
+-----------
+
+Release 2.3 keeps part-13 and lays out the top again as top-17 and its ECO revision as top-eco-9, on the RTL of commit ``cebda74``, whose register port stops a core register transfer at the fall of ``rst_n``. "Whole" is each configuration's run in the steps of ``make signoff`` at commit ``2d92263``, and "traffic" the power run of the same traffic window on those layouts (``make power-record`` in the working tree). ``make power-window`` passed first, so the traffic windows still agree with the RTL, and the enables are high in the same cycles as before. Each traffic run ended SIGNOFF PARTIAL with its power check passed.
+
+.. list-table:: power_mw, mW
+   :header-rows: 1
+
+   * - Configuration
+     - Goal
+     - Release 2.2, whole
+     - Release 2.3, whole
+     - Release 2.2, traffic
+     - Release 2.3, traffic
+     - Release 2.3, ir_drop_pct (whole)
+   * - cmb_part
+     - 13.3
+     - 12.923
+     - 12.923
+     - 15.914
+     - 15.914
+     - 0.199
+   * - cmb_part_1000
+     - 15.0
+     - 14.402
+     - 14.402
+     - 18.240
+     - 18.240
+     - 0.219
+   * - cmb_top
+     - 110
+     - 107.265
+     - 107.160
+     - 131.714
+     - 131.575
+     - 1.302
+   * - cmb_top_1000
+     - 125
+     - 119.707
+     - 119.590
+     - 151.094
+     - 150.933
+     - 1.477
+   * - cmb_top_eco
+     - 110
+     - 107.303
+     - 107.197
+     - 131.777
+     - 131.635
+     - 1.330
+   * - cmb_top_eco_1000
+     - 125
+     - 119.748
+     - 119.629
+     - 151.167
+     - 151.002
+     - 1.508
+
+The partition's figures are unchanged, as its layout is the same. The top's own cells draw about 0.1 mW less than on top-16 (4.26 against 4.40 mW in traffic at 1.176 ns, from 131.575 - 8 x 15.914). The static drop at the top rose from 1.129 % to 1.302 % at 1.176 ns, within the bar of 2.5 %.
+
 Not covered
 -----------
 
