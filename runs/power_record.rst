@@ -935,7 +935,7 @@ The partition's figures are those of release 2.1 to the last digit, as its layou
 Release 2.3
 -----------
 
-Release 2.3 keeps part-13 and lays out the top again as top-17 and its ECO revision as top-eco-9, on the RTL of commit ``cebda74``, whose register port stops a core register transfer at the fall of ``rst_n``. "Whole" is each configuration's run in the steps of ``make signoff`` at commit ``2d92263``, and "traffic" the power run of the same traffic window on those layouts (``make power-record`` in the working tree). ``make power-window`` passed first, so the traffic windows still agree with the RTL, and the enables are high in the same cycles as before. Each traffic run ended SIGNOFF PARTIAL with its power check passed.
+Release 2.3 keeps part-13 and lays out the top again as top-17 and its ECO revision as top-eco-9, on the RTL of commit ``cebda74``, whose register port stops a core register transfer at the fall of ``rst_n``. "Whole" is each configuration's run in the steps of ``make signoff`` at commit ``2d92263``, and "traffic" the power run of the same traffic window on those layouts (``make power-record`` in the working tree). ``make power-window`` passed first, so the traffic windows still agree with the RTL. Each traffic run ended SIGNOFF PARTIAL with its power check passed.
 
 .. list-table:: power_mw, mW
    :header-rows: 1
