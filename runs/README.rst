@@ -389,4 +389,4 @@ Runs part-13, top-15 and top-eco-7 are the layouts of release 2.1, in which each
 
 Runs part-13, top-16 and top-eco-8 are the layouts of release 2.2, with the register port's reset fix and ``scan_en`` timed in scan shift (`top_release22.rst <top_release22.rst>`_). Part-13 is rebuilt from the same sources with the same figures. Their whole sign-off runs in ``make signoff`` from a fresh clone, and the ``make release`` that followed in that clone, are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_.
 
-Runs part-13, top-17 and top-eco-9 are the layouts of release 2.3, in which the ``rst_n`` pin stops the register port from starting a core register transfer (`top_release23.rst <top_release23.rst>`_). Their whole sign-off runs and the ``make release`` that followed are recorded in `signoff.rst <signoff.rst>`_.
+Runs part-13, top-17 and top-eco-9 are the layouts of release 2.3, in which the ``rst_n`` pin stops the register port from starting a core register transfer (`top_release23.rst <top_release23.rst>`_). Their whole sign-off runs and the ``make release`` that followed are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_. The README's picture is now top-17's (``make top-cells-picture``).
