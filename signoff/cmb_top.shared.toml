@@ -5,13 +5,13 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # resets
-# The register port sees the core's reset through its synchronizers two to three reg_clk edges after rst_n falls,
-# so the pin itself also stops the start of a core register transfer.
+# The register port sees each reset through its synchronizers two to three reg_clk edges after the pin falls, so
+# each pin itself also stops the start of a core register transfer.
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "reg_rst_n"]
 to = ["u_reg_port.request_toggle", "u_reg_port.u_request_gate.u_icg"]
-reason = "rst_n reaches only the register port's request toggle and request gate, so an access that starts at an edge that meets its fall is either sent before the fall or held until the release, both outcomes of the specification's section Core reset; the extra testbench of the register port checks starts on both sides of the fall"
+reason = "each reset pin reaches only the register port's request toggle and request gate, so an access that starts at an edge that meets its fall is either sent before the fall or held until the port sees the release, outcomes of the specification's sections Core reset and Register port reset; the extra testbench of the register port checks starts on both sides of each fall"
 
 [[crossing]]
 scheme = "reset"
@@ -22,10 +22,10 @@ reason = "each reset pin enters its own domain only through a two-flop synchroni
 # Scan shift times scan_en rather than holding it, so the reset pins' paths into their synchronizers are there too.
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "reg_rst_n"]
 to = ["u_reg_port.request_toggle", "u_reg_port.u_request_gate.u_icg"]
 modes = ["shift"]
-reason = "in scan shift rst_n still reaches only the register port's request toggle and request gate beyond its synchronizer, as in the functional mode"
+reason = "in scan shift each reset pin still reaches only the register port's request toggle and request gate beyond its synchronizer, as in the functional mode"
 
 [[crossing]]
 scheme = "reset"

@@ -74,12 +74,14 @@ module cmb_reg_port
   assign idle = request_toggle == answered_toggle;
   assign start = reg_req && idle && !ack;
 
-  // core_up falls two to three edges after rst_n, so the pin itself also
-  // stops new core transfers. A core register access that starts while
-  // core_ready is low waits unanswered until it rises, and is then sent.
-  // Only the request toggle and the request gate see the pin, and either
-  // outcome at an edge that meets its fall is a legal one.
-  assign core_ready = core_up && core_reset_pin_n;
+  // core_up falls two to three edges after the rst_n pin, and the port's
+  // own rst_n two to three edges after reg_rst_n, so both pins themselves
+  // also stop new core transfers. A core register access that starts while
+  // core_ready is low waits unanswered until it rises, and is then sent. An
+  // access held up through a register port reset starts once the port is
+  // out of reset. Only the request toggle and the request gate see the
+  // pins, and either outcome at an edge that meets a fall is a legal one.
+  assign core_ready = core_up && core_reset_pin_n && port_reset_pin_n;
   assign send = start && core_register && core_ready;
 
   cmb_clock_gate u_request_gate (
