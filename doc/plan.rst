@@ -239,7 +239,7 @@ Clocks and resets
 
 The two clocks are asynchronous. Every crossing goes through the synchronizer wrapper ``cmb_sync``, either as a toggle handshake or as a bus that is held stable while a synchronized toggle qualifies it. Each crossing path is bounded by ``set_max_delay`` of one core period. In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Every register is a scan flip-flop, and every clock gate is the wrapper ``cmb_clock_gate``, whose test enable is ``scan_en``.
 
-``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asynchronous at the pin. Each is synchronized in its own domain by two flip-flops and then acts synchronously, because the kit's scan flip-flops have no asynchronous reset. Each is also synchronized into the other domain, so that each side of the register handshake knows when the other is in reset. Each pin also acts at once in one place, where the synchronized reset would come too late. ``reg_rst_n`` holds ``reg_ack`` and ``reg_rdata`` low, and ``rst_n`` stops the register port from starting a core register transfer (section Core reset). The core reset reaches the partitions through ``part_rst_n``, driven by a top register one cycle after the top's own synchronized reset.
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active low and asynchronous at the pin. Each is synchronized in its own domain by two flip-flops and then acts synchronously, because the kit's scan flip-flops have no asynchronous reset. Each is also synchronized into the other domain, so that each side of the register handshake knows when the other is in reset. Each pin also acts at once where the synchronized reset would come too late. ``reg_rst_n`` holds ``reg_ack`` and ``reg_rdata`` low, and each pin stops the register port from starting a core register transfer (sections Core reset and Register port reset). The core reset reaches the partitions through ``part_rst_n``, driven by a top register one cycle after the top's own synchronized reset.
 
 Core reset
 ~~~~~~~~~~
@@ -249,7 +249,7 @@ A core reset clears the key store, the merge, the credit and owed counts, the pa
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-A reset of the register port alone leaves the core running, its mask, pass and error state included. ``reg_ack`` stays low while ``reg_rst_n`` is low and until its synchronizer releases. A transfer that had not been acknowledged is abandoned. A write that had already reached the core stays applied. The requester must repeat any transfer that was not acknowledged.
+A reset of the register port alone leaves the core running, its mask, pass and error state included. ``reg_ack`` stays low while ``reg_rst_n`` is low and until its synchronizer releases. The port sees its own reset through that synchronizer two to three ``reg_clk`` edges after ``reg_rst_n`` falls, so the ``reg_rst_n`` pin also gates the port's request toggle and request clock gate, and no core register transfer starts at an edge at which ``reg_rst_n`` is low. A transfer that started before the fall and had not been acknowledged is abandoned. A write that had already reached the core stays applied. The requester must repeat any transfer that was not acknowledged. A request that the requester holds up through the reset is a new transfer once the port is out of reset, at the third rising ``reg_clk`` edge after ``reg_rst_n`` rises or later. The pin reaches the request toggle and the request gate through paths bounded to one core period, so an access that starts at an edge less than that path's delay after the fall can still be sent as one that started before it.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -911,7 +911,7 @@ The patch, synthesized from the spare types alone, holds 67 gates and no flip-fl
    * - ``ID``
      - 1 ``AND2x2``, 1 ``AO21x1``, 1 ``INVx2``
 
-The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. None of its gates is on the loop. In the routed base the setup repair after scan stitching puts two buffers behind ``pass_end``, which carry 44 of its 54 loads, so the patch drives the ten direct loads and the two buffers. The first copy of the pass end drives the seven merge loads whose logic reaches only the pair bits and the stream states, which hold the worst paths. The second drives the two buffers, the merge's other load, the two pins in the pass control and the patch's own inverter for the leave keys. The connection generator (``make eco-connections``) splits the loads by that rule.
+The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. None of its gates is on the loop. The patch drives the loads of the net of the base's last pass end gate. The first copy of the pass end drives the merge loads whose logic reaches only the pair bits and the stream states, which hold the worst paths. The second drives the rest, the repair buffers among them, and the patch's own inverter for the leave keys. Synthesis may also form the complement in that last gate and put it on ``pass_end`` through an inverter, as in top-18. The loads of the complement then move to the inverter for the leave keys, which is the patch's inverted pass end, and the loads of ``pass_end`` itself to the two copies (top-18: two loads on the inverted pass end, eight on the first copy and two on the second, one of them a repair buffer). The connection generator (``make eco-connections``) splits the loads by these rules. It first checks that the kept ``pass_end`` holds the base's pass end of the stream registers in 1,024 random states, and stops on a net that holds its complement.
 
 Behind the pass end the pass counter's incrementer, the pending mask and the pair bits hold about 550 ps of base logic, so the pass end is due at about 760 ps after the clock edge at SS. A first patch (top-eco-5) formed it from the base's ``last_row`` and ``offers_row`` nets with ``go`` and ``ready``. The base synthesis built those nets for area, since in the base they feed only paths with over 400 ps to spare, and they arrive up to 800 ps and 744 ps after the clock edge. That patch missed 1.000 ns by 160.2 ps, and no choice of spares could close it, because the nets were late before any patch gate.
 
@@ -1365,7 +1365,13 @@ Release 2.3 changed the register port again (section Core reset). It saw a core 
 * the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its runs that start an access after the fall,
 * sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
 
-The RTL freeze therefore stands at ``cebda74``, the last change under ``rtl/``. The layouts of release 2.3 were built on it as runs part-13 (the partition, unchanged), top-17 and top-eco-9. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+Release 2.4 mended the same cause at the register port's own reset (section Register port reset). The port saw ``reg_rst_n`` only through its synchronizer, so a core register access held up at the first or second ``reg_clk`` edge after the fall was still sent, its write reached the core while ``reg_rst_n`` was low, and the request, still held after the release, reached the core a second time. Commit ``c123ca4`` lets the ``reg_rst_n`` pin stop the start of a core register transfer as the ``rst_n`` pin does, through the same request toggle and request gate. Nothing changes outside a register port reset:
+
+* all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions,
+* the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its run that holds a write through a register port reset,
+* sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
+
+The RTL freeze therefore stands at ``c123ca4``, the last change under ``rtl/``. The layouts of release 2.4 were built on it as runs part-13 (the partition, unchanged), top-18 and top-eco-10. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------

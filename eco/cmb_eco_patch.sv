@@ -7,6 +7,7 @@ module cmb_eco_patch (
   input  logic [7:0]  row_end_n,
   input  logic        ready_n,
   output logic [1:0]  pass_end,
+  output logic        pass_end_n,
 
   // leave keys
   input  logic [7:0]  leave_marker,
@@ -123,8 +124,6 @@ module cmb_eco_patch (
   end
 
   // leave keys without the marker at a pass end
-  logic pass_end_n;
-
   INVx2_ASAP7_75t_SL u_pass_end_n (
     .A (pass_end[1]),
     .Y (pass_end_n)

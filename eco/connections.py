@@ -295,9 +295,32 @@ def rows(netlist):
     # Pass end: every load of the base's net moves to one of two copies of the patch's pass end. The first takes
     # the loads whose logic reaches only the merge's pair bits and stream states, which hold the worst paths at
     # 1.000 ns, and the second takes the rest (the repair buffers, the pass control and the other merge loads).
-    # Synthesis may put buffers or a pair of inverters between the pass end's last gate and the kept net, and
-    # give the merge its loads before them, so the loads are those of the last gate's own net.
-    netlist.kept("pass_end")
+    # Synthesis may put buffers or inverters between the pass end's last gate and the kept net, and give the
+    # merge its loads before them, so the loads are those of the last gate's own net. Where that net holds the
+    # complement, its loads move to the patch's inverted pass end, except the buffers and inverters towards the
+    # kept net, whose own loads are taken in their place.
+    driver = netlist.kept("pass_end")
+    check = Simulation(netlist, 1)
+    state = {}
+    for expert in range(EXPERTS):
+        for name in (f"u_merge.active[{expert}]", f"u_merge.state[{2 * expert}]", f"u_merge.state[{2 * expert + 1}]"):
+            state[name] = ~check(netlist.net(netlist.register(name), "QN")) & MASK
+    expected = 0
+    for expert in range(EXPERTS):
+        in_marker = state[f"u_merge.state[{2 * expert}]"] & ~state[f"u_merge.state[{2 * expert + 1}]"]
+        term = state[f"u_merge.active[{expert}]"] & in_marker
+        for other in range(EXPERTS):
+            if other != expert:
+                in_done = state[f"u_merge.state[{2 * other + 1}]"] & ~state[f"u_merge.state[{2 * other}]"]
+                term &= ~state[f"u_merge.active[{other}]"] | in_done
+        expected |= term
+    expected &= MASK
+    if check("pass_end") == expected ^ MASK:
+        raise Failure("the kept pass_end holds the complement of the pass end")
+    if check("pass_end") != expected:
+        raise Failure("the kept pass_end does not hold the pass end of the stream registers")
+
+    chain = {}
     root = "pass_end"
     inverted = False
     while True:
@@ -305,32 +328,44 @@ def rows(netlist):
         master = netlist.cells[cell][0]
         inputs = list(netlist.inputs(cell).values())
         if is_buffer(netlist, cell):
-            root = inputs[0]
+            pass
         elif len(inputs) == 1 and master.startswith("INV"):
-            root = inputs[0]
             inverted = not inverted
         else:
             break
+        chain[cell] = root
+        root = inputs[0]
         if root not in netlist.driver:
             raise Failure(f"the pass end's net {root} has no driver")
-    if inverted:
-        raise Failure(f"the pass end's last gate {netlist.driver[root][0]} gives its complement")
-    driver = netlist.driver[root]
-    loads = sorted(netlist.loads[root])
-    for cell, pin in loads:
+
+    loads = []
+    pending = [(root, inverted)]
+    while pending:
+        net, complement = pending.pop()
+        for cell, pin in sorted(netlist.loads[net]):
+            if cell in chain and complement:
+                pending.append((chain[cell], complement ^ (not is_buffer(netlist, cell))))
+            else:
+                loads.append((cell, pin, complement))
+    for cell, pin, complement in loads:
+        if complement:
+            table.append(("output", "pass_end_n", cell, pin))
+            continue
         reached = set().union(*(netlist.fanout_registers(output) for output in netlist.outputs(cell)))
         names = {register.split("[")[0] for register in reached}
         copy = 0 if names and names <= MERGE_ONLY else 1
         table.append(("output", f"pass_end[{copy}]", cell, pin))
+    inverted_loads = sum(complement for *_, complement in loads)
+    driver = netlist.driver[root]
     counts = [sum(row[1] == f"pass_end[{copy}]" for row in table) for copy in range(2)]
-    note(f"pass end: {len(loads)} loads, driven by {driver[0]} in the base, {counts[0]} and {counts[1]} on the copies")
+    note(f"pass end: {len(loads)} loads, last gate {driver[0]} in the base, {counts[0]} and {counts[1]} on the copies, "
+         f"{inverted_loads} on the inverted pass end")
     if not all(counts):
         raise Failure("one copy of the pass end would drive no load of the base")
 
     # The pass end is formed from the inverted outputs of the stream registers and of ready, because the base's
     # own terms for them arrive too late at 1.000 ns.
     table.append(("input", "ready_n", netlist.register("u_merge.ready"), "QN"))
-    check = Simulation(netlist, 1)
     for expert in range(EXPERTS):
         row_end = netlist.register(f"u_merge.head[{expert * (TOKEN_W + 1)}]")
         leave_marker = netlist.kept(f"u_merge.leave_marker[{expert}]")[0]

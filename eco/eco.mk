@@ -67,7 +67,7 @@ eco-connections-cases: $(ECO_FINAL)/cmb_top.v
 	test $$(grep -c case_inverter $(ECO_BUILD)/cases/inverted_pass_end.v) -eq 1
 	! python3 eco/connections.py $(ECO_BUILD)/cases/inverted_pass_end.v $(ECO_CONNECTION_LIBS) \
 	  -o $(ECO_BUILD)/cases/inverted_pass_end.tsv > $(ECO_BUILD)/cases/inverted_pass_end.log 2>&1
-	grep -m1 'gives its complement' $(ECO_BUILD)/cases/inverted_pass_end.log
+	grep -m1 'holds the complement of the pass end' $(ECO_BUILD)/cases/inverted_pass_end.log
 
 eco-netlist: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_FINAL)/cmb_top.v $(ECO_PATCH) eco/connections.tsv eco/patch_netlist.py
