@@ -296,8 +296,8 @@ Outcomes where requests meet
      - no ``reg_ack`` until the port sees the release. It is then sent and answered within 6 ``reg_clk`` cycles (5 to 7 cycles after ``rst_n`` rose). A write takes effect and a read returns the register's value after the reset (``MASK_ACTIVE`` reads ``0x00010000`` just after a core reset)
    * - a core register transfer in flight when ``rst_n`` falls, one that started before the fall. The pin reaches the port's registers within one core period, so an access that starts at an edge that close after the fall can still count as one that started before it
      - acknowledged as usual if the core answered it before the port sees the reset, 2 to 3 ``reg_clk`` edges after the fall. Otherwise acknowledged in the cycle after the port sees the reset, possibly while ``rst_n`` is still low and at the latest in the fourth ``reg_clk`` cycle after the one in which ``rst_n`` falls, with read data 0, and a write is lost with the rest of the core state. It was accepted while the core was running
-   * - a transfer in flight when ``reg_rst_n`` falls
-     - abandoned without ``reg_ack``, a write that has reached the core stays applied
+   * - a transfer in flight when ``reg_rst_n`` falls, one that started before the fall. The pin reaches the port's registers within one core period, so an access that starts at an edge that close after the fall can still count as one that started before it
+     - abandoned without ``reg_ack``. A write that has reached the core stays applied. No transfer starts at an edge at which ``reg_rst_n`` is low, so a request that the requester holds up through the reset is a new transfer once the port is out of reset, as in the next case
    * - a request in the first ``reg_clk`` cycle after a reset ends
      - after a register port reset, no transfer starts before the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises. A request to ``ID``, ``CONFIG`` or an unlisted address is then answered in the second cycle after it, and a core register one cycle later than it would be otherwise. A core reset leaves ``ID``, ``CONFIG`` and unlisted addresses answered as usual, during the reset and after it, and a core register access waits for the release as in the case above
    * - ``MASK_NEXT`` written for pass 0 after a core reset
