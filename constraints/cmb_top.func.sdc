@@ -34,8 +34,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # resets
 # Both resets are asynchronous at the pin and act through their synchronizers. Each pin also stops the start of a
-# core register transfer at once, through the register port's request toggle and request gate, because each
-# synchronized view comes two to three reg_clk edges late. The bound keeps each of these wires within one core
+# core register transfer at once, through the register port's request toggle, because each synchronized view
+# comes two to three reg_clk edges late. The bound keeps each of these wires within one core
 # period, and hold is meaningless for an input with no clock.
 set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $resets

@@ -487,7 +487,7 @@ The constraints of each mode are written for the hand-off from the project's own
      - ``clk``, and ``reg_clk`` for the register port's chain
      - held at 0 in functional mode. In scan shift, input delay 4 ns against each clock, so it must change 0 to 4 ns after a rising edge of ``clk`` and 0 to 4 ns after one of ``reg_clk``, which needs the two shift clocks to rise within 4 ns of each other
 
-Every input is taken as driven by ``BUFx2_ASAP7_75t_R``. In scan shift every port has 4 ns of the 10 ns period. ``scan_en`` is timed in scan shift, so that its switch between shift and capture is checked at every scan flop and clock gate. It must change within 4 ns of the rising edge of the shift clock of each chain, ``clk`` for chains 0 to 26 and ``reg_clk`` for chain 27, and the constraints cut the paths that pair its delay on one clock with registers of the other. Those two cuts miss the sign-off rule that every crossing keeps a bound, so the top is not signed off (README, Open items). Paths between ``clk`` and ``reg_clk`` are bounded to one core period with their hold check removed, because each of them ends in a synchronizer. So are the paths from each reset pin, which reach the first stage of its synchronizers and the register port's request toggle and request gate. ``check_setup`` reports the reset ports, which have no input delay, with the first stages of their synchronizers.
+Every input is taken as driven by ``BUFx2_ASAP7_75t_R``. In scan shift every port has 4 ns of the 10 ns period. ``scan_en`` is timed in scan shift, so that its switch between shift and capture is checked at every scan flop and clock gate. It must change within 4 ns of the rising edge of the shift clock of each chain, ``clk`` for chains 0 to 26 and ``reg_clk`` for chain 27, and the constraints cut the paths that pair its delay on one clock with registers of the other. Those two cuts miss the sign-off rule that every crossing keeps a bound, so the top is not signed off (README, Open items). Paths between ``clk`` and ``reg_clk`` are bounded to one core period with their hold check removed, because each of them ends in a synchronizer. So are the paths from each reset pin, which reach the first stage of its synchronizers and the register port's request toggle. ``check_setup`` reports the reset ports, which have no input delay, with the first stages of their synchronizers.
 
 ``make handoff-check`` reads each hand-off SDC in a fresh ``sta`` session with only the level's hand-off netlist and SPEF and the kit's Liberty, the partition's views added at the top. ``read_sdc`` must give no message, ``check_setup`` must report what it reports for the project's own constraints on the same netlist, and the worst setup and hold slack over the three corners must agree within 1 ps.
 

@@ -10,8 +10,8 @@ reason = "scan chains are stitched by location after the first global placement"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-to = ["u_reg_port.request_toggle", "u_reg_port.u_request_gate.u_icg"]
-reason = "each reset pin reaches only the register port's request toggle and request gate, so an access that starts at an edge that meets its fall is either sent before the fall or held until the port sees the release, outcomes of the specification's sections Core reset and Register port reset; the extra testbench of the register port checks starts on both sides of each fall"
+to = ["u_reg_port.request_toggle"]
+reason = "each reset pin reaches only the register port's request toggle, and the request fields are taken without it, so an access that starts at an edge that meets its fall is either sent before the fall or held until the port sees the release, outcomes of the specification's sections Core reset and Register port reset; the extra testbench of the register port checks starts on both sides of each fall"
 
 [[crossing]]
 scheme = "reset"
@@ -23,9 +23,9 @@ reason = "each reset pin enters its own domain only through a two-flop synchroni
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-to = ["u_reg_port.request_toggle", "u_reg_port.u_request_gate.u_icg"]
+to = ["u_reg_port.request_toggle"]
 modes = ["shift"]
-reason = "in scan shift each reset pin still reaches only the register port's request toggle and request gate beyond its synchronizer, as in the functional mode"
+reason = "in scan shift each reset pin still reaches only the register port's request toggle beyond its synchronizer, as in the functional mode"
 
 [[crossing]]
 scheme = "reset"

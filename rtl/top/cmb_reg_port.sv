@@ -65,6 +65,7 @@ module cmb_reg_port
   logic [31:0] rdata;
   logic start;
   logic core_ready;
+  logic capture;
   logic send;
   logic request_clk;
 
@@ -79,14 +80,16 @@ module cmb_reg_port
   // also stop new core transfers. A core register access that starts while
   // core_ready is low waits unanswered until it rises, and is then sent. An
   // access held up through a register port reset starts once the port is
-  // out of reset. Only the request toggle and the request gate see the
-  // pins, and either outcome at an edge that meets a fall is a legal one.
+  // out of reset. The request fields are taken at every start without the
+  // pins, which reach the request toggle alone, so a fall that meets an
+  // edge either sends the access with its own fields or holds it.
   assign core_ready = core_up && core_reset_pin_n && port_reset_pin_n;
+  assign capture = start && core_register && core_up;
   assign send = start && core_register && core_ready;
 
   cmb_clock_gate u_request_gate (
     .clk         (reg_clk),
-    .enable      (send),
+    .enable      (capture),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
