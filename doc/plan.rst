@@ -244,12 +244,12 @@ The two clocks are asynchronous. Every crossing goes through the synchronizer wr
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset through the synchronizers two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. It starts no core register transfer from the fall itself, because the ``rst_n`` pin also gates the port's request toggle and request clock gate. A core register access that starts at a ``reg_clk`` edge after the fall is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. An access that started before the fall is acknowledged as usual if the core answered it before the port sees the reset, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state. The pin reaches only the request toggle and the request gate, through paths bounded to one core period. A fall less than that path's delay before a ``reg_clk`` edge at which an access starts therefore leaves that access either sent, as one that started before the fall, or held until the release, and each is a legal outcome.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset through the synchronizers two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. It starts no core register transfer from the fall itself, because the ``rst_n`` pin also gates the port's request toggle. A core register access that starts at a ``reg_clk`` edge after the fall is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. An access that started before the fall is acknowledged as usual if the core answered it before the port sees the reset, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state. The pin reaches only the request toggle, through a path bounded to one core period, and the request fields are taken at the start of every core register access without it. A fall less than that path's delay before a ``reg_clk`` edge at which an access starts therefore leaves that access either sent with its own fields, as one that started before the fall, or held until the release, and each is a legal outcome.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
 
-A reset of the register port alone leaves the core running, its mask, pass and error state included. ``reg_ack`` stays low while ``reg_rst_n`` is low and until its synchronizer releases. The port sees its own reset through that synchronizer two to three ``reg_clk`` edges after ``reg_rst_n`` falls, so the ``reg_rst_n`` pin also gates the port's request toggle and request clock gate, and no core register transfer starts at an edge at which ``reg_rst_n`` is low. A transfer that started before the fall and had not been acknowledged is abandoned. A write that had already reached the core stays applied. The requester must repeat any transfer that was not acknowledged. A request that the requester holds up through the reset is a new transfer once the port is out of reset, at the third rising ``reg_clk`` edge after ``reg_rst_n`` rises or later. The pin reaches the request toggle and the request gate through paths bounded to one core period, so an access that starts at an edge less than that path's delay after the fall can still be sent as one that started before it.
+A reset of the register port alone leaves the core running, its mask, pass and error state included. ``reg_ack`` stays low while ``reg_rst_n`` is low and until its synchronizer releases. The port sees its own reset through that synchronizer two to three ``reg_clk`` edges after ``reg_rst_n`` falls, so the ``reg_rst_n`` pin also gates the port's request toggle, and no core register transfer starts at an edge at which ``reg_rst_n`` is low. A transfer that started before the fall and had not been acknowledged is abandoned. A write that had already reached the core stays applied. The requester must repeat any transfer that was not acknowledged. A request that the requester holds up through the reset is a new transfer once the port is out of reset, at the third rising ``reg_clk`` edge after ``reg_rst_n`` rises or later. The pin reaches the request toggle through a path bounded to one core period, so an access that starts at an edge less than that path's delay after the fall can still be sent as one that started before it.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1365,13 +1365,13 @@ Release 2.3 changed the register port again (section Core reset). It saw a core 
 * the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its runs that start an access after the fall,
 * sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
 
-Release 2.4 mended the same cause at the register port's own reset (section Register port reset). The port saw ``reg_rst_n`` only through its synchronizer, so a core register access held up at the first or second ``reg_clk`` edge after the fall was still sent, its write reached the core while ``reg_rst_n`` was low, and the request, still held after the release, reached the core a second time. Commit ``c123ca4`` lets the ``reg_rst_n`` pin stop the start of a core register transfer as the ``rst_n`` pin does, through the same request toggle and request gate. Nothing changes outside a register port reset:
+Release 2.4 mended the same cause at the register port's own reset (section Register port reset). The port saw ``reg_rst_n`` only through its synchronizer, so a core register access held up at the first or second ``reg_clk`` edge after the fall was still sent, its write reached the core while ``reg_rst_n`` was low, and the request, still held after the release, reached the core a second time. Commit ``c123ca4`` lets the ``reg_rst_n`` pin stop the start of a core register transfer as the ``rst_n`` pin does. Both pins reached the request toggle and the request clock gate, and a fall that met a ``reg_clk`` edge could leave the toggle set and the gate closed, which sends the fields of the previous transfer. Commit ``7c803b2`` therefore takes the request fields at every start of a core register access without the pins, so that they reach the request toggle alone. Nothing changes outside a reset:
 
 * all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions,
 * the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its run that holds a write through a register port reset,
 * sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
 
-The RTL freeze therefore stands at ``c123ca4``, the last change under ``rtl/``. The layouts of release 2.4 were built on it as runs part-13 (the partition, unchanged), top-18 and top-eco-10. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+The RTL freeze therefore stands at ``7c803b2``, the last change under ``rtl/``. The layouts of release 2.4 were built on it as runs part-13 (the partition, unchanged), top-18 and top-eco-10. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------
