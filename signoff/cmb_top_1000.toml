@@ -36,8 +36,8 @@ files = ["tests/bench/cmb_tb_pkg.sv", "tests/extra/cmb_ahead_tb.sv"]
 plusargs = ["+test=marker", "+test=end_pop"]
 
 # register port accesses held through a core reset, started just after rst_n falls, in flight when it falls and in
-# the first reg_clk cycle after it
+# the first reg_clk cycle after it, and a write held through a register port reset
 [[extra_bench]]
 top = "cmb_reg_reset_tb"
 files = ["tests/bench/cmb_tb_pkg.sv", "tests/extra/cmb_reg_reset_tb.sv"]
-plusargs = ["+test=held", "+test=first_write", "+test=first_read", "+test=after_fall", "+test=in_flight"]
+plusargs = ["+test=held", "+test=first_write", "+test=first_read", "+test=after_fall", "+test=in_flight", "+test=port_fall"]

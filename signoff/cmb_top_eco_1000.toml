@@ -49,8 +49,8 @@ value = "cells_added + cells_moved"
 max = 250
 
 # register port accesses held through a core reset, started just after rst_n falls, in flight when it falls and in
-# the first reg_clk cycle after it, built from the patched copy of the tests, whose package holds this revision's ID
+# the first reg_clk cycle after it, and a write held through a register port reset, built from the patched copy of the tests, whose package holds this revision's ID
 [[extra_bench]]
 top = "cmb_reg_reset_tb"
 files = ["build/eco/src/tests/bench/cmb_tb_pkg.sv", "build/eco/src/tests/extra/cmb_reg_reset_tb.sv"]
-plusargs = ["+test=held", "+test=first_write", "+test=first_read", "+test=after_fall", "+test=in_flight"]
+plusargs = ["+test=held", "+test=first_write", "+test=first_read", "+test=after_fall", "+test=in_flight", "+test=port_fall"]

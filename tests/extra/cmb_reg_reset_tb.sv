@@ -13,6 +13,10 @@ module cmb_reg_reset_tb;
   localparam logic [7:0] REG_UNLISTED = 8'h20;
   localparam logic [31:0] MASK_ACTIVE_RESET = 32'h0001_0000;
   localparam logic [31:0] EVERY_EXPERT = 32'h0000_00ff;
+  localparam int PORT_START_EDGE = 3;
+  localparam int POP_LIMIT = 200;
+  localparam logic [15:0] ROW_ELEMENT = 16'h3f80;
+  localparam logic [15:0] ROW_GATE = 16'h3f00;
 
   // ports
   logic clk;
@@ -88,6 +92,10 @@ module cmb_reg_reset_tb;
   // after_fall lengths of the reset in ns, which also move the release against reg_clk
   real lengths [4] = '{40.0, 53.0, 66.0, 70.0};
 
+  // port_fall masks, taken in turn
+  logic [7:0] port_masks [7] = '{8'h95, 8'h6a, 8'h01, 8'h80, 8'hff, 8'h3c, 8'h42};
+  int port_trials;
+
   // outcome counts indexed by write
   int held [2];
   int release_answers [RELEASE_LAST + 1];
@@ -95,6 +103,7 @@ module cmb_reg_reset_tb;
   int caught [2];
   int read_offset;
   bit read_by_port;
+  int port_answers [16];
 
   // open transfer
   bit open;
@@ -106,6 +115,15 @@ module cmb_reg_reset_tb;
   int answered_cycle;
   bit answered_in_reset;
   realtime answered_time;
+
+  // core side of port_fall
+  int kd;
+  int credits [8];
+  logic [7:0] credit_lines;
+  bit pops_barred;
+  logic [15:0] pass_number;
+  int port_fall_cycle;
+  int port_rise_cycle;
 
   function automatic void miss(string text);
     misses++;
@@ -161,6 +179,35 @@ module cmb_reg_reset_tb;
         miss($sformatf("access to 0x%02h acknowledged while rst_n is low at %0.3f ns, later than edge %0d, %0d edges after the first edge after the fall",
                        open_address, $realtime, fall_cycle + FALL_CROSSING, FALL_CROSSING));
       end
+    end
+  end
+
+  // A register port reset holds both outputs low at the pin, so neither may show anything while it is low.
+  always @(reg_ack or reg_rdata or reg_rst_n) begin
+    if (!reg_rst_n && (reg_ack || reg_rdata != 32'd0)) begin
+      miss($sformatf("reg_ack %0d, reg_rdata 0x%08h while reg_rst_n is low", reg_ack, reg_rdata));
+    end
+  end
+
+  // credits, which the sender loses with rst_n
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      credits = '{default: 0};
+    end else begin
+      for (int expert = 0; expert < 8; expert++) begin
+        credits[expert] += int'(credit_return[expert]);
+      end
+    end
+    if (credit_return != '0) begin
+      credit_lines |= credit_return;
+      if (pops_barred && !reg_rst_n) begin
+        miss($sformatf("credit_return 0x%02h after edge %0d from the fall of reg_rst_n, which is still low", credit_return,
+                       reg_cycle - port_fall_cycle + 1));
+      end else if (pops_barred) begin
+        miss($sformatf("credit_return 0x%02h after edge %0d from the rise of reg_rst_n, before edge %0d", credit_return,
+                       reg_cycle - port_rise_cycle + 1, PORT_START_EDGE));
+      end
+      pops_barred = 1'b0;
     end
   end
 
@@ -259,8 +306,10 @@ module cmb_reg_reset_tb;
     @(negedge reg_clk);
     @(negedge reg_clk);
     reg_transfer(1'b0, REG_CONFIG, 32'd0, value);
-    if (value[4:0] < 5'd12 || value[4:0] > 5'd16 || value[11:8] != 4'd8 || value[23:16] != 8'd32) begin
+    kd = int'(value[4:0]);
+    if (kd < 12 || kd > 16 || value[11:8] != 4'd8 || value[23:16] != 8'd32) begin
       miss($sformatf("CONFIG reads 0x%08h", value));
+      kd = 16;
     end
     reg_expect(REG_UNLISTED, 32'd0, "unlisted address during the core reset");
     #(1.001);
@@ -514,12 +563,187 @@ module cmb_reg_reset_tb;
     end
   endtask
 
+  // rows, driven at the falling edge of clk
+
+  task automatic step();
+    @(negedge clk);
+    row_valid = 1'b0;
+    row_end = 1'b0;
+  endtask
+
+  task automatic send_row(input int expert, input int token, input bit last);
+    step();
+    if (credits[expert] == 0) begin
+      miss($sformatf("expert %0d has no credit for token %0d", expert, token));
+    end
+    credits[expert]--;
+    row_valid = 1'b1;
+    row_expert = 3'(expert);
+    row_token = 12'(token);
+    row_end = last;
+    row_gate = ROW_GATE;
+    row_data = {32{ROW_ELEMENT}};
+  endtask
+
+  task automatic wait_credits_home(input int limit, input string what);
+    int waited;
+    bit home;
+    waited = 0;
+    do begin
+      home = 1'b1;
+      for (int expert = 0; expert < 8; expert++) begin
+        home &= credits[expert] == kd;
+      end
+      if (!home) begin
+        step();
+        waited++;
+      end
+    end while (!home && waited < limit);
+    if (!home) begin
+      for (int expert = 0; expert < 8; expert++) begin
+        if (credits[expert] != kd) begin
+          miss($sformatf("%s: expert %0d holds %0d credits, expected %0d", what, expert, credits[expert], kd));
+          credits[expert] = kd;
+        end
+      end
+    end
+  endtask
+
+  // reg_rst_n falls at the given phase and rises length_ns later. Pops stay barred until the third reg_clk edge
+  // after the rise, the first at which the held write can start.
+  task automatic port_reset(input real phase, input real length_ns);
+    @(posedge reg_clk);
+    #(phase);
+    reg_rst_n = 1'b0;
+    port_fall_cycle = reg_cycle + 1;
+    fork
+      begin
+        #(length_ns);
+        reg_rst_n = 1'b1;
+        port_rise_cycle = reg_cycle + 1;
+        repeat (PORT_START_EDGE) begin
+          @(posedge reg_clk);
+        end
+        pops_barred = 1'b0;
+      end
+    join_none
+  endtask
+
+  // The write may start no earlier than edge PORT_START_EDGE after the rise of reg_rst_n, and must be answered
+  // within CORE_LATENCY cycles of that edge.
+  task automatic held_port_write(input logic [31:0] data, input string what);
+    int waited;
+    int first;
+    int limit;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_MASK_NEXT;
+    reg_wdata = data;
+    start_cycle = reg_cycle + 1;
+    open = 1'b1;
+    open_core = 1'b1;
+    open_address = REG_MASK_NEXT;
+    transfers++;
+
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < TRANSFER_LIMIT);
+    answered_cycle = reg_cycle + 1;
+
+    first = port_rise_cycle + PORT_START_EDGE;
+    limit = port_rise_cycle + PORT_START_EDGE - 1 + CORE_LATENCY;
+    if (!reg_ack) begin
+      miss($sformatf("%s: not answered within %0d reg_clk cycles", what, TRANSFER_LIMIT));
+    end else if (!reg_rst_n || answered_cycle < first || answered_cycle > limit) begin
+      miss($sformatf("%s: answered in cycle %0d, outside cycles %0d to %0d (reg_rst_n fell in cycle %0d, rose in cycle %0d)",
+                     what, answered_cycle, first, limit, port_fall_cycle, port_rise_cycle));
+    end else begin
+      port_answers[answered_cycle - port_rise_cycle]++;
+      $display("port fall case: %s, answered in cycle %0d counting the cycle in which reg_rst_n rose as 0", what,
+               answered_cycle - port_rise_cycle);
+    end
+    if (reg_ack && reg_rdata != 32'd0) begin
+      miss($sformatf("%s: reg_rdata is 0x%08h with the reg_ack", what, reg_rdata));
+    end
+
+    @(negedge reg_clk);
+    if (reg_ack) begin
+      miss($sformatf("%s: reg_ack high for more than one cycle", what));
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    open = 1'b0;
+  endtask
+
+  // Rows of the mask wait under mask 0, so only the held write lets them pop. The write is shown 0.201 ns after
+  // edge 0, the last before the fall (form 1), after edge 1 (form 2) or after edge 2 (form 3), where the port's
+  // own synchronized reset rather than the pin holds it.
+  task automatic port_fall_case(input real phase, input real length_ns, input int form, input logic [7:0] mask);
+    logic [31:0] flags;
+    string what;
+    what = $sformatf("MASK_NEXT write of 0x%02h shown after edge %0d, reg_rst_n falling %0.3f ns after edge 0 and low %0.0f ns",
+                     mask, form - 1, phase, length_ns);
+
+    // mask 0 and the stored rows
+    reg_expect(REG_PASS, {16'd0, pass_number}, {what, ", PASS before"});
+    reg_write_to(REG_MASK_NEXT, {pass_number, 16'd0});
+    reg_expect(REG_MASK_ACTIVE, MASK_ACTIVE_RESET, {what, ", MASK_ACTIVE under mask 0"});
+    credit_lines = '0;
+    pops_barred = 1'b1;
+    for (int expert = 0; expert < 8; expert++) begin
+      if (mask[expert]) begin
+        send_row(expert, 10 + expert, 1'b0);
+        send_row(expert, 20, 1'b1);
+      end
+    end
+    step();
+
+    // write held through the register port reset
+    fork
+      port_reset(phase, length_ns);
+      begin
+        repeat (form) begin
+          @(posedge reg_clk);
+        end
+        #(0.201);
+        held_port_write({pass_number, 8'd0, mask}, what);
+      end
+    join
+
+    // rows pop under the mask, and the pass ends
+    wait_credits_home(POP_LIMIT, what);
+    if (credit_lines != mask) begin
+      miss($sformatf("%s: credits returned on lines 0x%02h, expected 0x%02h", what, credit_lines, mask));
+    end
+    pass_number++;
+    reg_transfer(1'b0, REG_ERROR, 32'd0, flags);
+    if (flags != 32'd0) begin
+      miss($sformatf("%s: ERROR reads 0x%08h", what, flags));
+      reg_write_to(REG_ERROR, 32'h0000_ffff);
+    end
+    reg_expect(REG_MASK_ACTIVE, MASK_ACTIVE_RESET | {24'd0, mask}, {what, ", MASK_ACTIVE"});
+    reg_expect(REG_PASS, {16'd0, pass_number}, {what, ", PASS"});
+  endtask
+
   task automatic report_outcomes();
     if (test_name == "after_fall") begin
       $display("after fall: %0d writes and %0d reads held through the reset", held[1], held[0]);
       for (int cycle = RELEASE_FIRST; cycle <= RELEASE_LAST; cycle++) begin
         $display("  %0d answered in cycle %0d counting the cycle in which rst_n rose as 0", release_answers[cycle],
                  cycle);
+      end
+    end
+    if (test_name == "port_fall") begin
+      $display("port fall: %0d writes held through the register port reset", port_trials);
+      foreach (port_answers[cycle]) begin
+        if (port_answers[cycle] != 0) begin
+          $display("  %0d answered in cycle %0d counting the cycle in which reg_rst_n rose as 0", port_answers[cycle],
+                   cycle);
+        end
       end
     end
     if (test_name == "in_flight") begin
@@ -538,6 +762,9 @@ module cmb_reg_reset_tb;
 
   task automatic run_cases();
     logic [7:0] mask;
+    if (test_name == "port_fall") begin
+      wait_credits_home(POP_LIMIT, "credits after the core reset");
+    end
     for (int index = 0; index < $size(phases); index++) begin
       mask = 8'h5a ^ 8'(index * 17);
       case (test_name)
@@ -556,6 +783,14 @@ module cmb_reg_reset_tb;
           for (int lead = 0; lead <= 4; lead++) begin
             in_flight_case(phases[index], lead, 1'b0, mask);
             in_flight_case(phases[index], lead, 1'b1, mask);
+          end
+        end
+        "port_fall": begin
+          foreach (lengths[i]) begin
+            for (int form = 1; form <= 3; form++) begin
+              port_fall_case(phases[index], lengths[i], form, port_masks[port_trials % $size(port_masks)]);
+              port_trials++;
+            end
           end
         end
         default: begin
@@ -641,6 +876,15 @@ module cmb_reg_reset_tb;
     start_cycle = 0;
     read_offset = 0;
     read_by_port = 1'b0;
+    port_answers = '{default: 0};
+    port_trials = 0;
+    kd = 16;
+    credits = '{default: 0};
+    credit_lines = '0;
+    pops_barred = 1'b0;
+    pass_number = '0;
+    port_fall_cycle = -100;
+    port_rise_cycle = -100;
     answered_cycle = 0;
     answered_in_reset = 1'b0;
     answered_time = 0.0;

@@ -1,4 +1,4 @@
-# extra testbenches of the AHEAD rule and of the register port across a core reset, on the RTL and on copies with
+# extra testbenches of the AHEAD rule and of the register port across both resets, on the RTL and on copies with
 # one hand-made mutation each
 EXTRA_OUT := build/extra_bench
 EXTRA_PERIODS := 1.176 1.0
@@ -6,7 +6,7 @@ EXTRA_RUNS := marker end_pop
 EXTRA_RTL := $(shell find rtl -type f)
 EXTRA_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv
 EXTRA_BENCH := tests/bench/cmb_tb_pkg.sv tests/extra/cmb_ahead_tb.sv
-EXTRA_RESET_RUNS := held first_write first_read after_fall in_flight
+EXTRA_RESET_RUNS := held first_write first_read after_fall in_flight port_fall
 EXTRA_RESET_BENCH := tests/bench/cmb_tb_pkg.sv tests/extra/cmb_reg_reset_tb.sv
 
 # each case names the file that its sed script changes and the run that must catch it
@@ -17,13 +17,16 @@ extra_file_end_pop := top/cmb_input.sv
 extra_run_end_pop := end_pop
 
 # each case of the reset testbench names the runs that must catch it
-EXTRA_RESET_CASES := immediate_ack send_in_reset pin_view
+EXTRA_RESET_CASES := immediate_ack send_in_reset pin_view port_pin
 extra_file_immediate_ack := top/cmb_reg_port.sv
-extra_runs_immediate_ack := $(EXTRA_RESET_RUNS)
+# The reg_rst_n pin holds the immediate answer low, so port_fall passes on that copy.
+extra_runs_immediate_ack := held first_write first_read after_fall in_flight
 extra_file_send_in_reset := top/cmb_reg_port.sv
-extra_runs_send_in_reset := after_fall
+extra_runs_send_in_reset := after_fall port_fall
 extra_file_pin_view := top/cmb_reg_port.sv
 extra_runs_pin_view := after_fall
+extra_file_port_pin := top/cmb_reg_port.sv
+extra_runs_port_pin := port_fall
 
 .PHONY: extra-bench extra-bench-cases
 
