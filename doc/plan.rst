@@ -911,7 +911,7 @@ The patch, synthesized from the spare types alone, holds 67 gates and no flip-fl
    * - ``ID``
      - 1 ``AND2x2``, 1 ``AO21x1``, 1 ``INVx2``
 
-The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. None of its gates is on the loop. The patch drives the loads of the net of the base's last pass end gate. The first copy of the pass end drives the merge loads whose logic reaches only the pair bits and the stream states, which hold the worst paths. The second drives the rest, the repair buffers among them, and the patch's own inverter for the leave keys. Synthesis may also form the complement in that last gate and put it on ``pass_end`` through an inverter, as in top-18. The loads of the complement then move to the inverter for the leave keys, which is the patch's inverted pass end, and the loads of ``pass_end`` itself to the two copies (top-18: two loads on the inverted pass end, eight on the first copy and two on the second, one of them a repair buffer). The connection generator (``make eco-connections``) splits the loads by these rules. It first checks that the kept ``pass_end`` holds the base's pass end of the stream registers in 1,024 random states, and stops on a net that holds its complement.
+The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. None of its gates is on the loop. The patch drives the loads of the net of the base's last pass end gate. The first copy of the pass end drives the merge loads whose logic reaches only the pair bits and the stream states, which hold the worst paths. The second drives the rest, the repair buffers among them, and the patch's own inverter for the leave keys. Synthesis may also form the complement in that last gate and put it on ``pass_end`` through an inverter, as it did in the first run of top-18. The loads of the complement then move to the inverter for the leave keys, which is the patch's inverted pass end, and the loads of ``pass_end`` itself to the two copies. In top-18 the last gate forms the pass end itself and drives eleven loads, eight on the first copy and three on the second, and the inverted pass end drives only the leave keys. The connection generator (``make eco-connections``) splits the loads by these rules. It first checks that the kept ``pass_end`` holds the base's pass end of the stream registers in 1,024 random states, and stops on a net that holds its complement.
 
 Behind the pass end the pass counter's incrementer, the pending mask and the pair bits hold about 550 ps of base logic, so the pass end is due at about 760 ps after the clock edge at SS. A first patch (top-eco-5) formed it from the base's ``last_row`` and ``offers_row`` nets with ``go`` and ``ready``. The base synthesis built those nets for area, since in the base they feed only paths with over 400 ps to spare, and they arrive up to 800 ps and 744 ps after the clock edge. That patch missed 1.000 ns by 160.2 ps, and no choice of spares could close it, because the nets were late before any patch gate.
 
