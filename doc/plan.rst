@@ -911,7 +911,7 @@ The patch, synthesized from the spare types alone, holds 67 gates and no flip-fl
    * - ``ID``
      - 1 ``AND2x2``, 1 ``AO21x1``, 1 ``INVx2``
 
-The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. None of its gates is on the loop. The patch drives the loads of the net of the base's last pass end gate. The first copy of the pass end drives the merge loads whose logic reaches only the pair bits and the stream states, which hold the worst paths. The second drives the rest, the repair buffers among them, and the patch's own inverter for the leave keys. Synthesis may also form the complement in that last gate and put it on ``pass_end`` through an inverter, as it did in the first run of top-18. The loads of the complement then move to the inverter for the leave keys, which is the patch's inverted pass end, and the loads of ``pass_end`` itself to the two copies. In top-18 the last gate forms the pass end itself and drives eleven loads, eight on the first copy and three on the second, and the inverted pass end drives only the leave keys. The connection generator (``make eco-connections``) splits the loads by these rules. It first checks that the kept ``pass_end`` holds the base's pass end of the stream registers in 1,024 random states, and stops on a net that holds its complement.
+The requirements estimate 40 to 80 gates and two or three flip-flops and bound the ECO at 250 cells added or moved. Made in metal and vias on the base's spares, the ECO adds and moves no cell. None of its gates is on the loop. The patch drives the loads of the net of the base's last pass end gate. The first copy of the pass end drives the merge loads whose logic reaches only the pair bits and the stream states, which hold the worst paths. The second drives the rest, the repair buffers among them, and the patch's own inverter for the leave keys. Synthesis may also form the complement in that last gate and put it on ``pass_end`` through an inverter. The loads of the complement then move to the inverter for the leave keys, which is the patch's inverted pass end, and the loads of ``pass_end`` itself to the two copies. In top-18 the last gate forms the pass end itself and drives eleven loads, eight on the first copy and three on the second, and the inverted pass end drives only the leave keys. The connection generator (``make eco-connections``) splits the loads by these rules. It first checks that the kept ``pass_end`` holds the base's pass end of the stream registers in 1,024 random states, and stops on a net that holds its complement.
 
 Behind the pass end the pass counter's incrementer, the pending mask and the pair bits hold about 550 ps of base logic, so the pass end is due at about 760 ps after the clock edge at SS. A first patch (top-eco-5) formed it from the base's ``last_row`` and ``offers_row`` nets with ``go`` and ``ready``. The base synthesis built those nets for area, since in the base they feed only paths with over 400 ps to spare, and they arrive up to 800 ps and 744 ps after the clock edge. That patch missed 1.000 ns by 160.2 ps, and no choice of spares could close it, because the nets were late before any patch gate.
 
@@ -1359,13 +1359,13 @@ Release 2.2 changed the top's RTL once, in the register port (section Core reset
 
 The layouts of release 2.2 were built on commit ``f2e114d`` as runs part-13 (the partition, unchanged), top-16 and top-eco-8.
 
-Release 2.3 changed the register port again (section Core reset). It saw a core reset only through its synchronizers, two to three ``reg_clk`` edges after ``rst_n`` fell, and sent a core register access that started in those edges to a core already in reset, which the port then acknowledged with read data 0 and its write lost. Commit ``cebda74`` lets the ``rst_n`` pin stop the start of such a transfer at once, and keeps the port's busy state as the difference of its request and answer toggles, so that the pin reaches only the request toggle and the request gate. Nothing changes outside a core reset:
+Release 2.3 changed the register port again (section Core reset). It saw a core reset only through its synchronizers, two to three ``reg_clk`` edges after ``rst_n`` fell, and sent a core register access that started in those edges to a core already in reset, which the port then acknowledged with read data 0 and its write lost. Commit ``cebda74`` lets the ``rst_n`` pin stop the start of such a transfer at once, and keeps the port's busy state as the difference of its request and answer toggles. Nothing changes outside a core reset:
 
 * all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions, with the testbench's model of a transfer that starts while ``rst_n`` is low,
 * the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its runs that start an access after the fall,
 * sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
 
-Release 2.4 mended the same cause at the register port's own reset (section Register port reset). The port saw ``reg_rst_n`` only through its synchronizer, so a core register access held up at the first or second ``reg_clk`` edge after the fall was still sent, its write reached the core while ``reg_rst_n`` was low, and the request, still held after the release, reached the core a second time. Commit ``c123ca4`` lets the ``reg_rst_n`` pin stop the start of a core register transfer as the ``rst_n`` pin does. Both pins reached the request toggle and the request clock gate, and a fall that met a ``reg_clk`` edge could leave the toggle set and the gate closed, which sends the fields of the previous transfer. Commit ``7c803b2`` therefore takes the request fields at every start of a core register access without the pins, so that they reach the request toggle alone. Nothing changes outside a reset:
+Release 2.4 lets the ``reg_rst_n`` pin stop the start of a core register transfer as the ``rst_n`` pin does (section Register port reset), in commits ``c123ca4`` and ``7c803b2``. The request fields are taken at every start of a core register access, and both pins reach the request toggle alone. Nothing changes outside a reset:
 
 * all twelve runs of the locked testbench pass at 1.176 ns and 1.000 ns in both revisions,
 * the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its run that holds a write through a register port reset,
