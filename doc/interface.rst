@@ -293,7 +293,7 @@ Outcomes where requests meet
    * - a beat with ``row_valid`` high while the core is in reset, or in cycle 0 or 1 after it (counted as for the credits)
      - ignored: it is not stored, sets no flag and returns no credit
    * - a core register access that starts at a ``reg_clk`` edge after ``rst_n`` falls and before the port sees the release, at most 3 ``reg_clk`` cycles after ``rst_n`` rises
-     - no ``reg_ack`` until the port sees the release. It is then sent and answered within 6 ``reg_clk`` cycles (5 to 7 cycles after ``rst_n`` rose). A write takes effect and a read returns the register's value after the reset (``MASK_ACTIVE`` reads ``0x00010000`` just after a core reset)
+     - no ``reg_ack`` until the port sees the release. It is then sent and answered within 6 ``reg_clk`` cycles (5 to 7 cycles after ``rst_n`` rose). If ``rst_n`` falls again before the port sends it, it waits for that reset's release as well. A write takes effect and a read returns the register's value after the reset (``MASK_ACTIVE`` reads ``0x00010000`` just after a core reset)
    * - a core register transfer in flight when ``rst_n`` falls, one that started before the fall. The pin reaches the port's registers within one core period, so an access that starts at an edge that close after the fall can still count as one that started before it
      - acknowledged as usual if the core answered it before the port sees the reset, 2 to 3 ``reg_clk`` edges after the fall. Otherwise acknowledged in the cycle after the port sees the reset, possibly while ``rst_n`` is still low and at the latest in the fourth ``reg_clk`` cycle after the one in which ``rst_n`` falls, with read data 0, and a write is lost with the rest of the core state. It was accepted while the core was running
    * - a transfer in flight when ``reg_rst_n`` falls, one that started before the fall. The pin reaches the port's registers within one core period, so an access that starts at an edge that close after the fall can still count as one that started before it

@@ -244,7 +244,7 @@ The two clocks are asynchronous. Every crossing goes through the synchronizer wr
 Core reset
 ~~~~~~~~~~
 
-A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset through the synchronizers two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. It starts no core register transfer from the fall itself, because the ``rst_n`` pin also gates the port's request toggle. A core register access that starts at a ``reg_clk`` edge after the fall is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. An access that started before the fall is acknowledged as usual if the core answered it before the port sees the reset, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state. The pin reaches only the request toggle, through a path bounded to one core period, and the request fields are taken at the start of every core register access without it. A fall less than that path's delay before a ``reg_clk`` edge at which an access starts therefore leaves that access either sent with its own fields, as one that started before the fall, or held until the release, and each is a legal outcome.
+A core reset clears the key store, the merge, the credit and owed counts, the pass number, the masks and the error flags, and every pipeline valid in the top and in the partitions. Beats and sums in flight are lost. The network interface clears its credit counts with ``rst_n``. A core reset sets every expert's owed count to ``KEY_DEPTH``, and returns of owed credits start once ``part_rst_n`` has risen. Counting the cycle that begins at the first edge that samples ``rst_n`` high as cycle 0, ``credit_return`` is high on all eight lines in cycles 3 to ``KEY_DEPTH + 2``. A pop inside that window returns its own credit in its usual cycle, and the owed credits then continue under the ordinary rule, so the line stays high and the count is the same. ``row_valid`` is ignored while the core is in reset and up to cycle 1, since the partitions take row data from cycle 2 on. A beat in cycle 2 or later is taken. The register port keeps running, and ``ID``, ``CONFIG`` and unlisted addresses are answered as usual. The port sees the core's reset through the synchronizers two to three ``reg_clk`` edges after ``rst_n`` falls, and its release at most 3 ``reg_clk`` cycles after ``rst_n`` rises. It starts no core register transfer from the fall itself, because the ``rst_n`` pin also gates the port's request toggle. A core register access that starts at a ``reg_clk`` edge after the fall is not acknowledged. It waits until the port sees the release, and is then sent and answered within 6 ``reg_clk`` cycles, so a write takes effect and a read returns the register's value after the reset. If ``rst_n`` falls again before the port sends it, it waits for that reset's release as well. An access that started before the fall is acknowledged as usual if the core answered it before the port sees the reset, and otherwise in the cycle after the port sees the reset, with read data 0 and its write lost with the rest of the core state. The pin reaches only the request toggle, through a path bounded to one core period, and the request fields are taken at the start of every core register access without it. A fall less than that path's delay before a ``reg_clk`` edge at which an access starts therefore leaves that access either sent with its own fields, as one that started before the fall, or held until the release, and each is a legal outcome.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
