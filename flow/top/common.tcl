@@ -59,6 +59,16 @@ proc read_corner_libraries {} {
   set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 }
 
+# Hold repair may take the kit's delay cells, which synthesis and the other repairs keep out with the rest of
+# the narrow cells: one of them holds a pin as long as two or three of the buffers that it would take otherwise.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {[llength $delay_cells] == 0} { error "no delay cells in the libraries" }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -skip_cell_moves
+  set_dont_use $delay_cells
+}
+
 # A spare cluster's cells and its tie cells, one for each spare_tie_inputs inputs of the others
 proc spare_cluster_masters {cells} {
   set db [ord::get_db]

@@ -73,7 +73,7 @@ report_stage cts_tree
 
 # setup at the slow corner, then hold at both with a margin for the routed wires and flat timing
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -92,7 +92,7 @@ foreach round {1 2} {
   report_stage eco_round$round
   remove_fillers
   retrim_interface $round
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_hold $eco_hold_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
   detailed_placement
   check_placement -verbose

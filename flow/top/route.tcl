@@ -26,7 +26,7 @@ report_stage global_route
 
 # repair on the router's wires
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $out/route.congestion.rpt -verbose
