@@ -1371,7 +1371,7 @@ Release 2.4 lets the ``reg_rst_n`` pin stop the start of a core register transfe
 * the extra testbench of the register port passes on the new RTL, and the RTL before the change fails its run that holds a write through a register port reset,
 * sign-off's equivalence check proves the top's netlists equal to the new RTL in both revisions.
 
-The RTL freeze therefore stands at ``7c803b2``, the last change under ``rtl/``. The layouts of release 2.4 were built on it as runs part-13 (the partition, unchanged), top-18 and top-eco-10. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
+The RTL freeze therefore stands at ``7c803b2``, the last change under ``rtl/``. The layouts of release 2.4 were built on it as runs part-13 (the partition, unchanged), top-19 and top-eco-11. The die outline is 381.888 x 152.820 um (58,360 um2) and changes only with a new review of the floorplan. A functional change after the freeze is an ECO: the frozen RTL and scripts stay as they are, and the change is a patch applied to a copy.
 
 Verification
 ------------

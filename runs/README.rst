@@ -366,6 +366,46 @@ Each row is one run of a level's flow at full size, from the committed sources. 
      - 0 (incremental route)
      - 0
      - 381.888 x 152.82 um, 58,360 um2
+   * - `top-18, first run <top_release24.rst>`_
+     - GDS at 1.000 ns on the RTL of ``c123ca4``, its ECO stage, and one trial whole sign-off at 1.000 ns
+     - +94.1 ps (flow's final stage, 1.000 ns)
+     - 0
+     - figure not kept
+     - 0
+     - 0 (trial sign-off)
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-18 <top_release24.rst>`_
+     - GDS at 1.000 ns on the register port that ``reg_rst_n`` stops at its fall, whole sign-off at both periods; 20,549 top cells, over the planned size
+     - +88.3 ps (sign-off at 1.000 ns, SS), +264.3 ps at 1.176 ns
+     - 0
+     - +3.0 ps (sign-off, FF, scan shift)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-10 <top_release24.rst>`_
+     - metal-only ECO stage on top-18's spares with the connection table written again from top-18, GDS and whole sign-off at both periods
+     - +81.7 ps (sign-off at 1.000 ns, SS), +257.7 ps at 1.176 ns
+     - 0
+     - +3.0 ps (sign-off, FF, scan shift)
+     - 0 (incremental route)
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-19 <top_release24.rst>`_
+     - top-18 with hold repair that may take the kit's delay cells, GDS at 1.000 ns, whole sign-off at both periods
+     - +74.0 ps (sign-off at 1.000 ns, SS), +250.0 ps at 1.176 ns
+     - 0
+     - +6.9 ps (sign-off, FF, scan shift)
+     - 0
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
+   * - `top-eco-11 <top_release24.rst>`_
+     - metal-only ECO stage on top-19's spares with the same connection table, GDS and whole sign-off at both periods
+     - +74.4 ps (sign-off at 1.000 ns, SS), +250.4 ps at 1.176 ns
+     - 0
+     - +6.9 ps (sign-off, FF, scan shift)
+     - 0 (incremental route)
+     - 0
+     - 381.888 x 152.82 um, 58,360 um2
 
 Run part-7 is timed by sign-off on the routed and extracted layout with the clock tree built, setup at SS and hold at FF. Its picture (``make part-final-picture``) is `cmb_part_route.png <cmb_part_route.png>`_, with the supply straps and fill hidden.
 
@@ -390,3 +430,5 @@ Runs part-13, top-15 and top-eco-7 are the layouts of release 2.1, in which each
 Runs part-13, top-16 and top-eco-8 are the layouts of release 2.2, with the register port's reset fix and ``scan_en`` timed in scan shift (`top_release22.rst <top_release22.rst>`_). Part-13 is rebuilt from the same sources with the same figures. Their whole sign-off runs in ``make signoff`` from a fresh clone, and the ``make release`` that followed in that clone, are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_.
 
 Runs part-13, top-17 and top-eco-9 are the layouts of release 2.3, in which the ``rst_n`` pin stops the register port from starting a core register transfer (`top_release23.rst <top_release23.rst>`_). Their whole sign-off runs and the ``make release`` that followed are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_. The README's picture is now top-17's (``make top-cells-picture``).
+
+Runs part-13, top-19 and top-eco-11 are the layouts of release 2.4, in which the ``reg_rst_n`` pin also stops the register port from starting a core register transfer (`top_release24.rst <top_release24.rst>`_). The first run of top-18, on the RTL of ``c123ca4``, had one trial whole sign-off at 1.000 ns, open on the two items of ``scan_en`` alone, whose figures were not kept. Top-18 and top-eco-10, on the RTL of ``7c803b2``, went through a whole ``make signoff``, in which the top placed 10.5 % more cells than planned; top-19 and top-eco-11 are the same RTL laid out again with hold repair that may take the kit's delay cells. Their whole sign-off runs and the ``make release`` that followed are recorded in `signoff.rst <signoff.rst>`_, and their traffic power in `power_record.rst <power_record.rst>`_. The README's picture is now top-19's (``make top-cells-picture``).
