@@ -992,6 +992,66 @@ Release 2.3 keeps part-13 and lays out the top again as top-17 and its ECO revis
 
 The partition's figures are unchanged, as its layout is the same. The top's own cells draw about 0.1 mW less than on top-16 (4.26 against 4.40 mW in traffic at 1.176 ns, from 131.575 - 8 x 15.914). The static drop at the top rose from 1.129 % to 1.302 % at 1.176 ns, within the bar of 2.5 %.
 
+Release 2.4
+-----------
+
+Release 2.4 keeps part-13 and lays out the top again as top-19 and its ECO revision as top-eco-11, on the RTL of commit ``7c803b2``, whose register port stops a core register transfer at the fall of ``reg_rst_n`` too, with hold repair that may take the kit's delay cells. "Whole" is each configuration's run in ``make signoff`` at commit ``53ff4bb``, and "traffic" the power run of the same traffic window on those layouts (``make power-record`` in the working tree, beside ``make release``). ``make power-window`` passed first, so the traffic windows still agree with the RTL. Each traffic run ended SIGNOFF PARTIAL with its power check passed.
+
+.. list-table:: power_mw, mW
+   :header-rows: 1
+
+   * - Configuration
+     - Goal
+     - Release 2.3, whole
+     - Release 2.4, whole
+     - Release 2.3, traffic
+     - Release 2.4, traffic
+     - Release 2.4, ir_drop_pct (whole)
+   * - cmb_part
+     - 13.3
+     - 12.923
+     - 12.923
+     - 15.914
+     - 15.914
+     - 0.199
+   * - cmb_part_1000
+     - 15.0
+     - 14.402
+     - 14.402
+     - 18.240
+     - 18.240
+     - 0.219
+   * - cmb_top
+     - 110
+     - 107.160
+     - 107.085
+     - 131.575
+     - 131.478
+     - 1.109
+   * - cmb_top_1000
+     - 125
+     - 119.590
+     - 119.502
+     - 150.933
+     - 150.815
+     - 1.251
+   * - cmb_top_eco
+     - 110
+     - 107.197
+     - 107.116
+     - 131.635
+     - 131.529
+     - 1.109
+   * - cmb_top_eco_1000
+     - 125
+     - 119.629
+     - 119.535
+     - 151.002
+     - 150.875
+     - 1.252
+
+The partition's figures are unchanged, as its layout is the same. The top's own cells draw about 0.1 mW less than on top-17 (4.17 against 4.26 mW in traffic at 1.176 ns, from 131.478 - 8 x 15.914). The static drop at the top fell from 1.302 % to 1.109 % at 1.176 ns, within the bar of 2.5 %.
+
 Not covered
 -----------
 
