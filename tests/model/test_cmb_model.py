@@ -786,6 +786,41 @@ def test_vector_records_match_the_model():
         assert cmb_arith.row_sum(rows, gates) == expected
 
 
+BOTTOM_CASES = ROOT / "tests" / "cases" / "fp_bottom.hex"
+
+
+def test_bottom_file_is_up_to_date(tmp_path):
+    fresh = tmp_path / "fp_bottom.hex"
+    gen_vectors.write(fresh, build=gen_vectors.build_bottom_records)
+    assert fresh.read_text() == BOTTOM_CASES.read_text(), "rerun model/gen_vectors.py"
+
+
+def test_bottom_records_match_the_model():
+    records = gen_vectors.read(BOTTOM_CASES)
+    assert len(records) == 24
+    for gates, rows, expected in records:
+        assert cmb_arith.row_sum(rows, gates) == expected
+
+
+def test_bottom_file_covers_every_adder():
+    """Each column of every partition gets a cancellation to exponent 1 and one to exponent 0 at each level."""
+    records = gen_vectors.read(BOTTOM_CASES)
+    counts = gen_vectors.coverage(records)
+    assert counts.get("cancel_to_exponent_1", 0) >= 96
+    assert counts.get("cancel_to_exponent_0", 0) >= 96
+    for target, first in ((0x0080, 0), (0x0000, 12)):
+        for level, rows in enumerate((2, 4, 5)):
+            for column in range(4):
+                gates, records_rows, expected = records[first + 4 * level + column]
+                assert len(gates) == rows
+                for partition in range(8):
+                    result = expected[4 * partition + column]
+                    if target:
+                        assert result & 0x7F80 == target and result & 0x7F
+                    else:
+                        assert result & 0x7FFF == 0
+
+
 def test_vector_file_covers_the_cases():
     counts = gen_vectors.coverage(gen_vectors.read(CASES))
     for count in range(1, 9):
