@@ -68,7 +68,10 @@ configs=(cmb_top cmb_top_eco cmb_part cmb_top_1000 cmb_top_eco_1000 cmb_part_100
 for config in "${configs[@]}"; do
   start "bench_$config" signoff run "signoff/$config.toml" --only lock,design,bench --out "build/signoff_ci/bench_$config"
 done
-settle "${configs[@]/#/bench_}"
+
+# extra testbenches on the RTL at both core periods, which the bench check leaves to the mutant and gate runs
+start extra_bench make -j3 extra-bench
+settle "${configs[@]/#/bench_}" extra_bench
 check mutants signoff run signoff/cmb_top.toml --only mutants --out build/signoff_ci/mutants
 check coverage signoff run signoff/cmb_top.toml --only coverage --out build/signoff_ci/coverage
 

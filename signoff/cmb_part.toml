@@ -62,3 +62,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
+
+# cancellations that end just above and just below 2^-126, at every adder of every column, through the top's RTL
+# as the testbench is run
+[[extra_bench]]
+top = "cmb_segments_tb"
+files = ["rtl/cmb_sync.sv", "rtl/top/cmb_reg_port.sv", "rtl/top/cmb_core_regs.sv", "rtl/top/cmb_credit.sv",
+  "rtl/top/cmb_input.sv", "rtl/top/cmb_key_store.sv", "rtl/top/cmb_merge.sv", "rtl/top/cmb_merge_compare.sv",
+  "rtl/top/cmb_pass.sv", "rtl/top/cmb_pop.sv", "rtl/top/cmb_top.sv", "tests/bench/cmb_tb_pkg.sv",
+  "tests/extra/cmb_segments_tb.sv"]
+plusargs = ["+test=bottom"]

@@ -41,3 +41,9 @@ plusargs = ["+test=marker", "+test=end_pop"]
 top = "cmb_reg_reset_tb"
 files = ["tests/bench/cmb_tb_pkg.sv", "tests/extra/cmb_reg_reset_tb.sv"]
 plusargs = ["+test=held", "+test=first_write", "+test=first_read", "+test=after_fall", "+test=in_flight", "+test=port_fall"]
+
+# cancellations that end just above and just below 2^-126, at every adder of every column
+[[extra_bench]]
+top = "cmb_segments_tb"
+files = ["tests/bench/cmb_tb_pkg.sv", "tests/extra/cmb_segments_tb.sv"]
+plusargs = ["+test=bottom"]

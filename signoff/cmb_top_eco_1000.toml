@@ -54,3 +54,10 @@ max = 250
 top = "cmb_reg_reset_tb"
 files = ["build/eco/src/tests/bench/cmb_tb_pkg.sv", "build/eco/src/tests/extra/cmb_reg_reset_tb.sv"]
 plusargs = ["+test=held", "+test=first_write", "+test=first_read", "+test=after_fall", "+test=in_flight", "+test=port_fall"]
+
+# cancellations that end just above and just below 2^-126, at every adder of every column, built from the patched
+# copy of the tests
+[[extra_bench]]
+top = "cmb_segments_tb"
+files = ["build/eco/src/tests/bench/cmb_tb_pkg.sv", "build/eco/src/tests/extra/cmb_segments_tb.sv"]
+plusargs = ["+test=bottom"]

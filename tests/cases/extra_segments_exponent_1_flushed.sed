@@ -1,0 +1,1 @@
+s/cancel_exponent == 9'd0) begin/cancel_exponent == 9'd1) begin/
